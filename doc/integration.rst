@@ -1,0 +1,186 @@
+===========================
+Banjo-OAC integration notes
+===========================
+
+``banjo_oac`` is delivered as one hard block with its four lanes and the PHY in
+place. These notes list what the chip around it must provide and how software
+starts and stops it. The ports and registers are specified in the Banjo-OAC
+interface specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Mode ``func``
+     - Notes
+   * - ``clk``
+     - 137 MHz (7.299 ns)
+     - Pixel ports, lanes, rate server, PHY. The block's own tree also clocks
+       the PHY.
+   * - ``hclk``
+     - 100 MHz (10 ns)
+     - AHB-Lite fabric clock, asynchronous to ``clk``
+
+In mode ``shift`` both clocks run at 25 MHz. The block has no divided or
+generated clock, and no phase relation between ``clk`` and ``hclk`` is needed.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Reset
+     - Minimum length
+     - Notes
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``hclk`` cycles, both clocks running
+     - Sampled on ``clk``, so ``clk`` must run for it to take effect. It may
+       come from any source.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles, ``hclk`` running
+     - Asserted asynchronously. Do not address the block until the second
+       ``hclk`` edge after it rises.
+
+Either reset may be applied alone. A core reset clears no memory, so the states
+survive it, but it clears the lane enables, ``update_en`` and the LFSRs, and
+software must start the block again as below. What each reset does is given in
+the Banjo-OAC specification, section Resets.
+
+Supplies
+========
+
+``VDD`` and ``VSS`` (1.2 V) are fed to TopMetal2 straps at the west and east
+edges. The block's IR budget is 1.5% from its supply pins, and the lanes take
+another 1.5%, so the chip's own drop up to the block pins is not part of the
+block's budget.
+
+``VDDA`` is the PHY's separate 1.2 V analog supply, drawing 20 mA DC †. It has
+its own block pin on TopMetal2 on the south edge beside the PHY. The block holds
+its drop from that pin to the PHY pins to 1.5%, inside the 2% allowed, so the
+chip must deliver ``VDDA`` at the block pin. Its return current flows in
+``VSS``.
+
+PHY views
+=========
+
+The PHY ``sd_link_tx`` comes from the mixed-signal team as a black box. Its
+abstract, its Liberty views (slow, typical and fast) and its behavioral model
+are written by this project from these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - Size
+     - 400 x 260 um
+   * - Pins
+     - 120 data pins and ``valid`` on the north face, in lane order
+   * - Clock pin insertion
+     - 0.5 ns
+   * - Setup and hold at the data pins
+     - 1.2 ns and 0.25 ns
+   * - ``VDDA``
+     - 1.2 V, 20 mA DC, on TopMetal2 pins
+   * - Keep-out
+     - 15 um, with no cells, no core grid and no signals but the PHY's own
+
+Every figure in the project's documents and run records that rests on these
+views is marked †. That covers the timing at the PHY's data pins, the latency
+counted at the PHY, the ``VDDA`` drop and current density, and the top's IR
+drop, which assumes no current on the PHY's ``VDD``. When the mixed-signal
+team's own views arrive, those figures must be checked again.
+
+Scan and test
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Use
+   * - ``test_mode``
+     - 1 in scan shift. Passes ``rst_n`` and ``hresetn`` straight to the
+       registers, bypassing the reset synchronizers.
+   * - ``scan_en``
+     - 1 in scan shift. Also opens every clock gate.
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - Twenty chains. Lane n uses bits 4n+3 to 4n, the top's own logic bits
+       19 to 16.
+
+In mode ``shift`` both clocks run at 25 MHz with ``test_mode`` = 1 and
+``scan_en`` = 1. Hold ``rst_n`` and ``hresetn`` high while shifting. Each chain
+stays in one clock domain. The SRAMs and the PHY are not in the chains, and the
+SRAMs' BIST ports are tied off. The chain lengths are listed with the hand-off
+views.
+
+Pixel sources
+=============
+
+Source n feeds lane n through the ``pixN_`` ports, and lane n covers panel
+columns 960n to 960n + 959. The four sources must feed the lanes in step:
+
+* Every line has exactly 960 pixels per lane, with ``eol`` on the 960th.
+* Every frame has the number of lines set by ``ZONE_ROWS`` (1,080 for the
+  panel), with ``sof`` on its first pixel, in all four lanes.
+* The same pixel reaches the four lanes within SKEW_LIMIT cycles of each other
+  (Banjo-OAC specification, section Lane alignment).
+* Each source sends only while its ``pixN_ready`` is 1. In normal operation
+  that is always the case, and a line is sent at one pixel per cycle.
+* At least 2 lines (1,920 cycles) pass without pixels between the last pixel of
+  a frame and the next ``sof``.
+
+A source that breaks these rules is flagged and the block recovers, as given in
+the Banjo-OAC interface specification, section Frame errors. The recovery needs
+the sources to start a frame again in all four lanes in step.
+
+Software
+========
+
+Starting
+--------
+
+After power-up, or after a core reset:
+
+#. Write the three rate tables (every entry, both halves) and the temperature
+   grid. The rate tables hold unknown values until then.
+#. With ``CTRL.update_en`` clear, restore every lane's states through its lane
+   window, and every lane's ``LFSR``.
+#. Write the lane parameters (``ZONE_ROWS``, ``W_c``, ``ETA_c``, ``K_c``,
+   ``EXP_c``) by broadcast.
+#. Set ``CTRL.enable`` of all four lanes with one broadcast write to lane
+   address 0x000.
+#. Set ``CTRL.update_en``.
+#. Start the pixel sources in step.
+
+Each lane loads rows 0 and 1 within 1,000 cycles of the enable, which the
+first vertical blanking hides. On a panel's first power-up the states are
+written as new (0xFFFF) instead of restored.
+
+Changing parameters
+-------------------
+
+Write the new parameters by broadcast, then write ``CTRL`` with ``commit`` = 1
+and ``update_en`` at its present value. ``CTRL.commit`` reads 0 once the top has
+sent the commit, and all lanes then change at the same frame.
+
+Saving
+------
+
+Before power-down:
+
+#. Clear ``CTRL.update_en``.
+#. Wait until ``STATUS`` bit 4 (all lanes idle) reads 1.
+#. Read every lane's states (255 zones, three colors, two halves each) and its
+   ``LFSR``, and store them.
+
+Frames that pass while ``update_en`` is clear do not age the states, and their
+passes are not run later.

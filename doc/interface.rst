@@ -1,0 +1,902 @@
+=================================
+Banjo-OAC interface specification
+=================================
+
+This document gives what you see at the ports and registers of ``banjo_oac``
+and of its partition ``oac_lane``, and what happens wherever two requests can
+meet on one address or resource. The function, the arithmetic and the schedule
+behind it are in the Banjo-OAC specification. Addresses on the AHB are byte
+addresses. Lane configuration addresses (``cfg``) are word addresses. Unless a
+row says otherwise, a register bit that is not listed reads 0 and ignores
+writes.
+
+
+Top level
+=========
+
+Ports of banjo_oac
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 137 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, sampled on ``clk``
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 100 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB reset, active low
+   * - ``hsel``
+     - in
+     - 1
+     - ``hclk``
+     - Slave select
+   * - ``haddr``
+     - in
+     - 16
+     - ``hclk``
+     - Byte address
+   * - ``htrans``
+     - in
+     - 2
+     - ``hclk``
+     - Transfer type
+   * - ``hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - 1 for a write
+   * - ``hsize``
+     - in
+     - 3
+     - ``hclk``
+     - Transfer size, only 2 (32 bits) is accepted
+   * - ``hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - Write data, in the data phase
+   * - ``hready``
+     - in
+     - 1
+     - ``hclk``
+     - Bus ready, from the fabric
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - Slave ready, 0 for a wait state
+   * - ``hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - Read data
+   * - ``hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0 OKAY, 1 ERROR
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - Interrupt, active high, from a register
+   * - ``pixN_valid``
+     - in
+     - 1
+     - ``clk``
+     - Pixel valid, lane N (N = 0 to 3)
+   * - ``pixN_ready``
+     - out
+     - 1
+     - ``clk``
+     - Lane N takes a pixel
+   * - ``pixN_sof``
+     - in
+     - 1
+     - ``clk``
+     - First pixel of a frame
+   * - ``pixN_eol``
+     - in
+     - 1
+     - ``clk``
+     - Last pixel of a line
+   * - ``pixN_r``, ``pixN_g``, ``pixN_b``
+     - in
+     - 12 each
+     - ``clk``
+     - Target luminance Lt of red, green and blue
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static in ``func``
+     - Scan enable, 1 in shift
+   * - ``scan_in``
+     - in
+     - 20
+     - chain's clock
+     - Scan inputs, lane n on bits 4n+3 to 4n, the top on 19 to 16
+   * - ``scan_out``
+     - out
+     - 20
+     - chain's clock
+     - Scan outputs, same order
+   * - ``sd_p``, ``sd_n``
+     - out
+     - 12 each
+     - untimed
+     - Serial link, straight from the PHY
+
+``VDD``, ``VSS`` and ``VDDA`` are supply pins of the layout and have no RTL port.
+
+PHY connection
+--------------
+
+The PHY ``sd_link_tx`` has the pins ``clk``, ``valid``, ``data[119:0]`` on its
+north face and ``sd_p[11:0]``, ``sd_n[11:0]`` on its south face. The top's PHY
+register drives ``valid`` and ``data``. ``valid`` is 1 in every cycle in which
+an aligned word of all four lanes is presented, and ``data`` then holds lane n's
+code word in bits 30n+29 to 30n. ``data`` carries no meaning while ``valid`` is
+0. The lanes' ``out_sof`` and ``out_eol`` markers are not passed to the PHY.
+
+
+AHB-Lite slave
+==============
+
+Transfers
+---------
+
+The slave takes a transfer when ``hsel`` = 1, ``hready`` = 1 and ``htrans`` is
+NONSEQ or SEQ. SEQ is treated like NONSEQ, so a burst is a sequence of single
+accesses. IDLE and BUSY get a zero-wait OKAY. Only 32-bit accesses at
+word-aligned addresses are carried out.
+
+Every access crosses to the core domain through the register bridge and is
+carried out there, one at a time and in order. The slave holds
+``hreadyout`` low until the access is complete, so an OKAY write has taken
+effect, in a lane memory too, before the next access starts, and a read that
+follows it sees it. A read returns its data in the cycle with ``hreadyout`` = 1
+and ``hresp`` = 0. An ERROR response takes two cycles, first ``hreadyout`` = 0
+with ``hresp`` = 1, then ``hreadyout`` = 1 with ``hresp`` = 1.
+
+While ``hresetn`` is low, and until the AHB domain leaves reset on the second
+``hclk`` edge after ``hresetn`` rises, the slave drives ``hreadyout`` = 1 and
+``hresp`` = 0 and ignores transfers. A transfer whose address phase falls in
+that window has no effect and a read returns 0. The fabric must not address the
+block before the AHB domain has left reset.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Address
+     - Name
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - Read only, 0x0AC0_0100
+   * - 0x0004
+     - ``CTRL``
+     - Update enable and commit request
+   * - 0x0008
+     - ``STATUS``
+     - Alignment flags, idle and commit status
+   * - 0x000C
+     - ``IRQ_EN``
+     - Interrupt enables
+   * - 0x0100 + 4*i, i = 0 to 59
+     - ``TEMP[i]``
+     - Temperature of grid cell i
+   * - 0x2000 + 0x800*color + 8*entry + 4*half
+     - ``RATE``
+     - Rate table entry, color 0 to 2, entry 0 to 255, half 0 or 1
+   * - 0x6000 + 4*cfg, cfg = 0 to 0x7FF
+     - broadcast
+     - Write to lane address ``cfg`` of all four lanes
+   * - 0x8000 + 0x2000*lane + 4*cfg
+     - lane window
+     - Lane address ``cfg`` of one lane, lane 0 to 3
+
+Every other address ends with an ERROR response. Colors are numbered 0 red,
+1 green, 2 blue, here and on every port.
+
+.. list-table:: CTRL (0x0004)
+   :header-rows: 1
+   :widths: 10 18 12 10 50
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - ``update_en``
+     - RW
+     - 0
+     - 1 lets the lanes' update engines run their passes. Drives the lanes'
+       ``update_en``.
+   * - 1
+     - ``commit``
+     - W1S, R
+     - 0
+     - Writing 1 requests a frame commit. Reads 1 while the request is
+       pending. Writing 0 has no effect.
+
+A write to ``CTRL`` also writes ``update_en``, so keep bit 0 at its value when
+you request a commit.
+
+.. list-table:: STATUS (0x0008)
+   :header-rows: 1
+   :widths: 10 18 12 10 50
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - ``align_err``
+     - W1C
+     - 0
+     - Present FIFO heads carried different markers
+   * - 1
+     - ``skew_err``
+     - W1C
+     - 0
+     - A FIFO head waited more than SKEW_LIMIT cycles
+   * - 4
+     - ``update_idle``
+     - RO
+     -
+     - All four lanes report ``update_idle``
+   * - 5
+     - ``commit_pending``
+     - RO
+     - 0
+     - Same as ``CTRL.commit``
+
+.. list-table:: IRQ_EN (0x000C)
+   :header-rows: 1
+   :widths: 10 18 12 10 50
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 1:0
+     - ``enable``
+     - RW
+     - 0
+     - Enables of ``STATUS[1:0]``
+
+``irq`` is the OR of the enabled sticky bits, registered on ``hclk``. It rises
+within 5 ``hclk`` cycles of the bit being set and falls within 5 ``hclk``
+cycles of the bit being cleared or disabled.
+
+``TEMP[i]`` holds the 8-bit temperature code of grid cell i = 12*grid_row +
+grid_col in bits 7:0, read and write, reset 0. How the rate server uses it is
+given in the Banjo-OAC specification, section Rate lookup.
+
+``RATE`` reaches the 48-bit entries of the three rate tables. Half 0 holds bits
+31:0 of the entry. Half 1 holds bits 47:32 in bits 15:0, reads 0 in bits 31:16
+and ignores writes to them. Each half is written through the macro's bit mask
+without touching the other. The tables are not reset and hold unknown values
+after power-up.
+
+A broadcast write carries out the same write in all four lanes and ends when
+all four have acknowledged it. A broadcast read ends with ERROR.
+
+ERROR responses
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Effect
+   * - ``hsize`` other than 2
+     - None
+   * - ``haddr[1:0]`` other than 0
+     - None
+   * - Address outside the register map
+     - None
+   * - Read of the broadcast range
+     - None
+   * - Lane state memory (lane address 0x200 to 0x7FF), in a lane window or
+       by broadcast, while ``CTRL.update_en`` = 1
+     - None, the access is not passed to the lanes
+   * - Any access while the ``hclk`` half of the bridge sees the core domain
+       in reset
+     - None
+   * - Access in flight when ``rst_n`` asserts
+     - A write may or may not have taken effect
+
+Inside a lane window every lane address is mapped, and an address that the
+lane does not use reads 0 and ignores writes with an OKAY response.
+
+
+Lane
+====
+
+Ports of oac_lane
+-----------------
+
+Every signal port is registered inside the lane. The parameter ``NEWTON_ITERS`` (1 or 2,
+default 1) sets the number of Newton steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 10 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asynchronous, synchronized in the lane
+   * - ``lane_id``
+     - in
+     - 2
+     - static
+     - Lane number, tied at the top (0 in the west)
+   * - ``pix_valid``, ``pix_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Pixel handshake
+   * - ``pix_sof``, ``pix_eol``
+     - in
+     - 1, 1
+     - ``clk``
+     - First pixel of a frame, last pixel of a line
+   * - ``pix_r``, ``pix_g``, ``pix_b``
+     - in
+     - 12 each
+     - ``clk``
+     - Target luminance Lt of red, green and blue
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - A code word is present
+   * - ``out_sof``, ``out_eol``
+     - out
+     - 1, 1
+     - ``clk``
+     - First code of a frame, 960th code of a line
+   * - ``out_code``
+     - out
+     - 30
+     - ``clk``
+     - Codes, [9:0] red, [19:10] green, [29:20] blue
+   * - ``frame_commit``
+     - in
+     - 1
+     - ``clk``
+     - One-cycle pulse, apply new parameters at the next commit point
+   * - ``update_en``
+     - in
+     - 1
+     - ``clk``
+     - Level, update passes may start
+   * - ``update_idle``
+     - out
+     - 1
+     - ``clk``
+     - Level, no update pass running and no rate request outstanding
+   * - ``rate_req_valid``
+     - out
+     - 1
+     - ``clk``
+     - One-cycle rate request
+   * - ``rate_req_data``
+     - out
+     - 15
+     - ``clk``
+     - [14:10] zone row, [9:6] zone column, [5:4] color, [3:0] current bin
+   * - ``rate_req_credit``
+     - in
+     - 1
+     - ``clk``
+     - One-cycle pulse, returns one credit
+   * - ``rate_rsp_valid``
+     - in
+     - 1
+     - ``clk``
+     - One-cycle rate response
+   * - ``rate_rsp_data``
+     - in
+     - 48
+     - ``clk``
+     - Rate entry
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``clk``
+     - One-cycle configuration request
+   * - ``cfg_write``
+     - in
+     - 1
+     - ``clk``
+     - 1 for a write, with ``cfg_req``
+   * - ``cfg_addr``
+     - in
+     - 14
+     - ``clk``
+     - Lane word address, with ``cfg_req``
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``clk``
+     - Write data, with ``cfg_req``
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``clk``
+     - One-cycle acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``clk``
+     - Read data, with ``cfg_ack``
+   * - ``west_out_valid``, ``west_out_row``, ``west_out_eff``
+     - out
+     - 1, 5, 60
+     - ``clk``
+     - Edge word of zone 0 to the west neighbor, with its zone row
+   * - ``west_in_valid``, ``west_in_row``, ``west_in_eff``
+     - in
+     - 1, 5, 60
+     - ``clk``
+     - Edge word from the west neighbor (its zone 14)
+   * - ``east_out_valid``, ``east_out_row``, ``east_out_eff``
+     - out
+     - 1, 5, 60
+     - ``clk``
+     - Edge word of zone 14 to the east neighbor
+   * - ``east_in_valid``, ``east_in_row``, ``east_in_eff``
+     - in
+     - 1, 5, 60
+     - ``clk``
+     - Edge word from the east neighbor (its zone 0)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - ``clk``
+     - Scan chains of the lane
+
+
+Lane registers
+--------------
+
+``cfg_addr`` is a word address. Bits 13:11 must be 0, and an address with any of
+them set is unused. Register c of a color set is at its base address + 4*c,
+with c = 0 red, 1 green, 2 blue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 58
+
+   * - cfg address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - [0] ``enable`` (0)
+   * - 0x001
+     - ``STATUS``
+     - W1C, RO
+     - [0] ``sof_err``, [1] ``line_err``, [2] ``edge_miss`` (W1C, 0);
+       [8] ``update_idle``, [9] ``frame_active`` (RO)
+   * - 0x002
+     - ``LFSR``
+     - RW
+     - [31:0] LFSR state (0x1D872B41 XOR ``lane_id``). A write of 0 stores 1.
+   * - 0x003
+     - ``ZONE_ROWS``
+     - RW
+     - [4:0] number of zone rows n (17). A value outside 3 to 17 is stored
+       as 17.
+   * - 0x010 + 4c
+     - ``W_c``
+     - RW
+     - [7:0] w (128)
+   * - 0x011 + 4c
+     - ``ETA_c``
+     - RW
+     - [9:0] etaA (256), [25:16] etaB (256)
+   * - 0x012 + 4c
+     - ``K_c``
+     - RW
+     - [7:0] kA (0), [15:8] kB (0)
+   * - 0x013 + 4c
+     - ``EXP_c``
+     - RW
+     - [4:0] E (24)
+   * - 0x080 to 0x0FF
+     - row buffer
+     - RW
+     - Word (address - 0x80) >> 1, half address[0]
+   * - 0x200 to 0x3FF
+     - red states
+     - RW
+     - Zone index (address & 0x1FF) >> 1, half address[0]
+   * - 0x400 to 0x5FF
+     - green states
+     - RW
+     - As for red
+   * - 0x600 to 0x7FF
+     - blue states
+     - RW
+     - As for red
+
+Every other lane address is unused, reads 0 and ignores writes. In the memory
+windows half 0 is bits 31:0 of the word and half 1 bits 63:32, and each half is
+written through the macro's bit mask. The zone index is 15*zone_row +
+zone_col. Word 255 of a state memory is never used by the lane but can be read
+and written.
+
+``CTRL.enable``: writing 1 while it is 0 starts the lane as described in the
+Banjo-OAC specification, section Starting the lanes, and clears any
+``frame_commit`` that the lane holds. Writing 1 while it is 1 has no effect.
+Writing 0 stops the lane.
+
+``STATUS`` flags:
+
+* ``sof_err`` is set by a missing or an early ``sof`` (see `Frame errors`_).
+* ``line_err`` is set by a short or a long line.
+* ``edge_miss`` is set when the lane uses its own edge zone in place of a
+  neighbor's word.
+* ``update_idle`` is 1 while no update pass is running and no rate request is
+  outstanding.
+* ``frame_active`` is 1 from the acceptance of a frame's ``sof`` pixel until the
+  960th pixel of its last line has been accepted or the frame is aborted.
+
+The parameter registers ``ZONE_ROWS``, ``W_c``, ``ETA_c``, ``K_c`` and
+``EXP_c`` are staging registers. A read returns the staging value. When the
+active copies are loaded is given in `Parameters and commit`_.
+
+
+Links
+=====
+
+Pixel input
+-----------
+
+A pixel is transferred in every cycle in which ``pix_valid`` and ``pix_ready``
+are both 1. ``pix_ready`` comes from a register and never depends on
+``pix_valid`` in the same cycle. The source may present or withdraw a pixel at
+any time, and only transferred pixels count. ``pix_sof`` marks the first pixel
+of a frame and ``pix_eol`` the last pixel of a line, which is the 960th.
+
+In normal operation ``pix_ready`` is 1 throughout a frame and between frames,
+so the source sends one pixel per cycle during a line. ``pix_ready`` is 0 while
+the lane is in reset or disabled, while it loads rows 0 and 1 and waits for its
+neighbors' edge words, while it pads a short line, and after an early ``sof``
+until the reload is done.
+
+Code output
+-----------
+
+The lane presents each code word for one cycle with ``out_valid`` = 1, in pixel
+order and without backpressure. ``out_sof`` is 1 with the first code of a frame
+and ``out_eol`` with the 960th code of every line. Every code leaves after the
+fixed latency given in the Banjo-OAC specification, section Pipeline and
+latency, except that of the held ``sof`` pixel of an early ``sof``, which also
+waits for the reload.
+
+At the top, the codes of the four lanes pass through the alignment FIFOs to the
+PHY register as given in the Banjo-OAC specification, section Lane alignment.
+
+Configuration link
+------------------
+
+The top starts an access with a one-cycle ``cfg_req``, with ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` valid in the same cycle. The lane answers with a
+one-cycle ``cfg_ack`` at least one cycle later, after any number of cycles.
+For a read, ``cfg_rdata`` is valid in the cycle of ``cfg_ack``. For a write,
+the lane sends ``cfg_ack`` once the write has been done, in a memory too.
+Only one access is outstanding per lane, and the top sends the next
+``cfg_req`` only after the ``cfg_ack``. A broadcast sends ``cfg_req`` to all
+four lanes in the same cycle and waits for all four acknowledges.
+
+Rate link
+---------
+
+The lane sends a one-cycle ``rate_req_valid`` with ``rate_req_data``. It holds a
+credit count, 2 after reset, which each request lowers by one and each
+``rate_req_credit`` pulse raises by one, and it sends a request only while the
+count is above 0. A request and a credit pulse in the same cycle leave the
+count unchanged.
+
+The rate server keeps a queue of two requests per lane, so a queue never
+overflows. It looks up one request per cycle, taking the lanes with queued
+requests in round-robin order, and pulses ``rate_req_credit`` to a lane when one
+of its requests leaves the queue for its lookup. It answers each lane in the
+order of that lane's requests with a one-cycle ``rate_rsp_valid`` and the
+48-bit entry on ``rate_rsp_data``. The latency of a response is not fixed, and
+the order of responses between lanes is free.
+
+Edge link
+---------
+
+A lane sends an edge word as a one-cycle ``west_out_valid`` (or
+``east_out_valid``) with the zone row on ``west_out_row`` and the efficiency word
+on ``west_out_eff``. There is no backpressure and no acknowledge, and at most
+one word per cycle in each direction. Lane k's ``west_out_*`` drives lane k-1's
+``east_in_*``, and its ``east_out_*`` drives lane k+1's ``west_in_*``. The top
+ties lane 0's ``west_in_*`` and lane 3's ``east_in_*`` to 0 and leaves lane 0's
+``west_out_*`` and lane 3's ``east_out_*`` open. The receiving lane keeps the
+last three words from each side, a new word replacing the oldest, and looks a
+word up by its row tag. It clears its stores when it is enabled and when it
+reloads after an early ``sof``.
+
+Frame control
+-------------
+
+``frame_commit`` is a one-cycle pulse from the top to all four lanes in the
+same cycle. ``update_en`` is the level of ``CTRL.update_en``, and
+``update_idle`` the level of each lane's ``STATUS.update_idle``. All three are
+registered at both ends.
+
+
+Where requests meet
+===================
+
+Row buffer
+----------
+
+The row buffer has one port and four users, served by fixed priority:
+interpolator, then accumulator, then update engine, then software. The
+interpolator reads two words and the accumulator reads and writes one word per
+64-pixel segment, so neither ever misses its slot in time. The update engine
+and software wait for a free cycle, and the AHB access waits with it.
+
+A software write to a row slot or an accumulator word while the lane is
+enabled can be overwritten by the lane at any time, and changes the codes of
+the pixels that use it until then. A software read returns the word as it
+stood in the cycle in which it was served. The order between software and the
+lane on one word is free. While the lane is disabled, software reads and writes
+are exact.
+
+State memories and update_en
+----------------------------
+
+Each state memory serves the update engine, which reads states to compute A
+and B rows and reads and writes them in its passes, and software. The engine
+comes first, and a software access waits for a free cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Outcome of a software access to a state memory
+   * - ``CTRL.update_en`` = 1
+     - ERROR, not passed to the lane
+   * - ``update_en`` = 0 and ``STATUS.update_idle`` = 1
+     - Exact. A written state is used from the next time its zone row's A and
+       B are computed, and by the next pass of its zone row.
+   * - ``update_en`` = 0 while a pass that started earlier still runs
+       (``STATUS.update_idle`` = 0)
+     - Carried out, but the pass can overwrite a written word with the decay
+       of its old value, and a read can return a word before or after its
+       update. The order is free.
+
+A computation of A and B that reads a word while software writes it reads the
+old or the new value, and the order is free.
+
+A pass starts only if the lane's registered ``update_en`` is 1, and a pass that
+has started runs to its end. Once a write that clears ``CTRL.update_en`` has
+completed on the AHB, a later read of ``STATUS`` with bit 4 = 1 guarantees that
+no pass is running in any lane and that none will start. A pass skipped while
+``update_en`` was 0 is not run later.
+
+LFSR
+----
+
+The update engine steps the LFSR, and software can read and write it at any
+time. With ``update_en`` = 0 and ``STATUS.update_idle`` = 1 a read or write is
+exact. Otherwise a read returns the value after some step, and a write takes
+effect between two steps, and which step is free.
+
+Rate tables and temperature grid
+--------------------------------
+
+Each rate table serves the rate server's lookups first and software second. A
+software access waits for a cycle without a lookup in that table. A software
+write is used by every lookup made after it, and a lookup in the same or an
+earlier cycle reads the old entry. The two halves of an entry are two writes,
+so a lookup between them reads one new and one old half. To change the tables
+without such mixtures, write them with ``update_en`` = 0 and
+``STATUS.update_idle`` = 1.
+
+A write to ``TEMP[i]`` is used by every lookup after it. Within one pass some
+zones can therefore use the old and some the new temperature.
+
+Credit links
+------------
+
+Requests from several lanes in the same cycle are all queued, and the
+round-robin order decides only the order of the lookups. After ``rst_n`` both
+ends start empty, with two credits in each lane. The top and the lanes can leave
+reset one cycle apart, which does not matter, because no lane sends a request
+before it is enabled.
+
+Parameters and commit
+---------------------
+
+A lane loads the active copies of its parameters from its staging registers at
+its commit point if it has received a ``frame_commit`` since its last commit
+point, when it reloads after an early ``sof`` with a ``frame_commit`` pending,
+and when it is enabled. A staging write that has completed before that moment
+is included, and a later one waits for the next. A lane that receives
+``frame_commit`` while disabled ignores it, and two pulses before one commit
+point act as one.
+
+The top sends ``frame_commit`` in the cycle in which a word with ``sof`` is
+loaded into the PHY register while ``CTRL.commit`` is pending, and the pending
+bit clears in that cycle. A commit requested while no frames run stays pending
+until a frame starts. Writing ``commit`` again while it is pending has no
+effect.
+
+Sticky flags
+------------
+
+In the top's and the lanes' ``STATUS``, a flag set by its event in the same
+cycle as a write of 1 clears it stays set. Writing 0 to a flag has no effect.
+
+Register bridge and resets
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - Access while the ``hclk`` half sees the core in reset (from the moment
+       ``rst_n`` falls until the second ``hclk`` edge after it rises)
+     - ERROR
+   * - Access in flight when ``rst_n`` asserts
+     - ERROR. A write may or may not have taken effect.
+   * - First access after the ``hclk`` half sees the core leave reset
+     - Carried out normally
+   * - ``hresetn`` asserts during an access
+     - The AHB side abandons it. If it had reached the core half, it is
+       carried out there and the answer is discarded.
+   * - First access after the AHB domain leaves reset
+     - Carried out normally, held in wait states until the core half has
+       finished any access abandoned by the reset
+   * - Address phase while ``hresetn`` is low or in the two ``hclk`` cycles
+       after it rises
+     - Ignored, see `Transfers`_
+   * - Both resets together
+     - Each side as above. After both, the next access is carried out
+       normally.
+
+The minimum length of each reset, and what else each reset does, are given in
+the Banjo-OAC specification, section Resets.
+
+
+Frame errors
+============
+
+Each lane checks its own pixel stream. The cases below apply to one lane, and
+the codes of the pixels accepted before an error still come out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 12 26
+
+   * - Case
+     - Lane action
+     - Flag
+     - At the ports
+   * - Short line, ``pix_eol`` on pixel k < 960
+     - Pads the line with 960 - k copies of pixel k
+     - ``line_err``
+     - ``pix_ready`` = 0 for the 960 - k cycles after the ``eol`` pixel. The
+       line gives 960 codes with ``out_eol`` on the last.
+   * - Long line, pixel 960 without ``pix_eol``
+     - Ends the line after pixel 960. Discards the following pixels up to and
+       including the next ``eol``. A ``sof`` pixel ends the discard and is
+       handled as a ``sof``.
+     - ``line_err``
+     - The extra pixels are accepted and give no codes
+   * - Missing ``sof``, a pixel without ``sof`` when a frame is expected
+     - Discards pixels until a ``sof`` pixel
+     - ``sof_err``, except before the first ``sof`` after reset or enable
+     - The pixels are accepted and give no codes
+   * - Early ``sof``, a ``sof`` pixel inside a frame
+     - Takes and holds the pixel and aborts the frame. Runs the passes of the
+       zone rows completed before it, skips the pass of the zone row in
+       progress, reloads rows 0 and 1 and takes the held pixel as the first of
+       the new frame.
+     - ``sof_err``
+     - ``pix_ready`` = 0 from the next cycle until the reload is done. The
+       aborted line gives no ``out_eol``.
+   * - Neighbor's word missing when the interpolator needs it
+     - Uses its own edge zone
+     - ``edge_miss``
+     - None
+   * - Neighbors' words of rows 0 and 1 missing before a frame
+     - Waits at most 2,048 cycles after its own rows are ready, then uses its
+       own edge zones
+     - ``edge_miss``
+     - ``pix_ready`` rises
+
+A frame is expected after the 960th pixel of a frame's last line, after the
+lane is enabled, and after the discarded excess of a long last line. A lane
+that was reset is disabled until software enables it.
+
+At the top, the four code streams meet in the alignment FIFOs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Case
+     - Flag
+     - Outcome
+   * - One lane's pixels arrive s <= SKEW_LIMIT cycles after the others'
+     - None
+     - Every word leaves s cycles later
+   * - A FIFO head has waited more than SKEW_LIMIT cycles
+     - ``skew_err``
+     - Drop state until all four heads show ``sof``
+   * - Present heads carry different ``sof`` or ``eol`` markers
+     - ``align_err``
+     - Drop state until all four heads show ``sof``
+
+SKEW_LIMIT and the drop state are defined in the Banjo-OAC specification,
+section Lane alignment. A short or long line, a missing or an early ``sof`` in
+one lane usually shifts that lane against the others and ends in one of these
+two cases. The block recovers once the sources start a frame in all four lanes
+in step.

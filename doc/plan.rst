@@ -1,0 +1,1222 @@
+=======================
+Banjo-OAC specification
+=======================
+
+Banjo-OAC compensates the aging of a tandem OLED panel and drives the panel's
+source-driver link. The panel has 3840 x 1080 pixels, and every subpixel stacks
+two emitting units, A and B, that lose efficiency at different rates. For every
+pixel you give the block three linear target luminances, one per color, and it
+returns for each the 10-bit drive code whose light meets the target at the
+panel's present state of aging. The block also tracks that aging. It sums the
+drive of every zone over a frame and lowers the zone's efficiency states by
+rates that depend on the zone's temperature and mean current.
+
+The block is built in IHP SG13G2 and runs at 137 MHz. Its top level,
+``banjo_oac``, holds four copies of one hardened partition, ``oac_lane``
+(instances ``u_lane0`` to ``u_lane3`` from west to east). Each lane owns a
+column quarter of the panel, 960 pixels of every line, and takes one pixel per
+cycle, so the block takes four pixels per cycle. The top holds the AHB-Lite
+registers, the temperature grid, a rate server shared by the lanes, and the
+120-bit path into the PHY, ``sd_link_tx``, a hard macro supplied from outside
+the project.
+
+The ports and registers are specified in the Banjo-OAC interface
+specification. This document gives the function, the arithmetic, the schedule
+and the physical plan.
+
+
+The design
+==========
+
+Zones and states
+----------------
+
+The panel is divided into zones of 64 x 64 pixels, 60 zone columns by 17 zone
+rows. The last zone row holds 56 pixel rows. A lane covers 15 zone columns, so
+it owns 255 zones. For every zone and color, each unit has a fast decay state f
+and a slow decay state s, and its aged efficiency is
+
+::
+
+    e = w*f + (1 - w)*s
+
+where w is a per-color weight. Each unit's efficiency also droops with current
+as eta*(1 - k*I), so the light at drive current I is
+
+::
+
+    L(I) = A*I - B*I^2
+    A = etaA*eA + etaB*eB
+    B = etaA*kA*eA + etaB*kB*eB
+
+A and B are computed once per zone row and color, then interpolated between
+the four nearest zone centers for each pixel. For each color the solver starts
+from I0 = Lt/A and applies ``NEWTON_ITERS`` Newton steps to L(I) = Lt. The
+result is rounded and clamped to a 10-bit drive code.
+
+Once per frame every state decays by a rate looked up from the zone's
+temperature and its mean drive code, s <- s - round(s*r*2^-E). The rounding is
+stochastic, driven by a per-lane LFSR, so that rates far below one state LSB
+still age the panel on average. A zone row is updated as soon as its current
+sums are complete, during the next zone row.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Job
+   * - ``lane_input``
+     - Input register, pixel and zone position counters, ``sof`` and ``eol``
+       checks, ``pix_ready``
+   * - ``lane_interp``
+     - Bilinear interpolation of A and B for three colors, and the stores of
+       the neighbors' edge zones
+   * - ``lane_newton`` (x3)
+     - Initial estimate and ``NEWTON_ITERS`` Newton steps, one pixel per cycle
+   * - ``lane_accum``
+     - Zone current sums per color, kept per 64-pixel line segment in
+       registers and added into the row buffer once per segment
+   * - ``lane_update``
+     - A and B rows for the interpolator, edge words to the neighbors, and the
+       update passes that read states, request rates and write states back
+   * - ``lane_cfg``
+     - Lane registers and the software window into the lane's memories
+
+Each lane holds its zone states in three SRAMs, one per color, and its A and B
+rows and current sums in a fourth, the row buffer.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Job
+   * - ``oac_ahb_slave``
+     - AHB-Lite slave on ``hclk``
+   * - ``oac_reg_bridge``
+     - One register transfer at a time from ``hclk`` to ``clk`` by a toggle
+       handshake, with wait states until it completes
+   * - ``oac_regs``
+     - Core-domain registers, the temperature grid and the ``cfg_`` links to
+       the lanes
+   * - ``oac_rate_server``
+     - Three rate tables, one per color, answering the four lanes' credit
+       links round-robin and in order per lane
+   * - ``oac_phy_path``
+     - One capture register per lane near the PHY, four alignment FIFOs and
+       the 121-bit PHY register
+   * - ``sd_link_tx``
+     - The PHY, a black box with project-written abstract, timing views and
+       behavioral model
+
+The block holds 19 SRAMs, 16 in the lanes and 3 at the top. Software reaches
+every one of them through the register bridge, which is how the aging states
+are saved and restored across power cycles.
+
+
+Number formats
+==============
+
+Every quantity is an unsigned integer code unless the formula marks it signed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 8 42
+
+   * - Quantity
+     - Symbol
+     - Bits
+     - Value
+   * - Target luminance, per pixel and color
+     - Lt
+     - 12
+     - Lt/4096, linear
+   * - Decay state, per zone, color and unit
+     - fA, sA, fB, sB
+     - 16
+     - value/65536 (0xFFFF is a new panel)
+   * - Fast weight, per color
+     - w
+     - 8
+     - w/256
+   * - Nominal efficiency of units A and B, per color
+     - etaA, etaB
+     - 10
+     - value/512
+   * - Current droop of units A and B, per color
+     - kA, kB
+     - 8
+     - value/256
+   * - Decay exponent, per color
+     - E
+     - 5
+     - 0 to 31
+   * - Decay rate, per state
+     - r
+     - 12
+     - fraction of the state lost per frame, r*2^-E
+   * - Zone A
+     - A10
+     - 10
+     - A/512 (Q1.9)
+   * - Zone B
+     - B10
+     - 10
+     - B/1024 (Q0.10)
+   * - Pixel A, after interpolation
+     - A14
+     - 14
+     - A/8192 (Q1.13)
+   * - Pixel B, after interpolation
+     - B14
+     - 14
+     - B/16384 (Q0.14)
+   * - Drive current
+     - I16
+     - 16
+     - I/65536, full scale 1.0
+   * - Drive code
+     - code
+     - 10
+     - 0 to 1023, about 1024*I
+
+
+Arithmetic
+==========
+
+The arithmetic below is exact integer arithmetic and is bit-exact. The
+reference model and the RTL must agree on every code, sum, bin and state. A
+right shift ``>>`` rounds toward minus infinity, also on signed values, and no
+intermediate result may wrap, so every register must be wide enough for the
+range of its operands.
+
+Zone A and B
+------------
+
+For each zone and color, ``lane_update`` computes A10 and B10 from the four
+states and the color's parameters:
+
+::
+
+    eA   = (w*fA + (256 - w)*sA) >> 8
+    eB   = (w*fB + (256 - w)*sB) >> 8
+    sumA = etaA*eA + etaB*eB
+    sumB = etaA*kA*eA + etaB*kB*eB
+    A10  = min(1023, (sumA + 2^15) >> 16)
+    B10  = min(1023, (sumB + 2^22) >> 23)
+
+Interpolation
+-------------
+
+A pixel at lane column x (0 to 959) on frame line y (0 to H-1) lies in zone
+column zx = x >> 6 and zone row zy = y >> 6, at offsets xo = x & 63 and
+yo = y & 63. Zone centers lie between offsets 31 and 32, so the pixel is
+interpolated between the two zone columns cL, cR and the two zone rows rT, rB
+whose centers surround it, with weights fx and fy out of 64:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Offset
+     - Near zones
+     - Far zones
+     - Weight
+   * - xo < 32
+     - cR = zx
+     - cL = zx - 1
+     - fx = xo + 32
+   * - xo >= 32
+     - cL = zx
+     - cR = zx + 1
+     - fx = xo - 32
+   * - yo < 32
+     - rB = zy
+     - rT = zy - 1
+     - fy = yo + 32
+   * - yo >= 32
+     - rT = zy
+     - rB = zy + 1
+     - fy = yo - 32
+
+Zone row -1 is read as row 0, and zone row n (one past the last) as row n-1.
+Zone column -1 is the west neighbor's zone 14 when ``lane_id`` > 0, else the
+lane's own zone 0. Zone column 15 is the east neighbor's zone 0 when
+``lane_id`` < 3, else the lane's own zone 14. The neighbor's word is the edge
+word that it sent for that zone row (see `Row schedule`_).
+
+Each of the six 10-bit fields v of the efficiency word (A10 and B10 of three
+colors) is interpolated as
+
+::
+
+    tT  = (64 - fx)*v(rT, cL) + fx*v(rT, cR)
+    tB  = (64 - fx)*v(rB, cL) + fx*v(rB, cR)
+    v14 = ((64 - fy)*tT + fy*tB + 128) >> 8
+
+which gives A14 from the A10 fields and B14 from the B10 fields.
+
+Solver
+------
+
+``lane_newton`` solves A*I - B*I^2 = Lt for each pixel and color from Lt, A14
+and B14. Reciprocals use a seed table and one Newton-Raphson refinement, so the
+solver holds no divider. For a nonzero 16-bit x:
+
+::
+
+    RECIP(x):
+        n   = number of leading zeros of x in 16 bits      (0 to 15)
+        m   = (x << n) mod 2^16                            (2^15 <= m < 2^16)
+        idx = m[14:9]
+        S   = SEED[idx]
+        t17 = (m*S) >> 15
+        u   = 2^17 - t17
+        y1  = (S*u) >> 16
+        return (y1, n)                                     (1/x is about y1 * 2^(n-31))
+
+    SEED[idx] = round(2^23 / (129 + 2*idx)),  rounded half up, idx = 0 to 63
+              (SEED[0] = 65028, SEED[63] = 32897)
+
+The initial estimate and the Newton steps are:
+
+::
+
+    sat = (2*Lt >= A14)                                    (also covers A14 = 0)
+    if not sat:
+        (y1, n) = RECIP(A14)
+        I16 = (Lt*y1 << n) >> 14
+        sat = (I16 >= 2^16)
+
+    repeat NEWTON_ITERS times, while not sat:
+        BI  = (B14*I16) >> 14
+        BI2 = (BI*I16) >> 16
+        AI  = (A14*I16) >> 13
+        D   = (A14 << 3) - 2*BI                            (signed)
+        P   = (Lt << 4) + BI2 - AI                         (signed)
+        if D <= 1:
+            sat = 1
+        else:
+            (y1, n) = RECIP(D >> 1)
+            delta = (P*y1 << n) >> 16                      (signed, toward minus infinity)
+            Inew  = I16 + delta
+            if Inew >= 2^16: sat = 1
+            if Inew < 0:     Inew = 0
+            I16 = Inew
+
+    code = 1023                        if sat
+           min(1023, (I16 + 32) >> 6)  otherwise
+
+The solver saturates to code 1023 whenever the initial estimate or an iterate
+reaches full scale, or the slope D is zero or negative. This is a design
+decision. Without it, a white pixel of a strongly aged zone would wrap to
+black, as the first case below shows (Banjo-OAC design review, R13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Inputs
+     - A14, B14
+     - Lt
+     - Code
+   * - New panel, half luminance
+     - 8192, 0
+     - 2048
+     - 512
+   * - Aged zone, A = 0.5, B = 0.15, white
+     - 4096, 2458
+     - 4095
+     - 1023 (saturated by the initial estimate)
+
+Zone current sums and bins
+--------------------------
+
+``lane_accum`` sums code[9:1] of every pixel of a zone, per color, into 21
+bits. A full zone at code 1023 gives 4096 x 511 = 2,093,056, which fits 21 bits
+(2,097,152). The sums are kept per 64-pixel line segment in registers. At the
+end of each segment, the row-buffer accumulator word of that zone column is
+read, the segment sums are added and the word is written back. On the first
+line of a zone row (yo = 0) the segment sums are written without a read, so
+sums left over by a reset or an aborted frame are never used.
+
+On the last line of a zone row the final sums are not written back. Instead
+the three 4-bit current bins of the zone are computed and placed in the bin
+store (15 words of 12 bits) for the update engine. The bin is the top four bits
+of the zone's mean code[9:1]. The last zone row holds 3,584 pixels, so its sum
+is scaled by 64/56:
+
+::
+
+    bin = sum >> 17                              (zone rows 0 to n-2)
+    bin = min(15, (8*sum) / (7*2^17))            (zone row n-1, integer division)
+
+State update
+------------
+
+The update pass of zone row z starts when the sums of that zone row are
+complete. For the last zone row that is after the frame's last pixel. The pass
+runs only if the lane's registered ``update_en`` is 1 when it starts. Otherwise
+it is skipped entirely, with no rate requests and no LFSR steps. A pass that
+has started always runs to its end.
+
+For zone columns c = 0 to 14, and within each for the colors red, green and
+blue, the pass reads the state word, sends a rate request with the zone row,
+zone column, color and current bin, and on the response updates the four
+states in the order fA, sA, fB, sB:
+
+::
+
+    L     = next LFSR value                      (step first, then use the new value)
+    p     = q*r                                  (q the state, r its rate, 28 bits)
+    rnd   = L mod 2^E
+    dec   = (p + rnd) >> E
+    q_new = max(0, q - dec)
+
+The word is then written back. The LFSR is consumed in exactly this order of
+zone column, color and state, 180 steps per pass, however the pass is
+pipelined.
+
+The LFSR is a 32-bit Galois register:
+
+::
+
+    next = (L >> 1) ^ (L[0] ? 32'h80200003 : 32'h0)
+    reset value = 32'h1D872B41 ^ lane_id         (lane_id in bits 1:0)
+
+Software can read and write it through the lane's configuration window, and
+saves and restores it with the states. This is a design decision. An LFSR that
+restarts from its reset value at every power cycle replays the same rounding
+sequence, so states whose rounding never reaches a decrement would never age
+(Banjo-OAC design review, R15). A write of 0 stores 1, because 0 is the
+register's only fixed point.
+
+Rate lookup
+-----------
+
+The rate server maps the request of lane l for zone row z and zone column c to
+a cell of the temperature grid, 12 x 5 cells of 5 zone columns by 4 zone rows:
+
+::
+
+    grid_col = (15*l + c) / 5                    (0 to 11)
+    grid_row = z / 4                             (0 to 4)
+    cell     = 12*grid_row + grid_col            (0 to 59)
+    tb       = T[7:4]                            (T the cell's 8-bit temperature)
+    entry    = 16*tb + bin                       (0 to 255)
+
+It reads that entry of the requesting color's table and returns the four rates
+of the entry. A temperature or rate written by software is used from the next
+lookup on.
+
+
+Frames
+======
+
+Frame geometry
+--------------
+
+Every line holds 960 pixels per lane. You set the number of zone rows n in the
+lane register ``ZONE_ROWS`` (3 to 17, 17 for the panel). A frame holds
+H = 64*(n-1) + 56 lines, 1080 at n = 17. The last zone row always holds 56
+lines. Short frames (n = 3, H = 184) serve simulation and behave in every other
+respect like full ones.
+
+Row schedule
+------------
+
+The row buffer holds three row slots of 15 efficiency words each. At any time
+the interpolator uses at most two of them. The upper half of zone row z uses
+rows z-1 and z, the lower half rows z and z+1, with the clamping above, so
+the third slot is free to be filled ahead. In normal operation no pixel ever
+waits for a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - When
+     - Engine work
+   * - Upper half of zone row 0
+     - Nothing (row 1 is already loaded)
+   * - Upper half of zone row z, 1 <= z <= n-2
+     - Compute A and B of row z+1 into the free slot and send its edge words.
+       Run the update pass of row z-1. The order of the two is free, but both
+       finish within the half zone row.
+   * - Upper half of zone row n-1
+     - Run the update pass of row n-2
+   * - Commit point, first pixel of line 64*(n-1) + 32 (H - 24)
+     - Apply pending parameters, then compute rows 0 and 1 of the next frame
+       into the two free slots and send their edge words
+   * - After the frame's last pixel
+     - Run the update pass of row n-1
+
+When a lane computes a row, it sends the efficiency word of its zone 0 to the
+west neighbor and that of its zone 14 to the east neighbor, both tagged with the
+zone row. Every lane keeps the last three words that it received from each
+neighbor, each with its row tag. A newly received word replaces the oldest of
+the three. The interpolator looks a word up by its row tag. This keeps the row
+that the lower half of the last zone row still needs while rows 0 and 1 of the
+next frame arrive.
+
+The engine has ample time. A half zone row lasts at least 32 x 960 = 30,720
+cycles. Computing a row takes 45 state reads and 15 row-buffer writes, and a
+pass takes 45 state reads, 45 rate requests and 45 writes. With two credits a
+lane has a request in flight for every half round trip of the rate link, so a
+pass takes a few hundred cycles.
+
+Commit point and parameters
+---------------------------
+
+The lane's parameter registers (``W``, ``ETA``, ``K``, ``EXP`` of each color and
+``ZONE_ROWS``) are staging registers. Their active copies are loaded from the
+staging registers at the lane's commit point, if a ``frame_commit`` pulse has
+arrived since the last one, and whenever the lane is enabled. The top sends
+``frame_commit`` to all lanes together when it loads a word with ``sof`` into
+the PHY register while software's commit request is pending. Lanes that run in step
+therefore change parameters in the same frame, and rows 0 and 1 of that frame
+already use the new values. A pending ``frame_commit`` is also applied when a
+lane reloads rows 0 and 1 after an early ``sof``.
+
+A new ``ZONE_ROWS`` value takes effect with the next frame. The current frame
+ends with its own n.
+
+Consistency rule
+----------------
+
+Every pixel of frame N+1 uses A and B computed from the states as they stand
+after all of frame N's update passes, and from the parameters in force for
+frame N+1. The update pass of the last zone row of frame N runs after the
+commit point, so it uses the decay exponents committed there. The other passes
+of frame N use frame N's parameters.
+
+The rule needs n >= 3. Rows 0 and 1 of frame N+1 are computed at the commit
+point of frame N, before the pass of row n-1 runs, so their states must be
+final by then. That holds only if row n-1 is neither row 0 nor row 1. The pass
+of row 1 then runs in the upper half of row 2, before the commit point.
+
+Starting the lanes
+------------------
+
+Each lane has an enable bit, cleared by reset. While it is 0, ``pix_ready`` is
+0 and nothing runs in the lane. Setting it applies the staging parameters, loads
+rows 0 and 1 from the states and sends their edge words. The lane then waits for
+the neighbors' edge words of rows 0 and 1 and raises ``pix_ready``. A lane needs
+at most 1,000 cycles to have its own rows 0 and 1 ready and their edge words
+sent, counted from the enable or from an early ``sof``, including any update
+pass that it must finish first.
+
+The enable bit is a design decision. A lane that started by itself after reset
+would load rows 0 and 1 before software could restore the states or write the
+parameters, so the first frame after power-up would be wrong (Banjo-OAC design
+review, R16). You restore the states and the LFSR and write the parameters
+first, then set the enable bits of all four lanes with one broadcast write. The sequence is given in the Banjo-OAC integration notes.
+
+Clearing the enable bit stops the lane at once. ``pix_ready`` falls, pixels
+already accepted drain to the output, a pass that has started runs to its end
+and no further pass starts.
+
+Minimum vertical blanking
+-------------------------
+
+The sources must leave at least 2 lines (1,920 cycles) without pixels between
+the last pixel of a frame and the ``sof`` pixel of the next. In normal
+operation rows 0 and 1 are loaded at the commit point, long before the frame
+ends, so a ``sof`` is never held. The blanking matters after an enable or a
+restart: 1,920 cycles exceed the 1,000 cycles that a lane needs to load rows 0
+and 1, so a lane that starts loading by the end of the previous frame's last
+line is ready for the next ``sof``. The blanking also lets the alignment FIFOs
+drain after an alignment error (see `Lane alignment`_).
+
+
+Pipeline and latency
+====================
+
+Latency is counted from the cycle in which a pixel is accepted at a top-level
+``pixN_`` port (``pixN_valid`` and ``pixN_ready`` both high) to the cycle in
+which its code is on the PHY's data pins with ``valid``. The PHY captures it at
+the clock edge that ends that cycle. A pixel accepted in cycle c appears at the
+lane's ``out_`` port in cycle c + 19 and at the PHY in cycle c + 22 (at
+``NEWTON_ITERS`` = 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Cycles at 1
+     - Cycles at 2
+   * - Input register and position
+     - 2
+     - 2
+   * - Interpolation
+     - 3
+     - 3
+   * - Initial estimate I0 = Lt/A
+     - 5
+     - 5
+   * - Newton steps, 7 cycles each (one multiply per stage)
+     - 7
+     - 14
+   * - Rounding and clamp
+     - 1
+     - 1
+   * - Lane output register
+     - 1
+     - 1
+   * - Capture register near the PHY
+     - 1
+     - 1
+   * - Alignment FIFO
+     - 1
+     - 1
+   * - PHY register
+     - 1
+     - 1
+   * - **Total**
+     - **22**
+     - **29**
+
+The limit is 32 cycles, set by the source driver's line timing. The total is
+15 + 7*NEWTON_ITERS, so ``NEWTON_ITERS`` can be 1 or 2 and never 3 (36 cycles).
+
+``lane_newton`` has a fixed latency of 5 + 7*NEWTON_ITERS + 1 cycles (13 at 1)
+from ``in_valid`` to ``out_valid``, takes one pixel per cycle and never stalls.
+Its ports are ``clk``, ``rst_n``, ``scan_en``, ``in_valid``, ``in_target[11:0]``,
+``in_a[13:0]``, ``in_b[13:0]``, ``out_valid`` and ``out_code[9:0]``. The lane
+carries ``sof`` and ``eol`` beside the three solvers in a delay line of the same
+length. Each solver stage has a clock gate enabled by that stage's own valid
+bit, so the last pixels of a line drain when input stops. The valid pipeline
+itself is never gated.
+
+Lane alignment
+--------------
+
+One PHY word carries all four lanes, so the top emits a word only when the head
+of every alignment FIFO holds a code and all four heads carry the same ``sof``
+and ``eol`` markers. A head that waits for the others adds its wait to the
+latency, so the wait is bounded:
+
+::
+
+    SKEW_LIMIT = 32 - (15 + 7*NEWTON_ITERS)      (10 at 1, 3 at 2)
+
+If the pixels of one lane reach its ``pix`` port s cycles after the same pixels
+of the other lanes, every word leaves s cycles later, with a latency of 22 + s
+(at ``NEWTON_ITERS`` = 1). Up to s = SKEW_LIMIT this is normal operation. When
+a head has waited more than SKEW_LIMIT cycles, the top sets the sticky
+``skew_err`` and drops that head instead of emitting it. When present heads
+carry different markers, it sets the sticky ``align_err``. After either error
+the path is in its drop state:
+
+* every cycle, every present head without ``sof`` is dropped,
+* a head with ``sof`` is kept, unless its FIFO is full when a new code arrives,
+  in which case that head is dropped,
+* when all four heads are present and carry ``sof``, aligned output resumes with
+  that word.
+
+Each FIFO holds 16 codes with their markers. In aligned operation a FIFO never
+holds more than SKEW_LIMIT + 1 codes, because a head that waits longer is
+dropped, so 16 entries leave room for the cycles that the error takes to act.
+
+
+Memories and word maps
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_state_r``, ``u_state_g``, ``u_state_b`` (each lane)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Zone states, one 64-bit word per zone, zone index 15*zone_row +
+       zone_col (0 to 254, word 255 unused)
+   * - ``u_rowbuf`` (each lane)
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - Three row slots and the current sums
+   * - ``u_rate_r``, ``u_rate_g``, ``u_rate_b`` (top)
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - Rate tables, 16 temperature bins by 16 current bins, entry 16*tb + bin
+
+A reset clears no memory contents. The rate tables hold unknown values after
+power-up until software writes them.
+
+Word maps
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Word
+     - Bits
+   * - State word (64)
+     - [15:0] fA, [31:16] sA, [47:32] fB, [63:48] sB
+   * - Efficiency word (60), in the row buffer and on the edge links
+     - [9:0] A10 red, [19:10] B10 red, [29:20] A10 green, [39:30] B10 green,
+       [49:40] A10 blue, [59:50] B10 blue. Bits [63:60] are 0 in the row
+       buffer.
+   * - Accumulator word (64)
+     - [20:0] red sum, [41:21] green sum, [62:42] blue sum, [63] 0
+   * - Rate entry (48)
+     - [11:0] r of fA, [23:12] r of sA, [35:24] r of fB, [47:36] r of sB
+   * - Bin store word (12), one per zone column
+     - [3:0] red, [7:4] green, [11:8] blue
+   * - Code word of one lane (30)
+     - [9:0] red, [19:10] green, [29:20] blue
+   * - PHY word (120)
+     - lane n in bits [30n+29:30n], lane 0 in [29:0] and lane 3 in [119:90]
+
+.. list-table:: Row buffer map
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Words
+     - Contents
+   * - 0 to 14, 15 to 29, 30 to 44
+     - Row slots 0, 1 and 2, word = slot base + zone column
+   * - 45 to 59
+     - Accumulator words of zone columns 0 to 14
+   * - 60 to 63
+     - Spare, never used by the lane
+
+Which slot holds which zone row is the lane's own choice and is not visible
+except through software reads of the row buffer.
+
+SRAM wrappers
+-------------
+
+The macros are used only through the wrappers ``oac_sram_256x64``,
+``oac_sram_64x64`` and ``oac_sram_256x48``, each with the macro as instance
+``u_macro``. Their ports are ``clk``, ``mem_enable``, ``write_enable``,
+``read_enable``, ``address``, ``write_data``, ``write_mask`` and ``read_data``.
+A ``write_mask`` bit of 1 writes that bit, so software writes one 32-bit half of
+a word without touching the other. A request presented from a register in
+cycle k is sampled by the macro at the end of cycle k, and ``read_data`` is
+valid in cycle k + 2. The wrapper registers the macro's data output in
+``read_data`` beside the pins, with no logic in between, because the macros'
+clock-to-output leaves little of the period (see `Timing budgets`_). The
+macros' delay input is tied to 1 and their BIST ports are tied off.
+
+
+Clocks, modes and resets
+========================
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Frequency
+     - Logic
+   * - ``clk``
+     - 137 MHz (7.299 ns)
+     - Everything on the pixel, lane, rate and PHY paths, and the core half of
+       the register bridge
+   * - ``hclk``
+     - 100 MHz (10 ns)
+     - The AHB slave, the ``hclk`` half of the bridge and the ``irq`` register.
+       Asynchronous to ``clk``.
+
+The block has two modes. In ``func`` both clocks run at their own frequency.
+In ``shift`` both run at 25 MHz, with ``scan_en`` = 1 and ``test_mode`` = 1.
+There is no divided or generated clock.
+
+Clock gates use one wrapper, ``oac_clock_gate``, around sg13g2_slgcp_1, whose
+scan enable is tied to ``scan_en``. They gate each solver stage, the update
+engine, the accumulators, the rate server and the register banks.
+Synchronizers use ``oac_sync`` (two flops per bit, reset to 0) and reset
+synchronizers ``oac_reset_sync`` (two flops). With ``test_mode`` = 1 a reset
+synchronizer passes its input straight through, so scan controls the resets.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Corners
+     - Setup at the slow corner (1.08 V, 125 C) with 5% OCV, hold at the slow
+       and fast corners
+   * - Clock uncertainty
+     - 0.2 ns for setup, 50 ps for hold
+   * - Pixel ports (``pixN_``)
+     - 3.3 ns input and output delay on ``clk``
+   * - AHB-Lite ports and ``irq``
+     - 4.5 ns input and 4.0 ns output delay on ``hclk``
+   * - Scan shift, every port
+     - 25% of the 40 ns shift period for input and output delay
+   * - PHY data pins
+     - The PHY view's setup of 1.2 ns and hold of 0.25 ns, at both corners †
+
+Figures marked † rest on the PHY's written views (see `Power`_ and the
+Banjo-OAC integration notes).
+
+Several margins follow from these targets:
+
+* A pixel input leaves 7.299 - 0.2 - 3.3 = 3.8 ns for the top's wire and the
+  lane's input register, so ``pix_`` ports go straight to the lane and are
+  registered there.
+* The SRAMs' clock-to-output is 5.15 to 5.40 ns at the slow corner. A read
+  leaves 7.299 - 0.2 - 5.40 = 1.70 ns, and 1.43 ns after the 5% derate, for the
+  wire to the capture register and its setup. Read data is therefore
+  registered beside the pins, and a rate table may stand far from the server
+  because its data then travels in a cycle of its own.
+* The PHY's clock pin has 0.5 ns of insertion. The top's clock tree balances
+  the PHY register against the PHY's internal clock, the pin arrival plus
+  0.5 ns, so the register-to-pin path has 7.299 - 0.2 - 1.2 = 5.9 ns for setup
+  and needs at least 0.25 + 0.05 = 0.3 ns for hold at the fast corner †.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 33 33
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+   * - ``rst_n``
+     - Core (``clk``)
+     - Synchronous, on the second ``clk`` edge after ``rst_n`` falls
+     - Synchronous, on the second ``clk`` edge after ``rst_n`` rises
+   * - ``hresetn``
+     - AHB (``hclk``)
+     - Asynchronous
+     - Synchronous, on the second ``hclk`` edge after ``hresetn`` rises
+
+Both resets are active low. ``rst_n`` is sampled by a two-flop
+``oac_reset_sync`` without asynchronous clear, and its output drives the
+asynchronous reset pins of the core flops, so both of its edges are timed
+paths (recovery and removal). The top and each lane synchronize ``rst_n``
+themselves, so their release can differ by one ``clk`` cycle. Nothing depends
+on this, because no lane starts before software enables it. The ``hclk`` half
+of the bridge sees the core reset through a third synchronizer, on ``hclk``,
+that asserts asynchronously and releases after two ``hclk`` edges. The core
+half never sees ``hresetn``.
+
+The synchronous assertion of the core reset is a design decision. With an
+asynchronous assertion, the registers that drive the SRAM pins could change in
+the middle of a cycle and corrupt a state write in progress (Banjo-OAC design
+review, R14). Asserted on a clock edge, they change only inside timed paths.
+The SRAM enables are registers cleared by that reset, so no access can start at
+the edge at which the reset takes effect, and every state word holds either its
+value before its update or after it.
+
+What ``rst_n`` alone does:
+
+* Every core register takes its reset value. Lane enables, ``update_en``, a
+  pending commit, the lanes' and the top's sticky flags, ``IRQ_EN`` and the
+  credit counts are cleared, and each LFSR takes its reset value.
+* Pixels in the pipeline, codes in the alignment FIFOs, queued rate requests and
+  responses, and edge words are lost. ``pix_ready``, ``out_valid`` and the PHY's
+  ``valid`` are 0.
+* SRAM contents are kept. An update pass that was running stops between two
+  word writes.
+* The AHB slave keeps running. It ends every access to the block with an ERROR
+  response while it sees the core in reset, including an access in flight when
+  ``rst_n`` asserts. ``irq`` falls once the cleared flags have crossed to
+  ``hclk``.
+
+What ``hresetn`` alone does:
+
+* The AHB slave, the ``hclk`` half of the bridge and the ``irq`` register are
+  reset. An AHB transfer in progress is abandoned.
+* The core half completes any access that it has already been given, including
+  a write to a lane, and discards the answer. Pixel processing, the update
+  engine and the PHY path go on undisturbed.
+* On leaving reset, the ``hclk`` half resumes the handshake from the core half's
+  state and holds the next access in wait states until the core half is idle.
+
+Minimum lengths, with both clocks running:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``hclk`` cycles
+     - ``rst_n`` is sampled, so it must span two ``clk`` edges to be seen at
+       all. 16 cycles hold every core register in reset for at least 15
+       cycles, allowing for the lanes' one-cycle skew, which covers the
+       bridge's two-flop crossings in both directions with margin. The 4
+       ``hclk`` cycles keep the ``hclk`` half's view of the core reset
+       asserted for at least 6 ``hclk`` cycles, enough to end an access in
+       flight with its two-cycle ERROR response and restart the handshake.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - Twice the synchronizer's depth, so that every ``hclk`` register sees the
+       reset for at least two edges whatever its phase
+
+A reset shorter than its minimum leaves the block in an undefined state.
+
+Scan
+----
+
+Flip-flops become mux-D scan flops after floorplanning and are stitched by
+location after global placement. Each lane has four chains on ``scan_in[3:0]``
+and ``scan_out[3:0]``. At the top, lane n's chains use bits 4n+3 to 4n of
+``scan_in[19:0]`` and ``scan_out[19:0]``, and the top's own four chains use bits
+19 to 16. Every chain stays in one clock domain and never ends on a
+synchronizer's first stage. SRAMs are not in the chains. Until the chains are
+stitched, ``scan_out`` is tied low in the RTL.
+
+
+Special cases
+=============
+
+Frame errors
+------------
+
+A lane never stalls inside a frame. Every line is forced to 960 pixels, a short
+line padded with copies of its last pixel and the excess of a long line
+discarded. A missing ``sof`` makes the lane discard pixels until one comes. An
+early ``sof`` aborts the frame. The lane then completes every update pass whose
+zone row was complete before the ``sof``, skips the pass of the zone row in
+progress and discards its sums, reloads rows 0 and 1, and takes the held
+``sof`` pixel as the first of the new frame. Each case sets a sticky flag in the
+lane. The outcome of each case at the ports is listed in the Banjo-OAC
+interface specification, section Frame errors.
+
+When the interpolator needs a neighbor's word that is missing, which happens
+only after an error, it uses the lane's own edge zone in its place (zone 0 for
+column -1, zone 14 for column 15) and sets the sticky ``edge_miss``. Before a
+frame, the wait for the neighbors' words of rows 0 and 1 is bounded. When the
+lane's own rows 0 and 1 have been ready for 2,048 cycles and a neighbor's word
+is still missing, the lane goes on with its own edge zones for the missing
+rows, sets ``edge_miss`` and raises ``pix_ready``. The 2,048 cycles are about
+twice the 1,000-cycle load time, so a neighbor that started loading up to 1,000
+cycles later still arrives in time.
+
+Both rules are design decisions. A lane that waited without bound for a
+neighbor's row could deadlock all four lanes after a frame error in one of them
+(Banjo-OAC design review, R12).
+
+Once a lane has used its own edge zone, its codes near the lane border differ
+from those that the neighbor's word would give, and the zone sums and states
+follow from those codes. Exact codes resume from the first frame that all four
+lanes start in step with their edge words present, provided the states are the
+same as the model's, for example after software has read them back.
+
+Errors at the top
+-----------------
+
+The PHY path recovers from lane skew and misalignment as described in `Lane
+alignment`_. The AHB slave ends every access that it cannot carry out with an
+ERROR response. The cases are listed in the Banjo-OAC interface specification,
+section ERROR responses.
+
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The figures below are first estimates, to be redone from the first synthesis.
+A lane is sized from its cell count and its four SRAMs:
+
+::
+
+    SRAM area  = 3 * 784.48 * 118.78 + 784.48 * 64.36  =  330,031 um^2
+    cell area  = 18,000 cells * 17 um^2 * 1.2          =  367,200 um^2   (20% for scan, tree, repair)
+    lane area  = (cell area + SRAM area) / 0.56        =  1.245 mm^2
+
+The outline is about 2:1, with the four lanes in a row along the north edge and
+a strip for the top along the south edge. With lane width w, lane height h,
+20 um channels between lanes and between the lanes and the strip, 10 um at the
+west and east ends and a 380 um strip, the outline is 4w + 80 wide and
+h + 400 tall. Setting the width to twice the height with w*h = 1.245 mm^2
+gives w = 884 um and h = 1,408 um, taken as 880 x 1,415 um. The outline is then
+3,600 x 1,815 um, a ratio of 1.98.
+
+The top's own logic and its three rate tables at 56%, and the PHY against the
+south edge with its keep-out on the other three sides, need
+
+::
+
+    (10,000 * 17 * 1.2 + 3 * 596.48 * 118.78) / 0.56 + 430 * 275  =  0.86 mm^2
+
+The strip must be at least 275 um tall for the PHY (260 um) and its 15 um
+keep-out. At 380 um it leaves about 100 um above the keep-out for the PHY path
+and the rate server, and its 1.37 mm^2 holds the top's 0.86 mm^2 with room for
+the buffers on the long wires from the lanes to the PHY.
+
+``NEWTON_ITERS`` is set at the first synthesis to the value (1 or 2) whose lane
+cell count comes nearest 18,000, and the outline is derived again from that
+netlist with the formulas above. Both values keep the latency within its limit.
+
+.. list-table:: Cell counts and outline
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Quantity
+     - First estimate
+     - Measured
+     - Run
+   * - Lane cells at first synthesis
+     - 18,000
+     -
+     -
+   * - NEWTON_ITERS chosen
+     - 1
+     -
+     -
+   * - Lane outline
+     - 880 x 1,415 um
+     -
+     -
+   * - Top outline
+     - 3,600 x 1,815 um
+     -
+     -
+
+The measured values and the run that produced them are entered here after the
+first synthesis. Until then every size in this section is an estimate.
+
+Lane floorplan
+--------------
+
+Partitions route Metal1 to Metal5, whose preferred direction is horizontal,
+and an SRAM blocks Metal1 to Metal4. An SRAM left in its R0 orientation
+(784 um wide) would wall off most of an 880 um lane from north to south. The
+lane's SRAMs are therefore turned a quarter turn into columns 784.48 um tall in
+the southern part of the lane. Their signal pins lie on the south edge of the
+macro in R0, so R90 makes them face east and MXR90 west, with bit 0 at the
+south end of the column in both. Each pin edge faces a logic strip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 20 30
+
+   * - Region, west to east
+     - Width (um)
+     - Orientation
+     - Contents
+   * - ``u_state_r``
+     - 118.78
+     - R90, pins east
+     -
+   * - Logic strip 1
+     - about 230
+     -
+     - State access and update logic for red and green
+   * - ``u_state_g``
+     - 118.78
+     - MXR90, pins west
+     -
+   * - ``u_state_b``
+     - 118.78
+     - R90, pins east
+     - Back to back with ``u_state_g``
+   * - Logic strip 2
+     - about 230
+     -
+     - State access for blue, row-buffer port, accumulators
+   * - ``u_rowbuf``
+     - 64.36
+     - MXR90, pins west
+     -
+
+The SRAM columns take 420.70 um of the 880 um width, which leaves about 459 um
+for the two strips. The northern part of the lane, about 630 um tall, holds the
+pixel datapath from the input registers at the north edge through the
+interpolator to the three solvers. The edge-exchange pins sit on the west and
+east edges beside the interpolator. The pixel pins are on the north edge. The
+rate, configuration, code, frame-control, clock, reset, ``lane_id`` and test
+pins are on the south edge, facing the top's strip. Utilization starts at 56%.
+
+Top floorplan
+-------------
+
+The lanes stand in a row against the north edge, lane 0 in the west, in panel
+column order and all in the same orientation. Channels between the lanes, and
+between the lanes and the strip, are 20 um wide, within the 25 um allowed. The
+top may route up to TopMetal1 and carries power on TopMetal2.
+
+The south strip holds the PHY, centered on the south edge and against it, with
+its data pins facing north and a 15 um keep-out that holds no cells, no core
+grid and no signals but the PHY's own. The PHY path registers sit just north of the
+keep-out. The rate tables stand along the south edge on both sides of the PHY,
+mirrored (MX) so that their pins face north, and the rate server sits near the
+middle of the strip. The AHB slave, the bridge, the registers and the
+temperature grid sit at the west end, next to the AHB pins. A slicing
+arrangement of these regions is enough at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Pins
+     - Edge
+   * - ``pixN_*``
+     - North, above lane n
+   * - AHB-Lite and ``irq``, ``clk``, ``rst_n``, test
+     - West
+   * - ``sd_p``, ``sd_n``
+     - South, under the PHY, untimed
+   * - ``VDDA``
+     - South, beside the PHY
+
+Clocking
+--------
+
+``clk`` enters at the west. The top's clock tree drives the four lanes' clock
+pins on their south edges, the top's own registers and the PHY's clock pin.
+Each lane builds its own tree, and the top balances the lanes' clock pins with
+the insertion delay from the lanes' timing views, so that the registers at both
+ends of every lane link see the clock at the same time within the port-register
+skew limits. The PHY register is balanced against the PHY's internal clock as
+given in `Timing budgets`_. ``hclk`` stays at the west end. Every link between
+partitions is registered at both ends, and every SRAM's read data is registered
+beside its pins.
+
+
+Power
+=====
+
+The core supply is 1.2 V on ``VDD`` and ``VSS``. The static IR drop limit of 3%
+per core rail is shared between the levels, because their drops add. A lane
+may drop 1.5% (18 mV) from its TopMetal1 supply pins to its cells, and the top
+1.5% (18 mV) from the block's supply pins to the lanes' pins and the top's
+cells. Current densities stay within the technology LEF's DC limits.
+
+Lane grid
+---------
+
+A lane has Metal1 rails, horizontal Metal5 straps over its logic and vertical
+TopMetal1 straps, which are its supply pins. Turned a quarter turn, the SRAMs'
+Metal4 supply bars run horizontally, parallel to Metal5, so Metal5 straps
+cannot cross them. The SRAM columns therefore get no Metal5 straps. The
+TopMetal1 straps cross the bars instead and reach them through Metal4 to
+TopMetal1 via stacks, in a macro grid for each column. This also leaves Metal5
+free for signals over the columns (Banjo-OAC design review, R9).
+
+Top grid
+--------
+
+Horizontal TopMetal2 straps cross the whole outline, fed at the west and east
+edges, and land on the lanes' TopMetal1 straps and on the strip's own grid. The
+core grid stops 15 um from the PHY. The PHY's abstract has ``VDD``, ``VSS`` and
+``VDDA`` pins on TopMetal2, joined to the grid and to the ``VDDA`` block pin by
+straps of their own across the keep-out. These straps carry only the PHY's own
+supplies (Banjo-OAC design review, R10).
+
+VDDA
+----
+
+``VDDA`` is the PHY's separate 1.2 V analog supply, drawing 20 mA DC †. It runs
+from its own block pin on the south edge to the PHY's pins. Its drop limit is
+2% from the block pin to the PHY pin, and the top's 1.5% limit holds it to
+18 mV, inside that. The 20 mA returns through ``VSS`` and counts in the top's
+``VSS`` share. The written view gives no current on the PHY's ``VDD``, so none
+is assumed, and every IR figure of the top rests on that †.
+
+The limit sets the ``VDDA`` straps. With TopMetal2 at 0.0145 ohm per square and a
+DC limit of 16 mA per um width (technology LEF):
+
+::
+
+    resistance, block pin to PHY pin  <=  18 mV / 20 mA  =  0.9 ohm   †
+    squares of TopMetal2              <=  0.9 / 0.0145   =  62        †
+    width for 20 mA                   >=  20 / 16        =  1.25 um   †
+
+A strap of length L therefore needs a width of at least L/62, for example
+5 um for a 300 um run.
+
+
+Port budgets of the lane
+========================
+
+The lane is signed off by itself, so each of its ports gets a budget from the
+top's timing. Each registered link between partitions gets the clock period
+less the top-level wire delay W of the link, split equally between its two
+ends. With T = 7.299 ns and a setup uncertainty U = 0.2 ns, each end keeps
+(T - U - W)/2 for its own register and wires, and the lane's SDC sets the
+external delay at the port to
+
+::
+
+    input or output delay  =  T - U - (T - U - W)/2  =  (T - U + W)/2
+
+W is the slow-corner delay of the link's top-level wire, with its buffers,
+taken from the top's placement. With W = 0 each end gets 3.55 ns. The pixel
+ports pass the top's own budget of 3.3 ns through, plus the wire from the top's
+pin to the lane's pin. In ``shift`` mode every port passes the top's 25% of the
+40 ns period through, plus its wire. Budgets count from the mean clock arrival
+at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 14 14 14
+
+   * - Lane ports
+     - Far end
+     - W (ns)
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``pix_valid``, ``pix_sof``, ``pix_eol``, ``pix_r``, ``pix_g``, ``pix_b``
+     - Top pins ``pixN_``, 3.3 ns outside
+     -
+     -
+     -
+   * - ``pix_ready``
+     - Top pin ``pixN_ready``, 3.3 ns outside
+     -
+     -
+     -
+   * - ``out_valid``, ``out_sof``, ``out_eol``, ``out_code``
+     - Capture register near the PHY
+     -
+     -
+     -
+   * - ``rate_req_*``, ``rate_rsp_*``
+     - Rate server
+     -
+     -
+     -
+   * - ``cfg_*``
+     - Register block
+     -
+     -
+     -
+   * - ``frame_commit``, ``update_en``, ``update_idle``
+     - Register block
+     -
+     -
+     -
+   * - ``west_*``, ``east_*``
+     - Neighboring lane, across a 20 um channel
+     -
+     -
+     -
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (shift)
+     - Top pins, 10 ns outside
+     -
+     -
+     -
+
+``rst_n`` has no budget, because each lane synchronizes it, and ``lane_id`` is
+tied at the top. The values are entered from the top's placement, with the run
+that gave them, and the lane's constraints are then set from this table.
