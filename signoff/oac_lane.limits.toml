@@ -1,0 +1,28 @@
+# Banjo-OAC lane partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned 18,000 cells at NEWTON_ITERS = 1; ceiling twice that
+cells = 36000
+
+[limits]
+# half of the 3% core-rail budget; the top level takes the other half
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# scan shift clocks at 25 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+# core clock at 137 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 7.299
+uncertainty_ns = [0.05, 0.2]

@@ -1,0 +1,107 @@
+# Lane partition sign-off
+include = "signoff/oac_lane.limits.toml"
+design = "designs/oac_lane.json"
+
+[files]
+synth = "build/oac_lane/synth.v"
+def = "build/oac_lane/final.def"
+gds = "build/oac_lane/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/oac_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oac_lane_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The top's bench tests the lane where it stands, with the link transmitter's model
+[[macro]]
+name = "sd_link_tx"
+lef = "views/sd_link_tx.lef"
+lib = { slow = "views/sd_link_tx_slow.lib", typical = "views/sd_link_tx_typ.lib", fast = "views/sd_link_tx_fast.lib" }
+model = ["tb/sd_link_tx_model.v"]
+
+# Port budgets, derived from the top's
+#
+# The pixel ports are wired straight to the top's pixel ports, which get 3.3 ns outside the block.
+# The top adds its port buffer and the route from the north edge to the lane's north pins, for which
+# 0.3 ns is allowed: 3.3 + 0.3 = 3.6 ns. In scan shift the top gives them a quarter of the 40 ns period,
+# so 10.0 + 0.3 = 10.3 ns, rounded up to 26%.
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["pix_*"]
+modes = ["shift"]
+input_pct = [0, 26]
+output_pct = [0, 26]
+
+# Every other signal port is one end of a link registered at both ends, to the top (codes, frame
+# control, rate and configuration links) or to a neighbour lane (edge words); lane_id is tied at the top.
+# After 1.5 ns for the top-level route, the longest being from lanes 0 and 3 to the middle of the south
+# strip, each end gets half of the rest. The far end and the route take 1.5 + (7.299 - 1.5) / 2 = 4.3995 ns,
+# rounded up to 4.4 ns. In scan shift, 1.5 + (40 - 1.5) / 2 = 20.75 ns, rounded up to 52%.
+[[timing.port]]
+name = ["lane_id*", "out_*", "frame_commit", "update_en", "update_idle", "rate_*", "cfg_*", "west_*", "east_*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["lane_id*", "out_*", "frame_commit", "update_en", "update_idle", "rate_*", "cfg_*", "west_*", "east_*"]
+modes = ["shift"]
+input_pct = [0, 52]
+output_pct = [0, 52]
+
+# The scan ports are wired straight to the top's scan ports, which get a quarter of the period, over a
+# route of up to 1.5 ns from the west edge to the farthest lane: 0.25 * 7.299 + 1.5 = 3.32 ns, rounded up
+# to 3.35 ns. In scan shift, 10.0 + 1.5 = 11.5 ns, rounded up to 29%.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.35]
+output_ns = [0.0, 3.35]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 29]
+output_pct = [0, 29]
+
+# Drivers and loads as at the top
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the lane samples the core reset in its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizer's bypass passes rst_n straight to the registers, under the tester's control"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
