@@ -1,0 +1,137 @@
+# Banjo-OAC implementation flow
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+THREADS ?= 4
+NEWTON_ITERS ?= 1
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+LANE := $(BUILD)/oac_lane
+TOP := $(BUILD)/banjo_oac
+RTL := $(sort $(wildcard rtl/*.v))
+LANE_SDC ?= constraints/oac_lane_func.sdc
+TOP_SDC ?= constraints/banjo_oac_func.sdc
+STAMP := flow/stamp.sh
+
+# Kit views
+STD_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_$(1)_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(1)_c2_bm_bist.lef
+LANE_LIBS := $(STD_SLOW) $(call SRAM_SLOW,256x64) $(call SRAM_SLOW,64x64)
+LANE_LEFS := $(call SRAM_LEF,256x64) $(call SRAM_LEF,64x64)
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+LANE_VIEWS = $(LANE)/views/oac_lane.lef $(LANE)/views/oac_lane_slow.lib $(LANE)/views/oac_lane_fast.lib
+TOP_CHECK_LEFS = $(KIT_LEFS) $(call SRAM_LEF,256x48) views/sd_link_tx.lef $(LANE)/views/oac_lane.lef
+PHY_VIEWS := views/sd_link_tx.lef views/sd_link_tx_slow.lib views/sd_link_tx_fast.lib
+TOP_LIBS := $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib
+TOP_LEFS := $(call SRAM_LEF,256x48) views/sd_link_tx.lef
+
+include tools/flow.mk
+
+# The flow on one level
+# orfs LEVEL,WORK,SETTINGS,TARGETS
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(abspath $(2))/orfs PROJECT_FLOW=$(CURDIR)/flow PROJECT_ROOT=$(CURDIR) NUM_CORES=$(THREADS) $(ORFS_TOOLS) $(3) $(4)
+orfs_results = $(abspath $(1))/orfs/results/ihp-sg13g2/$(2)/base
+
+.DEFAULT_GOAL := all
+.PHONY: all synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test FORCE
+all: place-lane
+
+# Lane synthesis
+synth-lane: $(LANE)/synth.v
+
+$(LANE)/synth.stamp: FORCE
+	@$(STAMP) $@ "NEWTON_ITERS=$(NEWTON_ITERS) $(SYNTH_DONT_USE)" $(RTL) $(wildcard $(LANE_SDC)) tools/synth.tcl tools/flow.mk
+
+# Synthesis reads a copy of the RTL, which the equivalence check reads again later.
+$(LANE)/synth.v: $(LANE)/synth.stamp
+	rm -rf $(LANE)/rtl && mkdir -p $(LANE)/rtl && cp $(RTL) $(LANE)/rtl/
+	ls $(abspath $(LANE))/rtl/*.v > $(LANE)/rtl.f
+	$(call synthesize,oac_lane,$(LANE),$(LANE)/rtl.f,$(wildcard $(LANE_SDC)),$(LANE_LIBS),$(LANE_LEFS),,NEWTON_ITERS=$(NEWTON_ITERS),1)
+
+# Lane placement
+# A stage reruns only when its stamp changes, that is when the content of one of its inputs does.
+LANE_RESULTS = $(call orfs_results,$(LANE),oac_lane)
+LANE_ORFS = $(call orfs,oac_lane,$(LANE),LANE_NETLIST=$(abspath $(LANE)/synth.v) LANE_SDC=$(abspath $(LANE_SDC)),$(1))
+place-lane: $(LANE)/placed.def
+
+$(LANE)/place.stamp: $(LANE)/synth.v FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/synth.v $(LANE_SDC) $(wildcard flow/oac_lane/*) $(wildcard flow/common/*) \
+	  tools/flow.mk
+
+$(LANE)/placed.def: $(LANE)/place.stamp
+	rm -rf $(LANE)/orfs
+	$(call LANE_ORFS,do-yosys do-1_synth do-floorplan do-place)
+	$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/export.tcl RUN_LOG_NAME_STEM=3_export \
+	  EXPORT_ODB=3_place.odb EXPORT_SDC_IN=3_place.sdc EXPORT_DEF=$(abspath $@) EXPORT_NETLIST=$(abspath $(LANE)/placed.v))
+	$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report)
+	IMAGE_LEFS="$(KIT_LEFS) $(LANE_LEFS)" IMAGE_DEF=$(abspath $@) IMAGE_PNG=$(abspath $(LANE)/placed.png) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
+	mkdir -p $(LANE)/views
+	$(foreach corner,slow fast,$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=3_views_$(corner) \
+	  CORNERS=$(corner) VIEW_SOURCE=3_place VIEW_SDC=$(LANE_SDC) VIEW_DIR=$(abspath $(LANE)/views)) &&) true
+
+# Top synthesis, the lanes left as black boxes
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.stamp: FORCE
+	@$(STAMP) $@ "$(SYNTH_DONT_USE)" $(RTL) $(wildcard $(TOP_SDC)) $(PHY_VIEWS) tools/synth.tcl tools/flow.mk
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	rm -rf $(TOP)/rtl && mkdir -p $(TOP)/rtl && cp $(RTL) $(TOP)/rtl/
+	ls $(abspath $(TOP))/rtl/*.v > $(TOP)/rtl.f
+	$(call synthesize,banjo_oac,$(TOP),$(TOP)/rtl.f,$(wildcard $(TOP_SDC)),$(TOP_LIBS),$(TOP_LEFS),oac_lane sd_link_tx,,1)
+
+# Lane through global placement, with the flow checks
+LANE_CI = $(call orfs,oac_lane,$(LANE)/ci,LANE_NETLIST=$(abspath $(LANE)/synth.v) LANE_SDC=$(abspath $(LANE_SDC)),$(1))
+ci-flow: $(LANE)/synth.v
+	rm -rf $(LANE)/ci
+	$(call LANE_CI,do-yosys do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call LANE_CI,run RUN_SCRIPT=$(CURDIR)/flow/common/export.tcl RUN_LOG_NAME_STEM=3_export \
+	  EXPORT_ODB=3_3_place_gp.odb EXPORT_SDC_IN=2_floorplan.sdc EXPORT_DEF=$(abspath $(LANE)/ci/global_placed.def) \
+	  EXPORT_NETLIST=$(abspath $(LANE)/ci/global_placed.v))
+	CHECK_LEGAL=0 CHECK_DEF=$(abspath $(LANE)/ci/global_placed.def) CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" CHECK_LIBS="$(LANE_LIBS)" \
+	  CHECK_SDCS="$(LANE_SDC)" $(OPENROAD) -no_splash -exit scripts/check_flow.tcl
+	CHECK_LEGAL=0 CHECK_DEF=$(abspath $(LANE)/ci/global_placed.def) CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" CHECK_LIBS="$(LANE_LIBS)" \
+	  CHECK_SDCS="$(subst _func,_shift,$(LANE_SDC))" $(OPENROAD) -no_splash -exit scripts/check_flow.tcl
+
+# Top placement on the lanes' views
+TOP_RESULTS = $(call orfs_results,$(TOP),banjo_oac)
+TOP_ORFS = $(call orfs,banjo_oac,$(TOP),TOP_NETLIST=$(abspath $(TOP)/synth.v) TOP_SDC=$(abspath $(TOP_SDC)) \
+  LANE_VIEWS=$(abspath $(LANE)/views),$(1))
+place-top: $(TOP)/placed.def
+
+$(TOP)/place.stamp: $(TOP)/synth.v $(LANE)/placed.def FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/synth.v $(TOP_SDC) $(LANE)/placed.def $(LANE_VIEWS) $(wildcard flow/banjo_oac/*) \
+	  $(wildcard flow/common/*) $(PHY_VIEWS) tools/flow.mk
+
+$(TOP)/placed.def: $(TOP)/place.stamp
+	rm -rf $(TOP)/orfs
+	$(call TOP_ORFS,do-yosys do-1_synth do-floorplan do-place)
+	$(call TOP_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/export.tcl RUN_LOG_NAME_STEM=3_export \
+	  EXPORT_ODB=3_place.odb EXPORT_SDC_IN=3_place.sdc EXPORT_DEF=$(abspath $@) EXPORT_NETLIST=$(abspath $(TOP)/placed.v))
+	$(call TOP_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report)
+	IMAGE_LEFS="$(TOP_CHECK_LEFS)" IMAGE_DEF=$(abspath $@) IMAGE_PNG=$(abspath $(TOP)/placed.png) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
+
+# Floorplan and scan targets of both placed levels
+check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
+	CHECK_LEVEL=oac_lane CHECK_CONFIG=flow/oac_lane/config.mk CHECK_DEF=$(LANE)/placed.def \
+	  CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=banjo_oac CHECK_CONFIG=flow/banjo_oac/config.mk CHECK_DEF=$(TOP)/placed.def \
+	  CHECK_LEFS="$(TOP_CHECK_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must refuse a lane with one SRAM left unrotated
+check-floorplan-test: $(LANE)/placed.def
+	CASE_LEFS="$(KIT_LEFS) $(LANE_LEFS)" CASE_DEF=$(LANE)/placed.def CASE_OUT=$(LANE)/case_sram_unrotated.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/lane_sram_unrotated.tcl
+	CHECK_LEVEL=oac_lane CHECK_CONFIG=flow/oac_lane/config.mk CHECK_DEF=$(LANE)/case_sram_unrotated.def \
+	  CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(LANE)/case_sram_unrotated.log 2>&1; status=$$?; cat $(LANE)/case_sram_unrotated.log | grep check_floorplan; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-test: FAIL, the unrotated SRAM passed"; exit 1; fi; \
+	  grep -q 'FAIL u_state_g is R0, not turned into a column' $(LANE)/case_sram_unrotated.log || \
+	    { echo "check-floorplan-test: FAIL, the check failed for another reason"; exit 1; }; \
+	  echo "check-floorplan-test: pass, the unrotated SRAM was refused"

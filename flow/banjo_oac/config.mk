@@ -1,0 +1,44 @@
+# Top level, floorplan through placement
+
+export DESIGN_NAME = banjo_oac
+export DESIGN_NICKNAME = banjo_oac
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+
+# Lanes, rate tables and the PHY
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+                         $(PROJECT_ROOT)/views/sd_link_tx.lef \
+                         $(LANE_VIEWS)/oac_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+                              $(PROJECT_ROOT)/views/sd_link_tx_slow.lib \
+                              $(LANE_VIEWS)/oac_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
+                              $(PROJECT_ROOT)/views/sd_link_tx_fast.lib \
+                              $(LANE_VIEWS)/oac_lane_fast.lib
+export CORNERS = slow fast
+
+# Outline, derived in the specification (Floorplan and clocking, Outline)
+export DIE_AREA = 0 0 4759.68 2380.14
+export CORE_AREA = 10.08 7.56 4749.60 2370.06
+
+# Floorplan hooks
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/common/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_FLOW)/banjo_oac/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/banjo_oac/macros.tcl
+export TAPCELL_TCL = $(PROJECT_FLOW)/banjo_oac/rows.tcl
+export PDN_TCL = $(PROJECT_FLOW)/banjo_oac/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_FLOW)/banjo_oac/phy_supply.tcl
+export MAKE_TRACKS = $(PROJECT_FLOW)/common/tracks.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+export PLACE_DENSITY = 0.60
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/scan_stitch.tcl
+export HOLD_SLACK_MARGIN = 0.1

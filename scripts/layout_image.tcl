@@ -1,0 +1,17 @@
+# Picture of a placed level
+
+# Design from IMAGE_LEFS (technology LEF first) and IMAGE_DEF
+foreach lef $::env(IMAGE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Show cells, macros and the upper grid
+# The lower metals would hide the cells, so they stay off.
+set options {}
+foreach layer { Metal1 Metal2 Metal3 Metal4 } {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Misc/Instances/Pins false}
+save_image -width 1600 {*}$options $::env(IMAGE_PNG)
+puts "layout_image: wrote $::env(IMAGE_PNG)"
