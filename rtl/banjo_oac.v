@@ -314,6 +314,7 @@ module banjo_oac (
     // Rate tables
     oac_sram_256x48 u_rate_r (
         .clk          (clk),
+        .rst_n        (core_reset_n),
         .mem_enable   (memory_enable[0]),
         .write_enable (memory_write[0]),
         .read_enable  (memory_read[0]),
@@ -325,6 +326,7 @@ module banjo_oac (
 
     oac_sram_256x48 u_rate_g (
         .clk          (clk),
+        .rst_n        (core_reset_n),
         .mem_enable   (memory_enable[1]),
         .write_enable (memory_write[1]),
         .read_enable  (memory_read[1]),
@@ -336,6 +338,7 @@ module banjo_oac (
 
     oac_sram_256x48 u_rate_b (
         .clk          (clk),
+        .rst_n        (core_reset_n),
         .mem_enable   (memory_enable[2]),
         .write_enable (memory_write[2]),
         .read_enable  (memory_read[2]),

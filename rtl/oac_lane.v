@@ -509,6 +509,7 @@ module oac_lane #(
     // Memories
     oac_sram_256x64 u_state_r (
         .clk          (clk),
+        .rst_n        (core_rst_n),
         .mem_enable   (state_mem_enable[0]),
         .write_enable (state_write_enable[0]),
         .read_enable  (state_read_enable[0]),
@@ -520,6 +521,7 @@ module oac_lane #(
 
     oac_sram_256x64 u_state_g (
         .clk          (clk),
+        .rst_n        (core_rst_n),
         .mem_enable   (state_mem_enable[1]),
         .write_enable (state_write_enable[1]),
         .read_enable  (state_read_enable[1]),
@@ -531,6 +533,7 @@ module oac_lane #(
 
     oac_sram_256x64 u_state_b (
         .clk          (clk),
+        .rst_n        (core_rst_n),
         .mem_enable   (state_mem_enable[2]),
         .write_enable (state_write_enable[2]),
         .read_enable  (state_read_enable[2]),
@@ -542,6 +545,7 @@ module oac_lane #(
 
     oac_sram_64x64 u_rowbuf (
         .clk          (clk),
+        .rst_n        (core_rst_n),
         .mem_enable   (rowbuf_mem_enable),
         .write_enable (rowbuf_write_enable),
         .read_enable  (rowbuf_read_enable),

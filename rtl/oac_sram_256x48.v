@@ -2,6 +2,7 @@
 
 module oac_sram_256x48 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        mem_enable,
     input  wire        write_enable,
     input  wire        read_enable,
@@ -13,10 +14,18 @@ module oac_sram_256x48 (
 
     wire [47:0] macro_data;
 
+    // Block the macro as soon as the core reset takes effect
+    // rst_n comes straight from the reset synchronizer, so this gate is an ordinary
+    // timed path, while the registers behind the other pins are cleared later
+    // through their asynchronous pins and may change at any time in that cycle.
+    wire macro_enable;
+
+    assign macro_enable = mem_enable & rst_n;
+
     // Macro with BIST port tied off
     RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (mem_enable),
+        .A_MEN       (macro_enable),
         .A_WEN       (write_enable),
         .A_REN       (read_enable),
         .A_ADDR      (address),
