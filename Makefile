@@ -37,7 +37,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 orfs_results = $(abspath $(1))/orfs/results/ihp-sg13g2/$(2)/base
 
 .DEFAULT_GOAL := all
-.PHONY: all synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test FORCE
+.PHONY: all synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test FORCE
 all: place-lane
 
 # Lane synthesis
@@ -135,3 +135,22 @@ check-floorplan-test: $(LANE)/placed.def
 	  grep -q 'FAIL u_state_g is R0, not turned into a column' $(LANE)/case_sram_unrotated.log || \
 	    { echo "check-floorplan-test: FAIL, the check failed for another reason"; exit 1; }; \
 	  echo "check-floorplan-test: pass, the unrotated SRAM was refused"
+
+# Reset reaches every SRAM enable by a timed path
+STA ?= sta
+check-reset-paths: $(LANE)/placed.def $(TOP)/placed.def
+	CHECK_LIBS="$(LANE_LIBS)" CHECK_NETLIST=$(LANE)/placed.v CHECK_TOP=oac_lane CHECK_SDC=$(LANE_SDC) \
+	  CHECK_FROM='u_reset_sync.second_stage*' $(STA) -no_splash -exit scripts/check_reset_paths.tcl
+	CHECK_LIBS="$(STD_SLOW) $(call SRAM_SLOW,256x48)" CHECK_NETLIST=$(TOP)/placed.v CHECK_TOP=banjo_oac \
+	  CHECK_SDC=$(TOP_SDC) CHECK_FROM='u_core_reset_sync.second_stage*' $(STA) -no_splash -exit scripts/check_reset_paths.tcl
+
+# The check must refuse an enable that only an asynchronous clear resets
+check-reset-paths-test:
+	CHECK_LIBS="$(STD_SLOW) $(call SRAM_SLOW,64x64)" CHECK_NETLIST=tests/cases/reset_path_async_only.v \
+	  CHECK_TOP=reset_path_async_only CHECK_SDC=tests/cases/reset_path_async_only.sdc CHECK_FROM=u_reset_stage \
+	  $(STA) -no_splash -exit scripts/check_reset_paths.tcl > $(BUILD)/reset_path_async_only.log 2>&1; status=$$?; \
+	  grep check_reset_paths $(BUILD)/reset_path_async_only.log; \
+	  if [ $$status -eq 0 ]; then echo "check-reset-paths-test: FAIL, the asynchronous-only enable passed"; exit 1; fi; \
+	  grep -q 'has no timed max path' $(BUILD)/reset_path_async_only.log || \
+	    { echo "check-reset-paths-test: FAIL, the check failed for another reason"; exit 1; }; \
+	  echo "check-reset-paths-test: pass, the asynchronous-only enable was refused"
