@@ -9,8 +9,10 @@ and power plans, and the design's own hazards. Each row below is a fault that
 was shown with a failing case. The Banjo-OAC specification and the Banjo-OAC
 interface specification carry every fix.
 
-The last column names the testbench run or flow run that covers the case. None
-of these runs has been made yet. Each result is recorded with its run.
+The last column names the testbench run or flow run that covers the case. Of
+the flow runs, lane-synth-1, lane-place-1 and top-place-1 have been made, and
+their results are given where they cover a case. The other runs have not been
+made yet. Each result is recorded with its run.
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +115,10 @@ of these runs has been made yet. Each result is recorded with its run.
      - ``NEWTON_ITERS`` is set at the first synthesis and the outline is
        derived from that netlist. Both values keep the latency within 32
        cycles.
-     - Run ``lane first synthesis``, its cell count and outline entered in the
-       table Cell counts and outline of the specification
+     - Run lane-synth-1: 56,782 cells at ``NEWTON_ITERS`` = 1 and 79,352 at 2,
+       so 1 is used. The outline is derived from it and from run lane-place-1
+       in the table Cell counts and outline of the specification. The lane
+       misses the planned 18,000 cells and the size bar of the limits.
    * - R9
      - High
      - Turned a quarter turn, the SRAMs' Metal4 supply bars run horizontally,
@@ -142,8 +146,10 @@ of these runs has been made yet. Each result is recorded with its run.
        could not meet it.
      - Every SRAM's read data is registered beside its pins with no logic in
        between.
-     - Runs ``lane placed timing`` and ``top placed timing`` at the slow
-       corner, with the SRAM read paths listed in their records
+     - Runs lane-place-1 and top-place-1. At placement the lane's SRAM read
+       paths have +1.055 to +1.158 ns of slack at the slow corner, and the
+       top's rate-table read paths +1.085 to +1.094 ns. Routed timing is still
+       to be run.
    * - R12
      - High
      - An early ``sof`` in one lane makes it reload rows 0 and 1 while its
@@ -163,8 +169,7 @@ of these runs has been made yet. Each result is recorded with its run.
        gives I = 2 - (1 - 0.6 - 1)/(0.5 - 0.6) = -4, clamped to 0.
      - Saturate to code 1023 when I0 or an iterate reaches full scale, or the
        step's denominator is zero or negative.
-     - Testbench run ``r13``: zones restored to strongly aged states, driven
-       with white and near-white pixels, every code checked against the model
+     - Testbench run ``white`` and the model's directed check
    * - R14
      - High
      - An asynchronous assertion of the core reset can clear the registers
@@ -173,9 +178,9 @@ of these runs has been made yet. Each result is recorded with its run.
      - The core reset is asserted synchronously, so the registers that drive
        SRAM pins change only inside timed paths. The minimum reset length
        covers the synchronizer.
-     - Testbench run ``resets``: ``rst_n`` in every cycle of a state
-       write-back, each word then read back whole. Recovery and removal of the
-       core reset in the placed timing runs.
+     - The lane's timing. The paths from the core reset synchronizer to the
+       SRAM pins are ordinary timed paths, and run lane-place-1 times them.
+       No simulation can show the hazard itself.
    * - R15
      - Medium
      - The rounding LFSR restarts from its reset value at every power cycle.

@@ -45,7 +45,9 @@ Resets
    * - ``hresetn``
      - 4 ``hclk`` cycles, ``hclk`` running
      - Asserted asynchronously. Do not address the block until the second
-       ``hclk`` edge after it rises.
+       ``hclk`` edge after it rises. The first access after it can wait until
+       the core half of the bridge has finished an access from before the
+       reset.
 
 Either reset may be applied alone. A core reset clears no memory, so the states
 survive it, but it clears the lane enables, ``update_en`` and the LFSRs, and
@@ -71,32 +73,62 @@ PHY views
 
 The PHY ``sd_link_tx`` comes from the mixed-signal team as a black box. Its
 abstract, its Liberty views (slow, typical and fast) and its behavioral model
-are written by this project from these figures:
+are written by this project. The figures come from the PHY's written view, and
+where it gives none, the project has assumed them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 47 25
 
    * - Item
      - Figure
+     - Source
    * - Size
      - 400 x 260 um
-   * - Pins
+     - Written view
+   * - Abstract outline
+     - 400.32 x 260.82 um, the size rounded up to the site grid
+     - Written view, rounded
+   * - Signal pins
      - 120 data pins and ``valid`` on the north face, in lane order
+     - Written view
+   * - Signal pins in the abstract
+     - Metal2 pins on the north face every 2.88 um, with ``clk`` at the
+       centre, ``valid`` beside it, ``data[59:0]`` to the west and
+       ``data[119:60]`` to the east. ``sd_p`` and ``sd_n`` on the south face.
+     - Project
    * - Clock pin insertion
      - 0.5 ns
+     - Written view
    * - Setup and hold at the data pins
      - 1.2 ns and 0.25 ns
+     - Written view
    * - ``VDDA``
      - 1.2 V, 20 mA DC, on TopMetal2 pins
+     - Written view
+   * - Supply pins in the abstract
+     - TopMetal2 bars 10 um wide across the whole width. Their lower edges
+       lie 20 um (``VDDA``), 60, 140 and 220 um (``VSS``) and 100 and 180 um
+       (``VDD``) above the south edge.
+     - Project
    * - Keep-out
      - 15 um, with no cells, no core grid and no signals but the PHY's own
+     - Written view
+   * - Pin capacitance
+     - 8 fF on ``clk``, 4 fF on ``valid`` and each data pin
+     - Project's assumption, not from the PHY's supplier
+   * - Antenna areas
+     - Gate area 0.2 um^2 on each input pin and diffusion area 1.0 um^2 on
+       each output pin, on Metal2
+     - Project's assumption, not from the PHY's supplier
 
 Every figure in the project's documents and run records that rests on these
 views is marked †. That covers the timing at the PHY's data pins, the latency
 counted at the PHY, the ``VDDA`` drop and current density, and the top's IR
-drop, which assumes no current on the PHY's ``VDD``. When the mixed-signal
-team's own views arrive, those figures must be checked again.
+drop, which assumes no current on the PHY's ``VDD``. The pin capacitances and
+antenna areas above are the project's own assumptions and enter the timing and
+antenna checks of the top. When the mixed-signal team's own views arrive, all
+of these figures must be checked again.
 
 Scan and test
 =============
@@ -119,8 +151,10 @@ Scan and test
 In mode ``shift`` both clocks run at 25 MHz with ``test_mode`` = 1 and
 ``scan_en`` = 1. Hold ``rst_n`` and ``hresetn`` high while shifting. Each chain
 stays in one clock domain. The SRAMs and the PHY are not in the chains, and the
-SRAMs' BIST ports are tied off. The chain lengths are listed with the hand-off
-views.
+SRAMs' BIST ports are tied off. At placement each lane has four chains of 1,605
+to 1,606 flops (run lane-place-1). The top's chains 16 to 18 hold its ``clk``
+flops and chain 19 its 108 ``hclk`` flops (run top-place-1). The final chain
+lengths are listed with the hand-off views.
 
 Pixel sources
 =============
@@ -164,6 +198,16 @@ After power-up, or after a core reset:
 Each lane loads rows 0 and 1 within 1,000 cycles of the enable, which the
 first vertical blanking hides. On a panel's first power-up the states are
 written as new (0xFFFF) instead of restored.
+
+Stopping and restarting
+-----------------------
+
+Clearing ``CTRL.enable`` of a lane stops it at once and aborts its frame. To
+start the lanes again without a reset, let at least 1,000 ``clk`` cycles pass
+after clearing the enable bits, then set all four with one broadcast write as
+above. A lane's stores of its neighbors' edge words survive the stop, and a
+restart while a neighbor still finishes an earlier task can leave old words in
+use (Banjo-OAC interface specification, section Edge words across a restart).
 
 Changing parameters
 -------------------

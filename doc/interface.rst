@@ -181,14 +181,17 @@ carried out there, one at a time and in order. The slave holds
 ``hreadyout`` low until the access is complete, so an OKAY write has taken
 effect, in a lane memory too, before the next access starts, and a read that
 follows it sees it. A read returns its data in the cycle with ``hreadyout`` = 1
-and ``hresp`` = 0. An ERROR response takes two cycles, first ``hreadyout`` = 0
-with ``hresp`` = 1, then ``hreadyout`` = 1 with ``hresp`` = 1.
+and ``hresp`` = 0, and a write returns ``hrdata`` = 0. An ERROR response takes
+two cycles, first ``hreadyout`` = 0 with ``hresp`` = 1, then ``hreadyout`` = 1
+with ``hresp`` = 1.
 
 While ``hresetn`` is low, and until the AHB domain leaves reset on the second
 ``hclk`` edge after ``hresetn`` rises, the slave drives ``hreadyout`` = 1 and
 ``hresp`` = 0 and ignores transfers. A transfer whose address phase falls in
 that window has no effect and a read returns 0. The fabric must not address the
-block before the AHB domain has left reset.
+block before the AHB domain has left reset. After that, the slave holds the
+next access in wait states, with ``hreadyout`` = 0 in its data phase, until the
+core half of the bridge has finished any access that the reset abandoned.
 
 Register map
 ------------
@@ -202,7 +205,7 @@ Register map
      - Contents
    * - 0x0000
      - ``ID``
-     - Read only, 0x0AC0_0100
+     - Read only, 0x0AC0_0100. A write is ignored and ends with OKAY.
    * - 0x0004
      - ``CTRL``
      - Update enable and commit request
@@ -225,8 +228,9 @@ Register map
      - lane window
      - Lane address ``cfg`` of one lane, lane 0 to 3
 
-Every other address ends with an ERROR response. Colors are numbered 0 red,
-1 green, 2 blue, here and on every port.
+Every other address ends with an ERROR response. These are 0x0010 to 0x00FC,
+0x01F0 to 0x1FFF, 0x3800 to 0x3FFF (``RATE`` of color 3) and 0x4000 to
+0x5FFF. Colors are numbered 0 red, 1 green, 2 blue, here and on every port.
 
 .. list-table:: CTRL (0x0004)
    :header-rows: 1
@@ -266,7 +270,7 @@ you request a commit.
      - ``align_err``
      - W1C
      - 0
-     - Present FIFO heads carried different markers
+     - Present FIFO heads carried different markers in aligned mode
    * - 1
      - ``skew_err``
      - W1C
@@ -298,9 +302,9 @@ you request a commit.
      - 0
      - Enables of ``STATUS[1:0]``
 
-``irq`` is the OR of the enabled sticky bits, registered on ``hclk``. It rises
-within 5 ``hclk`` cycles of the bit being set and falls within 5 ``hclk``
-cycles of the bit being cleared or disabled.
+``irq`` is the OR of the enabled sticky bits, formed on ``clk`` and registered
+on ``hclk`` behind a two-flop synchronizer. It follows the sticky bits and their
+enables 3 to 4 ``hclk`` cycles later.
 
 ``TEMP[i]`` holds the 8-bit temperature code of grid cell i = 12*grid_row +
 grid_col in bits 7:0, read and write, reset 0. How the rate server uses it is
@@ -422,7 +426,7 @@ default 1) sets the number of Newton steps.
      - out
      - 1
      - ``clk``
-     - Level, no update pass running and no rate request outstanding
+     - Level, no update pass in progress
    * - ``rate_req_valid``
      - out
      - 1
@@ -537,7 +541,8 @@ with c = 0 red, 1 green, 2 blue.
    * - 0x002
      - ``LFSR``
      - RW
-     - [31:0] LFSR state (0x1D872B41 XOR ``lane_id``). A write of 0 stores 1.
+     - [31:0] LFSR state (0x1D872B41 XOR ``lane_id``, loaded in the first
+       cycle after reset). A write of 0 stores 1.
    * - 0x003
      - ``ZONE_ROWS``
      - RW
@@ -583,20 +588,25 @@ zone_col. Word 255 of a state memory is never used by the lane but can be read
 and written.
 
 ``CTRL.enable``: writing 1 while it is 0 starts the lane as described in the
-Banjo-OAC specification, section Starting the lanes, and clears any
-``frame_commit`` that the lane holds. Writing 1 while it is 1 has no effect.
-Writing 0 stops the lane.
+Banjo-OAC specification, section Starting the lanes. It always commits the
+staging parameters and clears any ``frame_commit`` that the lane holds. Writing
+1 while it is 1 has no effect. Writing 0 stops the lane and aborts its frame
+without setting ``sof_err``.
 
 ``STATUS`` flags:
 
-* ``sof_err`` is set by a missing or an early ``sof`` (see `Frame errors`_).
-* ``line_err`` is set by a short or a long line.
+* ``sof_err`` is set by an early ``sof``, and by a missing ``sof`` once a frame
+  has started since the last enable or reset (see `Frame errors`_).
+* ``line_err`` is set by a short or a long line, also by the excess of a long
+  last line of a frame.
 * ``edge_miss`` is set when the lane uses its own edge zone in place of a
-  neighbor's word.
-* ``update_idle`` is 1 while no update pass is running and no rate request is
-  outstanding.
-* ``frame_active`` is 1 from the acceptance of a frame's ``sof`` pixel until the
-  960th pixel of its last line has been accepted or the frame is aborted.
+  neighbor's word, and when the wait for the neighbors' words of rows 0 and 1
+  expires.
+* ``update_idle`` is 1 while no update pass is in progress. A pass ends with its
+  last write-back, so no rate request is then outstanding.
+* ``frame_active`` is 1 while a frame is in progress, from the lane taking its
+  ``sof`` pixel until it has taken the 960th pixel of the last line, or until
+  the frame is aborted.
 
 The parameter registers ``ZONE_ROWS``, ``W_c``, ``ETA_c``, ``K_c`` and
 ``EXP_c`` are staging registers. A read returns the staging value. When the
@@ -615,11 +625,18 @@ are both 1. ``pix_ready`` comes from a register and never depends on
 any time, and only transferred pixels count. ``pix_sof`` marks the first pixel
 of a frame and ``pix_eol`` the last pixel of a line, which is the 960th.
 
-In normal operation ``pix_ready`` is 1 throughout a frame and between frames,
-so the source sends one pixel per cycle during a line. ``pix_ready`` is 0 while
-the lane is in reset or disabled, while it loads rows 0 and 1 and waits for its
-neighbors' edge words, while it pads a short line, and after an early ``sof``
-until the reload is done.
+In normal operation ``pix_ready`` is 1 throughout a frame, so the source sends
+one pixel per cycle during a line. ``pix_ready`` is 0 while the lane is in reset
+or disabled, while it loads rows 0 and 1 and waits for its neighbors' edge
+words, while it pads a short line, and after an early ``sof`` until the reload
+is done. Between frames it is 0 from the frame's last pixel until the lane has
+prepared the first segment of the next frame, about 15 cycles, which the
+minimum vertical blanking hides.
+
+Because ``pix_ready`` comes from a register, it falls one cycle after the lane
+decides to stop taking pixels, and a pixel can still be transferred in that
+cycle. The lane keeps such pixels in a two-entry input queue and takes them in
+order when it goes on.
 
 Code output
 -----------
@@ -628,8 +645,11 @@ The lane presents each code word for one cycle with ``out_valid`` = 1, in pixel
 order and without backpressure. ``out_sof`` is 1 with the first code of a frame
 and ``out_eol`` with the 960th code of every line. Every code leaves after the
 fixed latency given in the Banjo-OAC specification, section Pipeline and
-latency, except that of the held ``sof`` pixel of an early ``sof``, which also
-waits for the reload.
+latency, counted from the pixel's transfer, except where the pixel waits in the
+input queue. That happens to the held ``sof`` pixel of an early ``sof``, which
+waits for the reload, to a pixel transferred while the lane starts to pad a
+short line, and to a ``sof`` pixel sent with less than the minimum vertical
+blanking.
 
 At the top, the codes of the four lanes pass through the alignment FIFOs to the
 PHY register as given in the Banjo-OAC specification, section Lane alignment.
@@ -660,8 +680,11 @@ overflows. It looks up one request per cycle, taking the lanes with queued
 requests in round-robin order, and pulses ``rate_req_credit`` to a lane when one
 of its requests leaves the queue for its lookup. It answers each lane in the
 order of that lane's requests with a one-cycle ``rate_rsp_valid`` and the
-48-bit entry on ``rate_rsp_data``. The latency of a response is not fixed, and
-the order of responses between lanes is free.
+48-bit entry on ``rate_rsp_data``. A lookup takes 7 cycles from leaving the
+queue to the server's response register. The wait in the queue depends on the
+other lanes, so the latency of a response is not fixed, and the order of
+responses between lanes is free. A request for color 3, which a lane never
+sends, is answered with a zero entry, in order and with its credit returned.
 
 Edge link
 ---------
@@ -672,10 +695,18 @@ on ``west_out_eff``. There is no backpressure and no acknowledge, and at most
 one word per cycle in each direction. Lane k's ``west_out_*`` drives lane k-1's
 ``east_in_*``, and its ``east_out_*`` drives lane k+1's ``west_in_*``. The top
 ties lane 0's ``west_in_*`` and lane 3's ``east_in_*`` to 0 and leaves lane 0's
-``west_out_*`` and lane 3's ``east_out_*`` open. The receiving lane keeps the
-last three words from each side, a new word replacing the oldest, and looks a
-word up by its row tag. It clears its stores when it is enabled and when it
-reloads after an early ``sof``.
+``west_out_*`` and lane 3's ``east_out_*`` open. Every lane drives both of its
+edge outputs whatever its ``lane_id``. A lane sends the edge words of every row
+that it computes, the reloads of rows 0 and 1 included.
+
+The receiving lane stores the words of each side in three slots. A word of
+zone row r of a frame goes into slot (b + r) mod 3, b being that frame's base,
+which moves on by the frame's ``ZONE_ROWS`` at every frame start. Words of rows
+0 and 1 always belong to the next frame and go into its slots. Words of row 2 or
+above are kept only while a frame is in progress and are dropped otherwise. At
+``sof`` the next frame's words become current and the old frame's are dropped.
+The lane looks a word up by its slot and row tag. Only a reset clears the
+stores.
 
 Frame control
 -------------
@@ -709,8 +740,9 @@ State memories and update_en
 ----------------------------
 
 Each state memory serves the update engine, which reads states to compute A
-and B rows and reads and writes them in its passes, and software. The engine
-comes first, and a software access waits for a free cycle.
+and B rows and reads and writes them in its passes, and software. A software
+access waits until the engine has no task, neither a row nor a pass, and the
+AHB access waits with it.
 
 .. list-table::
    :header-rows: 1
@@ -720,17 +752,14 @@ comes first, and a software access waits for a free cycle.
      - Outcome of a software access to a state memory
    * - ``CTRL.update_en`` = 1
      - ERROR, not passed to the lane
-   * - ``update_en`` = 0 and ``STATUS.update_idle`` = 1
-     - Exact. A written state is used from the next time its zone row's A and
-       B are computed, and by the next pass of its zone row.
-   * - ``update_en`` = 0 while a pass that started earlier still runs
-       (``STATUS.update_idle`` = 0)
-     - Carried out, but the pass can overwrite a written word with the decay
-       of its old value, and a read can return a word before or after its
-       update. The order is free.
+   * - ``CTRL.update_en`` = 0
+     - Carried out once the engine has no task, and exact. A written state is
+       used from the next time its zone row's A and B are computed, and by the
+       next pass of its zone row.
 
-A computation of A and B that reads a word while software writes it reads the
-old or the new value, and the order is free.
+A task never overlaps a software access, so a row computation reads each word
+either before or after a software write. Between an access and a task that
+starts in the same cycle, the order is free.
 
 A pass starts only if the lane's registered ``update_en`` is 1, and a pass that
 has started runs to its end. Once a write that clears ``CTRL.update_en`` has
@@ -741,10 +770,12 @@ no pass is running in any lane and that none will start. A pass skipped while
 LFSR
 ----
 
-The update engine steps the LFSR, and software can read and write it at any
-time. With ``update_en`` = 0 and ``STATUS.update_idle`` = 1 a read or write is
-exact. Otherwise a read returns the value after some step, and a write takes
-effect between two steps, and which step is free.
+The update engine steps the LFSR during its passes. A software read or write of
+the LFSR is allowed whatever ``update_en`` is, and waits while a pass is in
+progress, so it never falls between two steps of one pass. With ``update_en`` =
+1 a pass can start right after the access, and the order between the access and
+a pass that starts in the same cycle is free. With ``update_en`` = 0 and
+``STATUS.update_idle`` = 1 a read or write is exact.
 
 Rate tables and temperature grid
 --------------------------------
@@ -772,19 +803,46 @@ before it is enabled.
 Parameters and commit
 ---------------------
 
-A lane loads the active copies of its parameters from its staging registers at
-its commit point if it has received a ``frame_commit`` since its last commit
-point, when it reloads after an early ``sof`` with a ``frame_commit`` pending,
-and when it is enabled. A staging write that has completed before that moment
-is included, and a later one waits for the next. A lane that receives
-``frame_commit`` while disabled ignores it, and two pulses before one commit
-point act as one.
+A lane makes a ``frame_commit`` pulse pending and commits when its engine
+starts to load rows 0 and 1 at the commit point. Enabling the lane always
+commits. A commit loads the active copies of the parameters from the staging
+registers. A staging write that has completed before that moment is included,
+and a later one waits for the next commit.
 
-The top sends ``frame_commit`` in the cycle in which a word with ``sof`` is
-loaded into the PHY register while ``CTRL.commit`` is pending, and the pending
-bit clears in that cycle. A commit requested while no frames run stays pending
-until a frame starts. Writing ``commit`` again while it is pending has no
-effect.
+* A pulse in the same cycle as a commit stays pending for the next commit
+  point.
+* Two pulses before one commit act as one.
+* A pending pulse survives an aborted frame. The reload after an early ``sof``
+  does not commit, so the pulse is applied at the next commit point.
+* Enabling clears a pending pulse, so a pulse received while the lane is
+  disabled has no effect of its own.
+
+The top sends ``frame_commit`` while ``CTRL.commit`` is pending, when the PHY
+register takes a word with ``sof``. The pulse leaves the register block at the
+next ``clk`` edge, and the lanes register it on the second edge after the one
+at which the PHY register took the word. The pending bit clears when the pulse
+is sent. A commit write that reaches the register block in the cycle after the
+PHY register takes a word with ``sof`` stays pending for the next such word,
+even when a pending commit is sent at that moment. A commit requested while no
+frames run stays pending until a frame starts. Writing 0 to ``commit`` has no
+effect, and so has writing 1 while it is pending, apart from that cycle.
+
+A frame keeps the ``ZONE_ROWS`` with which it started until it ends, so a commit
+that changes ``ZONE_ROWS`` takes effect from the next frame.
+
+Edge words across a restart
+---------------------------
+
+A lane's edge stores are cleared only by reset. Words of rows 0 and 1 that a
+lane received before it was disabled stay in its next-frame slots until the
+neighbors' reloaded words replace them. When all four lanes are enabled by one
+broadcast with no task running, the lanes reload in step, and the neighbors'
+new words of rows 0 and 1 arrive before any lane starts a frame. If a
+neighbor's reload lags, for example because a task that started before the
+disable still runs when the lanes are enabled again, a lane can start its
+first frame with that neighbor's old words, and no flag shows it. To avoid
+this, let at least 1,000 ``clk`` cycles pass between clearing the enable bits
+and setting them again. No test covers this case yet.
 
 Sticky flags
 ------------
@@ -808,12 +866,18 @@ Register bridge and resets
      - ERROR. A write may or may not have taken effect.
    * - First access after the ``hclk`` half sees the core leave reset
      - Carried out normally
+   * - Core reset seen on ``hclk`` in the same cycle as the reply to an
+       access
+     - ERROR, which wins over the reply
    * - ``hresetn`` asserts during an access
-     - The AHB side abandons it. If it had reached the core half, it is
-       carried out there and the answer is discarded.
+     - The AHB side abandons it and drives ``hreadyout`` = 1 during the reset.
+       The request toggle and held request fields keep their values. If the
+       access had reached the core half, it is carried out there and the
+       answer is discarded.
    * - First access after the AHB domain leaves reset
-     - Carried out normally, held in wait states until the core half has
-       finished any access abandoned by the reset
+     - Held in wait states (``hreadyout`` = 0 in its data phase) until the core
+       half has finished any access abandoned by the reset, then carried out
+       normally
    * - Address phase while ``hresetn`` is low or in the two ``hclk`` cycles
        after it rises
      - Ignored, see `Transfers`_
@@ -842,33 +906,47 @@ the codes of the pixels accepted before an error still come out.
    * - Short line, ``pix_eol`` on pixel k < 960
      - Pads the line with 960 - k copies of pixel k
      - ``line_err``
-     - ``pix_ready`` = 0 for the 960 - k cycles after the ``eol`` pixel. The
-       line gives 960 codes with ``out_eol`` on the last.
+     - ``pix_ready`` = 0 from the second cycle after the ``eol`` pixel's
+       transfer until the padding is done, about 960 - k cycles. A pixel
+       transferred in between waits in the input queue. The line gives 960
+       codes, and only the 960th carries ``out_eol``.
    * - Long line, pixel 960 without ``pix_eol``
      - Ends the line after pixel 960. Discards the following pixels up to and
        including the next ``eol``. A ``sof`` pixel ends the discard and is
-       handled as a ``sof``.
+       handled as a ``sof``, an early one if the frame still runs, else the
+       start of the next frame.
      - ``line_err``
-     - The extra pixels are accepted and give no codes
+     - The extra pixels are transferred and give no codes. The excess after
+       a frame's last line sets ``line_err`` only, not ``sof_err``.
    * - Missing ``sof``, a pixel without ``sof`` when a frame is expected
      - Discards pixels until a ``sof`` pixel
-     - ``sof_err``, except before the first ``sof`` after reset or enable
-     - The pixels are accepted and give no codes
+     - ``sof_err``, only if a frame has started since the last enable or reset
+     - The pixels are transferred and give no codes
    * - Early ``sof``, a ``sof`` pixel inside a frame
-     - Takes and holds the pixel and aborts the frame. Runs the passes of the
-       zone rows completed before it, skips the pass of the zone row in
-       progress, reloads rows 0 and 1 and takes the held pixel as the first of
-       the new frame.
+     - The pixel completes its handshake and waits in the input queue. Aborts
+       the frame. A pass that has started runs to its end, passes not started
+       are dropped, and the sums of the zone row in progress are discarded.
+       Reloads rows 0 and 1 and takes the held pixel as the first of the new
+       frame. A pending ``frame_commit`` stays pending.
      - ``sof_err``
-     - ``pix_ready`` = 0 from the next cycle until the reload is done. The
-       aborted line gives no ``out_eol``.
-   * - Neighbor's word missing when the interpolator needs it
+     - ``pix_ready`` = 0 from the second cycle after the ``sof`` pixel's
+       transfer until the reload is done. A pixel transferred in between
+       follows the ``sof`` pixel. Codes of the aborted frame's pixels still
+       come out, and its last line gives no ``out_eol``.
+   * - ``CTRL.enable`` cleared inside a frame
+     - Aborts the frame, drops the pixels in the input queue and the tasks
+       that have not started. A task that has started runs to its end.
+     - None
+     - ``pix_ready`` falls. Codes of pixels past the input queue still come
+       out.
+   * - Neighbor's word missing when the lane prepares a segment, 30 to 60
+       cycles before its first pixel
      - Uses its own edge zone
      - ``edge_miss``
      - None
    * - Neighbors' words of rows 0 and 1 missing before a frame
-     - Waits at most 2,048 cycles after its own rows are ready, then uses its
-       own edge zones
+     - Counts from the moment its own rows 0 and 1 are loaded. After 2,048
+       cycles it uses its own edge zones for the missing rows.
      - ``edge_miss``
      - ``pix_ready`` rises
 
@@ -885,18 +963,29 @@ At the top, the four code streams meet in the alignment FIFOs:
    * - Case
      - Flag
      - Outcome
+   * - After reset
+     - None
+     - Drop mode until all four heads show ``sof``
    * - One lane's pixels arrive s <= SKEW_LIMIT cycles after the others'
      - None
      - Every word leaves s cycles later
-   * - A FIFO head has waited more than SKEW_LIMIT cycles
+   * - In aligned mode, a FIFO head has waited more than SKEW_LIMIT cycles
      - ``skew_err``
-     - Drop state until all four heads show ``sof``
-   * - Present heads carry different ``sof`` or ``eol`` markers
+     - Drop mode until all four heads show ``sof``
+   * - In aligned mode, present heads carry different ``sof`` or ``eol``
+       markers
      - ``align_err``
-     - Drop state until all four heads show ``sof``
+     - Drop mode until all four heads show ``sof``
+   * - In drop mode, a head with ``sof`` has waited more than SKEW_LIMIT
+       cycles
+     - ``skew_err``
+     - The head is dropped, and drop mode goes on
+   * - In drop mode, a head without ``sof``
+     - None
+     - The head is dropped, one code per FIFO and cycle
 
-SKEW_LIMIT and the drop state are defined in the Banjo-OAC specification,
-section Lane alignment. A short or long line, a missing or an early ``sof`` in
-one lane usually shifts that lane against the others and ends in one of these
-two cases. The block recovers once the sources start a frame in all four lanes
-in step.
+SKEW_LIMIT is 10 at ``NEWTON_ITERS`` = 1. It and the two modes are defined in
+the Banjo-OAC specification, section Lane alignment. A short or long line, a
+missing or an early ``sof`` in one lane usually shifts that lane against the
+others and ends in one of these cases. The block recovers once the sources
+start a frame in all four lanes in step.

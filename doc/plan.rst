@@ -70,8 +70,8 @@ Lane
    * - Unit
      - Job
    * - ``lane_input``
-     - Input register, pixel and zone position counters, ``sof`` and ``eol``
-       checks, ``pix_ready``
+     - Input register, two-entry input queue, pixel and zone position
+       counters, ``sof`` and ``eol`` checks, ``pix_ready``
    * - ``lane_interp``
      - Bilinear interpolation of A and B for three colors, and the stores of
        the neighbors' edge zones
@@ -110,8 +110,9 @@ Top
      - Three rate tables, one per color, answering the four lanes' credit
        links round-robin and in order per lane
    * - ``oac_phy_path``
-     - One capture register per lane near the PHY, four alignment FIFOs and
-       the 121-bit PHY register
+     - One capture register per lane near the PHY, four alignment FIFOs
+       (each a head register and a ring of 15 codes) and the 121-bit PHY
+       register
    * - ``sd_link_tx``
      - The PHY, a black box with project-written abstract, timing views and
        behavioral model
@@ -438,6 +439,12 @@ rows z-1 and z, the lower half rows z and z+1, with the clamping above, so
 the third slot is free to be filled ahead. In normal operation no pixel ever
 waits for a row.
 
+Zone row r of a frame is kept in slot (b + r) mod 3, where b is the frame's
+base. The base is 0 after reset and moves on by the frame's own n at every
+frame start, so rows 0 and 1 of the next frame fall into the two slots that the
+last zone row of the current frame leaves free. The same rule places the
+neighbors' edge words (see below).
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -447,24 +454,33 @@ waits for a row.
    * - Upper half of zone row 0
      - Nothing (row 1 is already loaded)
    * - Upper half of zone row z, 1 <= z <= n-2
-     - Compute A and B of row z+1 into the free slot and send its edge words.
-       Run the update pass of row z-1. The order of the two is free, but both
+     - From the first pixel of zone row z, compute A and B of row z+1 into its
+       slot and send its edge words, then run the update pass of row z-1. Both
        finish within the half zone row.
    * - Upper half of zone row n-1
      - Run the update pass of row n-2
    * - Commit point, first pixel of line 64*(n-1) + 32 (H - 24)
-     - Apply pending parameters, then compute rows 0 and 1 of the next frame
-       into the two free slots and send their edge words
+     - Apply a pending commit, then compute rows 0 and 1 of the next frame
+       into their slots and send their edge words
    * - After the frame's last pixel
      - Run the update pass of row n-1
 
-When a lane computes a row, it sends the efficiency word of its zone 0 to the
-west neighbor and that of its zone 14 to the east neighbor, both tagged with the
-zone row. Every lane keeps the last three words that it received from each
-neighbor, each with its row tag. A newly received word replaces the oldest of
-the three. The interpolator looks a word up by its row tag. This keeps the row
-that the lower half of the last zone row still needs while rows 0 and 1 of the
-next frame arrive.
+The engine runs one task at a time, and a task that has started always runs to
+its end. When several tasks wait, rows 0 and 1 come first, then row z+1, then
+an update pass. A pass is due as soon as the last bin of its zone row is
+stored.
+
+When a lane computes a row, the reloads of rows 0 and 1 included, it sends the
+efficiency word of its zone 0 to the west neighbor and that of its zone 14 to
+the east neighbor, both tagged with the zone row. Lanes 0 and 3 drive their
+outer edge ports as well, and the top leaves those open. Each lane stores the
+words of each neighbor in three slots by the rule of the row buffer. A word
+tagged row 0 or 1 always belongs to the next frame and goes into that frame's
+slot, so it never overwrites the last zone row that the current frame still
+reads. A word of row 2 or above goes into the current frame's slot and is kept
+only while a frame is in progress. At ``sof`` the words of the next frame
+become current and those of the old frame are dropped. The interpolator looks a
+word up by its slot and row tag. Only a reset clears the stores.
 
 The engine has ample time. A half zone row lasts at least 32 x 960 = 30,720
 cycles. Computing a row takes 45 state reads and 15 row-buffer writes, and a
@@ -476,17 +492,23 @@ Commit point and parameters
 ---------------------------
 
 The lane's parameter registers (``W``, ``ETA``, ``K``, ``EXP`` of each color and
-``ZONE_ROWS``) are staging registers. Their active copies are loaded from the
-staging registers at the lane's commit point, if a ``frame_commit`` pulse has
-arrived since the last one, and whenever the lane is enabled. The top sends
-``frame_commit`` to all lanes together when it loads a word with ``sof`` into
-the PHY register while software's commit request is pending. Lanes that run in step
-therefore change parameters in the same frame, and rows 0 and 1 of that frame
-already use the new values. A pending ``frame_commit`` is also applied when a
-lane reloads rows 0 and 1 after an early ``sof``.
+``ZONE_ROWS``) are staging registers. A ``frame_commit`` pulse makes a commit
+pending in the lane, and the engine applies it, copying the staging registers
+into the active ones, when it starts to load rows 0 and 1 at the commit point.
+Rows 0 and 1 of the next frame therefore already use the new values. Enabling
+the lane always commits and clears a pending pulse. A pulse that arrives in the
+same cycle as a commit stays pending for the next commit point.
 
-A new ``ZONE_ROWS`` value takes effect with the next frame. The current frame
-ends with its own n.
+The top sends ``frame_commit`` to all lanes together while software's commit
+request is pending, when the PHY register takes a word with ``sof``. Lanes that
+run in step therefore change parameters in the same frame.
+
+A pending commit survives an aborted frame. The reload of rows 0 and 1 after an
+early ``sof`` keeps the parameters in force, and the commit is applied at the
+next commit point.
+
+A frame keeps its own ``ZONE_ROWS`` until it ends, so a commit that changes n
+takes effect from the next frame.
 
 Consistency rule
 ----------------
@@ -519,9 +541,11 @@ parameters, so the first frame after power-up would be wrong (Banjo-OAC design
 review, R16). You restore the states and the LFSR and write the parameters
 first, then set the enable bits of all four lanes with one broadcast write. The sequence is given in the Banjo-OAC integration notes.
 
-Clearing the enable bit stops the lane at once. ``pix_ready`` falls, pixels
-already accepted drain to the output, a pass that has started runs to its end
-and no further pass starts.
+Clearing the enable bit stops the lane at once. ``pix_ready`` falls and the
+frame in progress is aborted without ``sof_err``. Pixels waiting in the input
+queue are dropped, and those already past it come out. A task that has started
+(a row, the load of rows 0 and 1 or an update pass) runs to its end, and the
+tasks still waiting are dropped.
 
 Minimum vertical blanking
 -------------------------
@@ -535,6 +559,11 @@ and 1, so a lane that starts loading by the end of the previous frame's last
 line is ready for the next ``sof``. The blanking also lets the alignment FIFOs
 drain after an alignment error (see `Lane alignment`_).
 
+Between frames ``pix_ready`` is 0 from the frame's last pixel until the lane
+has prepared the first 64-pixel segment of the next frame, about 15 cycles. A
+``sof`` pixel sent with no blanking at all therefore waits in the input queue,
+for up to 34 cycles, and its latency grows by that wait.
+
 
 Pipeline and latency
 ====================
@@ -544,7 +573,9 @@ Latency is counted from the cycle in which a pixel is accepted at a top-level
 which its code is on the PHY's data pins with ``valid``. The PHY captures it at
 the clock edge that ends that cycle. A pixel accepted in cycle c appears at the
 lane's ``out_`` port in cycle c + 19 and at the PHY in cycle c + 22 (at
-``NEWTON_ITERS`` = 1).
+``NEWTON_ITERS`` = 1). Counted to the edge at which the PHY register takes the
+word, instead of the PHY's sampling edge, the latency is 21 cycles. The lane
+takes 19 cycles (2 + 3 + 13 + 1 below) and the top 3.
 
 .. list-table::
    :header-rows: 1
@@ -592,9 +623,10 @@ from ``in_valid`` to ``out_valid``, takes one pixel per cycle and never stalls.
 Its ports are ``clk``, ``rst_n``, ``scan_en``, ``in_valid``, ``in_target[11:0]``,
 ``in_a[13:0]``, ``in_b[13:0]``, ``out_valid`` and ``out_code[9:0]``. The lane
 carries ``sof`` and ``eol`` beside the three solvers in a delay line of the same
-length. Each solver stage has a clock gate enabled by that stage's own valid
-bit, so the last pixels of a line drain when input stops. The valid pipeline
-itself is never gated.
+length. The solver's valid pipeline and ``out_code`` reset to 0, and its other
+datapath registers have no reset. Each solver stage has a clock gate enabled by
+that stage's own valid bit, so the last pixels of a line drain when input
+stops. The valid pipeline itself is never gated.
 
 Lane alignment
 --------------
@@ -606,25 +638,35 @@ latency, so the wait is bounded:
 
 ::
 
-    SKEW_LIMIT = 32 - (15 + 7*NEWTON_ITERS)      (10 at 1, 3 at 2)
+    SKEW_LIMIT = 32 - (lane latency) - (top latency)
+               = 32 - 19 - 3 = 10                     (at NEWTON_ITERS = 1, 3 at 2)
 
 If the pixels of one lane reach its ``pix`` port s cycles after the same pixels
 of the other lanes, every word leaves s cycles later, with a latency of 22 + s
-(at ``NEWTON_ITERS`` = 1). Up to s = SKEW_LIMIT this is normal operation. When
-a head has waited more than SKEW_LIMIT cycles, the top sets the sticky
-``skew_err`` and drops that head instead of emitting it. When present heads
-carry different markers, it sets the sticky ``align_err``. After either error
-the path is in its drop state:
+(at ``NEWTON_ITERS`` = 1). Up to s = SKEW_LIMIT this is normal operation.
 
-* every cycle, every present head without ``sof`` is dropped,
-* a head with ``sof`` is kept, unless its FIFO is full when a new code arrives,
-  in which case that head is dropped,
-* when all four heads are present and carry ``sof``, aligned output resumes with
-  that word.
+The path has an aligned mode and a drop mode. In aligned mode it emits a word
+whenever all four heads are present with equal markers and none has waited
+more than SKEW_LIMIT cycles. When a head has waited longer, it sets the sticky
+``skew_err``, and when present heads carry different markers, it sets the
+sticky ``align_err``. Either way it emits nothing and changes to drop mode. In
+drop mode:
 
-Each FIFO holds 16 codes with their markers. In aligned operation a FIFO never
-holds more than SKEW_LIMIT + 1 codes, because a head that waits longer is
-dropped, so 16 entries leave room for the cycles that the error takes to act.
+* every cycle, every present head without ``sof`` is dropped, one code per
+  FIFO,
+* a head with ``sof`` is kept until it has waited more than SKEW_LIMIT cycles,
+  and is then dropped and sets ``skew_err``,
+* when all four heads are present and carry ``sof`` with equal markers, and
+  none has waited too long, the path emits that word and returns to aligned
+  mode.
+
+``align_err`` is set only in aligned mode. The path starts in drop mode after
+reset, so the first word that it emits is the first of a frame in all four
+lanes.
+
+Each FIFO is a head register and a ring of 15 codes with their markers. A head
+that waits more than SKEW_LIMIT cycles is dropped in either mode, so a FIFO fed
+at one code per cycle never fills, and it has no overflow check.
 
 
 Memories and word maps
@@ -690,8 +732,8 @@ Word maps
    * - 60 to 63
      - Spare, never used by the lane
 
-Which slot holds which zone row is the lane's own choice and is not visible
-except through software reads of the row buffer.
+Zone row r of a frame is in slot (b + r) mod 3, b being the frame's base (see
+`Row schedule`_).
 
 SRAM wrappers
 -------------
@@ -833,18 +875,25 @@ What ``rst_n`` alone does:
   word writes.
 * The AHB slave keeps running. It ends every access to the block with an ERROR
   response while it sees the core in reset, including an access in flight when
-  ``rst_n`` asserts. ``irq`` falls once the cleared flags have crossed to
-  ``hclk``.
+  ``rst_n`` asserts. The ERROR wins over a reply that comes in the same cycle.
+  ``irq`` falls once the cleared flags have crossed to ``hclk``.
+* The core reset as seen on ``hclk`` clears the bridge's request toggle and the
+  request fields held beside it, so both halves of the bridge restart from the
+  same state.
 
 What ``hresetn`` alone does:
 
-* The AHB slave, the ``hclk`` half of the bridge and the ``irq`` register are
-  reset. An AHB transfer in progress is abandoned.
+* The AHB slave and the ``irq`` register are reset, and an AHB transfer in
+  progress is abandoned. The slave drives ``hreadyout`` = 1 while it is in
+  reset.
+* The bridge's request toggle and held request fields keep their values,
+  because only the core reset clears them. A bus reset therefore never flips
+  the toggle or changes an address that the core half has yet to take.
 * The core half completes any access that it has already been given, including
   a write to a lane, and discards the answer. Pixel processing, the update
   engine and the PHY path go on undisturbed.
-* On leaving reset, the ``hclk`` half resumes the handshake from the core half's
-  state and holds the next access in wait states until the core half is idle.
+* After the reset the slave holds the next access in wait states
+  (``hreadyout`` = 0 in its data phase) until the core half is idle.
 
 Minimum lengths, with both clocks running:
 
@@ -878,9 +927,26 @@ Flip-flops become mux-D scan flops after floorplanning and are stitched by
 location after global placement. Each lane has four chains on ``scan_in[3:0]``
 and ``scan_out[3:0]``. At the top, lane n's chains use bits 4n+3 to 4n of
 ``scan_in[19:0]`` and ``scan_out[19:0]``, and the top's own four chains use bits
-19 to 16. Every chain stays in one clock domain and never ends on a
-synchronizer's first stage. SRAMs are not in the chains. Until the chains are
-stitched, ``scan_out`` is tied low in the RTL.
+19 to 16. Chains 16 to 18 hold the top's ``clk`` flops and chain 19 its
+``hclk`` flops. Every chain stays in one clock domain. The flops of a domain are
+ordered by a serpentine sweep over the placement, with each synchronizer's
+first stage placed directly before its second, so no chain ends on a first
+stage. SRAMs are not in the chains. In the RTL ``scan_out`` is tied low, and the
+chains exist only in the placed netlist.
+
+.. list-table:: Scan chains at placement
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level
+     - Chains
+     - Run
+   * - Lane
+     - Four chains of 1,605 to 1,606 flops
+     - lane-place-1
+   * - Top
+     - Chains 16 to 18 on ``clk``, chain 19 on ``hclk`` with 108 flops
+     - top-place-1
 
 
 Special cases
@@ -891,23 +957,28 @@ Frame errors
 
 A lane never stalls inside a frame. Every line is forced to 960 pixels, a short
 line padded with copies of its last pixel and the excess of a long line
-discarded. A missing ``sof`` makes the lane discard pixels until one comes. An
-early ``sof`` aborts the frame. The lane then completes every update pass whose
-zone row was complete before the ``sof``, skips the pass of the zone row in
-progress and discards its sums, reloads rows 0 and 1, and takes the held
-``sof`` pixel as the first of the new frame. Each case sets a sticky flag in the
-lane. The outcome of each case at the ports is listed in the Banjo-OAC
-interface specification, section Frame errors.
+discarded. A missing ``sof`` makes the lane discard pixels until one comes.
 
-When the interpolator needs a neighbor's word that is missing, which happens
-only after an error, it uses the lane's own edge zone in its place (zone 0 for
-column -1, zone 14 for column 15) and sets the sticky ``edge_miss``. Before a
-frame, the wait for the neighbors' words of rows 0 and 1 is bounded. When the
-lane's own rows 0 and 1 have been ready for 2,048 cycles and a neighbor's word
-is still missing, the lane goes on with its own edge zones for the missing
-rows, sets ``edge_miss`` and raises ``pix_ready``. The 2,048 cycles are about
-twice the 1,000-cycle load time, so a neighbor that started loading up to 1,000
-cycles later still arrives in time.
+An early ``sof`` aborts the frame. The ``sof`` pixel completes its handshake
+and waits in the input queue. An update pass that has started runs to its end.
+Passes that have not started are dropped, and so are the sums of the zone row
+in progress. The lane reloads rows 0 and 1 and then takes the held pixel as
+the first of the new frame. The codes of the aborted frame's pixels already
+accepted still come out, and its last line ends short, without ``out_eol``.
+
+Each case sets a sticky flag in the lane. The outcome of each case at the ports
+is listed in the Banjo-OAC interface specification, section Frame errors.
+
+The interpolator looks up the neighbors' words when it prepares a 64-pixel
+segment, 30 to 60 cycles before the segment's first pixel. When a word is
+missing then, which happens only after an error, it uses the lane's own edge
+zone in its place (zone 0 for column -1, zone 14 for column 15) and sets the
+sticky ``edge_miss``. Before a frame, the wait for the neighbors' words of rows
+0 and 1 is bounded. A count starts when the lane's own rows 0 and 1 are loaded
+and a neighbor's word is missing. After 2,048 cycles the lane goes on with its
+own edge zones for the missing rows, sets ``edge_miss`` and raises
+``pix_ready``. The 2,048 cycles are about twice the 1,000-cycle load time, so a
+neighbor that started loading up to 1,000 cycles later still arrives in time.
 
 Both rules are design decisions. A lane that waited without bound for a
 neighbor's row could deadlock all four lanes after a frame error in one of them
@@ -934,77 +1005,155 @@ Floorplan and clocking
 Outline
 -------
 
-The figures below are first estimates, to be redone from the first synthesis.
-A lane is sized from its cell count and its four SRAMs:
+The outlines are derived from the first synthesis and placement runs. The
+first estimates that the plan started from, a lane of 18,000 cells in
+880 x 1,415 um and an outline of 3,600 x 1,815 um, are superseded. They are
+kept in the table below for comparison only.
+
+Run lane-synth-1 synthesized the lane at the slow corner, with its registers
+kept, at both values of ``NEWTON_ITERS``. ``NEWTON_ITERS`` = 1 gives 56,782
+cells (6,167 flip-flops) and ``NEWTON_ITERS`` = 2 gives 79,352 cells (8,173
+flip-flops). ``NEWTON_ITERS`` = 1 comes nearest the planned 18,000 cells and is
+used. Both values keep the latency within its limit.
+
+The planned 18,000 cells were about three times too low. In run lane-synth-1
+at ``NEWTON_ITERS`` = 1, each of the three solvers takes about 10,400 cells,
+because it carries a 16-bit drive current and a 17-bit reciprocal through its
+stages. The interpolator takes about 7,000 cells, the update engine about 5,500
+and the configuration block about 3,600. The lane therefore misses the estimate
+of 18,000 cells in the statement of work. It also misses the size bar of the
+specification's limits, which is 1.5 times their 36,000 cells, or 54,000.
+Without buffers and ties the lane of run lane-synth-1 has 55,158 cells.
+
+The lane's core is sized from the synthesized cell area, with 20% for scan
+flops, the clock tree and repair, and from its four SRAMs:
 
 ::
 
-    SRAM area  = 3 * 784.48 * 118.78 + 784.48 * 64.36  =  330,031 um^2
-    cell area  = 18,000 cells * 17 um^2 * 1.2          =  367,200 um^2   (20% for scan, tree, repair)
-    lane area  = (cell area + SRAM area) / 0.56        =  1.245 mm^2
+    SRAM area  = 3 * 784.48 * 118.78 + 784.48 * 64.36   =  330,031 um^2
+    core area  = (1.2 * cell area + SRAM area) / 0.56   =  2.258 mm^2      (run lane-place-1)
 
-The outline is about 2:1, with the four lanes in a row along the north edge and
-a strip for the top along the south edge. With lane width w, lane height h,
-20 um channels between lanes and between the lanes and the strip, 10 um at the
-west and east ends and a 380 um strip, the outline is 4w + 80 wide and
-h + 400 tall. Setting the width to twice the height with w*h = 1.245 mm^2
-gives w = 884 um and h = 1,408 um, taken as 880 x 1,415 um. The outline is then
-3,600 x 1,815 um, a ratio of 1.98.
-
-The top's own logic and its three rate tables at 56%, and the PHY against the
-south edge with its keep-out on the other three sides, need
+The outline of the block is about 2:1, with the four lanes in a row along the
+north edge and a strip for the top along the south edge, so the block's outline
+fixes the lane's shape. For a lane core of w x h, with core margins of 4.8 um
+at the west and east and 7.56 um at the north and south, 20.16 um channels, a
+380.52 um strip and the block's own core margins, the block is
 
 ::
 
-    (10,000 * 17 * 1.2 + 3 * 596.48 * 118.78) / 0.56 + 430 * 275  =  0.86 mm^2
+    width   = 4 * (w + 9.6) + 3 * 20.16 + 2 * 10.08                =  4w + 119.04
+    height  = (h + 15.12) + 20.16 + 380.52 + 7.56 + 10.08          =  h + 433.44
 
-The strip must be at least 275 um tall for the PHY (260 um) and its 15 um
-keep-out. At 380 um it leaves about 100 um above the keep-out for the PHY path
-and the rate server, and its 1.37 mm^2 holds the top's 0.86 mm^2 with room for
-the buffers on the long wires from the lanes to the PHY.
+A width of twice the height gives h = 2w - 373.92, and w * h = 2.258 mm^2 then
+gives w = 1,160.2 um. On the site and row grid the lane core is
+1,160.16 x 1,946.70 um and the lane 1,169.76 x 1,961.82 um. The block is then
+4,759.68 x 2,380.14 um, a ratio of 2.00.
 
-``NEWTON_ITERS`` is set at the first synthesis to the value (1 or 2) whose lane
-cell count comes nearest 18,000, and the outline is derived again from that
-netlist with the formulas above. Both values keep the latency within its limit.
+The strip must be at least 275.82 um tall, for the PHY (260.82 um) and its
+15 um keep-out. In run top-place-1 a first try with a 300 um strip overflowed
+global routing by about 25,000 tracks above the PHY, and the strip was raised
+to 380 um.
+
+The four lanes fix the width of the block and the PHY fixes the height of the
+strip, so the top's own area, the core less the lanes, cannot shrink to fit its
+logic. In run top-place-1 the top's cells, rate tables and PHY fill only 34.6%
+of that area. This misses the 56% utilization target.
 
 .. list-table:: Cell counts and outline
    :header-rows: 1
-   :widths: 30 25 20 25
+   :widths: 28 22 30 20
 
    * - Quantity
-     - First estimate
+     - First estimate (superseded)
      - Measured
      - Run
    * - Lane cells at first synthesis
      - 18,000
-     -
-     -
-   * - NEWTON_ITERS chosen
+     - 56,782 at ``NEWTON_ITERS`` = 1 (6,167 flip-flops), 79,352 at 2 (8,173
+       flip-flops)
+     - lane-synth-1
+   * - ``NEWTON_ITERS`` chosen
      - 1
+     - 1
+     - lane-synth-1
+   * - Lane cells without buffers and ties, against the size bar of 54,000
      -
+     - 55,158 (bar missed)
+     - lane-synth-1
+   * - Lane cells, synthesized and placed
      -
+     - 52,650 and 57,229
+     - lane-place-1
    * - Lane outline
      - 880 x 1,415 um
-     -
-     -
+     - 1,169.76 x 1,961.82 um (core 1,160.16 x 1,946.70 um, 2.258 mm^2)
+     - lane-place-1
+   * - Lane utilization, placed
+     - 56%
+     - 53.1% (logic density 45.0%)
+     - lane-place-1
+   * - Top cells at synthesis
+     - 10,000
+     - 16,174 (3,949 flip-flops)
+     - top-place-1
    * - Top outline
      - 3,600 x 1,815 um
-     -
-     -
+     - 4,759.68 x 2,380.14 um (2.00:1)
+     - top-place-1
+   * - South strip height
+     - 380 um
+     - 380 um
+     - top-place-1
+   * - Top utilization of its own area
+     - 56%
+     - 34.6% (56% target missed)
+     - top-place-1
 
-The measured values and the run that produced them are entered here after the
-first synthesis. Until then every size in this section is an estimate.
+The lane of run lane-place-1 was synthesized from the RTL at its own commit,
+which gives 52,650 cells. Placed with its scan flops and repair, it holds 57,229
+cells. Cells and macros fill 53.1% of the core, below the 56% that the core was
+sized for. The top's 16,174 cells exceed the first estimate of 10,000 and stay
+under the 20,000 of the specification's limits.
+
+Placement results
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Quantity
+     - Lane (run lane-place-1)
+     - Top (run top-place-1)
+   * - Setup WNS at placement
+     - +0.662 ns, TNS 0
+     - +0.718 ns
+   * - Setup WNS after global route
+     - +0.680 ns
+     - +0.554 ns
+   * - Global route overflow
+     - 0
+     - 1 track
+   * - Slack of the SRAM read paths
+     - +1.099 ns (``u_state_r``), +1.158 ns (``u_state_g``), +1.154 ns
+       (``u_state_b``), +1.055 ns (``u_rowbuf``)
+     - +1.093, +1.085 and +1.094 ns (rate tables)
+
+The lane's timing is at the slow corner with ideal clocks, 5% derates and
+0.2 ns of setup uncertainty, with the scan flops and clock gates in place. These
+are placement figures. Sign-off timing needs the clock tree, the routed design
+and extracted parasitics, and has not been run.
 
 Lane floorplan
 --------------
 
 Partitions route Metal1 to Metal5, whose preferred direction is horizontal,
 and an SRAM blocks Metal1 to Metal4. An SRAM left in its R0 orientation
-(784 um wide) would wall off most of an 880 um lane from north to south. The
-lane's SRAMs are therefore turned a quarter turn into columns 784.48 um tall in
-the southern part of the lane. Their signal pins lie on the south edge of the
-macro in R0, so R90 makes them face east and MXR90 west, with bit 0 at the
-south end of the column in both. Each pin edge faces a logic strip:
+(784 um wide) would wall off most of the lane from north to south. The lane's
+SRAMs are therefore turned a quarter turn into columns 784.48 um tall on the
+south side of the core. Their signal pins lie on the south edge of the macro in
+R0, so R90 makes them face east and MXR90 west, with bit 0 at the south end of
+the column in both. Each pin edge faces a logic strip:
 
 .. list-table::
    :header-rows: 1
@@ -1014,12 +1163,12 @@ south end of the column in both. Each pin edge faces a logic strip:
      - Width (um)
      - Orientation
      - Contents
-   * - ``u_state_r``
+   * - ``u_state_r``, against the west edge
      - 118.78
      - R90, pins east
      -
    * - Logic strip 1
-     - about 230
+     - about 367
      -
      - State access and update logic for red and green
    * - ``u_state_g``
@@ -1029,40 +1178,54 @@ south end of the column in both. Each pin edge faces a logic strip:
    * - ``u_state_b``
      - 118.78
      - R90, pins east
-     - Back to back with ``u_state_g``
+     - Back to back with ``u_state_g``, 4.8 um apart
    * - Logic strip 2
-     - about 230
+     - about 367
      -
      - State access for blue, row-buffer port, accumulators
-   * - ``u_rowbuf``
+   * - ``u_rowbuf``, against the east edge
      - 64.36
      - MXR90, pins west
      -
 
-The SRAM columns take 420.70 um of the 880 um width, which leaves about 459 um
-for the two strips. The northern part of the lane, about 630 um tall, holds the
-pixel datapath from the input registers at the north edge through the
-interpolator to the three solvers. The edge-exchange pins sit on the west and
-east edges beside the interpolator. The pixel pins are on the north edge. The
-rate, configuration, code, frame-control, clock, reset, ``lane_id`` and test
-pins are on the south edge, facing the top's strip. Utilization starts at 56%.
+The SRAM columns and the gap between ``u_state_g`` and ``u_state_b`` take
+425.50 um of the 1,160.16 um core width, which leaves about 367 um for each
+strip. Cells keep 2.4 um from the columns. The northern part of the lane, about
+1,162 um tall, holds the pixel datapath from the input registers at the north
+edge through the interpolator to the three solvers.
+
+The pixel pins lie on the north edge, within 120 um of its middle. The south
+pins are grouped by strip. The rate and configuration links lie below strip 1,
+and the clock, reset, ``lane_id``, code outputs, frame control and test pins
+below strip 2. The edge-link pins lie on Metal3 on the west and east edges, at
+a 1.26 um pitch, centred between the top of the SRAM columns and the top of the
+core. Each lane's east-link pins stand at the same heights as its neighbor's
+west-link pins (the ``east_out`` bit at the height of the same ``west_in`` bit,
+``east_in`` at that of ``west_out``), so the links cross the channel as straight
+wires.
 
 Top floorplan
 -------------
 
 The lanes stand in a row against the north edge, lane 0 in the west, in panel
 column order and all in the same orientation. Channels between the lanes, and
-between the lanes and the strip, are 20 um wide, within the 25 um allowed. The
-top may route up to TopMetal1 and carries power on TopMetal2.
+between the lanes and the strip, are 20.16 um wide, within the 25 um allowed.
+The top may route up to TopMetal1 and carries power on TopMetal2.
 
-The south strip holds the PHY, centered on the south edge and against it, with
-its data pins facing north and a 15 um keep-out that holds no cells, no core
-grid and no signals but the PHY's own. The PHY path registers sit just north of the
-keep-out. The rate tables stand along the south edge on both sides of the PHY,
-mirrored (MX) so that their pins face north, and the rate server sits near the
+The south strip, about 380 um tall, holds the PHY, centered on the south edge
+and against it, with its data pins facing north and a 15 um keep-out that holds
+no cells, no core grid and no signals but the PHY's own. The PHY path registers
+sit just north of the keep-out. The rate tables stand along the south edge,
+``u_rate_r`` and ``u_rate_g`` west of the PHY and ``u_rate_b`` east of it,
+mirrored (MX) so that their pins face north. The read registers of each table
+are held to a band 30 um deep above its pin edge. The rate server sits near the
 middle of the strip. The AHB slave, the bridge, the registers and the
 temperature grid sit at the west end, next to the AHB pins. A slicing
 arrangement of these regions is enough at the top.
+
+The top has rows only in its strip, 2 mm from the lanes' north edge. The short
+wires from the pixel pins to the lanes and the edge links across the channels
+are therefore kept free of buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1071,11 +1234,11 @@ arrangement of these regions is enough at the top.
    * - Pins
      - Edge
    * - ``pixN_*``
-     - North, above lane n
+     - North, straight above the matching pins of lane n, on Metal2
    * - AHB-Lite and ``irq``, ``clk``, ``rst_n``, test
-     - West
+     - West, beside the strip
    * - ``sd_p``, ``sd_n``
-     - South, under the PHY, untimed
+     - South, straight under the PHY's pins, untimed
    * - ``VDDA``
      - South, beside the PHY
 
@@ -1113,6 +1276,13 @@ TopMetal1 straps cross the bars instead and reach them through Metal4 to
 TopMetal1 via stacks, in a macro grid for each column. This also leaves Metal5
 free for signals over the columns (Banjo-OAC design review, R9).
 
+Each column gets three TopMetal1 straps. In a turned macro the ``VDD`` bars lie
+only near the pin edge, the ``VDDARRAY`` bars only away from it, and the ``VSS``
+bars across the whole column. One ``VDD`` strap runs over the ``VDD`` bars, one
+over the ``VDDARRAY`` bars, and a ``VSS`` strap between them. Over the strips
+and the northern part the TopMetal1 straps alternate between ``VDD`` and
+``VSS`` every 25 um.
+
 Top grid
 --------
 
@@ -1149,74 +1319,70 @@ A strap of length L therefore needs a width of at least L/62, for example
 Port budgets of the lane
 ========================
 
-The lane is signed off by itself, so each of its ports gets a budget from the
-top's timing. Each registered link between partitions gets the clock period
-less the top-level wire delay W of the link, split equally between its two
-ends. With T = 7.299 ns and a setup uncertainty U = 0.2 ns, each end keeps
-(T - U - W)/2 for its own register and wires, and the lane's SDC sets the
-external delay at the port to
+The lane is signed off by itself, so each of its ports gets a budget derived
+from the top's, in the lane's sign-off configuration. Each registered link
+between partitions gets 1.5 ns for its top-level route, and each end gets half
+of the rest of the period. The lane's constraints set the external delay of a
+link port to the far end's half plus the route:
 
 ::
 
-    input or output delay  =  T - U - (T - U - W)/2  =  (T - U + W)/2
+    link ports  =  1.5 + (7.299 - 1.5) / 2  =  4.3995 ns, taken as 4.4 ns
 
-W is the slow-corner delay of the link's top-level wire, with its buffers,
-taken from the top's placement. With W = 0 each end gets 3.55 ns. The pixel
-ports pass the top's own budget of 3.3 ns through, plus the wire from the top's
-pin to the lane's pin. In ``shift`` mode every port passes the top's 25% of the
-40 ns period through, plus its wire. Budgets count from the mean clock arrival
-at the registers.
+Each end's own check also takes the 0.2 ns setup uncertainty. The pixel ports
+pass the top's budget of 3.3 ns through, with 0.3 ns allowed for the top's port
+buffer and the route from the north edge. The scan ports get the top's 25% of the
+period and 1.5 ns for the route from the west edge. In ``shift`` the same
+rules are taken as shares of the 40 ns period and rounded up. Budgets count
+from the mean clock arrival at the registers, and every port has a minimum
+delay of 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 24 14 14 14
+   :widths: 32 30 18 20
 
    * - Lane ports
      - Far end
-     - W (ns)
-     - Input delay (ns)
-     - Output delay (ns)
-   * - ``pix_valid``, ``pix_sof``, ``pix_eol``, ``pix_r``, ``pix_g``, ``pix_b``
-     - Top pins ``pixN_``, 3.3 ns outside
-     -
-     -
-     -
-   * - ``pix_ready``
-     - Top pin ``pixN_ready``, 3.3 ns outside
-     -
-     -
-     -
+     - ``func``, input and output delay
+     - ``shift``, share of 40 ns
+   * - ``pix_valid``, ``pix_sof``, ``pix_eol``, ``pix_r``, ``pix_g``,
+       ``pix_b``, ``pix_ready``
+     - Top pins ``pixN_``, 3.3 ns outside, and 0.3 ns for the top's buffer and
+       route
+     - 3.6 ns
+     - 26% (10.3 ns)
    * - ``out_valid``, ``out_sof``, ``out_eol``, ``out_code``
      - Capture register near the PHY
-     -
-     -
-     -
+     - 4.4 ns
+     - 52% (20.75 ns)
    * - ``rate_req_*``, ``rate_rsp_*``
      - Rate server
-     -
-     -
-     -
+     - 4.4 ns
+     - 52%
    * - ``cfg_*``
      - Register block
-     -
-     -
-     -
+     - 4.4 ns
+     - 52%
    * - ``frame_commit``, ``update_en``, ``update_idle``
      - Register block
-     -
-     -
-     -
+     - 4.4 ns
+     - 52%
    * - ``west_*``, ``east_*``
-     - Neighboring lane, across a 20 um channel
-     -
-     -
-     -
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (shift)
-     - Top pins, 10 ns outside
-     -
-     -
-     -
+     - Neighboring lane, across a 20.16 um channel
+     - 4.4 ns
+     - 52%
+   * - ``lane_id``
+     - Tied at the top
+     - 4.4 ns
+     - 52%
+   * - ``scan_in``, ``scan_out``
+     - Top pins, 25% of the period outside, and 1.5 ns of route
+     - 3.35 ns (0.25 x 7.299 + 1.5, rounded up)
+     - 29% (11.5 ns)
 
-``rst_n`` has no budget, because each lane synchronizes it, and ``lane_id`` is
-tied at the top. The values are entered from the top's placement, with the run
-that gave them, and the lane's constraints are then set from this table.
+``rst_n`` gets no input budget, because each lane synchronizes it. Its path
+from the port is bounded by a maximum delay of the period less the 1.5 ns
+route (5.799 ns in ``func``, 38.5 ns in ``shift``), and its hold check is cut.
+``test_mode`` and ``scan_en`` are fixed by case analysis, 0 in ``func`` and 1 in
+``shift``. The 1.5 ns route allowance is checked by the flat timing of both
+levels, which has not been run yet.
