@@ -37,21 +37,16 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay $bus_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# Asynchronous resets
-# The zero input delays only give the reset ports a reference clock; the bounds below take their place.
+# Asynchronous core reset
+# The zero input delay only gives the reset port a reference clock; the bound below takes its place.
+# hresetn is timed with the other AHB-Lite inputs, because the bus releases it on a rising hclk edge.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$bus 0.0 [get_ports hresetn]
 
 # Bound rst_n by the clk period and drop its hold check, because it is asynchronous. The core's reset
 # synchronizer samples it, it clears the bus domain's view of the core reset, and in test mode it reaches
 # the registers through the synchronizers' bypass.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# Bound hresetn by the hclk period and drop its hold check, because it is asynchronous. It clears the
-# bus reset synchronizer, and in test mode it reaches the bus registers through the bypass.
-set_max_delay $bus_period -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 # Scan ports
 # Chains 0 to 18 hold clk registers and chain 19 the hclk registers. Each port gets a quarter of its

@@ -21,7 +21,7 @@ set_output_delay {*}$core -max 3.3 $pixel_outputs
 set_output_delay {*}$core -min 0.0 $pixel_outputs
 
 # AHB-Lite and the interrupt on hclk
-set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set bus_outputs [get_ports {hreadyout hrdata[*] hresp irq}]
 set_input_delay {*}$bus -max 4.5 $bus_inputs
 set_input_delay {*}$bus -min 0.0 $bus_inputs

@@ -21,7 +21,7 @@ set_output_delay {*}$core -max [expr {0.25 * $core_period}] $pixel_outputs
 set_output_delay {*}$core -min 0.0 $pixel_outputs
 
 # AHB-Lite and the interrupt on hclk
-set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set bus_outputs [get_ports {hreadyout hrdata[*] hresp irq}]
 set_input_delay {*}$bus -max [expr {0.25 * $bus_period}] $bus_inputs
 set_input_delay {*}$bus -min 0.0 $bus_inputs

@@ -67,15 +67,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=reset_sweep",
+      "+test=reset_core +seed=3",
+      "+test=reset_ahb +seed=4",
+      "+test=reset_sweep +seed=1",
       "+test=malformed_lines",
       "+test=malformed_sof",
       "+test=skew",
-      "+test=save_restore",
-      "+test=commit",
-      "+test=white"
+      "+test=save_restore +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

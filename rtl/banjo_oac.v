@@ -180,14 +180,10 @@ module banjo_oac (
     );
 
     // Bus reset
-    oac_reset_sync #(
-        .ASYNC_ASSERT (1)
-    ) u_bus_reset_sync (
-        .clk       (hclk),
-        .test_mode (test_mode),
-        .rst_n_in  (hresetn),
-        .rst_n_out (bus_reset_n)
-    );
+    // AHB-Lite releases hresetn on a rising hclk edge, so the bus side takes it as it
+    // comes. A local synchronizer would ignore a transfer in the first cycles after
+    // the release while still answering it OKAY.
+    assign bus_reset_n = hresetn;
 
     // Core reset as seen on hclk
     oac_reset_sync #(

@@ -79,16 +79,10 @@ modes = ["func"]
 reason = "each lane samples rst_n in a two-flop reset synchronizer of its own, which the lane's crossings check sees"
 
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-modes = ["func"]
-reason = "the bus reset clears at once and is released through two flops on hclk"
-
-[[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in test mode the reset synchronizers' bypass passes both resets straight to the registers, under the tester's control"
+reason = "in test mode the reset synchronizers' bypass passes the core reset straight to the registers, under the tester's control"
 
 # Register bridge
 [[crossing]]
