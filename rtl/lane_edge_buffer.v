@@ -16,6 +16,7 @@ module lane_edge_buffer (
     input  wire [1:0]  frame_base,
     input  wire [1:0]  next_base,
     input  wire        frame_start,
+    input  wire        clear,
 
     // Lookups, of the current frame or of the next one before it starts
     input  wire        lookup_next,
@@ -106,6 +107,8 @@ module lane_edge_buffer (
                     valid <= 1'b1;
                     next <= early_row;
                     tag <= port_row;
+                end else if (clear) begin
+                    valid <= 1'b0;
                 end else if (frame_start) begin
 
                     // Promote the next frame's rows, drop the old frame's

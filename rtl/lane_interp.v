@@ -116,6 +116,20 @@ module lane_interp (
     wire [59:0] east_bottom_eff;
     wire        east_present;
 
+    // Empty the edge stores on enable and early sof
+    // A word stored in the cycle of the clear is kept, because it may be the
+    // neighbor's new word, which is not sent again.
+    reg  enable_seen;
+    wire edge_clear = (enable & ~enable_seen) | frame_abort;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_seen <= 1'b0;
+        end else begin
+            enable_seen <= enable;
+        end
+    end
+
     lane_edge_buffer u_west (
         .clk               (clk),
         .rst_n             (rst_n),
@@ -126,6 +140,7 @@ module lane_interp (
         .frame_base        (frame_base),
         .next_base         (next_base),
         .frame_start       (frame_start),
+        .clear             (edge_clear),
         .lookup_next       (setup_lookup_next),
         .top_slot          (setup_slot_top),
         .top_row           (setup_row_top),
@@ -148,6 +163,7 @@ module lane_interp (
         .frame_base        (frame_base),
         .next_base         (next_base),
         .frame_start       (frame_start),
+        .clear             (edge_clear),
         .lookup_next       (setup_lookup_next),
         .top_slot          (setup_slot_top),
         .top_row           (setup_row_top),

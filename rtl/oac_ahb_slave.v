@@ -64,12 +64,12 @@ module oac_ahb_slave (
                         launch_address <= haddr[15:2];
                         state <= STATE_WAIT;
                     end else begin
-                        // Hold the bus while the core half drains an access from before a bus reset
                         hresp <= 1'b0;
-                        hreadyout <= bridge_idle;
+                        hreadyout <= 1'b1;
                     end
                 end
 
+                // Hold the data phase while the core half drains an access from before a bus reset
                 STATE_WAIT: begin
                     if (core_in_reset) begin
                         hresp <= 1'b1;
