@@ -41,3 +41,24 @@ equiv-lane: $(LANE)/placed.def
 	  tools/eqcheck_lane.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && { $(EQUIVALENCE_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep 'Verdict' eqcheck.log; echo "equiv-lane: exit $$status"; exit $$status; }
+
+# Reference model against the independent vectors, in the simulator
+SIMULATOR_EXE ?= /usr/local/bin/poppy
+MODEL_CHECK_DIR = $(BUILD)/model_check
+model-check:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(SIMULATOR_EXE) sim tb/oac_model_pkg.sv tb/oac_model_check.sv --top oac_model_check \
+	  +vectors=tests/cases/model_vectors.txt > $(MODEL_CHECK_DIR)/model_check.log 2>&1; status=$$?; \
+	  tail -3 $(MODEL_CHECK_DIR)/model_check.log; \
+	  [ $$status -eq 0 ] && grep -q '^MODEL PASS' $(MODEL_CHECK_DIR)/model_check.log
+
+# The model check must refuse a vector file with one reciprocal changed
+model-check-test:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	sed '0,/^recip 3 43689 14/s//recip 3 43688 14/' tests/cases/model_vectors.txt > $(MODEL_CHECK_DIR)/bad_vectors.txt
+	$(SIMULATOR_EXE) sim tb/oac_model_pkg.sv tb/oac_model_check.sv --top oac_model_check \
+	  +vectors=$(MODEL_CHECK_DIR)/bad_vectors.txt > $(MODEL_CHECK_DIR)/bad_vectors.log 2>&1; status=$$?; \
+	  grep MISMATCH $(MODEL_CHECK_DIR)/bad_vectors.log | head -2; \
+	  if [ $$status -eq 0 ] || ! grep -q '^MODEL FAIL' $(MODEL_CHECK_DIR)/bad_vectors.log; then \
+	    echo "model-check-test: FAIL, the changed vector passed"; exit 1; fi; \
+	  echo "model-check-test: pass, the changed vector was refused"
