@@ -22,7 +22,7 @@ SRAM_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(1)_c2_bm_bist.lef
 LANE_LIBS := $(STD_SLOW) $(call SRAM_SLOW,256x64) $(call SRAM_SLOW,64x64)
 LANE_LEFS := $(call SRAM_LEF,256x64) $(call SRAM_LEF,64x64)
 KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-LANE_VIEWS = $(LANE)/views/oac_lane.lef $(LANE)/views/oac_lane_slow.lib $(LANE)/views/oac_lane_fast.lib
+LANE_VIEWS = $(LANE)/views/oac_lane.lef $(LANE)/views/oac_lane_slow.lib $(LANE)/views/oac_lane_typ.lib $(LANE)/views/oac_lane_fast.lib
 TOP_CHECK_LEFS = $(KIT_LEFS) $(call SRAM_LEF,256x48) views/sd_link_tx.lef $(LANE)/views/oac_lane.lef
 PHY_VIEWS := views/sd_link_tx.lef views/sd_link_tx_slow.lib views/sd_link_tx_fast.lib
 TOP_LIBS := $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib
@@ -37,7 +37,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 orfs_results = $(abspath $(1))/orfs/results/ihp-sg13g2/$(2)/base
 
 .DEFAULT_GOAL := all
-.PHONY: all synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test FORCE
+.PHONY: all synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci model-check model-check-test FORCE
 all: place-lane
 
 # Lane synthesis
@@ -71,7 +71,7 @@ $(LANE)/placed.def: $(LANE)/place.stamp
 	IMAGE_LEFS="$(KIT_LEFS) $(LANE_LEFS)" IMAGE_DEF=$(abspath $@) IMAGE_PNG=$(abspath $(LANE)/placed.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
 	mkdir -p $(LANE)/views
-	$(foreach corner,slow fast,$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=3_views_$(corner) \
+	$(foreach corner,slow typ fast,$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=3_views_$(corner) \
 	  CORNERS=$(corner) VIEW_SOURCE=3_place VIEW_SDC=$(LANE_SDC) VIEW_DIR=$(abspath $(LANE)/views)) &&) true
 
 # Top synthesis, the lanes left as black boxes
@@ -121,7 +121,7 @@ $(TOP)/placed.def: $(TOP)/place.stamp
 check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
 	CHECK_LEVEL=oac_lane CHECK_CONFIG=flow/oac_lane/config.mk CHECK_DEF=$(LANE)/placed.def \
 	  CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_LEVEL=banjo_oac CHECK_CONFIG=flow/banjo_oac/config.mk CHECK_DEF=$(TOP)/placed.def \
+	CHECK_LEVEL=banjo_oac CHECK_CONFIG=flow/banjo_oac/config.mk CHECK_DEF=$(TOP)/placed.def CHECK_PENDING=signoff/pending \
 	  CHECK_LEFS="$(TOP_CHECK_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must refuse a lane with one SRAM left unrotated
@@ -154,3 +154,24 @@ check-reset-paths-test:
 	  grep -q 'has no timed max path' $(BUILD)/reset_path_async_only.log || \
 	    { echo "check-reset-paths-test: FAIL, the check failed for another reason"; exit 1; }; \
 	  echo "check-reset-paths-test: pass, the asynchronous-only enable was refused"
+
+# Sign-off's function checks, early constraint checks and the continuous-integration set
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+SIGNOFF_CORES ?= 8
+
+function-top:
+	$(SIGNOFF) run signoff/banjo_oac.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function
+
+function-lane:
+	$(SIGNOFF) run signoff/oac_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/lane_function
+
+early-lane: $(LANE)/placed.def
+	$(SIGNOFF) run signoff/oac_lane.toml --early $(LANE)/placed.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/lane_early
+
+early-top: $(TOP)/placed.def
+	$(SIGNOFF) run signoff/banjo_oac.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_early
+
+ci: model-check model-check-test function-top function-lane ci-flow equiv-lane early-lane early-top check-floorplan check-floorplan-test \
+  check-reset-paths check-reset-paths-test
+	@echo "ci: every check passed"

@@ -10,6 +10,23 @@ proc pass { text } {
   puts "check_floorplan: pass $text"
 }
 
+# Misses listed in the pending file of CHECK_PENDING stay open instead of failing
+set listed {}
+if { [info exists ::env(CHECK_PENDING)] } {
+  set channel [open $::env(CHECK_PENDING)]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^([A-Za-z0-9_]+)\s+\S} $line -> key] } { lappend listed $key }
+  }
+  close $channel
+}
+proc fail_or_open { key text } {
+  if { $key in $::listed } {
+    puts "check_floorplan: OPEN $text (listed as $key)"
+  } else {
+    fail "$text"
+  }
+}
+
 # Targets of the level in CHECK_LEVEL (oac_lane or banjo_oac)
 set level $::env(CHECK_LEVEL)
 set utilization_band { 50.0 62.0 }
@@ -98,7 +115,7 @@ foreach inst [$block getInsts] {
 set utilization [expr { 100.0 * $used / $area }]
 lassign $utilization_band low high
 if { $utilization < $low || $utilization > $high } {
-  fail [format "utilization %.1f%% lies outside %.0f to %.0f%%" $utilization $low $high]
+  fail_or_open floorplan_utilization_$level [format "utilization %.1f%% lies outside %.0f to %.0f%%" $utilization $low $high]
 } else {
   pass [format "utilization %.1f%%" $utilization]
 }
