@@ -190,18 +190,56 @@ module lane_cfg (
             if (is_rows) begin
                 staging_rows <= rows_in_range ? written_rows : 5'd17;
             end
+            // Write fixed slices per color, since Verilator misreads the shift Yosys makes of a
+            // variable part-select on the left
             if (is_param) begin
                 case (param_index)
-                    2'd0: staging_weight[8*param_color +: 8] <= access_data[7:0];
+                    2'd0: begin
+                        case (param_color)
+                            2'd0: staging_weight[7:0] <= access_data[7:0];
+                            2'd1: staging_weight[15:8] <= access_data[7:0];
+                            default: staging_weight[23:16] <= access_data[7:0];
+                        endcase
+                    end
                     2'd1: begin
-                        staging_eta_a[10*param_color +: 10] <= access_data[9:0];
-                        staging_eta_b[10*param_color +: 10] <= access_data[25:16];
+                        case (param_color)
+                            2'd0: begin
+                                staging_eta_a[9:0] <= access_data[9:0];
+                                staging_eta_b[9:0] <= access_data[25:16];
+                            end
+                            2'd1: begin
+                                staging_eta_a[19:10] <= access_data[9:0];
+                                staging_eta_b[19:10] <= access_data[25:16];
+                            end
+                            default: begin
+                                staging_eta_a[29:20] <= access_data[9:0];
+                                staging_eta_b[29:20] <= access_data[25:16];
+                            end
+                        endcase
                     end
                     2'd2: begin
-                        staging_k_a[8*param_color +: 8] <= access_data[7:0];
-                        staging_k_b[8*param_color +: 8] <= access_data[15:8];
+                        case (param_color)
+                            2'd0: begin
+                                staging_k_a[7:0] <= access_data[7:0];
+                                staging_k_b[7:0] <= access_data[15:8];
+                            end
+                            2'd1: begin
+                                staging_k_a[15:8] <= access_data[7:0];
+                                staging_k_b[15:8] <= access_data[15:8];
+                            end
+                            default: begin
+                                staging_k_a[23:16] <= access_data[7:0];
+                                staging_k_b[23:16] <= access_data[15:8];
+                            end
+                        endcase
                     end
-                    default: staging_exponent[5*param_color +: 5] <= access_data[4:0];
+                    default: begin
+                        case (param_color)
+                            2'd0: staging_exponent[4:0] <= access_data[4:0];
+                            2'd1: staging_exponent[9:5] <= access_data[4:0];
+                            default: staging_exponent[14:10] <= access_data[4:0];
+                        endcase
+                    end
                 endcase
             end
         end

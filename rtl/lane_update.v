@@ -178,6 +178,10 @@ module lane_update (
     reg [4:0] pass_pending_index;
     reg       pass_block;
 
+    // Slots of the next row task and of row 1 of the next frame
+    wire [1:0] pending_row_slot = ring_slot(frame_base, row_pending_index);
+    wire [1:0] next_second_slot = ring_slot(next_base, 5'd1);
+
     wire task_idle = (task_kind == TASK_IDLE);
     wire start_load = task_idle & enable & load_pending;
     wire start_row = task_idle & enable & ~load_pending & row_pending;
@@ -242,7 +246,7 @@ module lane_update (
             end else if (start_row) begin
                 task_kind <= TASK_ROW;
                 task_row <= row_pending_index;
-                task_slot <= ring_slot(frame_base, row_pending_index);
+                task_slot <= pending_row_slot;
                 task_load <= 1'b0;
                 row_pending <= 1'b0;
             end else if (start_pass) begin
@@ -257,7 +261,7 @@ module lane_update (
             if (row_finished) begin
                 if (task_load & (task_row == 5'd0)) begin
                     task_row <= 5'd1;
-                    task_slot <= ring_slot(next_base, 5'd1);
+                    task_slot <= next_second_slot;
                 end else begin
                     task_kind <= TASK_IDLE;
                     if (task_load) begin
@@ -686,11 +690,20 @@ module lane_update (
         if (row_product & ((tag_two_kind == 3'd2) | (tag_two_kind == 3'd4))) begin
             held <= product[35:0];
         end
+        // Write fixed slices per color, since Verilator misreads the shift Yosys makes of a variable one
         if (row_product & (tag_two_kind == 3'd3)) begin
-            zone_word[20*tag_two_color +: 10] <= value_a;
+            case (tag_two_color)
+                2'd0: zone_word[9:0] <= value_a;
+                2'd1: zone_word[29:20] <= value_a;
+                default: zone_word[49:40] <= value_a;
+            endcase
         end
         if (row_product & (tag_two_kind == 3'd5)) begin
-            zone_word[20*tag_two_color + 10 +: 10] <= value_b;
+            case (tag_two_color)
+                2'd0: zone_word[19:10] <= value_b;
+                2'd1: zone_word[39:30] <= value_b;
+                default: zone_word[59:50] <= value_b;
+            endcase
         end
     end
 
