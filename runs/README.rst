@@ -1,0 +1,80 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is at the
+slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty, from
+the SDC in ``constraints/``. Before the clock tree the clocks are ideal, so
+hold is not judged and is left out of the table. Areas are cell areas without
+macros unless the column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 10 8 10 10 10 20
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `lane-synth-1 <lane-synth-1.rst>`_
+     - before 403d77c
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 56,782 cells, 1.107 mm2 with SRAMs
+   * - `top-strip-300 <top-strip-300.rst>`_
+     - before 940e306
+     - global route (failed)
+     - not read
+     - not read
+     - n/a
+     - about 25,000
+     - n/a
+     - not kept
+   * - `lane-place-1 <lane-place-1.rst>`_
+     - before 403d77c
+     - detailed placement
+     - +0.662
+     - 0
+     - not judged
+     - 0
+     - n/a
+     - 868,325 um2, core 2.258 mm2
+   * - `top-place-1 <top-place-1.rst>`_
+     - before 940e306
+     - detailed placement
+     - +0.718
+     - 0
+     - not judged
+     - 1
+     - n/a
+     - die 11.33 mm2
+   * - `lane-place-2 <lane-place-2.rst>`_
+     - 40b420d
+     - detailed placement
+     - +0.605
+     - 0
+     - not judged
+     - 1
+     - n/a
+     - 868,296 um2, core 2.258 mm2
+   * - `top-place-2 <top-place-2.rst>`_
+     - 40b420d
+     - detailed placement
+     - +0.626
+     - 0
+     - not judged
+     - 1
+     - n/a
+     - 381,412 um2, die 11.33 mm2
+
+No run has reached the clock tree, routing or GDS yet, so there are no DRC
+counts and no sign-off timing.
