@@ -61,3 +61,20 @@ on the reset net; the clock tree and a reset tree will change it.
 The SRAM columns stand in the southern two fifths: ``u_state_r`` on the west
 edge, ``u_state_g`` and ``u_state_b`` back to back between the two strips, and
 ``u_rowbuf`` on the east edge. The pixel datapath fills the north.
+
+The lane's grid, checked in the same flow by ``make ci-flow`` at global
+placement, passes ``check_power_grid`` on VDD and VSS::
+
+    check_flow: pass supply VDD passes check_power_grid
+    check_flow: pass supply VSS passes check_power_grid
+    check_flow: pass every supply pin is on a net
+
+The picture below shows the grid without the logic cells: vertical TopMetal1
+straps, three over each SRAM column's VDD, VDDARRAY and VSS bars, and the
+Metal5 straps over the logic only (review finding R9). It was made with
+``IMAGE_GRID_ONLY=1`` and ``scripts/layout_image.tcl`` from this run's DEF.
+No IR drop has been computed yet.
+
+.. image:: img/lane-grid-2.png
+   :width: 300
+

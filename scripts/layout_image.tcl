@@ -13,5 +13,11 @@ foreach layer { Metal1 Metal2 Metal3 Metal4 } {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Pins false}
+
+# Grid picture: macros and supply straps only
+if { [info exists ::env(IMAGE_GRID_ONLY)] } {
+  lappend options -display_option {Instances/StdCells/Combinational false}
+  lappend options -display_option {Instances/StdCells/Sequential false}
+}
 save_image -width 1600 {*}$options $::env(IMAGE_PNG)
 puts "layout_image: wrote $::env(IMAGE_PNG)"
