@@ -37,7 +37,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 orfs_results = $(abspath $(1))/orfs/results/ihp-sg13g2/$(2)/base
 
 .DEFAULT_GOAL := all
-.PHONY: all synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci model-check model-check-test FORCE
+.PHONY: all synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci model-check model-check-test check-flow-top FORCE
 all: place-lane
 
 # Lane synthesis
@@ -172,6 +172,13 @@ early-lane: $(LANE)/placed.def
 early-top: $(TOP)/placed.def
 	$(SIGNOFF) run signoff/banjo_oac.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_early
 
-ci: model-check model-check-test function-top function-lane ci-flow equiv-lane early-lane early-top check-floorplan check-floorplan-test \
+ci: model-check model-check-test function-top function-lane ci-flow check-flow-top equiv-lane early-lane early-top check-floorplan check-floorplan-test \
   check-reset-paths check-reset-paths-test
 	@echo "ci: every check passed"
+
+# Flow checks on the placed top, with the lanes by their views
+TOP_CHECK_LIBS = $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib $(LANE)/views/oac_lane_slow.lib
+check-flow-top: $(TOP)/placed.def
+	$(foreach mode,func shift,CHECK_LEGAL=1 CHECK_DEF=$(abspath $(TOP)/placed.def) CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	  CHECK_LIBS="$(TOP_CHECK_LIBS)" CHECK_SDCS=constraints/banjo_oac_$(mode).sdc CHECK_ANALOG_PORTS="sd_p* sd_n*" \
+	  $(OPENROAD) -no_splash -exit scripts/check_flow.tcl &&) true

@@ -49,13 +49,30 @@ check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set channel [open $report]
 set text [read $channel]
 close $channel
+# Ports in CHECK_ANALOG_PORTS leave a black box untimed by its own view and are counted apart
+set analog_patterns {}
+if { [info exists ::env(CHECK_ANALOG_PORTS)] } { set analog_patterns $::env(CHECK_ANALOG_PORTS) }
 set unconstrained 0
+set analog 0
+set heading ""
 foreach line [split $text "\n"] {
-  if { [regexp {^Warning: There (is|are) (\d+) (unconstrained endpoints?|unclocked register)} $line -> verb count] } {
-    set unconstrained [expr { $unconstrained + $count }]
-    fail [string trim $line]
+  if { [regexp {^Warning: There (is|are) (\d+) (unconstrained endpoints?|unclocked register)} $line -> verb count kind] } {
+    set heading $kind
+    continue
+  }
+  if { $heading eq "" || ![regexp {^\s+(\S+)} $line -> name] } { continue }
+  set listed 0
+  foreach pattern $analog_patterns {
+    if { $heading ne "unclocked register" && [string match $pattern $name] } { set listed 1 }
+  }
+  if { $listed } {
+    incr analog
+  } else {
+    incr unconstrained
+    fail "$heading: $name"
   }
 }
+if { $analog > 0 } { puts "check_flow: note $analog analog ports left untimed, as CHECK_ANALOG_PORTS lists" }
 if { $unconstrained == 0 } { pass "no unconstrained endpoint or unclocked register" }
 
 # Macros: placed, fixed, inside the die, on the grid, apart, and turned as the LEF allows
