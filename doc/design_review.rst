@@ -9,10 +9,13 @@ and power plans, and the design's own hazards. Each row below is a fault that
 was shown with a failing case. The Banjo-OAC specification and the Banjo-OAC
 interface specification carry every fix.
 
-The last column names the testbench run or flow run that covers the case. Of
-the flow runs, lane-synth-1, lane-place-1 and top-place-1 have been made, and
-their results are given where they cover a case. The other runs have not been
-made yet. Each result is recorded with its run.
+The last column names the testbench run, flow run or check that covers the
+case. The testbench has eight runs: workload, reset_core, reset_ahb,
+reset_sweep, malformed_lines, malformed_sof, skew and save_restore. Each checks
+every PHY word against the reference model. The flow runs made so far are
+lane-synth-1, lane-place-1, lane-place-2, top-strip-300, top-place-1 and
+top-place-2, each recorded with its results. No run has reached the clock
+tree, routing, IR drop or GDS yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +34,10 @@ made yet. Each result is recorded with its run.
        reads 12.5% low.
      - Sum code[9:1], so that 4,096 x 511 fits 21 bits. The bin is the top
        four bits of the mean, and the last zone row is scaled by 64/56.
-     - Testbench run ``r1``: a full-white zone and a full-white last zone
-       row, bins and new states checked against the model
+     - Run workload: frame 1 holds a full-white zone and a full-white last
+       zone row. Their bins in the model are checked to be 15, and the states
+       after the frame's update passes are read back and compared with the
+       model.
    * - R2
      - High
      - After ``rst_n`` in mid-frame, at power-up or after an early ``sof``, no
@@ -44,9 +49,12 @@ made yet. Each result is recorded with its run.
        own rows and the neighbors' edge words are present. The first segment
        of a zone row writes its sum instead of adding. A minimum vertical
        blanking of 2 lines.
-     - Testbench run ``frames``: ``rst_n`` in mid-frame, early ``sof`` and the
-       first frame after reset, each followed by a frame checked against the
-       model under a watchdog
+     - Runs reset_core (``rst_n`` at line 12 of a frame, then a frame after
+       the lanes are enabled again), malformed_lines (a frame started at once
+       after line errors, an early ``sof`` on every lane) and malformed_sof
+       (lines without ``sof`` right after enable, an early ``sof`` on every
+       lane). Each is followed by a frame checked against the model under a
+       watchdog.
    * - R3
      - High
      - One lane gets a 959-pixel line. Its FIFO level stays equal to the
@@ -58,9 +66,12 @@ made yet. Each result is recorded with its run.
        heads carry equal markers, and otherwise flags an error and drops codes
        until all four heads show ``sof``. The skew error fires at the latency
        limit.
-     - Testbench run ``skew``: a short and a long line on one lane, lanes
-       skewed by SKEW_LIMIT and by one cycle more, worst latency with skewed
-       sources
+     - Run skew: lane 1 late by SKEW_LIMIT with a worst latency of exactly 32
+       cycles, then by one cycle more, which sets ``skew_err``, and a
+       realigned frame. Run malformed_lines: a 959-pixel line on lane 1, a
+       500-pixel and a 1,000-pixel line on lane 2, ``line_err`` on both.
+       Run malformed_sof: a false ``sof`` on lane 1 sets ``align_err`` or
+       ``skew_err``.
    * - R4
      - High
      - The update engine reads a state word, waits for its rate and writes it
@@ -71,9 +82,10 @@ made yet. Each result is recorded with its run.
      - ``CTRL.update_en``, cleared by reset. While it is set, state-memory
        accesses end with ERROR. Software saves and restores with it clear,
        after ``STATUS.update_idle``.
-     - Testbench run ``saverestore``: a restore with ``update_en`` clear kept
-       exactly, a state access with it set ending with ERROR, a save and
-       restore across a core reset
+     - Run save_restore: state reads, writes and a broadcast with
+       ``update_en`` set end with ERROR, a save after ``STATUS.update_idle``,
+       a core reset at minimum length, a restore read back exactly, and the
+       first frame after it checked against the model
    * - R5
      - High
      - ``hresetn`` at minimum length while a lane memory access waits behind
@@ -82,11 +94,18 @@ made yet. Each result is recorded with its run.
        word with OKAY.
      - The core half completes an access that it was given and discards the
        answer. The ``hclk`` half resumes from the core half's state when it
-       leaves reset and holds the next access until the core half is idle. An
-       access in flight when ``rst_n`` asserts ends with ERROR.
-     - Testbench run ``resets``: each reset alone at minimum length in every
-       cycle of a bridge transfer and of a lane memory access, then an access
-       in the first cycle after the reset
+       leaves reset and holds the data phase of the next accepted transfer
+       until the core half is idle. IDLE, BUSY and unselected cycles get a
+       zero-wait OKAY meanwhile. ``hresetn`` reaches the slave without a
+       synchronizer, so a transfer in the first cycle after its release is
+       served. An access in flight when ``rst_n`` asserts ends with ERROR.
+     - Runs reset_core and reset_ahb: each reset with AHB transfers in flight
+       and pixels flowing, then a read started in the first cycle after the
+       release, repeated after an ERROR, with its data checked. Run
+       reset_sweep: each reset alone and both together at minimum length, in
+       every cycle of the first and last 16 of a bridge transfer and of a lane
+       memory access behind the engine and at a stride between, each followed
+       by such a read.
    * - R6
      - Medium
      - Parameters taken over at ``sof`` came after rows 0 and 1 had been
@@ -96,8 +115,9 @@ made yet. Each result is recorded with its run.
      - A commit request in ``CTRL``. The top sends ``frame_commit`` to all
        lanes at the aligned output ``sof``, and each lane applies the new
        parameters at its commit point, before it loads rows 0 and 1.
-     - Testbench run ``commit``: parameters changed in mid-frame, every row of
-       every lane of the next frame checked against the model
+     - Run workload: a commit requested before frame 1, new parameters staged
+       in every lane at line 40, ahead of the commit point, and frame 2
+       checked against the model in the committed parameters
    * - R7
      - Medium
      - Gating the solvers by input valid freezes the last 12 to 19 pixels of a
@@ -106,8 +126,9 @@ made yet. Each result is recorded with its run.
        frame.
      - Each solver stage's clock gate is enabled by that stage's own valid.
        The valid pipeline is not gated.
-     - Testbench run ``workload``: a line followed by long blanking, the
-       latency of its last pixels counted in the worst-latency figure
+     - Run workload: frame 2 has 6,000 cycles of blanking after line 12, and
+       the latency of that line's last pixels counts in the worst-latency
+       figure
    * - R8
      - Medium
      - A second Newton step adds at least 128,700 um^2 to a lane, which the
@@ -117,8 +138,9 @@ made yet. Each result is recorded with its run.
        cycles.
      - Run lane-synth-1: 56,782 cells at ``NEWTON_ITERS`` = 1 and 79,352 at 2,
        so 1 is used. The outline is derived from it and from run lane-place-1
-       in the table Cell counts and outline of the specification. The lane
-       misses the planned 18,000 cells and the size bar of the limits.
+       in the table Cell counts and outline of the specification. In run
+       lane-synth-1 the lane misses the planned 18,000 cells and the size bar
+       of the limits.
    * - R9
      - High
      - Turned a quarter turn, the SRAMs' Metal4 supply bars run horizontally,
@@ -126,8 +148,12 @@ made yet. Each result is recorded with its run.
        the SRAMs are unpowered or starved.
      - No Metal5 straps over the SRAM columns. TopMetal1 straps cross the bars
        and reach them through via stacks, in a macro grid for each column.
-     - Run ``lane floorplan power-grid check``, with a picture of the grid, and
-       the lane's IR drop at sign-off
+     - Runs lane-place-2 and top-place-2 build the grid. The record of
+       lane-place-2 shows it, with three TopMetal1 straps over each SRAM
+       column's ``VDD``, ``VDDARRAY`` and ``VSS`` bars and Metal5 straps over
+       the logic only. The lane's flow check (``make ci-flow``) finds ``VDD``
+       and ``VSS`` each a connected grid, macros included, at global
+       placement. No IR drop run has been made yet.
    * - R10
      - Medium
      - Every grid stopped at the PHY keep-out and only ``VDDA`` reached the
@@ -136,9 +162,13 @@ made yet. Each result is recorded with its run.
        joined by straps of their own across the keep-out. The return counts in
        the top's ``VSS`` share. No ``VDD`` current is assumed, and the figures
        say so.
-     - Run ``top floorplan power-grid check`` with no unconnected supply, the
-       top's IR drop on ``VDD``, ``VSS`` and ``VDDA``, and run ``VDDA drop and
-       current density check``
+     - Run top-place-2 joins the PHY's ``VDD`` and ``VSS`` bars to the strip's
+       straps and its ``VDDA`` bar to a block pin on the south edge. The top's
+       flow check (``make check-flow-top``) finds ``VDD``, ``VDDA`` and
+       ``VSS`` each a connected grid on the placed top, and the floorplan
+       check (``make check-floorplan``) finds nothing in the keep-out but the
+       PHY's own nets and TopMetal2 straps. No IR drop, ``VDDA`` drop or
+       current-density run has been made yet.
    * - R11
      - Medium
      - The SRAMs' clock-to-output of 5.15 to 5.40 ns at the slow corner leaves
@@ -146,10 +176,10 @@ made yet. Each result is recorded with its run.
        could not meet it.
      - Every SRAM's read data is registered beside its pins with no logic in
        between.
-     - Runs lane-place-1 and top-place-1. At placement the lane's SRAM read
-       paths have +1.055 to +1.158 ns of slack at the slow corner, and the
-       top's rate-table read paths +1.085 to +1.094 ns. Routed timing is still
-       to be run.
+     - Runs lane-place-2 and top-place-2. At placement the worst SRAM read
+       path has +1.108 ns of slack at the slow corner in the lane
+       (``u_rowbuf``) and +1.092 ns at the top (``u_rate_g``). Routed timing
+       is still to be run.
    * - R12
      - High
      - An early ``sof`` in one lane makes it reload rows 0 and 1 while its
@@ -160,8 +190,9 @@ made yet. Each result is recorded with its run.
      - A lane never stalls for a neighbor's row inside a frame. It uses its own
        edge zone and sets the sticky ``edge_miss``. At ``sof`` the wait for the
        neighbors' words is bounded to 2,048 cycles.
-     - Testbench run ``frames``: an early and a missing ``sof`` in one lane
-       only, under a watchdog, then a frame started in step
+     - Run malformed_sof: a false ``sof`` on lane 1 in the middle of a frame,
+       no deadlock under a watchdog, and recovery at the next frame started
+       on all lanes in step
    * - R13
      - High
      - The Newton step turns the brightest pixels of an aged zone black. With
@@ -169,18 +200,28 @@ made yet. Each result is recorded with its run.
        gives I = 2 - (1 - 0.6 - 1)/(0.5 - 0.6) = -4, clamped to 0.
      - Saturate to code 1023 when I0 or an iterate reaches full scale, or the
        step's denominator is zero or negative.
-     - Testbench run ``white`` and the model's directed check
+     - The model check's directed case (``make model-check``): code 1023 for
+       A14 = 4096, B14 = 2458 and Lt = 4095 at one and two Newton steps. Every
+       code of the testbench's runs is compared with the model.
    * - R14
      - High
      - An asynchronous assertion of the core reset can clear the registers
        that drive an SRAM's pins in the middle of a cycle while a state word is
-       being written, and corrupt that word.
-     - The core reset is asserted synchronously, so the registers that drive
-       SRAM pins change only inside timed paths. The minimum reset length
-       covers the synchronizer.
-     - The lane's timing. The paths from the core reset synchronizer to the
-       SRAM pins are ordinary timed paths, and run lane-place-1 times them.
-       No simulation can show the hazard itself.
+       being written, and corrupt that word. A synchronous assertion alone
+       leaves the hazard, because those registers are cleared through their
+       asynchronous pins, whose clear-to-output arcs static timing does not
+       propagate. Run lane-place-1 found no timed path from the synchronizer
+       to the SRAM enables.
+     - The core reset is asserted synchronously, and each SRAM wrapper ANDs
+       the macro's ``A_MEN`` with the synchronized core reset, so the macro is
+       blocked by an ordinary timed path from the edge at which the reset
+       takes effect. The minimum reset length covers the synchronizer.
+     - The reset-path check (``make check-reset-paths``) times every SRAM
+       enable from the synchronizer, for setup and hold. On runs lane-place-2
+       and top-place-2 every enable has a hold slack of 0.6 ns or more, and
+       the check's refusal test (``make check-reset-paths-test``) fails on an enable
+       cleared only through an asynchronous pin. The hazard itself cannot be
+       shown in simulation, and the timing check shows the fix.
    * - R15
      - Medium
      - The rounding LFSR restarts from its reset value at every power cycle.
@@ -189,8 +230,9 @@ made yet. Each result is recorded with its run.
        never age.
      - The LFSR is readable and writable through the lane's configuration
        window and is saved and restored with the states.
-     - Testbench run ``saverestore``: the LFSR saved, the core reset, the LFSR
-       restored, and the next pass checked against the model
+     - Run save_restore: the LFSRs saved, a core reset, a write of 0 read
+       back as 1, and the LFSRs restored and read back equal to the saved
+       values
    * - R16
      - Medium
      - After power-up the lanes load rows 0 and 1 from unrestored states with
@@ -199,5 +241,53 @@ made yet. Each result is recorded with its run.
      - A lane enable bit, cleared by reset. Enabling applies the written
        parameters and loads rows 0 and 1, and ``pix_ready`` stays low until
        then.
-     - Testbench runs ``saverestore`` and ``frames``: the first frame after
-       reset, restore and enable, checked against the model from its first row
+     - Run workload: the first frame after enable, checked against the model
+       from its first row. Run save_restore: the first frame after a core
+       reset, restore and enable.
+
+Verification status
+===================
+
+The figures below come from the sign-off command's runs at commit 7e9044e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Result
+   * - Testbench, eight runs
+     - All pass
+   * - Mutant check
+     - Passes its bars. 26 of 30 mutants are caught over all modules and 18
+       of 20 in the control logic.
+   * - Coverage, measured once
+     - 97.9% of lines (1,742 of 1,780) and 96.6% of branches (826 of 855).
+       Coverage is not yet part of continuous integration.
+
+Each surviving mutant is to be answered by a better test, not by a change to
+the design. The survivors of that run are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Place
+     - Mutation
+   * - ``oac_align_fifo``, write pointer of FIFO 1
+     - Bit 1 of the pointer held at 0 at the input of its increment
+   * - ``lane_input``, long-line discard of lane 1
+     - ``long_line`` held at 0 where it starts the discard
+   * - ``oac_temp_grid``, cell 14
+     - Write enable inverted
+   * - ``lane_update``, slot of the next row task in lane 1
+     - Bit 0 of the ring-slot sum inverted
+   * - ``lane_cfg``, LFSR write of lane 1 (control logic)
+     - ``register_done & access_write`` inverted
+   * - ``lane_cfg``, staging write of lane 2 (control logic)
+     - ``register_done & access_write`` inverted
+
+The reference model is checked on its own by ``make model-check``, which runs
+its directed checks and 8,280 comparisons with independently generated
+vectors, none different. ``make model-check-test`` changes one vector and
+shows the check refusing it.

@@ -44,10 +44,13 @@ Resets
        come from any source.
    * - ``hresetn``
      - 4 ``hclk`` cycles, ``hclk`` running
-     - Asserted asynchronously. Do not address the block until the second
-       ``hclk`` edge after it rises. The first access after it can wait until
-       the core half of the bridge has finished an access from before the
-       reset.
+     - May be asserted at any time, and must be released on a rising ``hclk``
+       edge, as AHB-Lite requires. The block has no synchronizer on it and
+       times it as an AHB-Lite input, arriving at most 4.5 ns after the
+       ``hclk`` edge in mode ``func``. A transfer in the first cycle after the
+       release is served. The first accepted transfer can wait in its data
+       phase until the core half of the bridge has finished an access from
+       before the reset.
 
 Either reset may be applied alone. A core reset clears no memory, so the states
 survive it, but it clears the lane enables, ``update_en`` and the LFSRs, and
@@ -140,8 +143,9 @@ Scan and test
    * - Port
      - Use
    * - ``test_mode``
-     - 1 in scan shift. Passes ``rst_n`` and ``hresetn`` straight to the
-       registers, bypassing the reset synchronizers.
+     - 1 in scan shift. Passes ``rst_n`` straight to the registers, bypassing
+       its reset synchronizers. ``hresetn`` reaches the ``hclk`` registers
+       directly in both modes.
    * - ``scan_en``
      - 1 in scan shift. Also opens every clock gate.
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
@@ -151,10 +155,10 @@ Scan and test
 In mode ``shift`` both clocks run at 25 MHz with ``test_mode`` = 1 and
 ``scan_en`` = 1. Hold ``rst_n`` and ``hresetn`` high while shifting. Each chain
 stays in one clock domain. The SRAMs and the PHY are not in the chains, and the
-SRAMs' BIST ports are tied off. At placement each lane has four chains of 1,605
-to 1,606 flops (run lane-place-1). The top's chains 16 to 18 hold its ``clk``
-flops and chain 19 its 108 ``hclk`` flops (run top-place-1). The final chain
-lengths are listed with the hand-off views.
+SRAMs' BIST ports are tied off. The top's chains 16 to 18 hold its ``clk``
+flops and chain 19 its ``hclk`` flops. The chain lengths at placement are given
+in the Banjo-OAC specification, section Scan, and the final lengths are listed
+with the hand-off views.
 
 Pixel sources
 =============
@@ -205,9 +209,12 @@ Stopping and restarting
 Clearing ``CTRL.enable`` of a lane stops it at once and aborts its frame. To
 start the lanes again without a reset, let at least 1,000 ``clk`` cycles pass
 after clearing the enable bits, then set all four with one broadcast write as
-above. A lane's stores of its neighbors' edge words survive the stop, and a
-restart while a neighbor still finishes an earlier task can leave old words in
-use (Banjo-OAC interface specification, section Edge words across a restart).
+above. Enabling empties each lane's stores of its neighbors' edge words, but a
+neighbor's load of rows 0 and 1 that started before the stop and ends after
+the restart still leaves its old words in use. The wait avoids this. Enable
+the lanes together, because a lane enabled alone while its neighbors run can
+wait 2,048 cycles for their words and set ``edge_miss`` (Banjo-OAC interface
+specification, section Edge words across a restart).
 
 Changing parameters
 -------------------

@@ -44,8 +44,8 @@ Ports of banjo_oac
    * - ``hresetn``
      - in
      - 1
-     - async
-     - AHB reset, active low
+     - ``hclk``
+     - AHB reset, active low, released on a rising ``hclk`` edge
    * - ``hsel``
      - in
      - 1
@@ -130,7 +130,7 @@ Ports of banjo_oac
      - in
      - 1
      - static
-     - 1 in scan shift, bypasses the reset synchronizers
+     - 1 in scan shift, bypasses the synchronizers of ``rst_n``
    * - ``scan_en``
      - in
      - 1
@@ -173,8 +173,9 @@ Transfers
 
 The slave takes a transfer when ``hsel`` = 1, ``hready`` = 1 and ``htrans`` is
 NONSEQ or SEQ. SEQ is treated like NONSEQ, so a burst is a sequence of single
-accesses. IDLE and BUSY get a zero-wait OKAY. Only 32-bit accesses at
-word-aligned addresses are carried out.
+accesses. IDLE and BUSY transfers and cycles with ``hsel`` = 0 always get a
+zero-wait OKAY. Only the data phase of an accepted transfer waits. Only 32-bit
+accesses at word-aligned addresses are carried out.
 
 Every access crosses to the core domain through the register bridge and is
 carried out there, one at a time and in order. The slave holds
@@ -185,13 +186,14 @@ and ``hresp`` = 0, and a write returns ``hrdata`` = 0. An ERROR response takes
 two cycles, first ``hreadyout`` = 0 with ``hresp`` = 1, then ``hreadyout`` = 1
 with ``hresp`` = 1.
 
-While ``hresetn`` is low, and until the AHB domain leaves reset on the second
-``hclk`` edge after ``hresetn`` rises, the slave drives ``hreadyout`` = 1 and
-``hresp`` = 0 and ignores transfers. A transfer whose address phase falls in
-that window has no effect and a read returns 0. The fabric must not address the
-block before the AHB domain has left reset. After that, the slave holds the
-next access in wait states, with ``hreadyout`` = 0 in its data phase, until the
-core half of the bridge has finished any access that the reset abandoned.
+While ``hresetn`` is low, the slave drives ``hreadyout`` = 1 and ``hresp`` = 0
+and takes no transfer. AHB-Lite releases ``hresetn`` on a rising ``hclk`` edge,
+and the slave takes it without a synchronizer, so a transfer in the first cycle
+after the release is served normally. If the reset abandoned an access that had
+reached the core half of the bridge, the first accepted transfer waits in its
+data phase, with ``hreadyout`` = 0, until the core half has finished that
+access. IDLE, BUSY and unselected cycles still get a zero-wait OKAY in that
+time.
 
 Register map
 ------------
@@ -589,7 +591,8 @@ and written.
 
 ``CTRL.enable``: writing 1 while it is 0 starts the lane as described in the
 Banjo-OAC specification, section Starting the lanes. It always commits the
-staging parameters and clears any ``frame_commit`` that the lane holds. Writing
+staging parameters, clears any ``frame_commit`` that the lane holds and empties
+the lane's stores of the neighbors' edge words. Writing
 1 while it is 1 has no effect. Writing 0 stops the lane and aborts its frame
 without setting ``sof_err``.
 
@@ -705,8 +708,9 @@ which moves on by the frame's ``ZONE_ROWS`` at every frame start. Words of rows
 0 and 1 always belong to the next frame and go into its slots. Words of row 2 or
 above are kept only while a frame is in progress and are dropped otherwise. At
 ``sof`` the next frame's words become current and the old frame's are dropped.
-The lane looks a word up by its slot and row tag. Only a reset clears the
-stores.
+The lane looks a word up by its slot and row tag. A reset, the enable of the
+lane and its reload after an early ``sof`` empty the stores, as given in `Edge
+words across a restart`_.
 
 Frame control
 -------------
@@ -833,16 +837,34 @@ that changes ``ZONE_ROWS`` takes effect from the next frame.
 Edge words across a restart
 ---------------------------
 
-A lane's edge stores are cleared only by reset. Words of rows 0 and 1 that a
-lane received before it was disabled stay in its next-frame slots until the
-neighbors' reloaded words replace them. When all four lanes are enabled by one
-broadcast with no task running, the lanes reload in step, and the neighbors'
-new words of rows 0 and 1 arrive before any lane starts a frame. If a
-neighbor's reload lags, for example because a task that started before the
-disable still runs when the lanes are enabled again, a lane can start its
-first frame with that neighbor's old words, and no flag shows it. To avoid
-this, let at least 1,000 ``clk`` cycles pass between clearing the enable bits
-and setting them again. No test covers this case yet.
+A lane empties its stores of the neighbors' edge words when it is enabled
+(``CTRL.enable`` from 0 to 1) and when it reloads rows 0 and 1 after an early
+``sof``. A word stored in the cycle of the clear is kept, because it can be a
+neighbor's new word, which is not sent again. A word stored in the cycle before
+is dropped. Words of rows 0 and 1 that a lane received before it was stopped
+are therefore never used after it is enabled again. When all four lanes are
+enabled by one broadcast, they reload in step, and the neighbors' new words of
+rows 0 and 1 arrive after the clear.
+
+The clear has a cost. A lane whose own early ``sof`` comes after its
+neighbors' commit points drops their rows 0 and 1 of the next frame, which they
+do not send again before their next commit point. It waits out the 2,048-cycle
+bound, goes on with its own edge zones and sets ``edge_miss``. A lane enabled
+alone while its neighbors run can meet the same wait.
+
+One case is left open. A neighbor's load of rows 0 and 1 that started before
+the lanes were stopped runs to its end. If it ends after the lanes are enabled
+again, its old words arrive after the clear and are kept, so a lane can start
+its first frame with them, and no flag shows it. To avoid this, let at least
+1,000 ``clk`` cycles, the longest that a load takes, pass between clearing the
+enable bits and setting them again.
+
+A directed check on the RTL showed the clear at an enable and at an early
+``sof``, the new words of a broadcast enable kept, and the 2,048-cycle wait
+with ``edge_miss`` both for a lane enabled alone and for an early ``sof`` after
+the neighbors' commit points. The check is not part of the project's
+testbench, and the testbench does not cover these cases. No test covers the
+open case.
 
 Sticky flags
 ------------
@@ -874,13 +896,16 @@ Register bridge and resets
        The request toggle and held request fields keep their values. If the
        access had reached the core half, it is carried out there and the
        answer is discarded.
-   * - First access after the AHB domain leaves reset
+   * - Address phase while ``hresetn`` is low
+     - Not taken
+   * - Transfer in the first cycle after ``hresetn`` rises
+     - Taken and carried out normally
+   * - Accepted transfer while the core half still finishes an access
+       abandoned by ``hresetn``
      - Held in wait states (``hreadyout`` = 0 in its data phase) until the core
-       half has finished any access abandoned by the reset, then carried out
-       normally
-   * - Address phase while ``hresetn`` is low or in the two ``hclk`` cycles
-       after it rises
-     - Ignored, see `Transfers`_
+       half is idle, then carried out normally
+   * - IDLE, BUSY or unselected cycle after ``hresetn``
+     - Zero-wait OKAY, also while the core half finishes an abandoned access
    * - Both resets together
      - Each side as above. After both, the next access is carried out
        normally.
@@ -926,13 +951,16 @@ the codes of the pixels accepted before an error still come out.
      - The pixel completes its handshake and waits in the input queue. Aborts
        the frame. A pass that has started runs to its end, passes not started
        are dropped, and the sums of the zone row in progress are discarded.
-       Reloads rows 0 and 1 and takes the held pixel as the first of the new
-       frame. A pending ``frame_commit`` stays pending.
-     - ``sof_err``
+       Empties its edge stores, reloads rows 0 and 1 and takes the held pixel
+       as the first of the new frame. A pending ``frame_commit`` stays
+       pending.
+     - ``sof_err``, and ``edge_miss`` if the neighbors had passed their
+       commit points
      - ``pix_ready`` = 0 from the second cycle after the ``sof`` pixel's
-       transfer until the reload is done. A pixel transferred in between
-       follows the ``sof`` pixel. Codes of the aborted frame's pixels still
-       come out, and its last line gives no ``out_eol``.
+       transfer until the reload is done and the neighbors' words of rows 0
+       and 1 are present, or their wait has expired. A pixel transferred in
+       between follows the ``sof`` pixel. Codes of the aborted frame's pixels
+       still come out, and its last line gives no ``out_eol``.
    * - ``CTRL.enable`` cleared inside a frame
      - Aborts the frame, drops the pixels in the input queue and the tasks
        that have not started. A task that has started runs to its end.

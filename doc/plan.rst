@@ -480,7 +480,11 @@ slot, so it never overwrites the last zone row that the current frame still
 reads. A word of row 2 or above goes into the current frame's slot and is kept
 only while a frame is in progress. At ``sof`` the words of the next frame
 become current and those of the old frame are dropped. The interpolator looks a
-word up by its slot and row tag. Only a reset clears the stores.
+word up by its slot and row tag. A reset empties the stores, and so do enabling
+the lane and the reload of rows 0 and 1 after an early ``sof`` (see `Frame
+errors`_). A word stored in the cycle of such a clear is kept, because it can be
+a neighbor's new word, which is not sent again. A word stored in the cycle
+before is dropped.
 
 The engine has ample time. A half zone row lasts at least 32 x 960 = 30,720
 cycles. Computing a row takes 45 state reads and 15 row-buffer writes, and a
@@ -528,8 +532,9 @@ Starting the lanes
 ------------------
 
 Each lane has an enable bit, cleared by reset. While it is 0, ``pix_ready`` is
-0 and nothing runs in the lane. Setting it applies the staging parameters, loads
-rows 0 and 1 from the states and sends their edge words. The lane then waits for
+0 and nothing runs in the lane. Setting it empties the lane's stores of the
+neighbors' edge words, applies the staging parameters, loads rows 0 and 1 from
+the states and sends their edge words. The lane then waits for
 the neighbors' edge words of rows 0 and 1 and raises ``pix_ready``. A lane needs
 at most 1,000 cycles to have its own rows 0 and 1 ready and their edge words
 sent, counted from the enable or from an early ``sof``, including any update
@@ -545,7 +550,10 @@ Clearing the enable bit stops the lane at once. ``pix_ready`` falls and the
 frame in progress is aborted without ``sof_err``. Pixels waiting in the input
 queue are dropped, and those already past it come out. A task that has started
 (a row, the load of rows 0 and 1 or an update pass) runs to its end, and the
-tasks still waiting are dropped.
+tasks still waiting are dropped. If a lane's load of rows 0 and 1 still runs
+when its neighbors are enabled again, they store its old edge words. The
+Banjo-OAC interface specification, section Edge words across a restart, gives
+the wait between stop and restart that avoids this.
 
 Minimum vertical blanking
 -------------------------
@@ -740,8 +748,10 @@ SRAM wrappers
 
 The macros are used only through the wrappers ``oac_sram_256x64``,
 ``oac_sram_64x64`` and ``oac_sram_256x48``, each with the macro as instance
-``u_macro``. Their ports are ``clk``, ``mem_enable``, ``write_enable``,
-``read_enable``, ``address``, ``write_data``, ``write_mask`` and ``read_data``.
+``u_macro``. Their ports are ``clk``, ``rst_n``, ``mem_enable``,
+``write_enable``, ``read_enable``, ``address``, ``write_data``, ``write_mask``
+and ``read_data``. ``rst_n`` is the synchronized core reset, and the macro's
+enable is ``mem_enable`` AND ``rst_n`` (see `Resets`_).
 A ``write_mask`` bit of 1 writes that bit, so software writes one 32-bit half of
 a word without touching the other. A request presented from a register in
 cycle k is sampled by the macro at the end of cycle k, and ``read_data`` is
@@ -800,7 +810,7 @@ Timing budgets
      - 0.2 ns for setup, 50 ps for hold
    * - Pixel ports (``pixN_``)
      - 3.3 ns input and output delay on ``clk``
-   * - AHB-Lite ports and ``irq``
+   * - AHB-Lite ports, ``hresetn`` included, and ``irq``
      - 4.5 ns input and 4.0 ns output delay on ``hclk``
    * - Scan shift, every port
      - 25% of the 40 ns shift period for input and output delay
@@ -843,7 +853,7 @@ Resets
    * - ``hresetn``
      - AHB (``hclk``)
      - Asynchronous
-     - Synchronous, on the second ``hclk`` edge after ``hresetn`` rises
+     - On the rising ``hclk`` edge at which the bus releases it
 
 Both resets are active low. ``rst_n`` is sampled by a two-flop
 ``oac_reset_sync`` without asynchronous clear, and its output drives the
@@ -851,17 +861,39 @@ asynchronous reset pins of the core flops, so both of its edges are timed
 paths (recovery and removal). The top and each lane synchronize ``rst_n``
 themselves, so their release can differ by one ``clk`` cycle. Nothing depends
 on this, because no lane starts before software enables it. The ``hclk`` half
-of the bridge sees the core reset through a third synchronizer, on ``hclk``,
+of the bridge sees the core reset through another synchronizer, on ``hclk``,
 that asserts asynchronously and releases after two ``hclk`` edges. The core
 half never sees ``hresetn``.
+
+``hresetn`` has no synchronizer in the block. AHB-Lite releases it on a rising
+``hclk`` edge, so it goes straight to the asynchronous reset pins of the
+``hclk`` flops. It is timed as an AHB-Lite input, 4.5 ns after ``hclk`` (see
+`Timing budgets`_), with recovery and removal checks at those pins, and is not
+an asynchronous crossing. A transfer in the first cycle after the release is
+served normally. A local synchronizer would hold the slave in reset for two
+more ``hclk`` cycles while ``hreadyout``, high in reset, lets the address phase
+of a transfer pass, so that transfer would end OKAY without being carried out.
 
 The synchronous assertion of the core reset is a design decision. With an
 asynchronous assertion, the registers that drive the SRAM pins could change in
 the middle of a cycle and corrupt a state write in progress (Banjo-OAC design
-review, R14). Asserted on a clock edge, they change only inside timed paths.
-The SRAM enables are registers cleared by that reset, so no access can start at
-the edge at which the reset takes effect, and every state word holds either its
-value before its update or after it.
+review, R14). Synchronous assertion alone does not close the hazard. The
+registers behind the SRAM pins are cleared through their asynchronous pins,
+and static timing does not propagate a clear-to-output arc, so their outputs
+can change late in the cycle after the reset takes effect without any timed
+path. Each SRAM wrapper therefore ANDs the macro's ``A_MEN`` with the
+synchronized core reset. That gate is an ordinary timed path from the
+synchronizer, so the macro is blocked from the edge at which the reset takes
+effect, whatever its other pins do afterwards, and every state word holds
+either its value before its update or after it.
+
+The project's reset-path check (``make check-reset-paths``) times every SRAM
+enable pin from the core reset synchronizer, for setup and hold, and fails
+where no timed path exists. On the placed levels, runs lane-place-2 (four
+enables) and top-place-2 (three enables), it finds every enable with a hold
+slack of 0.6 ns or more. Its refusal test (``make check-reset-paths-test``)
+shows it failing on an enable that is cleared only through an asynchronous
+pin.
 
 What ``rst_n`` alone does:
 
@@ -892,8 +924,10 @@ What ``hresetn`` alone does:
 * The core half completes any access that it has already been given, including
   a write to a lane, and discards the answer. Pixel processing, the update
   engine and the PHY path go on undisturbed.
-* After the reset the slave holds the next access in wait states
-  (``hreadyout`` = 0 in its data phase) until the core half is idle.
+* After the release, IDLE and BUSY transfers and cycles with ``hsel`` = 0 get a
+  zero-wait OKAY, also while the core half finishes such an access. Only the
+  data phase of an accepted transfer waits (``hreadyout`` = 0) until the core
+  half is idle.
 
 Minimum lengths, with both clocks running:
 
@@ -915,8 +949,9 @@ Minimum lengths, with both clocks running:
        flight with its two-cycle ERROR response and restart the handshake.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - Twice the synchronizer's depth, so that every ``hclk`` register sees the
-       reset for at least two edges whatever its phase
+     - The ``hclk`` flops clear at once and take the release at the next
+       ``hclk`` edge, so no synchronizer sets the length. 4 cycles is the
+       shortest reset that the testbench applies (run reset_sweep).
 
 A reset shorter than its minimum leaves the block in an undefined state.
 
@@ -945,8 +980,12 @@ chains exist only in the placed netlist.
      - Four chains of 1,605 to 1,606 flops
      - lane-place-1
    * - Top
-     - Chains 16 to 18 on ``clk``, chain 19 on ``hclk`` with 108 flops
-     - top-place-1
+     - Chains 16 to 18 of 1,280 or 1,281 flops on ``clk``, chain 19 of 108
+       flops on ``hclk``
+     - top-place-2
+
+Run top-place-2 was made at commit 40b420d. Chain 19 then still held the two
+flops of the bus reset synchronizer, which the RTL no longer has.
 
 
 Special cases
@@ -984,6 +1023,13 @@ Both rules are design decisions. A lane that waited without bound for a
 neighbor's row could deadlock all four lanes after a frame error in one of them
 (Banjo-OAC design review, R12).
 
+The reload after an early ``sof`` empties the lane's stores of the neighbors'
+edge words, so that no word stored before the abort is used. When the early
+``sof`` comes after the neighbors' commit points, their rows 0 and 1 of the
+next frame are dropped with the rest, and the neighbors do not send them again
+before their next commit point. The lane then waits out the 2,048 cycles, goes
+on with its own edge zones for rows 0 and 1 and sets ``edge_miss``.
+
 Once a lane has used its own edge zone, its codes near the lane border differ
 from those that the neighbor's word would give, and the zone sums and states
 follow from those codes. Exact codes resume from the first frame that all four
@@ -1020,10 +1066,10 @@ The planned 18,000 cells were about three times too low. In run lane-synth-1
 at ``NEWTON_ITERS`` = 1, each of the three solvers takes about 10,400 cells,
 because it carries a 16-bit drive current and a 17-bit reciprocal through its
 stages. The interpolator takes about 7,000 cells, the update engine about 5,500
-and the configuration block about 3,600. The lane therefore misses the estimate
-of 18,000 cells in the statement of work. It also misses the size bar of the
-specification's limits, which is 1.5 times their 36,000 cells, or 54,000.
-Without buffers and ties the lane of run lane-synth-1 has 55,158 cells.
+and the configuration block about 3,600. The lane of that run therefore misses
+the planned 18,000 cells. It also misses the size bar of the specification's
+limits, which is 1.5 times their 36,000 cells, or 54,000, because without
+buffers and ties it has 55,158 cells.
 
 The lane's core is sized from the synthesized cell area, with 20% for scan
 flops, the clock tree and repair, and from its four SRAMs:
@@ -1050,9 +1096,9 @@ gives w = 1,160.2 um. On the site and row grid the lane core is
 4,759.68 x 2,380.14 um, a ratio of 2.00.
 
 The strip must be at least 275.82 um tall, for the PHY (260.82 um) and its
-15 um keep-out. In run top-place-1 a first try with a 300 um strip overflowed
+15 um keep-out. A first try with a 300 um strip (run top-strip-300) overflowed
 global routing by about 25,000 tracks above the PHY, and the strip was raised
-to 380 um.
+to 380 um (run top-place-1).
 
 The four lanes fix the width of the block and the PHY fixes the height of the
 strip, so the top's own area, the core less the lanes, cannot shrink to fit its
@@ -1082,16 +1128,16 @@ of that area. This misses the 56% utilization target.
      - lane-synth-1
    * - Lane cells, synthesized and placed
      -
-     - 52,650 and 57,229
-     - lane-place-1
+     - 52,693 and 57,355
+     - lane-place-2
    * - Lane outline
      - 880 x 1,415 um
      - 1,169.76 x 1,961.82 um (core 1,160.16 x 1,946.70 um, 2.258 mm^2)
      - lane-place-1
    * - Lane utilization, placed
      - 56%
-     - 53.1% (logic density 45.0%)
-     - lane-place-1
+     - 53.1%
+     - lane-place-2
    * - Top cells at synthesis
      - 10,000
      - 16,174 (3,949 flip-flops)
@@ -1107,10 +1153,10 @@ of that area. This misses the 56% utilization target.
    * - Top utilization of its own area
      - 56%
      - 34.6% (56% target missed)
-     - top-place-1
+     - top-place-1, top-place-2
 
-The lane of run lane-place-1 was synthesized from the RTL at its own commit,
-which gives 52,650 cells. Placed with its scan flops and repair, it holds 57,229
+The lane of run lane-place-2 was synthesized from the RTL at commit 40b420d,
+which gives 52,693 cells. Placed with its scan flops and repair, it holds 57,355
 cells. Cells and macros fill 53.1% of the core, below the 56% that the core was
 sized for. The top's 16,174 cells exceed the first estimate of 10,000 and stay
 under the 20,000 of the specification's limits.
@@ -1123,26 +1169,30 @@ Placement results
    :widths: 30 38 32
 
    * - Quantity
-     - Lane (run lane-place-1)
-     - Top (run top-place-1)
+     - Lane (run lane-place-2)
+     - Top (run top-place-2)
    * - Setup WNS at placement
-     - +0.662 ns, TNS 0
-     - +0.718 ns
+     - +0.605 ns, TNS 0
+     - +0.626 ns, TNS 0
    * - Setup WNS after global route
-     - +0.680 ns
-     - +0.554 ns
+     - +0.706 ns
+     - +1.004 ns
    * - Global route overflow
-     - 0
      - 1 track
-   * - Slack of the SRAM read paths
-     - +1.099 ns (``u_state_r``), +1.158 ns (``u_state_g``), +1.154 ns
-       (``u_state_b``), +1.055 ns (``u_rowbuf``)
-     - +1.093, +1.085 and +1.094 ns (rate tables)
+     - 1 track, beside the PHY
+   * - Worst slack of the SRAM read paths
+     - +1.108 ns (``u_rowbuf``)
+     - +1.092 ns (``u_rate_g``)
 
-The lane's timing is at the slow corner with ideal clocks, 5% derates and
-0.2 ns of setup uncertainty, with the scan flops and clock gates in place. These
-are placement figures. Sign-off timing needs the clock tree, the routed design
-and extracted parasitics, and has not been run.
+Both runs were made at commit 40b420d, with the SRAM enables gated by the core
+reset, and the top was placed on the lane views of lane-place-2. The RTL
+changes made since then have not been placed yet. Timing is at the slow corner with ideal clocks, 5% derates
+and 0.2 ns of setup uncertainty, with the scan flops and clock gates in place.
+The lane's worst path is the recovery check of the core reset at a register of
+the input block, reached through a chain of repair buffers on the reset net,
+which the clock tree and a reset tree will change. These are placement
+figures. Sign-off timing needs the clock tree, the routed design and extracted
+parasitics, and has not been run.
 
 Lane floorplan
 --------------
