@@ -23,7 +23,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# The top's bench tests the lane where it stands, with the link transmitter's model
+# The top's bench tests the lane where it stands, with the rate tables and the link transmitter's model
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 [[macro]]
 name = "sd_link_tx"
 lef = "views/sd_link_tx.lef"
