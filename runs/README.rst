@@ -42,7 +42,7 @@ macros unless the column says otherwise.
    * - `lane-place-1 <lane-place-1.rst>`_
      - before 403d77c
      - detailed placement
-     - +0.662
+     - +0.517 (first), +0.662 (last)
      - 0
      - not judged
      - 0

@@ -21,6 +21,7 @@ was sized as (1.2 x synthesized cell area + SRAM area) / 0.56.
      - 53.0%
    * - Setup WNS / TNS, slow corner
      - +0.517 ns / 0 after placement, +0.661 ns after a global route
+       (first placement); +0.662 ns and +0.680 ns (last placement)
    * - Global-route overflow
      - 0 tracks, 16.5% usage
    * - Scan chains
@@ -29,6 +30,8 @@ was sized as (1.2 x synthesized cell area + SRAM area) / 0.56.
      - ``u_state_r`` +1.099, ``u_state_g`` +1.158, ``u_state_b`` +1.154,
        ``u_rowbuf`` +1.055 ns
 
+Two placements of this RTL were made while the flow's hooks were being
+finished; the table gives the first one's report and, for timing, both.
 The placement met the 0.365 ns bound of the trial with margin, so no RTL path
 was handed back. A later reading of the reset paths found that no timed path
 led from the core reset synchronizer to the SRAM enables (see lane-place-2).
