@@ -184,6 +184,13 @@ module banjo_oac_tb;
     end else if (errors == 41) begin
       $display("ERROR: further errors not shown");
     end
+
+    // Stop a run that has failed many times over, so that a stuck design ends fast
+    if (errors >= 400) begin
+      $display("%0d errors, run stopped", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   function automatic void note(string message);
@@ -236,6 +243,9 @@ module banjo_oac_tb;
     bit write;
     bit [2:0] size;
     bit [31:0] wdata;
+    bit [1:0] trans;
+    bit select;
+    int wait_cycles;
     bit done;
     bit aborted;
     bit error;
@@ -253,12 +263,31 @@ module banjo_oac_tb;
     request.write = write;
     request.size = 3'd2;
     request.wdata = wdata;
+    request.trans = 2'b10;
+    request.select = 1;
+    request.wait_cycles = 0;
     request.done = 0;
     request.aborted = 0;
     request.error = 0;
     request.rdata = 32'h0;
     request.accepted_time = 0;
     request.completed_time = 0;
+    return request;
+  endfunction
+
+  function automatic string response_text(ahb_request_t request);
+    if (request.aborted) begin
+      return "aborted";
+    end
+    return request.error ? "ERROR" : "OKAY";
+  endfunction
+
+  // Address phase that the slave must not take: IDLE or BUSY with hsel high, or NONSEQ with hsel low
+  function automatic ahb_request_t ahb_no_transfer(bit [1:0] trans, bit select);
+    ahb_request_t request;
+    request = ahb_request(16'(random_word()) & 16'hFFFC, random_word() & 1, random_word());
+    request.trans = trans;
+    request.select = select;
     return request;
   endfunction
 
@@ -308,7 +337,9 @@ module banjo_oac_tb;
         data_phase.rdata = hrdata;
         data_phase.completed_time = $realtime;
         ahb_finish(data_phase);
-        ahb_transfers++;
+        if (data_phase.select && data_phase.trans[1]) begin
+          ahb_transfers++;
+        end
         progress_cycle = cycle;
       end
 
@@ -325,9 +356,9 @@ module banjo_oac_tb;
       address_phase_valid = (ahb_queue.size() > 0);
       if (address_phase_valid) begin
         address_phase = ahb_queue.pop_front();
-        hsel <= 1'b1;
+        hsel <= address_phase.select;
         haddr <= address_phase.address;
-        htrans <= 2'b10;
+        htrans <= address_phase.trans;
         hwrite <= address_phase.write;
         hsize <= address_phase.size;
       end else begin
@@ -337,6 +368,8 @@ module banjo_oac_tb;
         hwrite <= random_word() & 1;
         hsize <= 3'(random_word());
       end
+    end else if (data_phase_valid) begin
+      data_phase.wait_cycles++;
     end
   end
 
@@ -345,6 +378,24 @@ module banjo_oac_tb;
 
   bit previous_error_first = 0;
   int hresetn_high_edges = 0;
+
+  // Wait states of one data phase. The longest wait the bench causes is a lane memory access
+  // behind the engine, about 400 hclk cycles, so 20000 means the slave is stuck.
+  localparam int AHB_WAIT_LIMIT = 20000;
+  int wait_edges = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn || hreadyout) begin
+      wait_edges <= 0;
+    end else begin
+      wait_edges <= wait_edges + 1;
+      if (wait_edges == AHB_WAIT_LIMIT) begin
+        $display("ERROR: watchdog: hreadyout low for %0d hclk cycles", AHB_WAIT_LIMIT);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
 
   always @(posedge hclk) begin
     if (!hresetn) begin
@@ -420,7 +471,7 @@ module banjo_oac_tb;
   endfunction
 
   // States read back by the sequences
-  bit [63:0] read_back [LANES][USED_ZONES][COLORS];
+  bit [63:0] read_back [LANES][ZONES][COLORS];
 
   // ---------------------------------------------------------------------------------------------
   // Frames: records, pixel sources and scoreboard
@@ -677,15 +728,17 @@ module banjo_oac_tb;
     int skew_line;
     int slip [LANES];
     int slip_line;
+    int lag [LANES];
+    int lag_line;
     int silent_from;
     bit commit_given;
     color_params_t commit_params [LANES][COLORS];
     int short_lane [2];
     int short_line [2];
     int short_length [2];
-    int long_lane;
-    int long_line;
-    int long_extra;
+    int long_lane [2];
+    int long_line [2];
+    int long_extra [2];
     bit [3:0] missing_sof;
     int false_sof_lane;
     int false_sof_line;
@@ -713,17 +766,19 @@ module banjo_oac_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       plan.skew[lane] = 0;
       plan.slip[lane] = 0;
+      plan.lag[lane] = 0;
     end
     plan.skew_line = 0;
     plan.slip_line = -1;
+    plan.lag_line = -1;
     plan.silent_from = -1;
     plan.commit_given = 0;
     plan.short_lane = '{-1, -1};
     plan.short_line = '{-1, -1};
     plan.short_length = '{0, 0};
-    plan.long_lane = -1;
-    plan.long_line = -1;
-    plan.long_extra = 0;
+    plan.long_lane = '{-1, -1};
+    plan.long_line = '{-1, -1};
+    plan.long_extra = '{0, 0};
     plan.missing_sof = 4'h0;
     plan.false_sof_lane = -1;
     plan.false_sof_line = -1;
@@ -1037,7 +1092,7 @@ module banjo_oac_tb;
       end
       if (compare) begin
         note($sformatf("%s: %0d state words of lanes %04b read back, %0d differ from the model", what,
-                       $countones(lane_mask) * USED_ZONES * COLORS, lane_mask, mismatches));
+                       $countones(lane_mask) * zone_total * COLORS, lane_mask, mismatches));
       end
     endtask
 
@@ -1233,6 +1288,9 @@ module banjo_oac_tb;
           if (plan.slip_line >= 0 && line >= plan.slip_line) begin
             line_start += plan.slip[lane];
           end
+          if (plan.lag_line >= 0 && line >= plan.lag_line) begin
+            line_start += plan.lag[lane];
+          end
           if (plan.gap_line >= 0 && line > plan.gap_line) begin
             line_start += plan.gap_cycles;
           end
@@ -1246,8 +1304,10 @@ module banjo_oac_tb;
               after_short = 1;
             end
           end
-          if (lane == plan.long_lane && line == plan.long_line) begin
-            raw_length = LINE_PIXELS + plan.long_extra;
+          for (int entry = 0; entry < 2; entry++) begin
+            if (lane == plan.long_lane[entry] && line == plan.long_line[entry]) begin
+              raw_length = LINE_PIXELS + plan.long_extra[entry];
+            end
           end
           for (int column = 0; column < raw_length; column++) begin
             item.earliest = (column == 0) ? line_start : 0;
@@ -1265,7 +1325,7 @@ module banjo_oac_tb;
           end
         end
         source_end[lane] = start + longint'(plan.lines) * line_period + plan.skew[lane] + plan.slip[lane]
-                         + (plan.gap_line >= 0 ? plan.gap_cycles : 0);
+                         + plan.lag[lane] + (plan.gap_line >= 0 ? plan.gap_cycles : 0);
       end
     endtask
 
@@ -1325,13 +1385,25 @@ module banjo_oac_tb;
     task automatic wait_record_done(int record_index);
       frame_record record;
       longint limit;
+      longint still_since;
+      int words_seen;
       record = records[record_index];
       limit = cycle + 800000;
+      still_since = -1;
+      words_seen = 0;
       if (record.checked && !record.prefix_only) begin
         while (record.next_word < ((record.silent_from >= 0) ? record.silent_from : record.words)) begin
           @(posedge clk);
-          if (cycle > limit) begin
-            fail($sformatf("frame '%s': PHY gave %0d of %0d words", record.name, record.next_word, record.words));
+
+          // Every pixel was accepted, so the missing words are not coming
+          if (stream[0].size() + stream[1].size() + stream[2].size() + stream[3].size() > 0
+              || still_since < 0 || record.next_word != words_seen) begin
+            still_since = cycle;
+            words_seen = record.next_word;
+          end
+          if (cycle > limit || cycle - still_since > 20000) begin
+            fail($sformatf("frame '%s': PHY gave %0d of %0d words", record.name, record.next_word,
+                           (record.silent_from >= 0) ? record.silent_from : record.words));
             break;
           end
         end
@@ -1927,9 +1999,9 @@ module banjo_oac_tb;
       plan.short_lane[0] = 2;
       plan.short_line[0] = 5;
       plan.short_length[0] = 500;
-      plan.long_lane = 2;
-      plan.long_line = 70;
-      plan.long_extra = 40;
+      plan.long_lane[0] = 2;
+      plan.long_line[0] = 70;
+      plan.long_extra[0] = 40;
       plan.short_lane[1] = 1;
       plan.short_line[1] = 140;
       plan.short_length[1] = 959;
@@ -2240,6 +2312,79 @@ module banjo_oac_tb;
 
       // Row buffer words are readable
       ahb_read(lane_address(2, 'h080), data);
+
+      check_temperature_grid();
+    endtask
+
+    // Every temperature cell written with a value of its own, then with its complement, and read back
+    task automatic check_temperature_grid();
+      ahb_request_t list [$];
+      bit [7:0] value;
+      int misses;
+      misses = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int grid_cell = 0; grid_cell < TEMPERATURE_CELLS; grid_cell++) begin
+          value = 8'(37 * grid_cell + 11) ^ ((pass != 0) ? 8'hFF : 8'h00);
+          queue_write(temperature_address(grid_cell), {24'(random_word()), value});
+          model.temperature[grid_cell] = value;
+        end
+        flush_writes();
+        list.delete();
+        for (int grid_cell = 0; grid_cell < TEMPERATURE_CELLS; grid_cell++) begin
+          list.push_back(ahb_request(temperature_address(grid_cell), 0, 0));
+        end
+        ahb_run(list);
+        foreach (list[grid_cell]) begin
+          if (list[grid_cell].error || list[grid_cell].aborted
+              || list[grid_cell].rdata != {24'h0, model.temperature[grid_cell]}) begin
+            misses++;
+            fail($sformatf("temperature cell %0d: read %s 0x%08h, expected OKAY 0x%08h", grid_cell,
+                           response_text(list[grid_cell]), list[grid_cell].rdata,
+                           {24'h0, model.temperature[grid_cell]}));
+          end
+        end
+      end
+      note($sformatf("temperature grid: %0d cells written and read back twice, %0d reads differ", TEMPERATURE_CELLS,
+                     misses));
+    endtask
+
+    // Staged parameters, ZONE_ROWS and LFSR of every lane, in two sweeps, so that every read of
+    // the second sweep follows reads of other registers of the same lane
+    task automatic check_lane_registers(string what);
+      ahb_request_t list [$];
+      bit [31:0] expected [$];
+      string names [$];
+      int misses;
+      misses = 0;
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        list.delete();
+        expected.delete();
+        names.delete();
+        for (int lane = 0; lane < lane_total; lane++) begin
+          for (int color = 0; color < color_total; color++) begin
+            for (int register = 0; register < 4; register++) begin
+              list.push_back(ahb_request(lane_address(lane, 'h010 + 4 * color + register), 0, 0));
+              expected.push_back(param_word(staged[lane][color], register));
+              names.push_back($sformatf("lane %0d parameter %0d of color %0d", lane, register, color));
+            end
+          end
+          list.push_back(ahb_request(lane_address(lane, CFG_ZONE_ROWS), 0, 0));
+          expected.push_back(32'(staged_zone_rows[lane]));
+          names.push_back($sformatf("lane %0d ZONE_ROWS", lane));
+          list.push_back(ahb_request(lane_address(lane, CFG_LFSR), 0, 0));
+          expected.push_back(model.lfsr[lane]);
+          names.push_back($sformatf("lane %0d LFSR", lane));
+        end
+        ahb_run(list);
+        foreach (list[index]) begin
+          if (list[index].error || list[index].aborted || list[index].rdata != expected[index]) begin
+            misses++;
+            fail($sformatf("%s, sweep %0d: %s read %s 0x%08h, expected OKAY 0x%08h", what, sweep + 1, names[index],
+                           response_text(list[index]), list[index].rdata, expected[index]));
+          end
+        end
+      end
+      note($sformatf("%s: %0d lane registers read in two sweeps, %0d reads differ", what, list.size(), misses));
     endtask
 
     task automatic long_commit();
@@ -2334,6 +2479,43 @@ module banjo_oac_tb;
       check_states_and_lfsr("after the white frame");
     endtask
 
+
+    // Whole frame of 17 zone rows with update passes, every zone of every lane in use. Two lines of
+    // a frame of five zone rows come first: that frame moves the base of the next frame's ring of
+    // row slots to slot 2, so the row slots of the last zone rows wrap past the ring's end.
+    task automatic long_zone_rows();
+      frame_plan_t plan;
+      int cut;
+      int full;
+      watchdog_cycles = 1700000;
+      zone_total = ZONE_COLUMNS * MAX_ZONE_ROWS;
+      setup_system(0, 0, 1);
+
+      // Two lines of a frame of five zone rows, then disable
+      stage_zone_rows(5);
+      disable_lanes();
+      enable_lanes();
+      lanes_running();
+      plan = plan_frame("two lines of a frame of five zone rows");
+      plan.lines = 2;
+      schedule_frame(plan, cut);
+      wait_record_done(cut);
+      disable_lanes();
+
+      // Frame of 17 zone rows, ring base at slot 2
+      stage_zone_rows(MAX_ZONE_ROWS);
+      write_ctrl(1, 0);
+      enable_lanes();
+      lanes_running();
+      plan = plan_frame("frame of 17 zone rows");
+      plan.lines = frame_lines(MAX_ZONE_ROWS);
+      schedule_frame(plan, full);
+      wait_pixel(full, 0, plan.lines / 2, 0);
+      note("frame of 17 zone rows: half accepted");
+      wait_pixel(full, 0, plan.lines - 1, LINE_PIXELS - 1);
+      stop_updates(full, "17 zone rows");
+      check_states_and_lfsr("after the frame of 17 zone rows");
+    endtask
 
     // ---------------------------------------------------------------------------------------------
     // Runs of the sign-off list. A full frame costs about ten seconds in the simulator, so only
@@ -2563,6 +2745,137 @@ module banjo_oac_tb;
       ahb_expect_error(lane_address(1, cfg_state(0, 3, 1)), 1, 3'd2, 32'h1234, "state write with update_en set");
       ahb_expect_error(broadcast_address(cfg_state(2, 5, 0)), 1, 3'd2, 32'h1234, "state broadcast with update_en set");
       wait_record_done(first);
+      bus_reset_behind_long_access();
+    endtask
+
+    // hresetn while the core half carries out a lane memory write that waits behind the engine's
+    // load of rows 0 and 1. Until the core half is idle, transfers that the slave does not take
+    // get a zero-wait OKAY, and the next access waits in its data phase.
+    task automatic bus_reset_behind_long_access();
+      ahb_request_t list [$];
+      ahb_request_t write_request;
+      ahb_request_t read_request;
+      realtime memory_time;
+      realtime busy_until;
+      bit [31:0] new_half;
+      int access_id;
+      int read_id;
+      int reset_hold;
+      int skipped;
+      int low_edges;
+      int kind_offset;
+      write_ctrl(0, 0);
+      wait_update_idle("before the bus reset behind a lane memory write");
+
+      // Length of the same access without a reset
+      disable_lanes();
+      enable_lanes();
+      list.push_back(ahb_request(lane_address(1, cfg_state(0, 16, 0)), 0, 0));
+      ahb_run(list);
+      memory_time = list[0].completed_time - list[0].accepted_time;
+      if (list[0].error || list[0].rdata != model.state[1][16][0][31:0]) begin
+        fail("lane memory read behind the engine gave a wrong answer");
+      end
+      note($sformatf("lane memory access behind the engine: %0.1f ns", memory_time));
+
+      // Write in flight, hresetn a few cycles after the slave took it
+      disable_lanes();
+      enable_lanes();
+      new_half = random_word();
+      list.delete();
+      list.push_back(ahb_request(lane_address(1, cfg_state(0, 16, 0)), 1, new_half));
+      access_id = ahb_next_id;
+      reset_hold = random_range(4, 9);
+      fork
+        ahb_run(list);
+        begin
+          while (!ahb_accept_time.exists(access_id)) begin
+            @(posedge hclk);
+          end
+          repeat (random_range(2, 6)) @(posedge hclk);
+          hresetn_request = 1'b0;
+          @(negedge hclk);
+          repeat (reset_hold) begin
+            @(posedge hclk);
+            if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+              fail($sformatf("hreadyout %b, hresp %b while hresetn is low, expected 1 and 0", hreadyout, hresp));
+            end
+          end
+          hresetn_request = 1'b1;
+          @(negedge hclk);
+        end
+      join
+      // The core half needs about memory_time for the write it took; half of that is a safe bound
+      write_request = list[0];
+      busy_until = write_request.accepted_time + memory_time / 2.0;
+      if (!write_request.aborted) begin
+        fail("lane memory write behind the engine ended before hresetn");
+      end
+      note($sformatf("hresetn low for %0d hclk cycles during a lane memory write", reset_hold));
+
+      // Transfers not taken by the slave once the AHB domain is out of reset, then a read of the
+      // written word; hreadyout stays high until the slave takes the read
+      list.delete();
+      kind_offset = random_range(0, 2);
+      for (int index = 0; index < 15; index++) begin
+        case ((index + kind_offset) % 3)
+          0: list.push_back(ahb_no_transfer(2'b00, 1));
+          1: list.push_back(ahb_no_transfer(2'b01, 1));
+          default: list.push_back(ahb_no_transfer(2'b10, 0));
+        endcase
+      end
+      list.push_back(ahb_request(lane_address(1, cfg_state(0, 16, 0)), 0, 0));
+      read_id = ahb_next_id + list.size() - 1;
+      low_edges = 0;
+      fork
+        begin
+          repeat (3) @(posedge hclk);
+          ahb_run(list);
+        end
+        forever begin
+          @(negedge hclk);
+          if (ahb_accept_time.exists(read_id)) begin
+            break;
+          end
+          if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+            low_edges++;
+          end
+        end
+      join
+      if (low_edges != 0) begin
+        fail($sformatf("%0d hclk cycles with hreadyout low or hresp high between the release of hresetn and the next access, while the core half finished the abandoned write",
+                       low_edges));
+      end
+      skipped = 0;
+      for (int index = 0; index < list.size() - 1; index++) begin
+        if (list[index].aborted || list[index].error || list[index].wait_cycles != 0) begin
+          fail($sformatf("%s after hresetn, core half busy: %s with %0d wait cycles, expected a zero-wait OKAY",
+                         !list[index].select ? "cycle with hsel low" : (list[index].trans == 2'b00) ? "IDLE transfer"
+                                                                                                  : "BUSY transfer",
+                         response_text(list[index]), list[index].wait_cycles));
+        end
+        if (list[index].completed_time < busy_until) begin
+          skipped++;
+        end
+      end
+      if (skipped != list.size() - 1) begin
+        fail($sformatf("only %0d of %0d untaken transfers fell while the core half was busy", skipped,
+                       list.size() - 1));
+      end
+
+      // The read waited for the core half, and the abandoned write took effect there
+      read_request = list[list.size() - 1];
+      model.state[1][16][0][31:0] = new_half;
+      if (read_request.aborted || read_request.error || read_request.rdata != new_half) begin
+        fail($sformatf("read after hresetn: %s 0x%08h, expected OKAY 0x%08h written by the abandoned write",
+                       response_text(read_request), read_request.rdata, new_half));
+      end
+      if (read_request.completed_time < busy_until) begin
+        fail($sformatf("read after hresetn ended %0.1f ns after the abandoned write was taken, before the core half could finish it (%0.1f ns)",
+                       read_request.completed_time - write_request.accepted_time, memory_time));
+      end
+      note($sformatf("after hresetn: %0d IDLE, BUSY and hsel-low cycles with zero wait, then a read held for %0d wait cycles, ending %0.1f ns after the abandoned write was taken",
+                     skipped, read_request.wait_cycles, read_request.completed_time - write_request.accepted_time));
     endtask
 
     task automatic test_reset_sweep();
@@ -2634,7 +2947,9 @@ module banjo_oac_tb;
       setup_system(0, 0, 0);
       lanes_running();
 
-      // First frame after reset: 500-pixel and 1000-pixel lines on lane 2, a 959-pixel line on lane 1
+      // First frame after reset: 500-pixel and 1000-pixel lines on lane 2, a 959-pixel and a
+      // 985-pixel line on lane 1. The blanking of 64 cycles absorbs each excess, so the lanes stay
+      // within the skew limit.
       plan = plan_frame("line errors in the first frame");
       plan.hblank = 64;
       plan.lines = 10;
@@ -2642,12 +2957,15 @@ module banjo_oac_tb;
       plan.short_lane[0] = 2;
       plan.short_line[0] = 2;
       plan.short_length[0] = 500;
-      plan.long_lane = 2;
-      plan.long_line = 4;
-      plan.long_extra = 40;
+      plan.long_lane[0] = 2;
+      plan.long_line[0] = 4;
+      plan.long_extra[0] = 40;
       plan.short_lane[1] = 1;
       plan.short_line[1] = 6;
       plan.short_length[1] = 959;
+      plan.long_lane[1] = 1;
+      plan.long_line[1] = 8;
+      plan.long_extra[1] = 25;
       schedule_frame(plan, broken);
       wait_record_done(broken);
       for (int lane = 0; lane < lane_total; lane++) begin
@@ -2740,18 +3058,23 @@ module banjo_oac_tb;
       watchdog_cycles = 300000;
       check_register_map();
       setup_system(0, 0, 0);
+      check_lane_registers("lane registers after setup");
       lanes_running();
       ahb_write(ADDR_IRQ_EN, 32'h2);
       limit = LATENCY_LIMIT - fixed_latency;
       note($sformatf("skew limit %0d cycles", limit));
 
-      // Lane 1 late by the limit from line 2, one cycle more from line 8
+      // Lane 1 late by the limit from line 2, so the other lanes' FIFOs fill. From line 5 lanes 0
+      // and 3 are late by the limit instead, so the FIFO of lane 1 fills to about ten words. From
+      // line 8 lane 0 is one cycle later still, beyond the limit.
       plan = plan_frame("skew at the limit, then one cycle beyond");
       plan.lines = 12;
       plan.exact_latency = 0;
       plan.skew = '{0, limit, limit / 2, 1};
       plan.skew_line = 2;
-      plan.slip = '{0, 1, 0, 0};
+      plan.lag = '{2 * limit, 0, limit, 2 * limit - 1};
+      plan.lag_line = 5;
+      plan.slip = '{1, 0, 0, 0};
       plan.slip_line = 8;
       plan.silent_from = 8 * LINE_PIXELS;
       schedule_frame(plan, skewed);
@@ -2762,7 +3085,7 @@ module banjo_oac_tb;
       end
       wait_streams_empty("skewed frame");
       repeat (100) @(posedge clk);
-      check_top_flags(2'b10, 2'b10, "skew one cycle beyond the limit");
+      check_top_flags(2'b10, 2'b11, "skew one cycle beyond the limit");
       repeat (4) @(posedge hclk);
       if (irq !== 1'b1) begin
         fail("irq low after skew_err with its enable set");
@@ -2909,6 +3232,7 @@ module banjo_oac_tb;
       "long_save_restore": steps.long_save_restore();
       "long_commit": steps.long_commit();
       "long_white": steps.long_white();
+      "long_zone_rows": steps.long_zone_rows();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     steps.finish_run();
