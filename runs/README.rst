@@ -76,5 +76,33 @@ macros unless the column says otherwise.
      - n/a
      - 381,412 um2, die 11.33 mm2
 
+   * - `lane-place-3 <lane-place-3.rst>`_
+     - 7e9044e
+     - detailed placement
+     - +0.053
+     - 0
+     - not judged
+     - 6
+     - n/a
+     - 868,561 um2, core 2.258 mm2
+   * - `top-place-3 <top-place-3.rst>`_
+     - 7e9044e
+     - detailed placement
+     - +0.855
+     - 0
+     - not judged
+     - 227
+     - n/a
+     - 381,329 um2, die 11.33 mm2
+   * - `bench-1 <bench-1.rst>`_
+     - 4766752
+     - testbench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 No run has reached the clock tree, routing or GDS yet, so there are no DRC
 counts and no sign-off timing.
