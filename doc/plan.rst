@@ -1128,8 +1128,8 @@ of that area. This misses the 56% utilization target.
      - lane-synth-1
    * - Lane cells, synthesized and placed
      -
-     - 52,693 and 57,355
-     - lane-place-2
+     - 52,603 and 57,395 (52,835 by the size count, under the bar)
+     - lane-place-3
    * - Lane outline
      - 880 x 1,415 um
      - 1,169.76 x 1,961.82 um (core 1,160.16 x 1,946.70 um, 2.258 mm^2)
@@ -1137,7 +1137,7 @@ of that area. This misses the 56% utilization target.
    * - Lane utilization, placed
      - 56%
      - 53.1%
-     - lane-place-2
+     - lane-place-3
    * - Top cells at synthesis
      - 10,000
      - 16,174 (3,949 flip-flops)
@@ -1153,10 +1153,10 @@ of that area. This misses the 56% utilization target.
    * - Top utilization of its own area
      - 56%
      - 34.6% (56% target missed)
-     - top-place-1, top-place-2
+     - top-place-1, top-place-3
 
-The lane of run lane-place-2 was synthesized from the RTL at commit 40b420d,
-which gives 52,693 cells. Placed with its scan flops and repair, it holds 57,355
+The lane of run lane-place-3 was synthesized from the RTL at commit 7e9044e,
+which gives 52,603 cells. Placed with its scan flops and repair, it holds 57,395
 cells. Cells and macros fill 53.1% of the core, below the 56% that the core was
 sized for. The top's 16,174 cells exceed the first estimate of 10,000 and stay
 under the 20,000 of the specification's limits.
@@ -1169,24 +1169,25 @@ Placement results
    :widths: 30 38 32
 
    * - Quantity
-     - Lane (run lane-place-2)
-     - Top (run top-place-2)
+     - Lane (run lane-place-3)
+     - Top (run top-place-3)
    * - Setup WNS at placement
-     - +0.605 ns, TNS 0
-     - +0.626 ns, TNS 0
+     - +0.053 ns, TNS 0
+     - +0.855 ns, TNS 0
    * - Setup WNS after global route
-     - +0.706 ns
-     - +1.004 ns
+     - +0.185 ns
+     - +0.702 ns
    * - Global route overflow
-     - 1 track
-     - 1 track, beside the PHY
+     - 6 tracks
+     - 227 tracks, at the north-east corner of the PHY's keep-out
    * - Worst slack of the SRAM read paths
-     - +1.108 ns (``u_rowbuf``)
-     - +1.092 ns (``u_rate_g``)
+     - +1.090 ns (``u_state_r``)
+     - +1.046 ns (``u_rate_g``)
 
-Both runs were made at commit 40b420d, with the SRAM enables gated by the core
-reset, and the top was placed on the lane views of lane-place-2. The RTL
-changes made since then have not been placed yet. Timing is at the slow corner with ideal clocks, 5% derates
+Both runs were made on the RTL of commit 7e9044e, and the top was placed on
+the lane views of lane-place-3. Runs lane-place-2 and top-place-2, on the RTL
+of commit 40b420d, gave +0.605 ns and +0.626 ns with 1 track of overflow each.
+Timing is at the slow corner with ideal clocks, 5% derates
 and 0.2 ns of setup uncertainty, with the scan flops and clock gates in place.
 The lane's worst path is the recovery check of the core reset at a register of
 the input block, reached through a chain of repair buffers on the reset net,
