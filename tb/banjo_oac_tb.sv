@@ -535,6 +535,8 @@ module banjo_oac_tb;
   bit [3:0] expect_not_ready = 4'h0;
   bit [3:0] lane_stall_allowed = 4'hF;
   longint source_end [LANES];
+  longint frame_end_accept [LANES] = '{-1, -1, -1, -1};
+  int frame_end_record [LANES];
 
   // Pixel sources; an item is presented from edge earliest on and kept until accepted
   always @(posedge clk) begin
@@ -552,6 +554,10 @@ module banjo_oac_tb;
               record.start_cycle = cycle;
             end
             if (item.index >= 0) begin
+              if (item.index == FRAME_HEIGHT * LINE_PIXELS - 1 && record.exact_latency) begin
+                frame_end_accept[lane] = cycle;
+                frame_end_record[lane] = item.record;
+              end
               record.accept[lane][item.index] = cycle;
               record.accepted++;
               if (record.first_accept < 0) begin
@@ -571,6 +577,15 @@ module banjo_oac_tb;
             fail($sformatf("lane %0d held pix_ready low on an untracked pixel", lane));
           end
         end
+      end
+
+      // Between frames pix_ready is 0 from the second cycle after the last pixel of a whole frame
+      if (frame_end_accept[lane] >= 0 && cycle == frame_end_accept[lane] + 2) begin
+        if (pix_ready[lane]) begin
+          fail($sformatf("lane %0d held pix_ready high in the second cycle after the last pixel of frame '%s'", lane,
+                         records[frame_end_record[lane]].name));
+        end
+        frame_end_accept[lane] = -1;
       end
       if (pix_ready[lane] && expect_not_ready[lane]) begin
         fail($sformatf("lane %0d raised pix_ready while disabled or in reset", lane));
@@ -722,6 +737,7 @@ module banjo_oac_tb;
     int lines;
     int pattern;
     int hblank;
+    int hblank_sweep;
     int gap_line;
     int gap_cycles;
     int skew [LANES];
@@ -761,6 +777,7 @@ module banjo_oac_tb;
     plan.lines = FRAME_HEIGHT;
     plan.pattern = PATTERN_ZONES;
     plan.hblank = 0;
+    plan.hblank_sweep = 0;
     plan.gap_line = -1;
     plan.gap_cycles = 0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1182,6 +1199,21 @@ module banjo_oac_tb;
       note("setup: lanes enabled");
     endtask
 
+    // Saturated blue pixels of a last-row zone in the white pattern. A saturated pixel adds
+    // exactly 511 to the zone sum and a zero target adds nothing, so the zones of lanes 0, 1 and 3
+    // put the scaled sum (sum >> 14) just below and on every bin threshold 7k of the last zone row.
+    function automatic int blue_saturated_pixels(int lane, int column);
+      int slot;
+      int scaled;
+      slot = ZONE_COLUMNS * ((lane == 3) ? 2 : lane) + column;
+      if (slot >= 30) begin
+        scaled = 3 + 7 * (slot - 30);
+      end else begin
+        scaled = 7 * (slot / 2 + 1) - 1 + (slot % 2);
+      end
+      return (16384 * scaled + 510) / 511;
+    endfunction
+
     task automatic make_targets(int pattern, int lines);
       int ceiling [ZONE_COLUMNS];
       for (int lane = 0; lane < lane_total; lane++) begin
@@ -1204,12 +1236,29 @@ module banjo_oac_tb;
                   || (lane == 2 && line >= 64 * (TEST_ZONE_ROWS - 1))) begin
                 value = 36'hFFF_FFF_FFF;
               end
+
+              // Graded blue in the last zone row of the other lanes
+              if (lane != 2 && line >= 64 * (TEST_ZONE_ROWS - 1)) begin
+                value[35:24] = ((line - 64 * (TEST_ZONE_ROWS - 1)) * 64 + (column & 63)
+                                < blue_saturated_pixels(lane, column >> 6)) ? 12'hFFF : 12'h000;
+              end
             end
             frame_targets[lane][line * LINE_PIXELS + column] = value;
           end
         end
       end
     endtask
+
+    // Blanking added up to a line when the gap before each line grows by one cycle and starts
+    // again from zero every cycle_length lines
+    function automatic longint swept_blanking(int cycle_length, int line);
+      int rest;
+      if (cycle_length <= 0) begin
+        return 0;
+      end
+      rest = line % cycle_length;
+      return longint'(line / cycle_length) * (cycle_length * (cycle_length - 1) / 2) + rest * (rest - 1) / 2;
+    endfunction
 
     // Build a frame: model it, queue its pixels and its record; returns the record index
     task automatic schedule_frame(frame_plan_t plan, output int record_index);
@@ -1282,6 +1331,7 @@ module banjo_oac_tb;
       for (int lane = 0; lane < lane_total; lane++) begin
         for (int line = 0; line < plan.lines; line++) begin
           line_start = start + longint'(line) * line_period;
+          line_start += swept_blanking(plan.hblank_sweep, line);
           if (line >= plan.skew_line) begin
             line_start += plan.skew[lane];
           end
@@ -1326,6 +1376,7 @@ module banjo_oac_tb;
         end
         source_end[lane] = start + longint'(plan.lines) * line_period + plan.skew[lane] + plan.slip[lane]
                          + plan.lag[lane] + (plan.gap_line >= 0 ? plan.gap_cycles : 0);
+        source_end[lane] += swept_blanking(plan.hblank_sweep, plan.lines);
       end
     endtask
 
@@ -2556,6 +2607,24 @@ module banjo_oac_tb;
       if (misses == 0) begin
         note("model: bins 15 in the white zone of lane 1 and along the white last zone row of lane 2");
       end
+
+      // Graded blue of the last zone row: scaled sums as planned
+      misses = 0;
+      for (int lane = 0; lane < lane_total; lane++) begin
+        if (lane == 2) begin
+          continue;
+        end
+        for (int column = 0; column < column_total; column++) begin
+          if (model.zone_sum[lane][column][2] != 511 * blue_saturated_pixels(lane, column)) begin
+            misses++;
+            fail($sformatf("bench: last-row zone %0d of lane %0d has blue sum %0d in the model, planned %0d", column,
+                           lane, model.zone_sum[lane][column][2], 511 * blue_saturated_pixels(lane, column)));
+          end
+        end
+      end
+      if (misses == 0) begin
+        note("model: blue sums of the last zone row below and on every bin threshold");
+      end
     endtask
 
     task automatic test_workload();
@@ -2564,9 +2633,26 @@ module banjo_oac_tb;
       int discarded;
       int second;
       real throughput;
+      longint offered;
+      color_params_t params [COLORS];
       color_params_t next_params [LANES][COLORS];
       watchdog_cycles = 600000;
       setup_system(1);
+
+      // Blue efficiencies low enough for a full blue target to saturate. Red of lanes 0 and 3 gets
+      // a B above A, so that targets near the top of the curve need Newton steps of 2^22 and more.
+      for (int lane = 0; lane < lane_total; lane++) begin
+        params = staged[lane];
+        params[2].eta_a = 10'(random_range(200, 250));
+        params[2].eta_b = 10'(random_range(200, 250));
+        if (lane == 0 || lane == 3) begin
+          params[0].k_a = 8'(random_range(180, 255));
+          params[0].k_b = 8'(random_range(180, 255));
+        end
+        stage_params(lane, params);
+      end
+      disable_lanes();
+      enable_lanes();
       lanes_running();
 
       // Commit requested before frame 1; its parameters are staged in the middle of the frame
@@ -2581,14 +2667,22 @@ module banjo_oac_tb;
       ahb_read_check(ADDR_CTRL, 32'h3, 32'h3, "commit pending before frame 1");
       ahb_read_check(ADDR_STATUS, 32'h20, 32'h20, "STATUS commit pending before frame 1");
 
-      // Frame 1, whole, with a full-white zone and a full-white last zone row
+      // Frame 1, whole, with a full-white zone and a full-white last zone row. The blanking before
+      // its lines sweeps 0 to 31 cycles, so that the row-buffer request at the end of a line meets
+      // the fetches of the next line at every offset.
       plan = plan_frame("workload 1");
       plan.pattern = PATTERN_WHITE;
       plan.commit = 1;
       plan.commit_given = 1;
       plan.commit_params = next_params;
+      plan.hblank_sweep = 32;
       schedule_frame(plan, first);
       check_white_bins();
+      if (wide_newton_steps == 0) begin
+        fail("bench: no Newton step of frame 1 has bit 22 of its correction set in the model");
+      end else begin
+        note($sformatf("model: %0d Newton steps of frame 1 with bit 22 of the correction set", wide_newton_steps));
+      end
       wait_pixel(first, 0, 2, 0);
       ahb_read_check(ADDR_CTRL, 32'h1, 32'h3, "commit pending after the sof of frame 1");
       wait_pixel(first, 0, 40, 0);
@@ -2615,9 +2709,11 @@ module banjo_oac_tb;
       plan.gap_cycles = 6000;
       schedule_frame(plan, second);
       wait_record_done(first);
-      throughput = real'(records[first].accepted) / real'(records[first].last_accept - records[first].first_accept + 1);
-      note($sformatf("workload 1: %0d pixels of four lanes in %0d cycles", records[first].accepted,
-                     records[first].last_accept - records[first].first_accept + 1));
+      offered = records[first].last_accept - records[first].first_accept + 1
+              - swept_blanking(32, FRAME_HEIGHT - 1);
+      throughput = real'(records[first].accepted) / real'(offered);
+      note($sformatf("workload 1: %0d pixels of four lanes in %0d cycles, %0d of them with pixels offered",
+                     records[first].accepted, records[first].last_accept - records[first].first_accept + 1, offered));
       wait_record_done(second);
 
       // States and LFSRs after the update passes of frame 1; no pass of frame 2 has started

@@ -93,6 +93,9 @@ package oac_model_pkg;
     reciprocal_table_ready = 1;
   endfunction
 
+  // Newton steps whose correction has bit 22 set, a count for the bench's stimulus checks
+  longint wide_newton_steps = 0;
+
   // Drive code of one color from target, pixel A14 and pixel B14
   function automatic int solve_code(int target, int a14, int b14, int iterations);
     bit saturated;
@@ -138,6 +141,9 @@ package oac_model_pkg;
           estimate = longint'(entry & 32'hFFFFFF);
           shift = entry >> 24;
           delta = (residual * estimate * (longint'(1) << shift)) >>> 16;
+          if (delta[22]) begin
+            wide_newton_steps++;
+          end
           next = current + delta;
           if (next >= 65536) begin
             saturated = 1;
