@@ -248,7 +248,8 @@ tree, routing, IR drop or GDS yet.
 Verification status
 ===================
 
-The figures below come from the sign-off command's runs at commit 7e9044e.
+The figures below come from the sign-off command's runs on the RTL of commit
+7e9044e, with the testbench as it now stands (run bench-1).
 
 .. list-table::
    :header-rows: 1
@@ -257,35 +258,46 @@ The figures below come from the sign-off command's runs at commit 7e9044e.
    * - Check
      - Result
    * - Testbench, eight runs
-     - All pass
-   * - Mutant check
-     - Passes its bars. 26 of 30 mutants are caught over all modules and 18
-       of 20 in the control logic.
+     - All pass, 29.3 s together
+   * - Mutant check, top level
+     - Passes its bars. 29 of 30 mutants are caught over all modules (one
+       more proved equivalent) and 20 of 20 in the control logic.
+   * - Mutant check, lane level
+     - Misses the bar over all modules: 25 of 30 caught, against 85%. 20 of
+       20 in the control logic.
    * - Coverage, measured once
      - 97.9% of lines (1,742 of 1,780) and 96.6% of branches (826 of 855).
        Coverage is not yet part of continuous integration.
 
-Each surviving mutant is to be answered by a better test, not by a change to
-the design. The survivors of that run are these:
+Each surviving mutant is answered by a better test, not by a change to the
+design. The top level's one survivor, a bit of the ring-slot sum in
+``lane_update``, acts only once the frame base plus the row reaches 18, which
+needs row 16 of a 17-row frame. That lies beyond the eight runs' 40 s budget,
+and the run ``long_zone_rows`` outside the list catches it.
+
+The lane level's survivors are these:
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
-   * - Place
-     - Mutation
-   * - ``oac_align_fifo``, write pointer of FIFO 1
-     - Bit 1 of the pointer held at 0 at the input of its increment
-   * - ``lane_input``, long-line discard of lane 1
-     - ``long_line`` held at 0 where it starts the discard
-   * - ``oac_temp_grid``, cell 14
-     - Write enable inverted
-   * - ``lane_update``, slot of the next row task in lane 1
-     - Bit 0 of the ring-slot sum inverted
-   * - ``lane_cfg``, LFSR write of lane 1 (control logic)
-     - ``register_done & access_write`` inverted
-   * - ``lane_cfg``, staging write of lane 2 (control logic)
-     - ``register_done & access_write`` inverted
+   * - Place and mutation
+     - Why no run catches it
+   * - ``lane_accum``, bit 1 of the bin count held at 1
+     - The forced bit acts only where the count is already 2, so no output
+       changes, but the check did not prove it equivalent in its time
+   * - ``lane_edge_buffer``, the fall-through slot constant
+     - It applies only to a slot index of 3, which the ring-slot function
+       never gives; not proved equivalent either
+   * - ``oac_lane``, ``out_eol`` held at 0
+     - The marker reaches only the top's comparison of the four heads, and
+       lanes whose lines end differently always differ in ``sof`` first; not
+       proved equivalent either
+   * - ``lane_edge_buffer``, bit 2 of a top row's tag
+     - Needs a frame of five or more zone rows starting in slot 2, at least
+       7 s beyond the runs' budget
+   * - ``lane_edge_buffer``, presence of a west row
+     - Changes only the cycle at which ``pix_ready`` rises after a reload
 
 The reference model is checked on its own by ``make model-check``, which runs
 its directed checks and 8,280 comparisons with independently generated

@@ -68,9 +68,15 @@ the eight runs. The run long_zone_rows, outside the list, catches it.
 Measured once by the sign-off command on the same RTL, not in CI: 97.9% of
 lines and 96.6% of branches covered.
 
-At the lane level the same runs catch only 23 of 30 mutants drawn over the
-lane's modules (bar 85%) and 18 of 20 in control logic; that miss is listed
-in ``signoff/pending``.
+At the lane level the runs first caught 23 of 30 mutants drawn over the
+lane's modules and 18 of 20 in control logic. With the workload's graded
+blue last zone row, aged red zones, blanking sweep and pix_ready check
+(commit of the bench after 4766752) they catch 25 of 30 and 20 of 20, under
+the bar of 85% over all modules. Three of the five survivors change no output
+for any input but were not proved equivalent in the check's time, one needs a
+frame beyond the runs' budget, and one changes only when pix_ready rises; the
+miss is listed in ``signoff/pending`` with these reasons. With those changes
+the eight runs take 29.3 s together and the top's check still passes.
 
 Not run: gate-level simulation (no final netlist yet) and a Poppy four-state
 run of the design.
