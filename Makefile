@@ -175,6 +175,7 @@ early-top: $(TOP)/placed.def
 ci: model-check model-check-test function-top function-lane ci-flow check-flow-top equiv-lane early-lane early-top check-floorplan check-floorplan-test \
   check-reset-paths check-reset-paths-test
 	@echo "ci: every check passed"
+	@echo "$(words $^) passed, 0 failed"
 
 # Flow checks on the placed top, with the lanes by their views
 TOP_CHECK_LIBS = $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib $(LANE)/views/oac_lane_slow.lib
