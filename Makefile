@@ -3,7 +3,8 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-THREADS ?= 4
+# Thread count of every layout step, fixed so that runs repeat exactly
+THREADS := 8
 NEWTON_ITERS ?= 1
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -22,13 +23,17 @@ SRAM_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(1)_c2_bm_bist.lef
 LANE_LIBS := $(STD_SLOW) $(call SRAM_SLOW,256x64) $(call SRAM_SLOW,64x64)
 LANE_LEFS := $(call SRAM_LEF,256x64) $(call SRAM_LEF,64x64)
 KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-LANE_VIEWS = $(LANE)/views/oac_lane.lef $(LANE)/views/oac_lane_slow.lib $(LANE)/views/oac_lane_typ.lib $(LANE)/views/oac_lane_fast.lib
-TOP_CHECK_LEFS = $(KIT_LEFS) $(call SRAM_LEF,256x48) views/sd_link_tx.lef $(LANE)/views/oac_lane.lef
+# The top is built on the routed lane's views; continuous integration places it on the placed lane's.
+LANE_VIEW_DIR ?= $(LANE)/views
+LANE_VIEWS = $(LANE_VIEW_DIR)/oac_lane.lef $(LANE_VIEW_DIR)/oac_lane_slow.lib $(LANE_VIEW_DIR)/oac_lane_typ.lib $(LANE_VIEW_DIR)/oac_lane_fast.lib
+TOP_CHECK_LEFS = $(KIT_LEFS) $(call SRAM_LEF,256x48) views/sd_link_tx.lef $(LANE_VIEW_DIR)/oac_lane.lef
+BACKEND_FILES = $(wildcard flow/*/backend.mk flow/common/cts_*.tcl flow/common/route_*.tcl flow/common/final_*.tcl)
 PHY_VIEWS := views/sd_link_tx.lef views/sd_link_tx_slow.lib views/sd_link_tx_fast.lib
 TOP_LIBS := $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib
 TOP_LEFS := $(call SRAM_LEF,256x48) views/sd_link_tx.lef
 
 include tools/flow.mk
+include tools/sim.mk
 
 # The flow on one level
 # orfs LEVEL,WORK,SETTINGS,TARGETS
@@ -37,7 +42,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 orfs_results = $(abspath $(1))/orfs/results/ihp-sg13g2/$(2)/base
 
 .DEFAULT_GOAL := all
-.PHONY: all synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci model-check model-check-test check-flow-top FORCE
+.PHONY: all signoff cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
 all: place-lane
 
 # Lane synthesis
@@ -59,8 +64,8 @@ LANE_ORFS = $(call orfs,oac_lane,$(LANE),LANE_NETLIST=$(abspath $(LANE)/synth.v)
 place-lane: $(LANE)/placed.def
 
 $(LANE)/place.stamp: $(LANE)/synth.v FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/synth.v $(LANE_SDC) $(wildcard flow/oac_lane/*) $(wildcard flow/common/*) \
-	  tools/flow.mk
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/synth.v $(LANE_SDC) $(filter-out $(BACKEND_FILES),$(wildcard flow/oac_lane/*) \
+	  $(wildcard flow/common/*)) tools/flow.mk
 
 $(LANE)/placed.def: $(LANE)/place.stamp
 	rm -rf $(LANE)/orfs
@@ -70,9 +75,64 @@ $(LANE)/placed.def: $(LANE)/place.stamp
 	$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report)
 	IMAGE_LEFS="$(KIT_LEFS) $(LANE_LEFS)" IMAGE_DEF=$(abspath $@) IMAGE_PNG=$(abspath $(LANE)/placed.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
-	mkdir -p $(LANE)/views
+	rm -rf $(LANE)/views_placed && mkdir -p $(LANE)/views_placed
 	$(foreach corner,slow typ fast,$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=3_views_$(corner) \
-	  CORNERS=$(corner) VIEW_SOURCE=3_place VIEW_SDC=$(LANE_SDC) VIEW_DIR=$(abspath $(LANE)/views)) &&) true
+	  CORNERS=$(corner) VIEW_SOURCE=3_place VIEW_SDC=$(LANE_SDC) VIEW_DIR=$(abspath $(LANE)/views_placed)) &&) true
+
+$(LANE)/views_placed/%: $(LANE)/placed.def
+	@test -f $@
+
+# Lane clock tree
+# Each stage saves its database in the flow's results and reruns only when the content of its inputs changes.
+cts-lane: $(LANE)/cts.done
+
+$(LANE)/cts.stamp: $(LANE)/placed.def FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/place.stamp flow/oac_lane/backend.mk $(wildcard flow/common/cts_*.tcl)
+
+$(LANE)/cts.done: $(LANE)/cts.stamp
+	$(call LANE_ORFS,do-cts)
+	$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/cts_report.tcl RUN_LOG_NAME_STEM=4_report REPORT_SOURCE=4_cts)
+	touch $@
+
+# Lane global and detailed routing
+route-lane: $(LANE)/route.done
+
+$(LANE)/route.stamp: $(LANE)/cts.done FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/cts.stamp $(wildcard flow/common/route_*.tcl)
+
+$(LANE)/route.done: $(LANE)/route.stamp
+	$(call LANE_ORFS,do-5_1_grt)
+	$(call LANE_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# Lane GDS, netlist, parasitics and picture
+final-lane: $(LANE)/final.gds
+
+$(LANE)/final.stamp: $(LANE)/route.done FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/route.stamp $(wildcard flow/common/final_*.tcl)
+
+$(LANE)/final.gds: $(LANE)/final.stamp
+	$(call LANE_ORFS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call LANE_ORFS,do-gds)
+	cp $(LANE_RESULTS)/6_final.def $(LANE)/final.def
+	cp $(LANE_RESULTS)/6_final.v $(LANE)/final.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE)/final.spef
+	cp $(LANE_RESULTS)/6_final.gds $@
+	IMAGE_LEFS="$(KIT_LEFS) $(LANE_LEFS)" IMAGE_DEF=$(abspath $(LANE)/final.def) IMAGE_PNG=$(abspath $(LANE)/final.png) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
+
+# Lane views for the top, one corner a session
+# A session with several corners loaded gives the fast view the slow clock-to-output, which hides hold at the top.
+views-lane: $(LANE)/views/oac_lane.lef
+
+$(LANE)/views/oac_lane.lef: $(LANE)/final.gds flow/common/write_views.tcl $(LANE_SDC)
+	rm -rf $(LANE)/views && mkdir -p $(LANE)/views
+	$(foreach corner,slow typ fast,$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) \
+	  CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SPEF=$(abspath $(LANE)/final.spef) VIEW_SDC=$(LANE_SDC) \
+	  VIEW_DIR=$(abspath $(LANE)/views)) &&) true
+
+$(LANE)/views/%.lib: $(LANE)/views/oac_lane.lef
+	@test -f $@
 
 # Top synthesis, the lanes left as black boxes
 synth-top: $(TOP)/synth.v
@@ -101,12 +161,12 @@ ci-flow: $(LANE)/synth.v
 # Top placement on the lanes' views
 TOP_RESULTS = $(call orfs_results,$(TOP),banjo_oac)
 TOP_ORFS = $(call orfs,banjo_oac,$(TOP),TOP_NETLIST=$(abspath $(TOP)/synth.v) TOP_SDC=$(abspath $(TOP_SDC)) \
-  LANE_VIEWS=$(abspath $(LANE)/views),$(1))
+  LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)),$(1))
 place-top: $(TOP)/placed.def
 
-$(TOP)/place.stamp: $(TOP)/synth.v $(LANE)/placed.def FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/synth.v $(TOP_SDC) $(LANE)/placed.def $(LANE_VIEWS) $(wildcard flow/banjo_oac/*) \
-	  $(wildcard flow/common/*) $(PHY_VIEWS) tools/flow.mk
+$(TOP)/place.stamp: $(TOP)/synth.v $(LANE_VIEWS) FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) \
+	  $(filter-out $(BACKEND_FILES),$(wildcard flow/banjo_oac/*) $(wildcard flow/common/*)) $(PHY_VIEWS) tools/flow.mk
 
 $(TOP)/placed.def: $(TOP)/place.stamp
 	rm -rf $(TOP)/orfs
@@ -115,6 +175,41 @@ $(TOP)/placed.def: $(TOP)/place.stamp
 	  EXPORT_ODB=3_place.odb EXPORT_SDC_IN=3_place.sdc EXPORT_DEF=$(abspath $@) EXPORT_NETLIST=$(abspath $(TOP)/placed.v))
 	$(call TOP_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report)
 	IMAGE_LEFS="$(TOP_CHECK_LEFS)" IMAGE_DEF=$(abspath $@) IMAGE_PNG=$(abspath $(TOP)/placed.png) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
+
+# Top clock tree, routing, GDS and picture
+GDS_ALLOW_EMPTY := RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+cts-top: $(TOP)/cts.done
+route-top: $(TOP)/route.done
+final-top: $(TOP)/final.gds
+
+$(TOP)/cts.stamp: $(TOP)/placed.def FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/place.stamp flow/banjo_oac/backend.mk $(wildcard flow/common/cts_*.tcl)
+
+$(TOP)/cts.done: $(TOP)/cts.stamp
+	$(call TOP_ORFS,do-cts)
+	$(call TOP_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/cts_report.tcl RUN_LOG_NAME_STEM=4_report REPORT_SOURCE=4_cts)
+	touch $@
+
+$(TOP)/route.stamp: $(TOP)/cts.done FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/cts.stamp $(wildcard flow/common/route_*.tcl)
+
+$(TOP)/route.done: $(TOP)/route.stamp
+	$(call TOP_ORFS,do-5_1_grt)
+	$(call TOP_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+$(TOP)/final.stamp: $(TOP)/route.done $(LANE)/final.gds FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/route.stamp $(LANE)/final.gds $(wildcard flow/common/final_*.tcl)
+
+$(TOP)/final.gds: $(TOP)/final.stamp
+	$(call TOP_ORFS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call TOP_ORFS,do-gds LANE_GDS=$(abspath $(LANE)/final.gds) 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)|sd_link_tx')
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.spef
+	cp $(TOP_RESULTS)/6_final.gds $@
+	IMAGE_LEFS="$(TOP_CHECK_LEFS)" IMAGE_DEF=$(abspath $(TOP)/final.def) IMAGE_PNG=$(abspath $(TOP)/final.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
 
 # Floorplan and scan targets of both placed levels
@@ -161,25 +256,64 @@ CI_OUT := $(BUILD)/ci
 SIGNOFF_CORES ?= 8
 
 function-top:
-	$(SIGNOFF) run signoff/banjo_oac.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/banjo_oac.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function
 
 function-lane:
-	$(SIGNOFF) run signoff/oac_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/lane_function
+	$(SIGNOFF) run signoff/oac_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/lane_function
 
 early-lane: $(LANE)/placed.def
 	$(SIGNOFF) run signoff/oac_lane.toml --early $(LANE)/placed.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/lane_early
 
 early-top: $(TOP)/placed.def
-	$(SIGNOFF) run signoff/banjo_oac.toml --early $(TOP)/placed.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_early
+	$(SIGNOFF) run signoff/banjo_oac.toml -D lane_lib=$(LANE_VIEW_DIR) --early $(TOP)/placed.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_early
 
-ci: model-check model-check-test function-top function-lane ci-flow check-flow-top equiv-lane early-lane early-top check-floorplan check-floorplan-test \
-  check-reset-paths check-reset-paths-test
+# The top is placed on the placed lane's views here, so that the lane need not be routed.
+# The gate-level simulations take the placed netlists.
+ci:
+	$(MAKE) --no-print-directory ci-checks LANE_VIEW_DIR=$(LANE)/views_placed \
+	  SIM_LANE_NETLIST=$(LANE)/placed.v SIM_TOP_NETLIST=$(TOP)/placed.v
+
+ci-checks: model-check model-check-test function-top function-lane ci-flow check-flow-top equiv-lane early-lane early-top check-floorplan check-floorplan-test \
+  check-reset-paths check-reset-paths-test scan-shift scan-shift-test reset-xcheck reset-xcheck-test
 	@echo "ci: every check passed"
 	@echo "$(words $^) passed, 0 failed"
 
 # Flow checks on the placed top, with the lanes by their views
-TOP_CHECK_LIBS = $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib $(LANE)/views/oac_lane_slow.lib
+TOP_CHECK_LIBS = $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib $(LANE_VIEW_DIR)/oac_lane_slow.lib
 check-flow-top: $(TOP)/placed.def
 	$(foreach mode,func shift,CHECK_LEGAL=1 CHECK_DEF=$(abspath $(TOP)/placed.def) CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	  CHECK_LIBS="$(TOP_CHECK_LIBS)" CHECK_SDCS=constraints/banjo_oac_$(mode).sdc CHECK_ANALOG_PORTS="sd_p* sd_n*" \
 	  $(OPENROAD) -no_splash -exit scripts/check_flow.tcl &&) true
+
+# Every level from its RTL to GDS, the sign-off of each and the project's own checks
+# Each step runs even when an earlier one fails, and the target fails at the end if any did.
+OWN_CHECKS = scan-shift reset-xcheck latency check-outline check-supply flat-timing
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final-lane views-lane final-top || exit 1; \
+	$(SIGNOFF) run signoff/oac_lane.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(SIGNOFF) run signoff/banjo_oac.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the failures above"; exit 1; fi; \
+	echo "signoff: every level and every check passed"
+
+# Flat timing of both levels, from their sign-off runs, at each mode and corner
+FLAT_OUT := $(BUILD)/flat
+FLAT_SETTINGS = FLAT_PLATFORM=$(PLATFORM_DIR) FLAT_SIGNOFF_OUT=$(BUILD)/signoff FLAT_THREADS=$(THREADS)
+.PHONY: flat-timing flat-timing-test
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  echo "flat-timing: $$mode $$corner"; \
+	  $(FLAT_SETTINGS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT)/$${mode}_$$corner \
+	    $(ROUTER) scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^FLAT\|^MISS' $(FLAT_OUT)/$${mode}_$$corner.log; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL, see the MISS lines"; exit 1; fi; \
+	echo "flat-timing: pass"
+
+# The flat timing must refuse a missing or foreign SPEF, a SPEF short of nets and a shorter clock period
+flat-timing-test:
+	ROUTER="$(ROUTER)" TEST_OUT=$(FLAT_OUT)/test $(FLAT_SETTINGS) sh tests/cases/flat_bad_inputs.sh

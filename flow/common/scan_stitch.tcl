@@ -141,10 +141,29 @@ proc stitch_order { units band } {
   return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Buffer beside a chain port
+# The chain ports come after the flow's port buffering, so each gets its buffer here.
+proc stitch_port_buffer { bterm name input } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  if { $input } {
+    [$buffer findITerm A] connect [$bterm getNet]
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm X] connect $net
+  }
+  return $buffer
+}
+
 # Connect one chain
 proc stitch_chain { bit units } {
   set block [ord::get_db_block]
-  set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set buffer [stitch_port_buffer [$block findBTerm "scan_in\[$bit\]"] "scan_in_buffer_$bit" 1]
+  set previous [[$buffer findITerm X] getNet]
   set length 0
   foreach unit $units {
     foreach member [lindex $unit 2] {
@@ -160,8 +179,10 @@ proc stitch_chain { bit units } {
   }
   set out [$block findBTerm "scan_out\[$bit\]"]
   set old [$out getNet]
+  set buffer [stitch_port_buffer $out "scan_out_buffer_$bit" 0]
+  [$buffer findITerm A] connect $previous
   $out disconnect
-  $out connect $previous
+  $out connect [[$buffer findITerm X] getNet]
   if { $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
     foreach iterm [$old getITerms] {
       set inst [$iterm getInst]

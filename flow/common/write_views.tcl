@@ -5,10 +5,18 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
 # The project's constraints without the drivers of the ports, which a view would count into every arc
+# Behind a clock tree the views carry its insertion, which the top's tree balances against.
 set ::timing_view 1
+if { [info exists ::env(VIEW_SPEF)] } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(VIEW_SPEF)] } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)

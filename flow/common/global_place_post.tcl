@@ -1,0 +1,4 @@
+# After global placement
+
+source $::env(PROJECT_FLOW)/common/scan_stitch.tcl
+source $::env(PROJECT_FLOW)/common/buffer_trees.tcl
