@@ -274,7 +274,7 @@ ci:
 	  SIM_LANE_NETLIST=$(LANE)/placed.v SIM_TOP_NETLIST=$(TOP)/placed.v
 
 ci-checks: model-check model-check-test function-top function-lane ci-flow check-flow-top equiv-lane early-lane early-top check-floorplan check-floorplan-test \
-  check-reset-paths check-reset-paths-test scan-shift scan-shift-test reset-xcheck reset-xcheck-test
+  check-reset-paths check-reset-paths-test scan-shift scan-shift-test reset-xcheck reset-xcheck-test check-outline check-outline-test check-supply-test
 	@echo "ci: every check passed"
 	@echo "$(words $^) passed, 0 failed"
 
@@ -294,7 +294,7 @@ signoff:
 	$(SIGNOFF) run signoff/oac_lane.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(SIGNOFF) run signoff/banjo_oac.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the failures above"; exit 1; fi; \
 	echo "signoff: every level and every check passed"
@@ -317,3 +317,53 @@ flat-timing:
 # The flat timing must refuse a missing or foreign SPEF, a SPEF short of nets and a shorter clock period
 flat-timing-test:
 	ROUTER="$(ROUTER)" TEST_OUT=$(FLAT_OUT)/test $(FLAT_SETTINGS) sh tests/cases/flat_bad_inputs.sh
+
+.PHONY: check-supply check-supply-test check-outline check-outline-test
+
+# Supply current density of both levels' IR runs, and the VDDA drop at the PHY
+SUPPLY_IR ?= $(BUILD)/signoff/banjo_oac/ir
+check-supply:
+	CHECK_NETS="VDD VSS" CHECK_IR=$(BUILD)/signoff/oac_lane/ir CHECK_DEF=$(LANE)/final.def CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" \
+	  $(OPENROAD) -no_splash -exit scripts/check_supply.tcl
+	CHECK_IR=$(SUPPLY_IR) CHECK_DEF=$(TOP)/final.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	  $(OPENROAD) -no_splash -exit scripts/check_supply.tcl
+
+# The check must pass a sound IR result and refuse each faulty one
+SUPPLY_CASES := $(BUILD)/checks/supply_cases
+check-supply-test: $(TOP)/placed.def
+	CASE_LEFS="$(TOP_CHECK_LEFS)" CASE_DEF=$(TOP)/placed.def CASE_OUT=$(SUPPLY_CASES) \
+	  $(OPENROAD) -no_splash -exit tests/cases/supply_cases.tcl
+	@failed=0; for folder in $(SUPPLY_CASES)/*/; do folder=$${folder%/}; name=$${folder##*/}; \
+	  CHECK_IR=$$folder CHECK_NETS="$$(cat $$folder/nets)" CHECK_DEF=$(TOP)/placed.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	    $(OPENROAD) -no_splash -exit scripts/check_supply.tcl > $$folder.log 2>&1; status=$$?; \
+	  if [ $$name = good ]; then [ $$status -eq 0 ]; else [ $$status -eq 1 ]; fi; right_status=$$?; \
+	  if [ $$right_status -eq 0 ] && grep -qF "$$(cat $$folder/expect)" $$folder.log; then \
+	    echo "check-supply-test: pass $$name (exit $$status)"; \
+	  else \
+	    echo "check-supply-test: FAIL $$name (exit $$status), see $$folder.log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "check-supply-test: $$failed cases failed"; exit 1; fi; \
+	echo "check-supply-test: pass, the sound result passed and every faulty one was refused"
+
+# Outline, utilization and channels of both levels
+CHECK_STAGE ?= placed
+check-outline: $(LANE)/$(CHECK_STAGE).def $(TOP)/$(CHECK_STAGE).def
+	CHECK_CONFIG=flow/oac_lane/config.mk CHECK_DEF=$(LANE)/$(CHECK_STAGE).def CHECK_PENDING=signoff/pending \
+	  CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_outline.tcl
+	CHECK_CONFIG=flow/banjo_oac/config.mk CHECK_DEF=$(TOP)/$(CHECK_STAGE).def CHECK_PENDING=signoff/pending \
+	  CHECK_LEFS="$(TOP_CHECK_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_outline.tcl
+
+# The check must refuse a lane moved to a 40 um channel
+OUTLINE_CASE := $(BUILD)/checks/outline_lane_channel
+check-outline-test: $(TOP)/placed.def
+	mkdir -p $(dir $(OUTLINE_CASE))
+	CASE_LEFS="$(TOP_CHECK_LEFS)" CASE_DEF=$(TOP)/placed.def CASE_OUT=$(OUTLINE_CASE).def \
+	  $(OPENROAD) -no_splash -exit tests/cases/outline_lane_channel.tcl
+	CHECK_CONFIG=flow/banjo_oac/config.mk CHECK_DEF=$(OUTLINE_CASE).def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	  $(OPENROAD) -no_splash -exit scripts/check_outline.tcl > $(OUTLINE_CASE).log 2>&1; status=$$?; \
+	  grep -E 'FAIL|MISS' $(OUTLINE_CASE).log; \
+	  if [ $$status -eq 0 ]; then echo "check-outline-test: FAIL, the 40 um channel passed"; exit 1; fi; \
+	  grep -qx 'MISS outline_banjo_oac_channel_u_lane0_u_lane1 40.00' $(OUTLINE_CASE).log || \
+	    { echo "check-outline-test: FAIL, the check failed for another reason"; exit 1; }; \
+	  echo "check-outline-test: pass, the 40 um channel was refused"
