@@ -9,6 +9,11 @@ export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_post.tcl
 export PROJECT_SDC = $(TOP_SDC)
 
 # Routing
+# Repair keeps a fifth of each capacitance and slew limit in hand, because the sign-off's slow-corner
+# extraction reads 12% more capacitance than the flow's: without it a rate-table read register drove
+# 306 fF against its 300 fF limit.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export FASTROUTE_TCL = $(PROJECT_FLOW)/common/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
@@ -18,3 +23,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Layouts for the GDS: the rate tables and the routed lane; the PHY is a black box with no layout
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(LANE_GDS)
+
+# Antenna diodes at the lanes' inputs, after global routing and its repairs
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/banjo_oac/route_diodes.tcl

@@ -40,6 +40,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Placement
 export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
+export PORT_BUFFERS_TCL = $(PROJECT_FLOW)/banjo_oac/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/global_place_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
 include $(PROJECT_FLOW)/banjo_oac/backend.mk

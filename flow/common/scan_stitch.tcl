@@ -142,7 +142,8 @@ proc stitch_order { units band } {
 }
 
 # Buffer beside a chain port
-# The chain ports come after the flow's port buffering, so each gets its buffer here.
+# The chain ports come after the flow's port buffering, so each gets its buffer here, kept from
+# timing repair, which took one out where the port had slack.
 proc stitch_port_buffer { bterm name input } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
@@ -162,8 +163,8 @@ proc stitch_port_buffer { bterm name input } {
 # Connect one chain
 proc stitch_chain { bit units } {
   set block [ord::get_db_block]
-  set buffer [stitch_port_buffer [$block findBTerm "scan_in\[$bit\]"] "scan_in_buffer_$bit" 1]
-  set previous [[$buffer findITerm X] getNet]
+  set in_buffer [stitch_port_buffer [$block findBTerm "scan_in\[$bit\]"] "scan_in_buffer_$bit" 1]
+  set previous [[$in_buffer findITerm X] getNet]
   set length 0
   foreach unit $units {
     foreach member [lindex $unit 2] {
@@ -183,6 +184,8 @@ proc stitch_chain { bit units } {
   [$buffer findITerm A] connect $previous
   $out disconnect
   $out connect [[$buffer findITerm X] getNet]
+  $in_buffer setDoNotTouch 1
+  $buffer setDoNotTouch 1
   if { $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
     foreach iterm [$old getITerms] {
       set inst [$iterm getInst]

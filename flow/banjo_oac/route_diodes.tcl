@@ -1,0 +1,34 @@
+# Antenna diodes at the lanes' inputs
+
+# The router's antenna check reads a lane pin's gate area as seen from Metal4 only, and so passes
+# long Metal3 wires from the strip to the far lanes that the sign-off's check refuses (ratios up to
+# 1,230 against 200). Each lane input driven by a cell of the top gets a diode beside its pin
+# after global routing and its repairs, which would otherwise cut a buffer in between, so that
+# every such net is protected however it is routed.
+set diode_block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+global_route -start_incremental
+foreach lane [$diode_block getInsts] {
+  if { [[$lane getMaster] getName] ne "oac_lane" } { continue }
+  foreach iterm [$lane getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } { continue }
+
+    # Place the diode at the pin; legalization moves it to the nearest row
+    incr diode_count
+    set diode [odb::dbInst_create $diode_block $diode_master "lane_diode_$diode_count"]
+    set box [$iterm getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+}
+global_connect
+detailed_placement
+check_placement
+global_route -end_incremental
+utl::info FLW 836 "Antenna diodes at lane inputs: $diode_count."
