@@ -27,7 +27,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 LANE_VIEW_DIR ?= $(LANE)/views
 LANE_VIEWS = $(LANE_VIEW_DIR)/oac_lane.lef $(LANE_VIEW_DIR)/oac_lane_slow.lib $(LANE_VIEW_DIR)/oac_lane_typ.lib $(LANE_VIEW_DIR)/oac_lane_fast.lib
 TOP_CHECK_LEFS = $(KIT_LEFS) $(call SRAM_LEF,256x48) views/sd_link_tx.lef $(LANE_VIEW_DIR)/oac_lane.lef
-BACKEND_FILES = $(wildcard flow/*/backend.mk flow/common/cts_*.tcl flow/common/route_*.tcl flow/common/final_*.tcl)
+BACKEND_FILES = $(wildcard flow/*/backend.mk flow/common/cts_*.tcl flow/*/route_*.tcl flow/common/final_*.tcl)
 PHY_VIEWS := views/sd_link_tx.lef views/sd_link_tx_slow.lib views/sd_link_tx_fast.lib
 TOP_LIBS := $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib
 TOP_LEFS := $(call SRAM_LEF,256x48) views/sd_link_tx.lef
@@ -42,7 +42,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 orfs_results = $(abspath $(1))/orfs/results/ihp-sg13g2/$(2)/base
 
 .DEFAULT_GOAL := all
-.PHONY: all signoff cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
+.PHONY: all signoff views-top handoff cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
 all: place-lane
 
 # Lane synthesis
@@ -192,7 +192,7 @@ $(TOP)/cts.done: $(TOP)/cts.stamp
 	touch $@
 
 $(TOP)/route.stamp: $(TOP)/cts.done FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/cts.stamp $(wildcard flow/common/route_*.tcl)
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/cts.stamp $(wildcard flow/common/route_*.tcl flow/banjo_oac/route_*.tcl)
 
 $(TOP)/route.done: $(TOP)/route.stamp
 	$(call TOP_ORFS,do-5_1_grt)
@@ -211,6 +211,26 @@ $(TOP)/final.gds: $(TOP)/final.stamp
 	cp $(TOP_RESULTS)/6_final.gds $@
 	IMAGE_LEFS="$(TOP_CHECK_LEFS)" IMAGE_DEF=$(abspath $(TOP)/final.def) IMAGE_PNG=$(abspath $(TOP)/final.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
+
+# Top views for the chip, one corner a session
+views-top: $(TOP)/views/banjo_oac.lef
+
+$(TOP)/views/banjo_oac.lef: $(TOP)/final.gds flow/common/write_views.tcl $(TOP_SDC)
+	rm -rf $(TOP)/views && mkdir -p $(TOP)/views
+	$(foreach corner,slow typ fast,$(call TOP_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) \
+	  CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SPEF=$(abspath $(TOP)/final.spef) VIEW_SDC=$(TOP_SDC) \
+	  VIEW_DIR=$(abspath $(TOP)/views)) &&) true
+
+# Hand-off views of both levels in one folder
+HANDOFF := $(BUILD)/handoff
+handoff: $(LANE)/views/oac_lane.lef $(TOP)/views/banjo_oac.lef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/banjo_oac $(HANDOFF)/oac_lane $(HANDOFF)/sd_link_tx
+	$(foreach level,banjo_oac oac_lane,cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && cp $(BUILD)/$(level)/final.def $(HANDOFF)/$(level)/$(level).def && \
+	  cp $(BUILD)/$(level)/final.spef $(HANDOFF)/$(level)/$(level).spef && cp $(BUILD)/$(level)/views/* $(HANDOFF)/$(level)/ && \
+	  cp constraints/$(level)_*.sdc $(HANDOFF)/$(level)/ &&) true
+	cp $(PHY_VIEWS) views/sd_link_tx_typ.lib $(HANDOFF)/sd_link_tx/
+	@ls -R $(HANDOFF)
 
 # Floorplan and scan targets of both placed levels
 check-floorplan: $(LANE)/placed.def $(TOP)/placed.def

@@ -16,7 +16,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Leave the drivers out (timing_view set to 1) when writing the block's timing views, because a
+# view written with them counts the driving cell into every arc.
+if {!([info exists ::timing_view] && $::timing_view)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Budgets count from the mean clock arrival
