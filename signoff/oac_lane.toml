@@ -7,6 +7,12 @@ synth = "build/oac_lane/synth.v"
 def = "build/oac_lane/final.def"
 gds = "build/oac_lane/final.gds"
 
+# Kit's extra DRC rules left out, as at a release
+# They run one deck a core, and two of them had not finished after an hour on the lane; the main,
+# front-end, back-end and well rules run in full.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
