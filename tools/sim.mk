@@ -14,6 +14,7 @@ SIM_TOP_SCAN_REPORT ?= $(BUILD)/banjo_oac/orfs/reports/ihp-sg13g2/banjo_oac/base
 # Kit models, read in place
 # The cells run without their specify blocks, so from X and with zero delay. The SRAM models
 # need FUNCTIONAL and the behavioral core.
+PDK_ROOT ?= /opt/pdk
 SIM_KIT_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_CELLS = $(SIM_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SIM_SRAM = $(SIM_KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(1)_c2_bm_bist.v
