@@ -248,6 +248,7 @@ if {$clocks eq "ideal"} {
 }
 
 # Check the SDC names no pin inside a lane
+# A lane's own pins, which the top's constraints may name as the ends of a path, are allowed.
 # Port delays count from the register nearest the mean clock arrival, which over the flat design can stand
 # inside a lane. Those reference pins are the helper's choice, not the SDC's, and are listed apart.
 write_sdc $out/effective.sdc
@@ -255,6 +256,7 @@ set channel [open $out/effective.sdc]
 set written [read $channel]
 close $channel
 set references {}
+set boundary {}
 set inner 0
 foreach line [split $written "\n"] {
     while {[regexp {\-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} $line whole braced bare]} {
@@ -263,12 +265,18 @@ foreach line [split $written "\n"] {
         set line [string map [list $whole ""] $line]
     }
     foreach lane $lanes {
-        if {[string first "$lane/" $line] >= 0} {
-            incr inner
-            note "the SDC reaches into $lane: $line"
-            break
+        foreach {whole name} [regexp -all -inline "$lane/(\[^\\s\}\\\]\]+)" $line] {
+            if {[string first "/" $name] >= 0} {
+                incr inner
+                note "the SDC reaches into $lane: $line"
+            } else {
+                dict set boundary $whole 1
+            }
         }
     }
+}
+foreach pin [dict keys $boundary] {
+    note "the SDC names the lane pin $pin, at the lane's boundary"
 }
 foreach pin [dict keys $references] {
     note "port delays count from the clock arrival at $pin"

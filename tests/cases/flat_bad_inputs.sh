@@ -67,7 +67,8 @@ fi
 half_spef="$out/half_nets.spef"
 if [ -f "$lane_spef" ] && awk '/^\*D_NET/ { count++; skip = (count % 2 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
     "$lane_spef" > "$half_spef"; then
-    run_case half_nets_spef "unannotated_drivers" "" FLAT_U_LANE3_SPEF="$half_spef"
+    # Wires without parasitics are fast, so hold may fail there too
+    run_case half_nets_spef "unannotated_drivers" "hold_wns" FLAT_U_LANE3_SPEF="$half_spef"
 else
     echo "flat-timing-test: FAIL, no lane SPEF at $lane_spef to cut down"
     failures=$((failures + 1))
@@ -86,6 +87,12 @@ elif grep -q '_setup_wns$' "$out/baseline.misses"; then
 else
     run_case short_period "setup_wns" "_setup_wns$" FLAT_SDC="$short_sdc"
 fi
+
+# Constraint on a register inside a lane
+# A lane's own pins may be named, a pin behind them may not.
+inner_sdc="$out/banjo_oac_func_inner.sdc"
+{ cat constraints/banjo_oac_func.sdc; echo 'set_max_delay 7.0 -to [get_pins {u_lane0/u_reset_sync.first_stage*/D}]'; } > "$inner_sdc"
+run_case inner_pin "sdc_lane_pins" "" FLAT_SDC="$inner_sdc"
 
 if [ "$failures" -gt 0 ]; then
     echo "flat-timing-test: FAIL, $failures cases"
