@@ -64,7 +64,7 @@ LANE_ORFS = $(call orfs,oac_lane,$(LANE),LANE_NETLIST=$(abspath $(LANE)/synth.v)
 place-lane: $(LANE)/placed.def
 
 $(LANE)/place.stamp: $(LANE)/synth.v FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/synth.v $(LANE_SDC) $(filter-out $(BACKEND_FILES),$(wildcard flow/oac_lane/*) \
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/synth.v $(wildcard constraints/oac_lane_*.sdc) $(filter-out $(BACKEND_FILES),$(wildcard flow/oac_lane/*) \
 	  $(wildcard flow/common/*)) tools/flow.mk
 
 $(LANE)/placed.def: $(LANE)/place.stamp
@@ -165,7 +165,7 @@ TOP_ORFS = $(call orfs,banjo_oac,$(TOP),TOP_NETLIST=$(abspath $(TOP)/synth.v) TO
 place-top: $(TOP)/placed.def
 
 $(TOP)/place.stamp: $(TOP)/synth.v $(LANE_VIEWS) FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/synth.v $(TOP_SDC) $(LANE_VIEWS) \
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/synth.v $(wildcard constraints/banjo_oac_*.sdc) $(LANE_VIEWS) \
 	  $(filter-out $(BACKEND_FILES),$(wildcard flow/banjo_oac/*) $(wildcard flow/common/*)) $(PHY_VIEWS) tools/flow.mk
 
 $(TOP)/placed.def: $(TOP)/place.stamp
@@ -192,7 +192,7 @@ $(TOP)/cts.done: $(TOP)/cts.stamp
 	touch $@
 
 $(TOP)/route.stamp: $(TOP)/cts.done FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/cts.stamp $(wildcard flow/common/route_*.tcl flow/banjo_oac/route_*.tcl)
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/cts.stamp $(wildcard flow/common/route_*.tcl flow/banjo_oac/route_*.tcl tools/route_*.tcl)
 
 $(TOP)/route.done: $(TOP)/route.stamp
 	$(call TOP_ORFS,do-5_1_grt)
@@ -307,7 +307,7 @@ check-flow-top: $(TOP)/placed.def
 
 # Every level from its RTL to GDS, the sign-off of each and the project's own checks
 # Each step runs even when an earlier one fails, and the target fails at the end if any did.
-OWN_CHECKS = scan-shift reset-xcheck latency check-outline check-supply flat-timing
+OWN_CHECKS = scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-lane views-lane final-top || exit 1; \
