@@ -5,8 +5,11 @@ Runs
 Each run that decided something has a record in this folder. Timing is at the
 slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty, from
 the SDC in ``constraints/``. Before the clock tree the clocks are ideal, so
-hold is not judged and is left out of the table. Areas are cell areas without
-macros unless the column says otherwise.
+hold is not judged and is left out of the table. Routed runs give the
+sign-off command's setup slack at the slow corner and hold slack at the fast
+corner, with extracted parasitics. Areas are cell areas without macros unless
+the column says otherwise. ``signoff.csv`` holds the figures of the last whole
+sign-off run of each level, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +106,58 @@ macros unless the column says otherwise.
      - n/a
      - n/a
      - n/a
+   * - `lane-route-1 <lane-route-1.rst>`_
+     - 7e9044e RTL, flow of cbc981f
+     - GDS, sign-off stopped in DRC
+     - +0.693 (tree)
+     - 0
+     - +0.084 (tree)
+     - 0 detailed
+     - 0 (main decks)
+     - GDS
+   * - `lane-route-2 <lane-route-2.rst>`_
+     - 7e9044e RTL, flow of 3f74a5c
+     - GDS, whole sign-off: OPEN (mutants)
+     - +0.371
+     - 0
+     - +0.065
+     - 14 global, 0 detailed
+     - 0
+     - 918,041 um2, 60,404 cells
+   * - `top-route-1 <top-route-1.rst>`_
+     - 7e9044e RTL, flows up to 3f74a5c
+     - GDS, sign-off checks
+     - +0.868 (tree)
+     - 0
+     - +0.049 (tree)
+     - 0 detailed
+     - not run
+     - n/a
+   * - `top-route-2 <top-route-2.rst>`_
+     - 7e9044e RTL, flow of 6c62ab5
+     - GDS, whole sign-off: FAIL (antenna)
+     - +0.051
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 406,469 um2, 21,411 cells
+   * - `top-route-3 <top-route-3.rst>`_
+     - 7e9044e RTL, flow of 14cfcdd
+     - GDS, sign-off stopped in DRC
+     - see record
+     - 0
+     - see record
+     - 0
+     - not run
+     - n/a
+   * - `top-route-4 <top-route-4.rst>`_
+     - 7e9044e RTL, flow of 14f7d36
+     - GDS, whole sign-off: OPEN (pixel port buffers, levels)
+     - +0.402
+     - 0
+     - +0.065
+     - 257 global, 0 detailed
+     - 0
+     - 399,972 um2, 21,296 cells
 
-No run has reached the clock tree, routing or GDS yet, so there are no DRC
-counts and no sign-off timing.
