@@ -153,7 +153,8 @@ tree, routing, IR drop or GDS yet.
        column's ``VDD``, ``VDDARRAY`` and ``VSS`` bars and Metal5 straps over
        the logic only. The lane's flow check (``make ci-flow``) finds ``VDD``
        and ``VSS`` each a connected grid, macros included, at global
-       placement. No IR drop run has been made yet.
+       placement. The sign-off's grid and IR checks pass on the routed lane
+       (run lane-route-2): 0.056% static drop at the workload's 59.2 mW.
    * - R10
      - Medium
      - Every grid stopped at the PHY keep-out and only ``VDDA`` reached the
@@ -167,8 +168,11 @@ tree, routing, IR drop or GDS yet.
        flow check (``make check-flow-top``) finds ``VDD``, ``VDDA`` and
        ``VSS`` each a connected grid on the placed top, and the floorplan
        check (``make check-floorplan``) finds nothing in the keep-out but the
-       PHY's own nets and TopMetal2 straps. No IR drop, ``VDDA`` drop or
-       current-density run has been made yet.
+       PHY's own nets and TopMetal2 straps. On the routed top (run
+       top-route-4) the sign-off's grid, IR and LVS checks pass, and the
+       project's supply check finds the ``VDDA`` drop at the PHY pins
+       6.78 mV (0.565%) and every wire and via of ``VDDA``, ``VDD`` and ``VSS`` within
+       DCCURRENTDENSITY †.
    * - R11
      - Medium
      - The SRAMs' clock-to-output of 5.15 to 5.40 ns at the slow corner leaves
@@ -178,8 +182,10 @@ tree, routing, IR drop or GDS yet.
        between.
      - Runs lane-place-2 and top-place-2. At placement the worst SRAM read
        path has +1.108 ns of slack at the slow corner in the lane
-       (``u_rowbuf``) and +1.092 ns at the top (``u_rate_g``). Routed timing
-       is still to be run.
+       (``u_rowbuf``) and +1.092 ns at the top (``u_rate_g``). Routed, with the
+       SRAM clock pins on the register tree, every path meets setup at the
+       slow corner: worst slack +0.371 ns in the lane (run lane-route-2) and
+       +0.402 ns at the top (run top-route-4).
    * - R12
      - High
      - An early ``sof`` in one lane makes it reload rows 0 and 1 while its
@@ -265,9 +271,10 @@ The figures below come from the sign-off command's runs on the RTL of commit
    * - Mutant check, lane level
      - Misses the bar over all modules: 25 of 30 caught, against 85%. 20 of
        20 in the control logic.
-   * - Coverage, measured once
-     - 97.9% of lines (1,742 of 1,780) and 96.6% of branches (826 of 855).
-       Coverage is not yet part of continuous integration.
+   * - Coverage
+     - 97.9% of lines and 96.8% of branches at the top (run top-route-2),
+       97.7% and 96.5% for the lane's modules (run lane-route-2). Coverage
+       runs in continuous integration at both levels.
 
 Each surviving mutant is answered by a better test, not by a change to the
 design. The top level's one survivor, a bit of the ring-slot sum in

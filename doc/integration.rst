@@ -133,6 +133,39 @@ antenna areas above are the project's own assumptions and enter the timing and
 antenna checks of the top. When the mixed-signal team's own views arrive, all
 of these figures must be checked again.
 
+Hand-off views
+==============
+
+``make handoff`` collects the views of both levels in ``build/handoff`` after
+``make signoff`` has built them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``banjo_oac.gds``
+     - The block with the four lanes and the rate tables merged in; the PHY is
+       an empty cell
+   * - ``banjo_oac.lef``
+     - Abstract of the block, with its supply pins on TopMetal2
+   * - ``banjo_oac_slow.lib``, ``_typ``, ``_fast``
+     - Timing views of the block, each written in a session with that corner
+       alone, from the constraints without the port drivers
+   * - ``banjo_oac.v``, ``banjo_oac.def``, ``banjo_oac.spef``
+     - Routed netlist, layout and extracted parasitics of the top level
+   * - ``oac_lane.*``
+     - The same for the lane
+   * - ``*.sdc``
+     - Constraints of each level by mode
+   * - ``sd_link_tx/``
+     - The PHY's abstract and Liberty views as written by this project
+
+The lane's views are those that the top was built on. A chip that times the
+block flat should read both netlists and each lane instance's SPEF with
+``read_spef -path``, as the project's flat timing does.
+
 Scan and test
 =============
 

@@ -1191,9 +1191,9 @@ Timing is at the slow corner with ideal clocks, 5% derates
 and 0.2 ns of setup uncertainty, with the scan flops and clock gates in place.
 The lane's worst path is the recovery check of the core reset at a register of
 the input block, reached through a chain of repair buffers on the reset net,
-which the clock tree and a reset tree will change. These are placement
-figures. Sign-off timing needs the clock tree, the routed design and extracted
-parasitics, and has not been run.
+which the reset's buffer tree has since removed. These are placement
+figures; the sign-off timing of the routed levels is given in `Routed
+results`_.
 
 Lane floorplan
 --------------
@@ -1305,6 +1305,74 @@ skew limits. The PHY register is balanced against the PHY's internal clock as
 given in `Timing budgets`_. ``hclk`` stays at the west end. Every link between
 partitions is registered at both ends, and every SRAM's read data is registered
 beside its pins.
+
+
+Clock and buffer trees
+----------------------
+
+Every tree keeps at most eight loads on a net, the kit's fanout limit, and is
+built with a skew bound of 0.15 ns, so that the registers at the ports stay
+near the mean arrival that the port budgets count from. The SRAMs' clock pins
+are sinks of the register tree and are balanced with the registers, which
+keeps the full period for their 5.15 to 5.40 ns read paths (lane-route-2:
+0.06 to 0.08 ns ahead of the registers' mean of 1.68 ns). After the tree the constraints
+are read again, so that the port budgets take the propagated mean arrival,
+before timing is repaired.
+
+At the top, the tree reaches each lane's clock pin early by the insertion that
+the lane's timing view gives (about 1.6 ns at the slow corner) and the PHY's
+clock pin early by its 0.5 ns, so that the lanes' port registers, the PHY's
+register and the top's registers see the same edge. In run top-route-4 the
+lanes' clock pins are reached at 1.04 to 1.12 ns and the PHY's at 2.09 ns,
+against a register mean of 2.57 ns, after the tree with placement
+parasitics.
+
+The scan enable and each synchronized reset drive thousands of pins, and
+repair would string chains of buffers on them. Each gets a tree of fanout eight
+after global placement instead: the loads are grouped by recursive bisection,
+each group gets a buffer at its centre, and the buffers are grouped again up to
+the driver. The lane's scan enable has 6,465 loads in four levels and its reset
+843 loads in three.
+
+Each chain port at both levels, and each top port in the southern strip, gets a
+buffer of its own. The pixel ports run straight across the 10 um channel to the
+lanes' pins, where the top has no rows, and are buffered inside the lanes.
+
+Routed results
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Quantity, sign-off run
+     - Lane (run lane-route-2)
+     - Top (run top-route-4)
+   * - Setup slack, func, slow / fast
+     - +0.371 / +1.953 ns
+     - +0.402 / +3.233 ns
+   * - Hold slack, func, slow / fast
+     - +0.210 / +0.065 ns
+     - +0.226 / +0.065 ns
+   * - Setup and hold slack, shift, slow / fast
+     - +17.028 ns / +0.065 ns
+     - +25.653 ns / +0.065 ns
+   * - Clock latency, skew at the port registers
+     - 1.545 ns, 0.075 ns
+     - 2.695 ns, 0.040 ns
+   * - Placed cells, utilization
+     - 60,404, 55.3%
+     - 21,296, own area 35.5%
+   * - Router violations, DRC markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - Workload power, static IR drop
+     - 59.2 mW, 0.056%
+     - 282.0 mW, 0.565% (``VDDA``) †
+
+The lane's figures are for one lane. Both levels were signed off with the
+kit's main DRC rules. The extra rules, which a release also leaves out, had not
+finished after an hour on the lane (run lane-route-1).
 
 
 Power
