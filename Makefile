@@ -306,13 +306,16 @@ check-flow-top: $(TOP)/placed.def
 	  $(OPENROAD) -no_splash -exit scripts/check_flow.tcl &&) true
 
 # Every level from its RTL to GDS, the sign-off of each and the project's own checks
-# Each step runs even when an earlier one fails, and the target fails at the end if any did.
+# Each step runs even when an earlier one fails, and the target fails at the end if any did. Only
+# SIGNOFF PASS counts for a level; OPEN leaves it unsigned, though the command exits 0.
 OWN_CHECKS = scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-lane views-lane final-top || exit 1; \
-	$(SIGNOFF) run signoff/oac_lane.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(SIGNOFF) run signoff/banjo_oac.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	for level in oac_lane banjo_oac; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff_$$level.log; \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || { echo "signoff: $$level is not signed off"; status=1; }; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
