@@ -160,4 +160,12 @@ sign-off run of each level, written by ``signoff run --record``.
      - 257 global, 0 detailed
      - 0
      - 399,972 um2, 21,296 cells
-
+   * - `release-1 <release-1.rst>`_
+     - 23e1945
+     - clean checkout to GDS, both sign-offs, own checks
+     - +0.371 lane, +0.402 top
+     - 0
+     - +0.065
+     - as lane-route-2, top-route-4
+     - 0
+     - as lane-route-2, top-route-4
