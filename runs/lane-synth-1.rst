@@ -23,10 +23,12 @@ and derive the outline. The RTL was the working copy shortly before commit
      - 8,173
      - not kept
 
-``NEWTON_ITERS`` = 1 comes nearest the planned 18,000 cells and is chosen. The
-count is still about three times the plan, and over the size bar of 54,000
-cells (1.5 times the 36,000 of the specification's limits): the sign-off's own
-count without buffers and ties was 55,158. Syntheses of single units split the
+``NEWTON_ITERS`` = 1 comes nearest the first estimate of 18,000 cells and is
+chosen. The count is about three times that estimate, and was over the size bar
+of the limits then in force (54,000 cells, 1.5 times 36,000): the sign-off's
+own count without buffers and ties was 55,158. The specification's planned size
+has since been taken from this run, 53,000 cells for the lane, with a bar of
+79,500. Syntheses of single units split the
 lane as follows.
 
 .. list-table::

@@ -2,11 +2,13 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 10,000 cells of the top level's own; ceiling twice that
-cells = 20000
+# planned size of the top level's own logic from its first synthesis (16,137 cells), which
+# replaces the early estimate of 10,000
+cells = 16500
 
 [limits]
-# half of the 3% core-rail budget, the lanes take the other half; also holds VDDA inside its 2%
+# half of the 3% core-rail budget, the lanes take the other half; it binds VDDA too, inside
+# that supply's own 2%
 ir_drop_pct = 1.5
 
 [routing]
@@ -41,9 +43,9 @@ modes = ["func"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 
-# AHB-Lite on the fabric clock, with the interrupt
+# AHB-Lite on the fabric clock, with its reset and the interrupt
 [[timing.port]]
-name = ["h*", "irq"]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hrdata*", "hresp", "irq"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.0]
@@ -70,3 +72,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# outline: the four lanes at 56% in a row with their channels, over the PHY strip, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 11400000

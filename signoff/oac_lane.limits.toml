@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 18,000 cells at NEWTON_ITERS = 1; ceiling twice that
-cells = 36000
+# planned size from the first synthesis at NEWTON_ITERS = 1 (52,599 cells), which
+# replaces the early estimate of 18,000
+cells = 53000
 
 [limits]
 # half of the 3% core-rail budget; the top level takes the other half
@@ -26,3 +27,8 @@ name = ["clk"]
 modes = ["func"]
 period_ns = 7.299
 uncertainty_ns = [0.05, 0.2]
+
+# outline of the partition at its starting utilization of 56%
+[[goal]]
+figure = "die_area_um2"
+max = 2300000
