@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 60,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
@@ -62,7 +62,8 @@
       "+test=malformed_lines",
       "+test=malformed_sof",
       "+test=skew",
-      "+test=save_restore +seed=5"
+      "+test=save_restore +seed=5",
+      "+test=edge_ring"
     ]
   },
   "spec": "doc/plan.rst",

@@ -255,7 +255,7 @@ Verification status
 ===================
 
 The figures below come from the sign-off command's runs on the RTL of commit
-7e9044e, with the testbench as it now stands (run bench-1).
+7e9044e, with the testbench as it now stands (run bench-2).
 
 .. list-table::
    :header-rows: 1
@@ -263,14 +263,15 @@ The figures below come from the sign-off command's runs on the RTL of commit
 
    * - Check
      - Result
-   * - Testbench, eight runs
-     - All pass, 29.3 s together
+   * - Testbench
+     - All pass: nine runs in 45.2 s at the lane level, eight in 27.2 s at
+       the top level
    * - Mutant check, top level
      - Passes its bars. 29 of 30 mutants are caught over all modules (one
        more proved equivalent) and 20 of 20 in the control logic.
    * - Mutant check, lane level
-     - Misses the bar over all modules: 25 of 30 caught, against 85%. 20 of
-       20 in the control logic.
+     - Passes its bars. 27 of 30 mutants are caught over all modules and 20
+       of 20 in the control logic.
    * - Coverage
      - 97.9% of lines and 96.8% of branches at the top (run top-route-2),
        97.7% and 96.5% for the lane's modules (run lane-route-2). Coverage
@@ -282,7 +283,11 @@ design. The top level's one survivor, a bit of the ring-slot sum in
 needs row 16 of a 17-row frame. That lies beyond the eight runs' 40 s budget,
 and the run ``long_zone_rows`` outside the list catches it.
 
-The lane level's survivors are these:
+The run ``edge_ring`` catches two former lane survivors: it runs a frame of
+five zone rows from ring slot 2, and checks the cycle at which ``pix_ready``
+rises after an early ``sof`` against the rule in the interface specification.
+The lane level's three remaining survivors change no output that the top-level
+testbench can see, and are known weaknesses of the mutant draw:
 
 .. list-table::
    :header-rows: 1
@@ -291,20 +296,18 @@ The lane level's survivors are these:
    * - Place and mutation
      - Why no run catches it
    * - ``lane_accum``, bit 1 of the bin count held at 1
-     - The forced bit acts only where the count is already 2, so no output
-       changes, but the check did not prove it equivalent in its time
+     - The forced bit enters the third step of the count only when the scaled
+       sum is 21 or more, and the count is then already 2. No output changes,
+       but the check did not prove it equivalent in its time.
    * - ``lane_edge_buffer``, the fall-through slot constant
-     - It applies only to a slot index of 3, which the ring-slot function
-       never gives; not proved equivalent either
+     - It applies only to a slot index of 3. The index register is reset to 0
+       and loaded only with the next base or the ring-slot function's result,
+       both 0 to 2. Not proved equivalent in the check's time.
    * - ``oac_lane``, ``out_eol`` held at 0
-     - The marker reaches only the top's comparison of the four heads, and
-       lanes whose lines end differently always differ in ``sof`` first; not
-       proved equivalent either
-   * - ``lane_edge_buffer``, bit 2 of a top row's tag
-     - Needs a frame of five or more zone rows starting in slot 2, at least
-       7 s beyond the runs' budget
-   * - ``lane_edge_buffer``, presence of a west row
-     - Changes only the cycle at which ``pix_ready`` rises after a reload
+     - The mutant holds all four lanes' markers at 0. At the top the marker
+       reaches only the comparison of the four heads, which gives the same
+       result in every reachable state. It is visible only at the lane's own
+       port, which the top-level testbench cannot see.
 
 The reference model is checked on its own by ``make model-check``, which runs
 its directed checks and 8,280 comparisons with independently generated

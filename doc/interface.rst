@@ -641,6 +641,23 @@ decides to stop taking pixels, and a pixel can still be transferred in that
 cycle. The lane keeps such pixels in a two-entry input queue and takes them in
 order when it goes on.
 
+The reload after an early ``sof`` ends in a fixed cycle if the lane's update
+engine has no task when the ``sof`` pixel arrives, as in the first zone row of
+a frame with ``CTRL.update_en`` = 0, and the same holds for each neighbor that
+restarts. Let s be the cycle in which the lane takes its ``sof`` pixel, and w
+and e the cycles in which its west and east neighbors take theirs. The lane
+keeps the neighbors' new words of rows 0 and 1 if s - w <= 279 and
+s - e <= 27, and ``pix_ready`` is then 0 from cycle s + 2 and rises in cycle
+min(s + 2617, max(s + 575, w + 569, e + 317)), leaving out the term of a
+missing neighbor (lane 0 has no west and lane 3 no east neighbor). Otherwise a
+word arrived before the clear in cycle s + 1, or a neighbor did not restart,
+and ``pix_ready`` rises in cycle s + 2617, after the 2,048-cycle wait, with
+``edge_miss`` set. The lane loads its own rows 0 and 1 in 559 cycles and
+prepares its first segment in 16 more, or in 11 after the last neighbor's word
+has arrived. A west neighbor's words of rows 0 and 1 arrive 280 and 558 cycles
+after its ``sof``, because its zone 14 ends each row, and an east neighbor's 28
+and 306 cycles after it.
+
 Code output
 -----------
 

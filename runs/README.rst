@@ -106,6 +106,15 @@ sign-off run of each level, written by ``signoff run --record``.
      - n/a
      - n/a
      - n/a
+   * - `bench-2 <bench-2.rst>`_
+     - 7e9044e RTL
+     - testbench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `lane-route-1 <lane-route-1.rst>`_
      - 7e9044e RTL, flow of cbc981f
      - GDS, sign-off stopped in DRC

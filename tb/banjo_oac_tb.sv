@@ -484,6 +484,7 @@ module banjo_oac_tb;
     int silent_from;
     int latency_exempt;
     bit exact_latency;
+    bit timed_reload;
     int words;
     bit [29:0] expected [LANES][];
     bit [35:0] targets [LANES][];
@@ -513,6 +514,7 @@ module banjo_oac_tb;
       mismatches = 0;
       silent_from = -1;
       latency_exempt = 0;
+      timed_reload = 0;
     endfunction
   endclass
 
@@ -538,6 +540,11 @@ module banjo_oac_tb;
   longint frame_end_accept [LANES] = '{-1, -1, -1, -1};
   int frame_end_record [LANES];
 
+  // Early sofs of restarts whose pix_ready is timed, and the lanes whose rise is still awaited
+  longint reload_sof [LANES] = '{-1, -1, -1, -1};
+  int reload_record [LANES] = '{-1, -1, -1, -1};
+  bit [3:0] reload_watch = 4'h0;
+
   // Pixel sources; an item is presented from edge earliest on and kept until accepted
   always @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -557,6 +564,11 @@ module banjo_oac_tb;
               if (item.index == FRAME_HEIGHT * LINE_PIXELS - 1 && record.exact_latency) begin
                 frame_end_accept[lane] = cycle;
                 frame_end_record[lane] = item.record;
+              end
+              if (item.index == 0 && record.timed_reload) begin
+                reload_sof[lane] = cycle;
+                reload_record[lane] = item.record;
+                reload_watch[lane] = 1;
               end
               record.accept[lane][item.index] = cycle;
               record.accepted++;
@@ -589,6 +601,48 @@ module banjo_oac_tb;
       end
       if (pix_ready[lane] && expect_not_ready[lane]) begin
         fail($sformatf("lane %0d raised pix_ready while disabled or in reset", lane));
+      end
+    end
+
+    // Check pix_ready after an early sof, low from the second cycle on and rising in the cycle that
+    // the specification gives from the sofs of the lane and its neighbors. A neighbor whose sof
+    // has not come yet counts as one without a restart, which gives the latest cycle.
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reload_watch[lane] && cycle >= reload_sof[lane] + 2) begin
+        longint west_sof;
+        longint east_sof;
+        longint ready;
+        string cause;
+        west_sof = NO_NEIGHBOR;
+        east_sof = NO_NEIGHBOR;
+        if (lane > 0) begin
+          west_sof = (reload_record[lane - 1] == reload_record[lane]) ? reload_sof[lane - 1] : NO_RESTART;
+        end
+        if (lane < LANES - 1) begin
+          east_sof = (reload_record[lane + 1] == reload_record[lane]) ? reload_sof[lane + 1] : NO_RESTART;
+        end
+        ready = reload_ready_cycle(reload_sof[lane], west_sof, east_sof);
+        if (pix_ready[lane] && cycle < ready) begin
+          fail($sformatf("lane %0d raised pix_ready in cycle %0d, %0d cycles after its early sof; expected in cycle %0d (sofs of the lane, west and east neighbors in %0d, %0d, %0d)",
+                         lane, cycle, cycle - reload_sof[lane], ready, reload_sof[lane], west_sof, east_sof));
+          reload_watch[lane] = 0;
+        end else if (cycle == ready) begin
+          if (!pix_ready[lane]) begin
+            fail($sformatf("lane %0d held pix_ready low in cycle %0d, %0d cycles after its early sof, in which it should rise (sofs of the west and east neighbors in %0d, %0d)",
+                           lane, cycle, cycle - reload_sof[lane], west_sof, east_sof));
+          end else begin
+            if (ready == reload_sof[lane] + RELOAD_WAIT_CYCLES) begin
+              cause = ", after the wait for the neighbors' words";
+            end else if (ready > reload_sof[lane] + RELOAD_OWN_CYCLES) begin
+              cause = ", after a late neighbor's words";
+            end else begin
+              cause = "";
+            end
+            note($sformatf("lane %0d: pix_ready rose %0d cycles after its early sof%s", lane, ready - reload_sof[lane],
+                           cause));
+          end
+          reload_watch[lane] = 0;
+        end
       end
     end
 
@@ -761,6 +815,7 @@ module banjo_oac_tb;
     bit [3:0] stall_lanes;
     bit stall_at_sof;
     bit follows_at_once;
+    bit timed_reload;
     bit commit;
     bit [MAX_ZONE_ROWS-1:0] update_rows;
     longint start_after;
@@ -802,6 +857,7 @@ module banjo_oac_tb;
     plan.stall_lanes = 4'h0;
     plan.stall_at_sof = 0;
     plan.follows_at_once = 0;
+    plan.timed_reload = 0;
     plan.commit = 0;
     plan.update_rows = update_enable ? '1 : '0;
     plan.start_after = 0;
@@ -1277,6 +1333,7 @@ module banjo_oac_tb;
       record.silent_from = plan.silent_from;
       record.latency_exempt = (plan.follows_at_once && plan.stall_at_sof) ? RESTART_HELD_PIXELS : 0;
       record.exact_latency = plan.exact_latency;
+      record.timed_reload = plan.timed_reload;
       record.words = plan.lines * LINE_PIXELS;
 
       // Targets seen by the lanes after padding and truncation
@@ -1572,6 +1629,13 @@ module banjo_oac_tb;
       repeat (200) @(posedge clk);
       for (int index = score_index; index < records.size(); index++) begin
         finish_record(records[index]);
+      end
+
+      // Fail a timed restart whose rise never came
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (reload_watch[lane]) begin
+          fail($sformatf("lane %0d: pix_ready never rose after its early sof in cycle %0d", lane, reload_sof[lane]));
+        end
       end
 
       // Rate entries that were never written hold unknown values in the design
@@ -2570,8 +2634,9 @@ module banjo_oac_tb;
 
     // ---------------------------------------------------------------------------------------------
     // Runs of the sign-off list. A full frame costs about ten seconds in the simulator, so only
-    // the workload runs one; the others check the first lines of the frames that follow an
-    // enable, a reset or an early sof. The long_ runs repeat the cases over whole frames.
+    // the workload runs one, and edge_ring runs 289 lines in two lanes; the others check the
+    // first lines of the frames that follow an enable, a reset or an early sof. The long_ runs
+    // repeat the cases over whole frames.
 
     // New frame at once on every lane, after the sources have drained; an early sof for lanes
     // that are inside a frame
@@ -2584,6 +2649,7 @@ module banjo_oac_tb;
       plan.follows_at_once = 1;
       plan.stall_at_sof = 1;
       plan.exact_latency = 0;
+      plan.timed_reload = 1;
       plan.start_after = cycle + 16;
       schedule_frame(plan, record_index);
     endtask
@@ -3113,6 +3179,7 @@ module banjo_oac_tb;
       plan.follows_at_once = 1;
       plan.stall_at_sof = 1;
       plan.exact_latency = 0;
+      plan.timed_reload = 1;
       plan.start_after = cycle + 16;
       plan.false_sof_lane = 1;
       plan.false_sof_line = 4;
@@ -3280,6 +3347,90 @@ module banjo_oac_tb;
       wait_record_done(second);
     endtask
 
+
+    // Drop a lane's queued pixels beyond the first lines of its newest frame
+    task automatic keep_lines(int lane, int queued_before, int lines);
+      while (stream[lane].size() > queued_before + lines * LINE_PIXELS) begin
+        void'(stream[lane].pop_back());
+      end
+    endtask
+
+    // Plan early sofs in the lanes' own cycles, with pix_ready timed; lanes this far apart give no
+    // PHY word
+    function automatic frame_plan_t skewed_restart(string name, int lines, int skew [LANES]);
+      frame_plan_t plan;
+      plan = plan_frame(name);
+      plan.lines = lines;
+      plan.modeled = 0;
+      plan.silent = 1;
+      plan.follows_at_once = 1;
+      plan.stall_at_sof = 1;
+      plan.exact_latency = 0;
+      plan.timed_reload = 1;
+      plan.start_after = cycle + 16;
+      plan.skew = skew;
+      return plan;
+    endfunction
+
+    // The edge stores' ring of row slots, and the end of a reload.
+    //
+    // A frame of five zone rows at base 2 keeps zone row 4 in slot 0, where lane 0 looks up the
+    // east neighbor's word of row 4 from line 288 on. Lane 1 sends that word at its line 192.
+    // Lanes 2 and 3 take the first line only, so the PHY drops the frame and lane 0 answers
+    // through its edge_miss flag.
+    //
+    // That frame and two more of one line start with early sofs up to 2,100 cycles apart. They
+    // put the neighbors' sofs on both sides of the limits at which a lane keeps their new words
+    // of rows 0 and 1, and make the lanes wait for their own rows, for a late neighbor's words
+    // or for the full bound. At base 2 row 0 goes into slot 2, which still holds a cleared word
+    // tagged row 0 from reset.
+    task automatic test_edge_ring();
+      frame_plan_t plan;
+      int index;
+      int ring;
+      int queued [LANES];
+      watchdog_cycles = 700000;
+      zone_total = ZONE_COLUMNS * 5;
+      note("setup: registers for five zone rows, states by broadcast");
+      setup_registers(0);
+      stage_zone_rows(5);
+      restore_random_states(-1);
+      enable_lanes();
+      lanes_running();
+
+      // Move the next frame's base to 2 with one line at base 0
+      plan = plan_frame("one line of five zone rows at base 0");
+      plan.lines = 1;
+      schedule_frame(plan, index);
+      wait_record_done(index);
+
+      // Restart into base 2, lane 0 to line 288 and lane 1 to line 192
+      for (int lane = 0; lane < lane_total; lane++) begin
+        queued[lane] = stream[lane].size();
+      end
+      schedule_frame(skewed_restart("five zone rows at base 2", 289, '{9, 0, 0, 280}), ring);
+      keep_lines(1, queued[1], 193);
+      keep_lines(2, queued[2], 1);
+      keep_lines(3, queued[3], 1);
+      wait_pixel(ring, 3, 0, LINE_PIXELS - 1);
+      check_top_flags(2'b10, 2'b11, "early sofs up to 280 cycles apart");
+      wait_pixel(ring, 1, 192, LINE_PIXELS - 1);
+      note("base 2: lane 1 has sent its word of zone row 4");
+      wait_pixel(ring, 0, 288, LINE_PIXELS - 1);
+      repeat (100) @(posedge clk);
+      check_lane_flags(0, 3'b001, 3'b111, "lane 0 after zone row 4 at base 2");
+      check_lane_flags(1, 3'b101, 3'b111, "lane 1, its east neighbor stopped after one line");
+      check_lane_flags(2, 3'b001, 3'b111, "lane 2 after one line at base 2");
+      check_lane_flags(3, 3'b101, 3'b111, "lane 3 after the wait for its west neighbor's words");
+
+      // Restart with the neighbors' words just kept, then just dropped and later than the bound
+      schedule_frame(skewed_restart("restart with words just kept", 1, '{27, 0, 0, 279}), index);
+      wait_streams_empty("restart with words just kept");
+      schedule_frame(skewed_restart("restart with words just dropped", 1, '{28, 0, 2100, 0}), index);
+      wait_streams_empty("restart with words just dropped");
+      repeat (100) @(posedge clk);
+    endtask
+
   endclass
 
   bench_steps steps;
@@ -3318,6 +3469,7 @@ module banjo_oac_tb;
       "malformed_sof": steps.test_malformed_sof();
       "skew": steps.test_skew();
       "save_restore": steps.test_save_restore();
+      "edge_ring": steps.test_edge_ring();
       "long_workload": steps.long_workload();
       "long_reset_core": steps.long_reset_core();
       "long_reset_ahb": steps.long_reset_ahb();

@@ -250,6 +250,40 @@ package oac_model_pkg;
     return (value > 15) ? 15 : int'(value);
   endfunction
 
+  // Cycle in which pix_ready rises again after an early sof taken in cycle own_sof. The neighbors
+  // took their early sofs in cycles west_sof and east_sof; NO_NEIGHBOR stands for the block's edge
+  // and NO_RESTART for a neighbor without an early sof.
+  localparam longint NO_NEIGHBOR = -1;
+  localparam longint NO_RESTART = -2;
+  localparam int RELOAD_OWN_CYCLES = 575;
+  localparam int RELOAD_WEST_CYCLES = 569;
+  localparam int RELOAD_EAST_CYCLES = 317;
+  localparam int RELOAD_WAIT_CYCLES = 2617;
+  localparam int WEST_FIRST_WORD_CYCLES = 280;
+  localparam int EAST_FIRST_WORD_CYCLES = 28;
+
+  function automatic longint reload_ready_cycle(longint own_sof, longint west_sof, longint east_sof);
+    longint ready;
+
+    // Wait out the bound if a word arrived before the clear in cycle own_sof + 1, or never comes
+    if (west_sof == NO_RESTART || east_sof == NO_RESTART
+        || (west_sof >= 0 && west_sof + WEST_FIRST_WORD_CYCLES < own_sof + 1)
+        || (east_sof >= 0 && east_sof + EAST_FIRST_WORD_CYCLES < own_sof + 1)) begin
+      return own_sof + RELOAD_WAIT_CYCLES;
+    end
+    ready = own_sof + RELOAD_OWN_CYCLES;
+    if (west_sof >= 0 && west_sof + RELOAD_WEST_CYCLES > ready) begin
+      ready = west_sof + RELOAD_WEST_CYCLES;
+    end
+    if (east_sof >= 0 && east_sof + RELOAD_EAST_CYCLES > ready) begin
+      ready = east_sof + RELOAD_EAST_CYCLES;
+    end
+    if (ready > own_sof + RELOAD_WAIT_CYCLES) begin
+      ready = own_sof + RELOAD_WAIT_CYCLES;
+    end
+    return ready;
+  endfunction
+
   function automatic int temperature_cell(int lane, int zone_row, int zone_column);
     return 12 * (zone_row / 4) + (15 * lane + zone_column) / 5;
   endfunction
