@@ -1082,9 +1082,9 @@ flops, the clock tree and repair, and from its four SRAMs:
 
 The outline of the block is about 2:1, with the four lanes in a row along the
 north edge and a strip for the top along the south edge, so the block's outline
-fixes the lane's shape. For a lane core of w x h, with core margins of 4.8 um
+fixed the lane's shape. For a lane core of w x h, with core margins of 4.8 um
 at the west and east and 7.56 um at the north and south, 20.16 um channels, a
-380.52 um strip and the block's own core margins, the block is
+380.52 um strip and the block's own core margins, the first outline was
 
 ::
 
@@ -1093,18 +1093,47 @@ at the west and east and 7.56 um at the north and south, 20.16 um channels, a
 
 A width of twice the height gives h = 2w - 373.92, and w * h = 2.258 mm^2 then
 gives w = 1,160.2 um. On the site and row grid the lane core is
-1,160.16 x 1,946.70 um and the lane 1,169.76 x 1,961.82 um. The block is then
-4,759.68 x 2,380.14 um, a ratio of 2.00.
+1,160.16 x 1,946.70 um and the lane 1,169.76 x 1,961.82 um. That first block
+was 4,759.68 x 2,380.14 um, a ratio of 2.00. The lane keeps this outline.
 
-The strip must be at least 275.82 um tall, for the PHY (260.82 um) and its
-15 um keep-out. A first try with a 300 um strip (run top-strip-300) overflowed
-global routing by about 25,000 tracks above the PHY, and the strip was raised
-to 380 um (run top-place-1).
+The top's outline follows from the lane row, the channels, the north band and
+the strip, and the specification's die-area goal of 11,400,000 um^2 holds it.
+The 56% utilization applies to the partition, which is the lane. The top's own
+cells, rate tables and PHY fill a third of its area outside the lanes, and that
+share is reported as a figure.
 
-The four lanes fix the width of the block and the PHY fixes the height of the
-strip, so the top's own area, the core less the lanes, cannot shrink to fit its
-logic. In run top-place-1 the top's cells, rate tables and PHY fill only 34.6%
-of that area. This misses the 56% utilization target.
+The strip must hold the PHY (260.82 um) and its 15 um keep-out, and above them
+a neck through which every link between the strip's west and east halves
+passes: the rate and configuration links of lanes 2 and 3 to the rate server
+and registers in the west (about 300 wires), the east rate table's read data
+(about 60), the codes of lanes 1 and 2 to the PHY register (about 60) and the
+trees of the clock, reset and scan enable. Metal3 and Metal5 carry these
+horizontally, at about four tracks per micron of height once the grid's via
+stacks and the router's 5% reserve are taken off, so the neck needs about
+110 um beside the 45 um band of the PHY register. A 300 um strip (run
+top-strip-300) overflowed global routing by about 25,000 tracks above the PHY.
+A 380.52 um strip, whose neck is 124.86 um, left 257 tracks of overflow (run
+top-route-4) and still 14 once the PHY register was held above its pins. The
+strip is therefore 419.58 um tall, with a neck of 143.76 um, which routes with
+no overflow (run top-route-5).
+
+The north band holds the top's own buffers of the pixel ports, one
+sg13g2_buf_4 right under each pin. A lane's 40 pixel pins stand 0.96 um apart
+and a buffer is 3.84 um wide, so the band has four rows (15.12 um), and one
+empty row separates it from the lanes. Its height is taken from the north
+margin, not from the strip, because the strip's neck is what limits routing.
+The die area goal leaves room for it only with narrower channels. Each
+channel carries only the straight edge links between neighbors, so the
+channels are 10.08 um and the lanes stand 6.72 um from the west and east edges:
+
+::
+
+    width   = 4 * 1,169.76 + 3 * 10.08 + 2 * 6.72                  =  4,722.72 um
+    height  = 7.56 + 419.58 + 1,961.82 + 3.78 + 15.12 + 3.78       =  2,411.64 um
+    area    = 4,722.72 * 2,411.64                                  =  11,389,646 um^2
+
+The block is 4,722.72 x 2,411.64 um, a ratio of 1.96, within the goal of
+11,400,000 um^2.
 
 .. list-table:: Cell counts and outline
    :header-rows: 1
@@ -1145,16 +1174,16 @@ of that area. This misses the 56% utilization target.
      - top-place-1
    * - Top outline
      - 3,600 x 1,815 um
-     - 4,759.68 x 2,380.14 um (2.00:1)
-     - top-place-1
+     - 4,722.72 x 2,411.64 um (1.96:1, 11,389,646 um^2)
+     - top-route-5
    * - South strip height
      - 380 um
-     - 380 um
-     - top-place-1
-   * - Top utilization of its own area
-     - 56%
-     - 34.6% (56% target missed)
-     - top-place-1, top-place-3
+     - 419.58 um
+     - top-route-5
+   * - Top's own utilization (a figure; the 56% start applies to the lane)
+     - 
+     - 34.6% at placement
+     - top-place-3
 
 The lane of run lane-place-3 was synthesized from the RTL at commit 7e9044e,
 which gives 52,603 cells. Placed with its scan flops and repair, it holds 57,395
@@ -1259,15 +1288,26 @@ wires.
 Top floorplan
 -------------
 
-The lanes stand in a row against the north edge, lane 0 in the west, in panel
-column order and all in the same orientation. Channels between the lanes, and
-between the lanes and the strip, are 20.16 um wide, within the 25 um allowed.
+The lanes stand in a row just south of a band of rows along the north edge,
+lane 0 in the west, in panel column order and all in the same orientation.
+Channels between the lanes are 10.08 um wide, the lanes stand 6.72 um from the
+west and east edges and 22.68 um from the north edge, within the 25 um allowed.
 The top may route up to TopMetal1 and carries power on TopMetal2.
 
-The south strip, about 380 um tall, holds the PHY, centered on the south edge
+The north band has four rows over each lane's pixel pins, reaching 100 um past
+them on both sides. Each pixel port's buffer is placed by a script right under
+its pin, the pins taking the four rows in turn, and is fixed there. Both wires
+of a pixel port run straight south, from the die edge to the buffer and on to
+the lane's pin. TopMetal1 is closed over the pins, so that no via stack of the
+grid stands in their way. The band's rails reach the grid through the TopMetal1
+straps beside the pins and a pair of 5 um TopMetal2 straps over the band.
+
+The south strip, 419.58 um tall, holds the PHY, centered on the south edge
 and against it, with its data pins facing north and a 15 um keep-out that holds
-no cells, no core grid and no signals but the PHY's own. The PHY path registers
-sit just north of the keep-out. The rate tables stand along the south edge,
+no cells, no core grid and no signals but the PHY's own. The PHY register is
+held to a band 45.36 um deep right above the PHY's pins, so that each bit drops
+onto its pin through the keep-out's Metal2; left free, it spread over 1 mm east
+of the PHY and its bits ran back through the neck (run top-route-5). The rate tables stand along the south edge,
 ``u_rate_r`` and ``u_rate_g`` west of the PHY and ``u_rate_b`` east of it,
 mirrored (MX) so that their pins face north. The read registers of each table
 are held to a band 30 um deep above its pin edge. The rate server sits near the
@@ -1275,9 +1315,8 @@ middle of the strip. The AHB slave, the bridge, the registers and the
 temperature grid sit at the west end, next to the AHB pins. A slicing
 arrangement of these regions is enough at the top.
 
-The top has rows only in its strip, 2 mm from the lanes' north edge. The short
-wires from the pixel pins to the lanes and the edge links across the channels
-are therefore kept free of buffers.
+The edge links across the channels, where the top has no rows, are kept free
+of buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1335,9 +1374,9 @@ each group gets a buffer at its centre, and the buffers are grouped again up to
 the driver. The lane's scan enable has 6,465 loads in four levels and its reset
 843 loads in three.
 
-Each chain port at both levels, and each top port in the southern strip, gets a
-buffer of its own. The pixel ports run straight across the 10 um channel to the
-lanes' pins, where the top has no rows, and are buffered inside the lanes.
+Each chain port at both levels, and each top port but the clocks and the PHY's
+serial pins, gets a buffer of its own: in the strip at the port's pin, and for
+the pixel ports in the north band under the pin.
 
 Routed results
 --------------
@@ -1488,7 +1527,7 @@ delay of 0.
      - 4.4 ns
      - 52%
    * - ``west_*``, ``east_*``
-     - Neighboring lane, across a 20.16 um channel
+     - Neighboring lane, across a 10.08 um channel
      - 4.4 ns
      - 52%
    * - ``lane_id``

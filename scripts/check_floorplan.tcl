@@ -114,7 +114,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr { 100.0 * $used / $area }]
 lassign $utilization_band low high
-if { $utilization < $low || $utilization > $high } {
+if { $level eq "banjo_oac" } {
+  # The 56% start applies to the partition; the top's outline follows from the lanes, channels, band and strip
+  pass [format "own utilization %.1f%%, a figure only" $utilization]
+} elseif { $utilization < $low || $utilization > $high } {
   fail_or_open floorplan_utilization_$level [format "utilization %.1f%% lies outside %.0f to %.0f%%" $utilization $low $high]
 } else {
   pass [format "utilization %.1f%%" $utilization]

@@ -18,11 +18,14 @@ export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bis
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
                               $(PROJECT_ROOT)/views/sd_link_tx_fast.lib \
                               $(LANE_VIEWS)/oac_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(PROJECT_ROOT)/views/sd_link_tx_typ.lib \
+                             $(LANE_VIEWS)/oac_lane_typ.lib
 export CORNERS = slow fast
 
 # Outline, derived in the specification (Floorplan and clocking, Outline)
-export DIE_AREA = 0 0 4759.68 2380.14
-export CORE_AREA = 10.08 7.56 4749.60 2370.06
+export DIE_AREA = 0 0 4722.72 2411.64
+export CORE_AREA = 6.72 7.56 4716.00 2407.86
 
 # Floorplan hooks
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/common/scan_swap.tcl

@@ -63,11 +63,11 @@ foreach layer { Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 } {
 # TopMetal2 kept clear of the strip grid over the PHY and its keep-out
 odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal2] {*}$outer
 
-# Straight links stay bare wires
-# Pixel ports stand right above their lane's pins, and neighbour lanes face each other across the
-# channel. Rows exist only in the strip, so a buffer on such a net would be placed 2 mm away.
+# Edge links between neighbour lanes stay bare wires
+# Neighbour lanes face each other across the channel, where the top has no rows, so a buffer on such
+# a net would be placed 2 mm away in the strip.
 foreach net [$block getNets] {
-  if { [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0 } { continue }
+  if { [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0 || [llength [$net getBTerms]] > 0 } { continue }
   set bare 1
   foreach iterm [$net getITerms] {
     if { [[[$iterm getInst] getMaster] getName] ne "oac_lane" } { set bare 0 }
@@ -75,7 +75,6 @@ foreach net [$block getNets] {
   if { !$bare } { continue }
   set boxes {}
   foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
-  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
   set xs {}
   set ys {}
   foreach box $boxes {
@@ -103,3 +102,20 @@ foreach table [plan_instances RM_IHPSG13_1P_256x48_c2_bm_bist] {
   }
 }
 
+# PHY register band
+# Left to the placer, the PHY register spread over 1 mm east of the PHY, and its bits ran back west
+# to their pins through the strip's neck above the PHY, where every link between the strip's west
+# and east halves also passes. The register is held to a band right over the PHY's pins instead.
+set phy_band [um_to_dbu 45.36]
+set phy_register {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_phy_path\.phy_(data|valid)} [$inst getName]] } { lappend phy_register $inst }
+}
+if { [llength $phy_register] != 121 } {
+  utl::error FLW 832 "PHY register: found [llength $phy_register] of 121 bits."
+}
+set region [odb::dbRegion_create $block phy_register]
+odb::dbBox_create $region [um_to_dbu $plan(phy_x)] [um_to_dbu $plan(keepout_uy)] \
+  [um_to_dbu [expr { $plan(phy_x) + $plan(phy_width) }]] [expr { [um_to_dbu $plan(keepout_uy)] + $phy_band }]
+set group [odb::dbGroup_create $region phy_register]
+foreach inst $phy_register { $group addInst $inst }

@@ -20,6 +20,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 12.5
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -pitch 80.0 -offset 65.0 -starts_with GROUND -extend_to_boundary
+
+# A pair of narrower TopMetal2 straps over the north band, which the 80 um pattern misses
+set band_offset [expr { $plan(band_ly) + 2.5 - $plan(core_ly) }]
+add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -spacing 2.5 -pitch 80.0 -offset $band_offset -number_of_straps 1 \
+  -starts_with GROUND -extend_to_boundary
 add_pdn_connect -grid top -layers { Metal1 TopMetal1 }
 add_pdn_connect -grid top -layers { TopMetal1 TopMetal2 }
 

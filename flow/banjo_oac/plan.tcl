@@ -31,11 +31,21 @@ proc plan_master_size { master_name } {
   return [list [plan_um [$master getWidth]] [plan_um [$master getHeight]]]
 }
 
-# Lanes in a row against the north side of the core, lane 0 in the west
-# Origins sit on the site pitch and the Metal3 pitch, so the lanes' pins meet the top's tracks.
-set plan(channel) 20.16
+# Band of rows along the north side of the core, for the pixel ports' buffers
+# Four rows put one sg13g2_buf_4 (3.84 um) under each of a lane's pixel pins, which stand 0.96 um
+# apart. One empty row separates the band from the lanes' north edge.
+set plan(row_height) 3.78
+set plan(band_rows) 4
+set plan(band_uy) $plan(core_uy)
+set plan(band_ly) [expr { $plan(band_uy) - $plan(band_rows) * $plan(row_height) }]
+
+# Lanes in a row south of the band, lane 0 in the west
+# Origins sit on the site pitch in x and the Metal3 pitch in y, so the lanes' pins meet the top's
+# tracks. The channels carry only the straight edge links between neighbours, so they are kept
+# narrow and the die's height within its area goal goes to the strip.
+set plan(channel) 10.08
 lassign [plan_master_size oac_lane] plan(lane_width) plan(lane_height)
-set plan(lane_y) [expr { $plan(core_uy) - $plan(lane_height) }]
+set plan(lane_y) [expr { $plan(band_ly) - $plan(row_height) - $plan(lane_height) }]
 proc plan_lane_x { index } {
   return [expr { $::plan(core_lx) + $index * ($::plan(lane_width) + $::plan(channel)) }]
 }

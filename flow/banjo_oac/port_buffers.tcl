@@ -1,28 +1,66 @@
 # Buffers at the top's ports
 
-# The stock port buffering is off at this level, because the pixel ports on the north edge run
-# straight to the lanes' pins across the channel, where the top has no rows. Every port in the
-# southern strip gets a buffer of its own at its pin here, but for the PHY's analog serial pins. A
-# port whose net reaches only buffers already has one. The buffers are kept from timing repair, which
-# would otherwise take them out again where a port has slack.
+# The stock port buffering is off at this level. Every port gets a buffer of its own here, but for the
+# PHY's analog serial pins and the clocks: in the strip the buffer stands at the port's pin, and a
+# pixel port's buffer stands in the north band right under its pin, in line with the lane's pin, so
+# that both wires run straight north to south. A port whose net reaches only buffers already has one.
+# The buffers are kept from timing repair, which would otherwise take them out again where a port
+# has slack.
 source [file dirname [info script]]/plan.tcl
 set port_block [ord::get_db_block]
 set strip_top [expr { round($plan(lane_y) * $plan_dbu) }]
 set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set ::port_width [$port_master getWidth]
+set site [[lindex [$port_block getRows] 0] getSite]
+set ::site_width [$site getWidth]
+set ::row_step [expr { round($plan(row_height) * $plan_dbu) }]
+set ::band_ly [expr { round($plan(band_ly) * $plan_dbu) }]
+set ::pin_pitch [expr { round(0.96 * $plan_dbu) }]
+
+# Westmost pixel pin of each lane
+# Pins stand 0.96 um apart and a buffer is 3.84 um wide, so the pins take the band's four rows in turn.
+foreach lane [plan_instances oac_lane] {
+  set xs {}
+  foreach iterm [$lane getITerms] {
+    if { [string match pix_* [[$iterm getMTerm] getName]] } {
+      set box [$iterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    }
+  }
+  set ::first_pin([$lane getName]) [tcl::mathfunc::min {*}$xs]
+}
+
+proc band_location { iterm } {
+  set box [$iterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set slot [expr { round(double($x - $::first_pin([[$iterm getInst] getName])) / $::pin_pitch) % $::plan(band_rows) }]
+  set core_lx [[[ord::get_db_block] getCoreArea] xMin]
+  set origin [expr { $core_lx + round(double($x - $::port_width / 2 - $core_lx) / $::site_width) * $::site_width }]
+  set y [expr { $::band_ly + $slot * $::row_step }]
+  set index [expr { round(double($y - [[[ord::get_db_block] getCoreArea] yMin]) / $::row_step) }]
+  return [list $origin $y [expr { $index % 2 == 0 ? "R0" : "MX" }]]
+}
+
 set port_count 0
+set band_count 0
 foreach bterm [$port_block getBTerms] {
   set net [$bterm getNet]
   if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
   if { [$bterm getName] in { clk hclk } } { continue }
-  if { [[$bterm getBBox] yMin] >= $strip_top } { continue }
   set unbuffered 0
   set serial 0
+  set lane_pin ""
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if { ![string match sg13g2_buf_* $master] } { set unbuffered 1 }
     if { $master eq "sd_link_tx" } { set serial 1 }
+    if { $master eq "oac_lane" } { set lane_pin $iterm }
   }
   if { !$unbuffered || $serial } { continue }
+  set north [expr { [[$bterm getBBox] yMin] >= $strip_top }]
+  if { $north && $lane_pin eq "" } {
+    utl::error FLW 837 "Port [$bterm getName] on the north edge reaches no lane pin."
+  }
 
   # Insert the buffer between the port and the rest of its net
   # The port keeps its net, whose name the netlist gives the port, and the cells move to the new one.
@@ -30,28 +68,34 @@ foreach bterm [$port_block getBTerms] {
   set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
   set buffer [odb::dbInst_create $port_block $port_master "port_buffer_$name"]
   set inner [odb::dbNet_create $port_block "port_buffer_${name}_net"]
-  set box [$bterm getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getInst] isDoNotTouch] } { continue }
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if { [$bterm getIoType] eq "INPUT" } {
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getInst] isDoNotTouch] } { continue }
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
   } else {
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getInst] isDoNotTouch] } { continue }
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$buffer findITerm A] connect $inner
     [$buffer findITerm X] connect $net
+  }
+
+  # Place it in the band under the pin, or at the pin in the strip
+  if { $north } {
+    lassign [band_location $lane_pin] x y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    [$port_block findGroup north_band] addInst $buffer
+    incr band_count
+  } else {
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
   }
   $buffer setDoNotTouch 1
   incr port_count
 }
 global_connect
-utl::info FLW 835 "Port buffers: $port_count ports."
+utl::info FLW 835 "Port buffers: $port_count ports, $band_count of them in the north band."

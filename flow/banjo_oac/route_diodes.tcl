@@ -25,6 +25,10 @@ foreach lane [$diode_block getInsts] {
     $diode setLocation [$box xMin] [$box yMin]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
+
+    # A pixel input's diode joins its buffer's band, the only rows near the lane's north pins
+    set band [[$driver getInst] getGroup]
+    if { $band ne "NULL" } { $band addInst $diode }
   }
 }
 global_connect

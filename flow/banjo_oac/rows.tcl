@@ -38,3 +38,44 @@ foreach row [$plan_block getRows] {
   incr cut
 }
 utl::info FLW 833 "Rows cut around the PHY keep-out: $cut."
+
+# Band rows along the north edge, one segment over each lane's pixel pins
+# cut_rows took every row within its halo of the lanes, so the band's rows are made here. A segment
+# reaches 100 um past the pins on each side, where the grid's TopMetal1 straps of both supplies cross
+# it; over the pins TopMetal1 is closed, so that no via stack stands in the way of the pins' wires.
+# The band is a region that holds the pixel ports' buffers alone. Without it, the tie cells of the
+# lanes' edge inputs were legalized into the band, 700 um from their pins, and the long wire down the
+# east margin broke the antenna rule at lane 3.
+set band_margin [expr { round(100.0 * $plan_dbu) }]
+set site [[lindex [$plan_block getRows] 0] getSite]
+set site_width [$site getWidth]
+set core_lx [$plan_core xMin]
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set band_ly [expr { round($plan(band_ly) * $plan_dbu) }]
+set band_uy [expr { round($plan(band_uy) * $plan_dbu) }]
+set row_step [expr { round($plan(row_height) * $plan_dbu) }]
+set segments 0
+set band_region [odb::dbRegion_create $plan_block north_band]
+odb::dbGroup_create $band_region north_band
+foreach lane [plan_instances oac_lane] {
+  set xs {}
+  foreach mterm [[$lane getMaster] getMTerms] {
+    if { ![string match pix_* [$mterm getName]] } { continue }
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    lappend xs [expr { [[$lane getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2 }]
+  }
+  set pins_lx [tcl::mathfunc::min {*}$xs]
+  set pins_ux [tcl::mathfunc::max {*}$xs]
+  set lx [expr { $core_lx + (($pins_lx - $band_margin - $core_lx) / $site_width) * $site_width }]
+  set sites [expr { ($pins_ux + $band_margin - $lx) / $site_width }]
+  for { set y $band_ly } { $y < $band_uy } { incr y $row_step } {
+    set index [expr { round(double($y - [$plan_core yMin]) / $row_step) }]
+    set orient [expr { $index % 2 == 0 ? "R0" : "MX" }]
+    odb::dbRow_create $plan_block band_[$lane getName]_$index $site $lx $y $orient HORIZONTAL $sites $site_width
+  }
+  odb::dbBox_create $band_region $lx $band_ly [expr { $lx + $sites * $site_width }] $band_uy
+  odb::dbObstruction_create $plan_block $top_metal1 [expr { $pins_lx - round(8.0 * $plan_dbu) }] $band_ly \
+    [expr { $pins_ux + round(8.0 * $plan_dbu) }] [expr { round($plan(die_uy) * $plan_dbu) }]
+  incr segments
+}
+utl::info FLW 838 "Band rows over the pixel pins of $segments lanes."
