@@ -27,13 +27,15 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 LANE_VIEW_DIR ?= $(LANE)/views
 LANE_VIEWS = $(LANE_VIEW_DIR)/oac_lane.lef $(LANE_VIEW_DIR)/oac_lane_slow.lib $(LANE_VIEW_DIR)/oac_lane_typ.lib $(LANE_VIEW_DIR)/oac_lane_fast.lib
 TOP_CHECK_LEFS = $(KIT_LEFS) $(call SRAM_LEF,256x48) views/sd_link_tx.lef $(LANE_VIEW_DIR)/oac_lane.lef
-BACKEND_FILES = $(wildcard flow/*/backend.mk flow/common/cts_*.tcl flow/*/route_*.tcl flow/common/final_*.tcl)
+BACKEND_FILES = $(wildcard flow/*/backend.mk flow/common/cts_*.tcl flow/*/route_*.tcl flow/common/final_*.tcl flow/common/eco*.tcl)
 PHY_VIEWS := views/sd_link_tx.lef views/sd_link_tx_slow.lib views/sd_link_tx_fast.lib
 TOP_LIBS := $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib
 TOP_LEFS := $(call SRAM_LEF,256x48) views/sd_link_tx.lef
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/equiv.mk
+include flow/eco.mk
 
 # The flow on one level
 # orfs LEVEL,WORK,SETTINGS,TARGETS
@@ -42,7 +44,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 orfs_results = $(abspath $(1))/orfs/results/ihp-sg13g2/$(2)/base
 
 .DEFAULT_GOAL := all
-.PHONY: all signoff views-top handoff cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
+.PHONY: all signoff function-both views-top cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
 all: place-lane
 
 # Lane synthesis
@@ -59,7 +61,6 @@ $(LANE)/synth.v: $(LANE)/synth.stamp
 
 # Lane placement
 # A stage reruns only when its stamp changes, that is when the content of one of its inputs does.
-LANE_RESULTS = $(call orfs_results,$(LANE),oac_lane)
 LANE_ORFS = $(call orfs,oac_lane,$(LANE),LANE_NETLIST=$(abspath $(LANE)/synth.v) LANE_SDC=$(abspath $(LANE_SDC)),$(1))
 place-lane: $(LANE)/placed.def
 
@@ -105,19 +106,19 @@ $(LANE)/route.done: $(LANE)/route.stamp
 	$(call LANE_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
-# Lane GDS, netlist, parasitics and picture
+# Lane GDS, netlist, parasitics and picture, of the ECO's layout where it repaired
 final-lane: $(LANE)/final.gds
 
-$(LANE)/final.stamp: $(LANE)/route.done FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/route.stamp $(wildcard flow/common/final_*.tcl)
+$(LANE)/final.stamp: $(LANE)/eco/variant FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/eco.stamp $(LANE)/eco/variant $(wildcard flow/common/final_*.tcl)
 
 $(LANE)/final.gds: $(LANE)/final.stamp
-	$(call LANE_ORFS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
-	$(call LANE_ORFS,do-gds)
-	cp $(LANE_RESULTS)/6_final.def $(LANE)/final.def
-	cp $(LANE_RESULTS)/6_final.v $(LANE)/final.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE)/final.spef
-	cp $(LANE_RESULTS)/6_final.gds $@
+	$(call LANE_ORFS,do-6_report FLOW_VARIANT=$(LANE_FINAL_VARIANT))
+	$(call LANE_ORFS,do-gds FLOW_VARIANT=$(LANE_FINAL_VARIANT))
+	cp $(LANE_FINAL_RESULTS)/6_final.def $(LANE)/final.def
+	cp $(LANE_FINAL_RESULTS)/6_final.v $(LANE)/final.v
+	cp $(LANE_FINAL_RESULTS)/6_final.spef $(LANE)/final.spef
+	cp $(LANE_FINAL_RESULTS)/6_final.gds $@
 	IMAGE_LEFS="$(KIT_LEFS) $(LANE_LEFS)" IMAGE_DEF=$(abspath $(LANE)/final.def) IMAGE_PNG=$(abspath $(LANE)/final.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
 
@@ -129,7 +130,7 @@ $(LANE)/views/oac_lane.lef: $(LANE)/final.gds flow/common/write_views.tcl $(LANE
 	rm -rf $(LANE)/views && mkdir -p $(LANE)/views
 	$(foreach corner,slow typ fast,$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) \
 	  CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SPEF=$(abspath $(LANE)/final.spef) VIEW_SDC=$(LANE_SDC) \
-	  VIEW_DIR=$(abspath $(LANE)/views)) &&) true
+	  VIEW_DIR=$(abspath $(LANE)/views) FLOW_VARIANT=$(LANE_FINAL_VARIANT)) &&) true
 
 $(LANE)/views/%.lib: $(LANE)/views/oac_lane.lef
 	@test -f $@
@@ -159,7 +160,6 @@ ci-flow: $(LANE)/synth.v
 	  CHECK_SDCS="$(subst _func,_shift,$(LANE_SDC))" $(OPENROAD) -no_splash -exit scripts/check_flow.tcl
 
 # Top placement on the lanes' views
-TOP_RESULTS = $(call orfs_results,$(TOP),banjo_oac)
 TOP_ORFS = $(call orfs,banjo_oac,$(TOP),TOP_NETLIST=$(abspath $(TOP)/synth.v) TOP_SDC=$(abspath $(TOP_SDC)) \
   LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)),$(1))
 place-top: $(TOP)/placed.def
@@ -199,16 +199,17 @@ $(TOP)/route.done: $(TOP)/route.stamp
 	$(call TOP_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
-$(TOP)/final.stamp: $(TOP)/route.done $(LANE)/final.gds FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/route.stamp $(LANE)/final.gds $(wildcard flow/common/final_*.tcl)
+$(TOP)/final.stamp: $(TOP)/eco/variant $(LANE)/final.gds FORCE
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/eco.stamp $(TOP)/eco/variant $(LANE)/final.gds $(wildcard flow/common/final_*.tcl)
 
 $(TOP)/final.gds: $(TOP)/final.stamp
-	$(call TOP_ORFS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
-	$(call TOP_ORFS,do-gds LANE_GDS=$(abspath $(LANE)/final.gds) 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)|sd_link_tx')
-	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
-	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP)/final.spef
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(call TOP_ORFS,do-6_report FLOW_VARIANT=$(TOP_FINAL_VARIANT))
+	$(call TOP_ORFS,do-gds LANE_GDS=$(abspath $(LANE)/final.gds) 'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)|sd_link_tx' \
+	  FLOW_VARIANT=$(TOP_FINAL_VARIANT))
+	cp $(TOP_FINAL_RESULTS)/6_final.def $(TOP)/final.def
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP)/final.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $@
 	IMAGE_LEFS="$(TOP_CHECK_LEFS)" IMAGE_DEF=$(abspath $(TOP)/final.def) IMAGE_PNG=$(abspath $(TOP)/final.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
 
@@ -219,18 +220,7 @@ $(TOP)/views/banjo_oac.lef: $(TOP)/final.gds flow/common/write_views.tcl $(TOP_S
 	rm -rf $(TOP)/views && mkdir -p $(TOP)/views
 	$(foreach corner,slow typ fast,$(call TOP_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) \
 	  CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SPEF=$(abspath $(TOP)/final.spef) VIEW_SDC=$(TOP_SDC) \
-	  VIEW_DIR=$(abspath $(TOP)/views)) &&) true
-
-# Hand-off views of both levels in one folder
-HANDOFF := $(BUILD)/handoff
-handoff: $(LANE)/views/oac_lane.lef $(TOP)/views/banjo_oac.lef
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/banjo_oac $(HANDOFF)/oac_lane $(HANDOFF)/sd_link_tx
-	$(foreach level,banjo_oac oac_lane,cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	  cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && cp $(BUILD)/$(level)/final.def $(HANDOFF)/$(level)/$(level).def && \
-	  cp $(BUILD)/$(level)/final.spef $(HANDOFF)/$(level)/$(level).spef && cp $(BUILD)/$(level)/views/* $(HANDOFF)/$(level)/ && \
-	  cp constraints/$(level)_*.sdc $(HANDOFF)/$(level)/ &&) true
-	cp $(PHY_VIEWS) views/sd_link_tx_typ.lib $(HANDOFF)/sd_link_tx/
-	@ls -R $(HANDOFF)
+	  VIEW_DIR=$(abspath $(TOP)/views) FLOW_VARIANT=$(TOP_FINAL_VARIANT)) &&) true
 
 # Floorplan and scan targets of both placed levels
 check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
@@ -293,7 +283,16 @@ ci:
 	$(MAKE) --no-print-directory ci-checks LANE_VIEW_DIR=$(LANE)/views_placed \
 	  SIM_LANE_NETLIST=$(LANE)/placed.v SIM_TOP_NETLIST=$(TOP)/placed.v
 
-ci-checks: model-check model-check-test function-top function-lane ci-flow check-flow-top equiv-lane early-lane early-top check-floorplan check-floorplan-test \
+# Both levels' function checks side by side, each on half the cores
+function-both:
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory function-top SIGNOFF_CORES=6 > $(CI_OUT)/function_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory function-lane SIGNOFF_CORES=6 > $(CI_OUT)/function_lane.log 2>&1; lane=$$?; \
+	wait $$top; top=$$?; \
+	grep -h '^SIGNOFF\|^FAIL' $(CI_OUT)/function_top.log $(CI_OUT)/function_lane.log; \
+	[ $$top -eq 0 ] && [ $$lane -eq 0 ] && ! grep -q '^SIGNOFF FAIL\|^SIGNOFF ERROR' $(CI_OUT)/function_top.log $(CI_OUT)/function_lane.log
+
+ci-checks: model-check model-check-test function-both ci-flow check-flow-top equiv-lane early-lane early-top check-floorplan check-floorplan-test \
   check-reset-paths check-reset-paths-test scan-shift scan-shift-test reset-xcheck reset-xcheck-test check-outline check-outline-test check-supply-test
 	@echo "ci: every check passed"
 	@echo "$(words $^) passed, 0 failed"
@@ -308,7 +307,7 @@ check-flow-top: $(TOP)/placed.def
 # Every level from its RTL to GDS, the sign-off of each and the project's own checks
 # Each step runs even when an earlier one fails, and the target fails at the end if any did. Only
 # SIGNOFF PASS counts for a level; OPEN leaves it unsigned, though the command exits 0.
-OWN_CHECKS = scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test
+OWN_CHECKS = equiv-lane-final equiv-top-final scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test check-budgets check-budgets-test ir-sum ir-sum-test
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-lane views-lane final-top || exit 1; \
@@ -390,3 +389,5 @@ check-outline-test: $(TOP)/placed.def
 	  grep -qx 'MISS outline_banjo_oac_channel_u_lane0_u_lane1 40.00' $(OUTLINE_CASE).log || \
 	    { echo "check-outline-test: FAIL, the check failed for another reason"; exit 1; }; \
 	  echo "check-outline-test: pass, the 40 um channel was refused"
+
+include flow/handoff.mk
