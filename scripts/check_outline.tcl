@@ -152,7 +152,7 @@ report [format "utilization %.1f%% (%s over the core), target: starts at %.0f%%"
 report [format "standard-cell utilization %.1f%% (cells over the core less macros)" $cells_only]
 if { [llength $partitions] > 0 } {
   set own [expr { 100.0 * ($cell_area + $macro_area) / ($core_area - $partition_area) }]
-  report [format "own utilization %.1f%% (cells and macros over the core less the partitions), target: starts at %.0f%%" \
+  report [format "own utilization %.1f%% (cells and macros over the core less the partitions), a figure only: the start at %.0f%% applies to the partition" \
     $own $utilization_start]
 }
 

@@ -34,5 +34,16 @@ foreach lane [$diode_block getInsts] {
 global_connect
 detailed_placement
 check_placement
+
+# Band region no longer needed
+# Every cell of the band is placed now. OpenROAD's check_placement stops with an index out of range
+# on a region in rows that far north of the strip's, so the region goes before the layout is written.
+set band_group [$diode_block findGroup north_band]
+if { $band_group ne "NULL" } {
+  foreach inst [$band_group getInsts] { $band_group removeInst $inst }
+  odb::dbGroup_destroy $band_group
+}
+set band_region [$diode_block findRegion north_band]
+if { $band_region ne "NULL" } { odb::dbRegion_destroy $band_region }
 global_route -end_incremental
 utl::info FLW 836 "Antenna diodes at lane inputs: $diode_count."
