@@ -250,6 +250,26 @@ tree, routing, IR drop or GDS yet.
      - Run workload: the first frame after enable, checked against the model
        from its first row. Run save_restore: the first frame after a core
        reset, restore and enable.
+   * - R17
+     - High
+     - The 160 pixel ports ran straight to the lanes' pins, where the top had
+       no rows, so no port had a buffer of the top's own and the top could
+       not be signed off.
+     - A band of four rows along the north edge, one buffer under each pin,
+       its height taken from the north margin and the channels, not from the
+       strip.
+     - Run top-route-5: the sign-off's ``port_buffers`` item finds no
+       unbuffered port; the outline check holds the die to its area goal.
+   * - R18
+     - High
+     - The strip's neck above the PHY, 124.9 um tall, must carry every link
+       between the strip's west half and lanes 2 and 3 as well as the PHY
+       register's bits, which the placer spread 1 mm east of the PHY: global
+       routing overflowed by 257 tracks.
+     - The PHY register is held to a band over the PHY's pins, and the neck
+       is 143.8 um tall.
+     - Run top-route-5: no overflow at global routing, with the congestion
+       pictures before and after.
 
 Verification status
 ===================

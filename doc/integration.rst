@@ -2,82 +2,160 @@
 Banjo-OAC integration notes
 ===========================
 
-``banjo_oac`` is delivered as one hard block with its four lanes and the PHY in
-place. These notes list what the chip around it must provide and how software
+``banjo_oac`` is delivered as one hard block of 4,722.72 x 2,411.64 um, with
+its four lanes in a row along the north edge, and the link transmitter
+``sd_link_tx`` (the PHY) and the three rate tables in a strip along the south
+edge. These notes give what the chip around it must provide and how software
 starts and stops it. The ports and registers are specified in the Banjo-OAC
 interface specification.
 
-Clocks
-======
+Every figure names the run that produced it. Run lane-route-3 is the lane's
+sign-off and run top-route-5 the top's, built on the lane of lane-route-3.
+Figures marked † rest on the PHY's written view (see `PHY`_). Figures marked
+as estimates rest on the lanes' abstracts or timing views, or on the power
+that the PHY's view states.
+
+Pins
+====
+
+Signal pins lie on three edges. Every pin is a 0.2 x 0.72 um rectangle at the
+die edge. The east edge carries only supply pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 60
+   :widths: 9 17 34 10 30
 
-   * - Clock
-     - Mode ``func``
-     - Notes
-   * - ``clk``
-     - 137 MHz (7.299 ns)
-     - Pixel ports, lanes, rate server, PHY. The block's own tree also clocks
-       the PHY.
-   * - ``hclk``
-     - 100 MHz (10 ns)
-     - AHB-Lite fabric clock, asynchronous to ``clk``
+   * - Edge
+     - Interface
+     - Ports
+     - Layer
+     - Position
+   * - North
+     - Pixel source n (n = 0 to 3)
+     - ``pixN_valid``, ``pixN_ready``, ``pixN_sof``, ``pixN_eol``,
+       ``pixN_r[11:0]``, ``pixN_g[11:0]``, ``pixN_b[11:0]``, 40 pins a lane
+     - Metal2
+     - 0.96 um apart, straight above the matching pins of lane n. Lane 0 at
+       x = 672.48 to 709.92 um, lane 1 at 1,852.32 to 1,889.76 um, lane 2 at
+       3,032.16 to 3,069.60 um, lane 3 at 4,212.00 to 4,249.44 um
+   * - West
+     - AHB-Lite
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
+       ``hreadyout``, ``hrdata[31:0]``, ``hresp``, ``irq``
+     - Metal3
+     - y = 306.18 to 382.62 um, except ``htrans[0]`` at 11.34 um, which the
+       block does not read
+   * - West
+     - Core clock and reset
+     - ``clk``, ``rst_n``
+     - Metal3
+     - y = 295.26 um and 390.18 um
+   * - West
+     - Test
+     - ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - Metal3
+     - y = 7.98 to 417.06 um. The lanes' chains (bits 15 to 0) lie at 391.02 to
+       417.06 um, the top's own at both ends of the range
+   * - South
+     - Serial link
+     - ``sd_p[11:0]``, ``sd_n[11:0]``
+     - Metal2
+     - x = 2,202.72 to 2,520.48 um, straight under the PHY's pins. Pairs stand
+       28.80 um apart, with ``sd_n`` 0.96 um east of ``sd_p``
+   * - South
+     - PHY supply
+     - ``VDDA``
+     - TopMetal2
+     - 10 x 2 um at x = 2,148.94 to 2,158.94 um, west of the PHY
+   * - West and east
+     - Core supply
+     - ``VDD``, ``VSS``
+     - TopMetal2
+     - See `Supplies`_
 
-In mode ``shift`` both clocks run at 25 MHz. The block has no divided or
-generated clock, and no phase relation between ``clk`` and ``hclk`` is needed.
+The west pins are spread over the height of the strip, y = 7.98 to 417.06 um at
+a 0.84 um pitch, in the order that the pin placer chose. Take their exact
+places from the block's LEF of the hand-off rather than from this table.
 
-Resets
-======
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 35 50
-
-   * - Reset
-     - Minimum length
-     - Notes
-   * - ``rst_n``
-     - 16 ``clk`` cycles and 4 ``hclk`` cycles, both clocks running
-     - Sampled on ``clk``, so ``clk`` must run for it to take effect. It may
-       come from any source.
-   * - ``hresetn``
-     - 4 ``hclk`` cycles, ``hclk`` running
-     - May be asserted at any time, and must be released on a rising ``hclk``
-       edge, as AHB-Lite requires. The block has no synchronizer on it and
-       times it as an AHB-Lite input, arriving at most 4.5 ns after the
-       ``hclk`` edge in mode ``func``. A transfer in the first cycle after the
-       release is served. The first accepted transfer can wait in its data
-       phase until the core half of the bridge has finished an access from
-       before the reset.
-
-Either reset may be applied alone. A core reset clears no memory, so the states
-survive it, but it clears the lane enables, ``update_en`` and the LFSRs, and
-software must start the block again as below. What each reset does is given in
-the Banjo-OAC specification, section Resets.
+The block may route its signals on every layer up to TopMetal1 and covers its
+whole outline with TopMetal2 supply straps, so no chip-level wire can cross
+it.
 
 Supplies
 ========
 
-``VDD`` and ``VSS`` (1.2 V) are fed to TopMetal2 straps at the west and east
-edges. The block's IR budget is 1.5% from its supply pins, and the lanes take
-another 1.5%, so the chip's own drop up to the block pins is not part of the
-block's budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 48 30
 
-``VDDA`` is the PHY's separate 1.2 V analog supply, drawing 20 mA DC †. It has
-its own block pin on TopMetal2 on the south edge beside the PHY. The block holds
-its drop from that pin to the PHY pins to 1.5%, inside the 2% allowed, so the
-chip must deliver ``VDDA`` at the block pin. Its return current flows in
-``VSS``.
+   * - Supply
+     - Voltage
+     - Pins
+     - Current
+   * - ``VDD``
+     - 1.2 V
+     - 29 straps on TopMetal2, 10 um wide, every 80 um from y = 107.56 to
+       2,357.56 um, each a pin at the west and the east edge
+     - About 216 mA for the workload of `Power`_, an estimate †
+   * - ``VSS``
+     - 0 V
+     - 30 straps on TopMetal2, 10 um wide, every 80 um from y = 67.56 to
+       2,387.56 um, each a pin at the west and the east edge
+     - The return of ``VDD`` and of ``VDDA``
+   * - ``VDDA``
+     - 1.2 V
+     - One TopMetal2 pin on the south edge, beside the PHY
+     - 20 mA DC †
+
+``VDD`` and ``VSS`` straps alternate every 40 um across the whole width of the
+block. Feed them at both the west and the east edge. The three lowest straps of
+each net stop at the PHY's keep-out. Those at the heights of the PHY's own
+supply bars (two of ``VDD``, three of ``VSS``) are joined to the bars by
+straps of their own across it.
+
+The static IR limit of 3% per core rail is split between the levels. The top
+may drop 1.5% (18 mV) from the block's pins to the lanes' pins and its own
+cells, and each lane another 1.5% from its pins to its cells. The chip's own
+drop up to the block pins is not part of the block's budget, so deliver
+``VDD`` and ``VSS`` at the block pins.
+
+``VDDA`` is the PHY's separate analog supply. It runs from its own block pin on
+a strap of its own, through the west band of the keep-out, to the PHY's
+``VDDA`` bar. The limit from the block pin to the PHY pins is 2%, and the
+block holds it to 1.5%, so deliver ``VDDA`` at the block pin. Its 20 mA of
+current returns through ``VSS``. The PHY's written view gives no current on its
+``VDD`` †.
+
+PHY
+===
+
+Keep-out and serial pins
+------------------------
+
+The PHY stands at x = 2,161.44 um and y = 7.56 um, 400.32 x 260.82 um, with
+its data pins facing north. Its written view asks for a keep-out of 15 um on
+every side that holds no cells, no core grid and no signals but the PHY's own.
+Inside the block the keep-out spans x = 2,146.44 to 2,576.76 um up to
+y = 283.38 um, and it holds only the PHY's own supply straps and signal wires.
+On the south side the PHY is only 7.56 um from the die edge, so its keep-out
+reaches 7.44 um beyond the block. Keep the chip's cells, supply grid and other
+signals out of that band, from x = 2,146.44 to 2,576.76 um, as well †.
+
+The 24 serial outputs ``sd_p`` and ``sd_n`` leave the PHY's south face on
+Metal2 and run 7.56 um straight down to the block pins. They belong to the
+``VDDA`` domain (the PHY's view relates them to ``VDDA`` and ``VSS``) and are
+untimed. The route from these pins to the pad ring is the chip's, and must
+follow the PHY supplier's rules for the serial link, which the written view
+does not give.
 
 PHY views
-=========
+---------
 
-The PHY ``sd_link_tx`` comes from the mixed-signal team as a black box. Its
-abstract, its Liberty views (slow, typical and fast) and its behavioral model
-are written by this project. The figures come from the PHY's written view, and
-where it gives none, the project has assumed them.
+The PHY comes from the mixed-signal team as a black box. Its abstract, its
+Liberty views (slow, typical and fast) and its behavioral model are written by
+this project. The figures come from the PHY's written view, and where it gives
+none, the project has assumed them.
 
 .. list-table::
    :header-rows: 1
@@ -127,44 +205,580 @@ where it gives none, the project has assumed them.
 
 Every figure in the project's documents and run records that rests on these
 views is marked †. That covers the timing at the PHY's data pins, the latency
-counted at the PHY, the ``VDDA`` drop and current density, and the top's IR
-drop, which assumes no current on the PHY's ``VDD``. The pin capacitances and
-antenna areas above are the project's own assumptions and enter the timing and
-antenna checks of the top. When the mixed-signal team's own views arrive, all
-of these figures must be checked again.
+counted at the PHY, the ``VDDA`` drop and current density, the keep-out, the
+top's IR drop and the top's power. The pin capacitances and antenna areas
+above are the project's own assumptions and enter the timing and antenna
+checks of the top. When the mixed-signal team's own views arrive, all of these
+figures must be checked again.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Mode ``func``
+     - Notes
+   * - ``clk``
+     - 137 MHz (7.299 ns)
+     - Pixel ports, lanes, rate server, PHY. The block's own tree also clocks
+       the PHY.
+   * - ``hclk``
+     - 100 MHz (10 ns)
+     - AHB-Lite fabric clock, asynchronous to ``clk``
+
+In mode ``shift`` both clocks run at 25 MHz. The block has no divided or
+generated clock, and no phase relation between ``clk`` and ``hclk`` is needed.
+
+Each clock has its own tree inside the block, built with a skew bound of
+0.15 ns. The port delays of `Port budgets`_ count from the mean arrival at the
+block's registers, so balance the chip's tree so that the registers that drive
+and capture the block's ports see the clock at that time. The block's
+constraints allow 0.2 ns of setup and 50 ps of hold uncertainty for jitter and
+for the skew that remains between the chip's tree and the block's.
+
+.. list-table:: Clock insertion inside the block, run top-route-5
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+     - Source
+   * - ``clk`` pin to the top's registers, mean
+     - 2.797 ns
+     - 1.280 ns
+     - ECO timing
+   * - ``clk``, spread over the top's 3,844 registers
+     - 0.157 ns
+     - 0.116 ns
+     - ECO timing
+   * - ``clk`` pin to the lanes' port registers
+     - 2.554 to 2.869 ns
+     - 1.150 to 1.335 ns
+     - Flat timing
+   * - ``clk`` pin to the PHY's clock pin †
+     - 2.300 ns
+     - 1.052 ns
+     - Flat timing
+   * - ``hclk`` pin to its 106 registers, mean
+     - 0.425 ns
+     - 0.177 ns
+     - ECO timing
+   * - ``hclk``, spread
+     - 0.011 ns
+     - 0.006 ns
+     - ECO timing
+   * - Largest offset of a top port register from the mean, ``clk`` /
+       ``hclk``
+     - 0.028 / 0.007 ns
+     - 0.044 / 0.003 ns
+     - Sign-off
+
+The PHY's internal clock follows its pin by the 0.5 ns of its written view,
+which brings it level with the registers that feed it †. Inside a lane the
+clock reaches the registers 1.545 ns after the lane's clock pin at the slow
+corner, with a skew of 0.161 ns (run lane-route-3). The timing views of the
+hand-off carry these insertions.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Reset
+     - Minimum length
+     - Notes
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``hclk`` cycles, both clocks running
+     - Sampled on ``clk`` by a two-flop synchronizer in the top and in each
+       lane, so ``clk`` must run for it to take effect. It may come from any
+       source and may assert and release at any time. Its assertion takes
+       effect on the second ``clk`` edge after it falls.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles, ``hclk`` running
+     - May be asserted at any time, and must be released on a rising ``hclk``
+       edge, as AHB-Lite requires. The block has no synchronizer on it and
+       times it as an AHB-Lite input, arriving at most 4.5 ns after the
+       ``hclk`` edge in mode ``func``. A transfer in the first cycle after the
+       release is served. The first accepted transfer can wait in its data
+       phase until the core half of the bridge has finished an access from
+       before the reset.
+
+A reset shorter than its minimum leaves the block in an undefined state. The
+reasons for both lengths are given in the Banjo-OAC specification, section
+Resets.
+
+Either reset may be applied alone. A core reset clears no memory, so the states
+survive it, but it clears the lane enables, ``update_en`` and the LFSRs, and
+software must start the block again as below. While the core is in reset, the
+AHB slave answers every access with an ERROR response.
+
+Port budgets
+============
+
+Top ports
+---------
+
+The chip's side of each port gets the delay below outside the block, measured
+from the mean clock arrival at the block's registers. Every port has a
+minimum delay of 0. Inputs are timed as driven by a sg13g2_buf_4 and outputs
+with a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 30 26
+
+   * - Ports
+     - Clock
+     - ``func``, input and output delay
+     - ``shift``
+   * - ``pixN_valid``, ``pixN_sof``, ``pixN_eol``, ``pixN_r``, ``pixN_g``,
+       ``pixN_b`` in, ``pixN_ready`` out
+     - ``clk``
+     - 3.3 ns
+     - 10 ns (25% of 40 ns)
+   * - AHB-Lite inputs and ``hresetn``
+     - ``hclk``
+     - 4.5 ns
+     - 10 ns
+   * - ``hreadyout``, ``hrdata``, ``hresp``, ``irq``
+     - ``hclk``
+     - 4.0 ns
+     - 10 ns
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``clk``
+     - 1.825 ns (25% of the period)
+     - 10 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - 2.5 ns (25% of the period)
+     - 10 ns
+   * - ``rst_n``
+     - ``clk``
+     - No budget. Bounded inside the block by 7.299 ns from the pin, and by
+       6.299 ns to the lanes' reset pins
+     - 40 ns and 39 ns
+   * - ``test_mode``, ``scan_en``
+     -
+     - Held at 0
+     - Held at 1
+   * - ``sd_p``, ``sd_n``
+     -
+     - Untimed
+     - Untimed
+
+Lane ports
+----------
+
+The lane is signed off by itself, so each of its ports has a budget derived
+from the top's. A link between partitions is registered at both ends and gets
+1.5 ns for its route at the top, and each end half of the rest of the period.
+The pixel and scan ports pass the top's budget through, with an allowance for
+the top's port buffer and route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - Lane ports
+     - ``func``
+     - ``shift``
+     - Derivation
+   * - ``pix_*``
+     - 3.6 ns
+     - 26% (10.4 ns)
+     - The top's 3.3 ns and 0.3 ns for the top's buffer and the route from
+       the north edge. In ``shift``, 10 + 0.3 ns rounded up.
+   * - Links: ``lane_id``, ``out_*``, ``frame_commit``, ``update_en``,
+       ``update_idle``, ``rate_*``, ``cfg_*``, ``west_*``, ``east_*``
+     - 4.4 ns
+     - 52% (20.8 ns)
+     - 1.5 + (7.299 - 1.5) / 2 = 4.3995 ns, rounded up. In ``shift``,
+       1.5 + (40 - 1.5) / 2 = 20.75 ns, rounded up.
+   * - ``scan_in``, ``scan_out``
+     - 3.35 ns
+     - 29% (11.6 ns)
+     - The top's 25% of the period and 1.5 ns of route from the west edge,
+       0.25 x 7.299 + 1.5 = 3.32 ns, rounded up. In ``shift``, 10 + 1.5 ns
+       rounded up.
+   * - ``rst_n``
+     - No budget
+     - No budget
+     - Bounded by the period less the 1.5 ns route, 5.799 ns in ``func``
+
+Budget check across the levels
+------------------------------
+
+``make check-budgets`` times the routed top flat with the netlists and
+parasitics of both levels, at both modes and all three corners, and compares
+the delay that the top takes outside each lane pin with the lane's budget.
+On runs top-route-5 and lane-route-3 it fails on 15 port groups, listed below.
+This is open. Each level meets its own constraints, and the flat timing of
+both levels passes (see `Timing results`_), so the assembled block meets
+137 MHz, but the lane's sign-off rests on budgets that the top does not keep.
+
+.. list-table:: Port groups over their budget, runs top-route-5 and lane-route-3
+   :header-rows: 1
+   :widths: 9 8 22 9 11 11 11 19
+
+   * - Mode
+     - Corner
+     - Group
+     - Side
+     - Budget (ns)
+     - Taken (ns)
+     - Margin (ns)
+     - Worst pin
+   * - ``func``
+     - slow
+     - Links
+     - input
+     - 4.400
+     - 5.392
+     - -0.992
+     - ``u_lane3/update_en``
+   * - ``func``
+     - slow
+     - ``pix_*``
+     - output
+     - 3.600
+     - 4.628
+     - -1.028
+     - ``u_lane1/pix_ready``
+   * - ``func``
+     - slow
+     - Scan
+     - input
+     - 3.350
+     - 4.984
+     - -1.634
+     - ``u_lane2/scan_in[1]``
+   * - ``func``
+     - slow
+     - Scan
+     - output
+     - 3.350
+     - 5.046
+     - -1.696
+     - ``u_lane3/scan_out[0]``
+   * - ``func``
+     - typical
+     - ``pix_*``
+     - output
+     - 3.600
+     - 4.087
+     - -0.487
+     - ``u_lane2/pix_ready``
+   * - ``func``
+     - typical
+     - Scan
+     - input
+     - 3.350
+     - 3.974
+     - -0.624
+     - ``u_lane2/scan_in[1]``
+   * - ``func``
+     - typical
+     - Scan
+     - output
+     - 3.350
+     - 3.813
+     - -0.463
+     - ``u_lane3/scan_out[0]``
+   * - ``func``
+     - fast
+     - ``pix_*``
+     - output
+     - 3.600
+     - 3.810
+     - -0.210
+     - ``u_lane2/pix_ready``
+   * - ``shift``
+     - slow
+     - ``pix_*``
+     - output
+     - 10.400
+     - 11.328
+     - -0.928
+     - ``u_lane1/pix_ready``
+   * - ``shift``
+     - slow
+     - Scan
+     - input
+     - 11.600
+     - 13.159
+     - -1.559
+     - ``u_lane2/scan_in[1]``
+   * - ``shift``
+     - slow
+     - Scan
+     - output
+     - 11.600
+     - 13.221
+     - -1.621
+     - ``u_lane3/scan_out[0]``
+   * - ``shift``
+     - typical
+     - ``pix_*``
+     - output
+     - 10.400
+     - 10.787
+     - -0.386
+     - ``u_lane2/pix_ready``
+   * - ``shift``
+     - typical
+     - Scan
+     - input
+     - 11.600
+     - 12.149
+     - -0.549
+     - ``u_lane2/scan_in[1]``
+   * - ``shift``
+     - typical
+     - Scan
+     - output
+     - 11.600
+     - 11.988
+     - -0.388
+     - ``u_lane3/scan_out[0]``
+   * - ``shift``
+     - fast
+     - ``pix_*``
+     - output
+     - 10.400
+     - 10.510
+     - -0.110
+     - ``u_lane2/pix_ready``
+
+The other groups pass: the links' outputs at every corner, the links' inputs
+at the typical and fast corners, and the pixel inputs everywhere, the closest
+with 0.003 ns to spare at ``u_lane2/pix_g[8]`` (``func``, slow). The misses
+have three causes:
+
+* The links from the register block at the west end of the strip to lane 3
+  (``update_en``, ``frame_commit``, ``cfg_wdata``) are long top-level routes
+  through chains of weak repeaters (sg13g2_inv_1 and sg13g2_inv_2), and take
+  up to 0.992 ns more than their budget.
+* The scan ports run from the west edge to the south pins of the far lanes,
+  about 3.1 mm to lane 2 and 4.3 mm to lane 3, which takes well over the
+  1.5 ns allowed for the route.
+* ``pix_ready`` is measured from the lane's output register, not from its pin,
+  so the lane's own wire from that register to its north pin is counted
+  against the top's share, together with the top's buffer and the 3.3 ns
+  outside.
+
+In ``func`` the chains carry no data, and in ``shift`` the flat timing keeps
+over 25 ns of setup slack, so the scan misses do not limit the block.
+
+Timing results
+==============
+
+The flat timing (``make flat-timing``) reads the netlists and parasitics of
+both levels, each lane instance with its own SPEF, with the constraints of the
+top, at both modes and at the slow and fast corners. On runs top-route-5 and
+lane-route-3 it passes at every mode and corner, with no failing endpoint and
+no unconstrained one but the serial pins and the unread ``htrans[0]``.
+
+.. list-table:: Flat timing, runs top-route-5 and lane-route-3
+   :header-rows: 1
+   :widths: 16 11 11 62
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Worst paths
+   * - ``func``, slow
+     - +0.371
+     - +0.210
+     - Setup inside lane 2's update engine (``tag_two_color`` to
+       ``decay_sum``), hold inside lane 1 from its configuration to its red
+       state SRAM. Across the levels, setup +0.521 ns from lane 1's
+       ``pix_ready`` register to ``pix1_ready``, hold +0.350 ns from
+       ``pix0_eol`` into lane 0.
+   * - ``func``, fast
+     - +2.638
+     - +0.069
+     - Setup from lane 1's ``pix_ready`` register to ``pix1_ready``, hold
+       inside lane 0 from its configuration to its row buffer SRAM. Across
+       the levels, hold +0.071 ns from ``pix0_eol`` into lane 0.
+   * - ``shift``, slow
+     - +25.201
+     - +0.210
+     - Setup from lane 2 to ``scan_out[9]``, hold inside lane 2 from its
+       configuration to its red state SRAM
+   * - ``shift``, fast
+     - +27.833
+     - +0.069
+     - Setup from ``scan_in[15]`` into lane 3, hold as in ``func``
+   * - PHY data pins, ``func`` †
+     - +4.482 (slow), +5.318 (fast)
+     - +0.653 (slow), +0.098 (fast)
+     - Against the written view's 1.2 ns setup and 0.25 ns hold
+
+The sign-off of the top alone times the lanes and the PHY by their timing
+views, so its figures are estimates. In ``func`` its worst setup slack is
++0.565 ns at the slow corner, on the link of ``cfg_wdata[19]`` to lane 3, and
+its worst hold slack +0.075 ns at the fast corner, from the rate server to a
+rate table's data pins (run top-route-5). In ``shift`` they are +25.270 ns
+and +0.075 ns. The lane's own sign-off has a setup slack of +0.371 ns and a
+hold slack of +0.065 ns in ``func``, and +17.028 ns and +0.065 ns in
+``shift`` (run lane-route-3).
+
+IR drop and current density
+===========================
+
+Static IR drop is computed at each level by the sign-off with ideal supplies
+at the level's pins. ``make ir-sum`` adds the lane's worst drop to the top's
+drop at the lanes' pins for each core rail, and takes ``VDDA`` from its block
+pin to the PHY's pins.
+
+.. list-table:: Static IR drop, runs lane-route-3 and top-route-5
+   :header-rows: 1
+   :widths: 12 20 26 24 18
+
+   * - Rail
+     - Lane
+     - Top
+     - Assembled
+     - Limit
+   * - ``VDD``
+     - 0.418 mV (0.035%)
+     - 1.64 mV (0.137%) at the PHY, 0.366 mV at lane 0's pins, estimate †
+     - 0.784 mV (0.065%), estimate †
+     - 36 mV (3%)
+   * - ``VSS``
+     - 0.674 mV (0.056%)
+     - 1.09 mV (0.091%) at the PHY, 0.571 mV at lane 0's pins, estimate †
+     - 1.245 mV (0.104%), estimate †
+     - 36 mV (3%)
+   * - ``VDDA``
+     -
+     - 6.78 mV (0.565%) †
+     - 6.778 mV (0.565%) †
+     - 24 mV (2%)
+
+Each level also stays within its own 1.5% (18 mV). The top's drops are
+estimates, because each lane enters the top's analysis as its abstract with
+the power of its own run, and the PHY with only what its written view states.
+The sign-off cannot tell which supply pin of the PHY draws its 24 mW, so it
+draws them from ``VDD`` and ``VSS`` as well as from ``VDDA``. The top's worst
+``VDD`` and ``VSS`` drops lie at the PHY for that reason, and overstate
+``VDD``, which the written view leaves without current.
+
+``make check-supply`` compares the current of every supply wire and via of
+both levels, from the same IR runs, with the DC limits of the technology LEF.
+It passes. The worst of each rail:
+
+.. list-table:: Current density, runs lane-route-3 and top-route-5
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Level, rail
+     - Share of limit
+     - Worst wire
+   * - Lane, ``VDD``
+     - 0.098
+     - 0.025 mA in a 0.26 um Metal1 rail, limit 0.260 mA
+   * - Lane, ``VSS``
+     - 0.137
+     - 0.036 mA in a 0.26 um Metal1 rail, limit 0.260 mA
+   * - Top, ``VDD``
+     - 0.147
+     - 0.038 mA in a 0.26 um Metal1 rail, limit 0.260 mA. The largest
+       current, 5.03 mA in a 10 um TopMetal2 strap, is 0.031 of its limit.
+   * - Top, ``VSS``
+     - 0.139
+     - 0.035 mA in a 0.25 um Metal1 rail, limit 0.250 mA
+   * - Top, ``VDDA`` †
+     - 0.125
+     - 20.01 mA in the 10 um TopMetal2 strap at the block pin, limit 160 mA
+
+Power
+=====
+
+Power is the sign-off's, for the bench's workload run in mode ``func`` at the
+typical corner, from activity without cell delays, so glitch power is left
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level
+     - Power
+     - Run
+   * - Lane, one copy
+     - 59.21 mW: 42.53 mW internal, 16.66 mW switching, 0.01 mW leakage.
+       The clock network takes 13.55 mW. The four SRAMs take 0.04 mW, an
+       estimate, because the kit's SRAM views give only a fixed energy for
+       each pin's toggle.
+     - lane-route-3
+   * - Whole block, estimate †
+     - 283.0 mW: 236.8 mW for the four lanes, 24.0 mW for the PHY and
+       22.2 mW for the top's own logic, of which 6.5 mW in its clock network
+     - top-route-5
+   * - ``VDDA``
+     - 24 mW (20 mA at 1.2 V) †
+     - PHY's written view
+
+The block's figure counts each lane with the 59.21 mW of its own run and the
+PHY with the 20 mA of ``VDDA`` that its written view states, so it is an
+estimate. The PHY's view gives no power on ``VDD`` †.
 
 Hand-off views
 ==============
 
 ``make handoff`` collects the views of both levels in ``build/handoff`` after
-``make signoff`` has built them.
+``make signoff`` has built them, writes a ``README.txt`` that lists every file,
+and then reads every Liberty, SPEF and SDC file and the PHY's model back, each
+in a session of its own. The GDS, DEF and LEF files are copies and are not
+read back. Each level has a folder of its own (``banjo_oac/``, ``oac_lane/``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
    * - File
      - Content
-   * - ``banjo_oac.gds``
-     - The block with the four lanes and the rate tables merged in; the PHY is
-       an empty cell
-   * - ``banjo_oac.lef``
-     - Abstract of the block, with its supply pins on TopMetal2
-   * - ``banjo_oac_slow.lib``, ``_typ``, ``_fast``
-     - Timing views of the block, each written in a session with that corner
-       alone, from the constraints without the port drivers
-   * - ``banjo_oac.v``, ``banjo_oac.def``, ``banjo_oac.spef``
-     - Routed netlist, layout and extracted parasitics of the top level
-   * - ``oac_lane.*``
-     - The same for the lane
-   * - ``*.sdc``
-     - Constraints of each level by mode
-   * - ``sd_link_tx/``
-     - The PHY's abstract and Liberty views as written by this project
+   * - ``LEVEL.gds``
+     - Layout. In ``banjo_oac.gds`` the four lanes and the rate tables are
+       merged in, and the PHY is an empty cell.
+   * - ``LEVEL.def``
+     - Routed layout
+   * - ``LEVEL.lef``
+     - Abstract. The block's supply pins are on TopMetal2.
+   * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - Timing views, each written in a session with that corner alone, from
+       the constraints without the port drivers
+   * - ``LEVEL.v``
+     - Netlist without fill cells, written from the routed database
+   * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - Parasitics. The kit's extraction rules hold a single nominal corner, so
+       the three files hold the same extraction under each corner's name. The
+       sign-off times the slow corner with its capacitance times 1.12 and the
+       fast one times 0.88.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, read by the timer on the routed database and
+       written out again, so each stands alone
+   * - ``sd_link_tx/sd_link_tx.lef``, ``sd_link_tx_slow.lib``, ``_typ``,
+       ``_fast``
+     - Written views of the PHY: its abstract and timing
+   * - ``sd_link_tx/sd_link_tx_model.v``, ``oac_bench_pkg.sv``
+     - Written view of the PHY: its behavioral model, and the package that
+       it imports. The model serves simulation only.
 
-The lane's views are those that the top was built on. A chip that times the
-block flat should read both netlists and each lane instance's SPEF with
-``read_spef -path``, as the project's flat timing does.
+The PHY's files are written by this project and stand in for the supplier's
+views until these arrive. The lane's views are those that the top was built
+on. In the SDC files the port delays count from a register near the mean clock
+arrival of the level, chosen with all three corners loaded. A chip that times
+the block flat should read both netlists and each lane instance's SPEF with
+``read_spef -path``, as the project's flat timing does. ``make handoff`` has
+not yet been run on the layouts of runs top-route-5 and lane-route-3.
 
 Scan and test
 =============
@@ -189,9 +803,9 @@ In mode ``shift`` both clocks run at 25 MHz with ``test_mode`` = 1 and
 ``scan_en`` = 1. Hold ``rst_n`` and ``hresetn`` high while shifting. Each chain
 stays in one clock domain. The SRAMs and the PHY are not in the chains, and the
 SRAMs' BIST ports are tied off. The top's chains 16 to 18 hold its ``clk``
-flops and chain 19 its ``hclk`` flops. The chain lengths at placement are given
-in the Banjo-OAC specification, section Scan, and the final lengths are listed
-with the hand-off views.
+flops and chain 19 its ``hclk`` flops. The chain lengths at placement are
+given in the Banjo-OAC specification, section Scan, and the scan shift check
+of ``make signoff`` lists the final length of every chain.
 
 Pixel sources
 =============
@@ -268,3 +882,17 @@ Before power-down:
 
 Frames that pass while ``update_en`` is clear do not age the states, and their
 passes are not run later.
+
+Open items
+==========
+
+* The budget check across the levels fails on the 15 port groups listed in
+  `Budget check across the levels`_.
+* The top's whole sign-off run (top-route-5) ends FAIL, so the block is not
+  signed off. Its placement legality check stopped with an internal error
+  (an index out of range) and gave no verdict. Three more checks fail on the
+  project's records rather than on the layout: two open-item rows that no
+  longer had anything under them, since removed, and figures still recorded
+  from run top-route-4. The lane's run (lane-route-3) passes.
+* The PHY's views are written by this project. Every figure marked † must be
+  checked again against the supplier's views.

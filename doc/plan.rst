@@ -1130,7 +1130,7 @@ channels are 10.08 um and the lanes stand 6.72 um from the west and east edges:
 
     width   = 4 * 1,169.76 + 3 * 10.08 + 2 * 6.72                  =  4,722.72 um
     height  = 7.56 + 419.58 + 1,961.82 + 3.78 + 15.12 + 3.78       =  2,411.64 um
-    area    = 4,722.72 * 2,411.64                                  =  11,389,646 um^2
+    area    = 4,722.72 * 2,411.64                                  =  11,389,500 um^2
 
 The block is 4,722.72 x 2,411.64 um, a ratio of 1.96, within the goal of
 11,400,000 um^2.
@@ -1174,7 +1174,7 @@ The block is 4,722.72 x 2,411.64 um, a ratio of 1.96, within the goal of
      - top-place-1
    * - Top outline
      - 3,600 x 1,815 um
-     - 4,722.72 x 2,411.64 um (1.96:1, 11,389,646 um^2)
+     - 4,722.72 x 2,411.64 um (1.96:1, 11,389,500 um^2)
      - top-route-5
    * - South strip height
      - 380 um
@@ -1377,6 +1377,30 @@ the driver. The lane's scan enable has 6,465 loads in four levels and its reset
 Each chain port at both levels, and each top port but the clocks and the PHY's
 serial pins, gets a buffer of its own: in the strip at the port's pin, and for
 the pixel ports in the north band under the pin.
+
+ECO stage
+---------
+
+Each level goes through an ECO stage between detailed routing, with its fill
+cells, and the final views (``flow/common/eco.tcl``). It extracts the routed
+layout with the kit's rules, scales the capacitance by corner as the sign-off
+does (1.12 at the slow corner, 0.88 at the fast), and times both modes: setup
+at the slow corner, hold at the slow and fast corners, and the slew,
+capacitance and fanout limits. Where anything fails, it repairs with the
+resizer, places the new cells incrementally with the others held, reroutes
+the nets that changed, extracts and times again, for up to three rounds, and
+keeps the best. Its layout then becomes the final one, and the netlist,
+DEF, SPEF and GDS that the sign-off reads are written from it. Where nothing
+fails, it says so in one line and the routed layout stands unchanged.
+
+The stage writes ``eco/eco.rpt`` with the slack before and after and every
+cell that it changed, and ``eco/timing.txt`` with each mode's five worst setup
+paths at the slow corner and hold paths at the fast corner and the clock
+latency at the registers, which the run records quote. ``make
+equiv-lane-final`` and ``make equiv-top-final`` prove the final netlists equal
+to the RTL. Two tests tighten the constraints of a copy of each routed level
+(``make eco-lane-test``, ``make eco-top-test``) and require the stage to find
+and repair setup, hold and slew misses.
 
 Routed results
 --------------

@@ -178,3 +178,21 @@ sign-off run of each level, written by ``signoff run --record``.
      - as lane-route-2, top-route-4
      - 0
      - as lane-route-2, top-route-4
+   * - `lane-route-3 <lane-route-3.rst>`_
+     - 7e9044e RTL, layout of lane-route-2, bench of 11915c7
+     - whole sign-off: PASS
+     - +0.371
+     - 0
+     - +0.065
+     - as lane-route-2
+     - 0
+     - 918,041 um2, 60,404 cells
+   * - `top-route-5 <top-route-5.rst>`_
+     - 7e9044e RTL, flow of 0886a5e
+     - GDS through the ECO stage, whole sign-off: FAIL (placement check stopped on the band region; stale pending rows)
+     - +0.565
+     - 0
+     - +0.075
+     - 0 global, 0 detailed
+     - 0
+     - 414,609 um2, 22,021 cells
