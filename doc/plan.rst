@@ -1362,9 +1362,9 @@ before timing is repaired.
 At the top, the tree reaches each lane's clock pin early by the insertion that
 the lane's timing view gives (about 1.6 ns at the slow corner) and the PHY's
 clock pin early by its 0.5 ns, so that the lanes' port registers, the PHY's
-register and the top's registers see the same edge. In run top-route-4 the
-lanes' clock pins are reached at 1.04 to 1.12 ns and the PHY's at 2.09 ns,
-against a register mean of 2.57 ns, after the tree with placement
+register and the top's registers see the same edge. In run top-route-5 the
+lanes' clock pins are reached at 1.18 to 1.25 ns and the PHY's at 2.21 ns,
+against a register mean of 2.74 ns, after the tree with placement
 parasitics.
 
 The scan enable and each synchronized reset drive thousands of pins, and
@@ -1410,29 +1410,29 @@ Routed results
    :widths: 34 33 33
 
    * - Quantity, sign-off run
-     - Lane (run lane-route-2)
-     - Top (run top-route-4)
+     - Lane (run lane-route-3)
+     - Top (run top-route-5)
    * - Setup slack, func, slow / fast
      - +0.371 / +1.953 ns
-     - +0.402 / +3.233 ns
+     - +0.565 / +2.756 ns
    * - Hold slack, func, slow / fast
      - +0.210 / +0.065 ns
-     - +0.226 / +0.065 ns
+     - +0.241 / +0.075 ns
    * - Setup and hold slack, shift, slow / fast
      - +17.028 ns / +0.065 ns
-     - +25.653 ns / +0.065 ns
+     - +25.270 ns / +0.075 ns
    * - Clock latency, skew at the port registers
      - 1.545 ns, 0.075 ns
-     - 2.695 ns, 0.040 ns
+     - 2.796 ns, 0.044 ns
    * - Placed cells, utilization
      - 60,404, 55.3%
-     - 21,296, own area 35.5%
-   * - Router violations, DRC markers, LVS
-     - 0, 0, clean
-     - 0, 0, clean
+     - 22,021, own area 34.4% (a figure)
+   * - Global route overflow, router violations, DRC markers, LVS
+     - 0, 0, 0, clean
+     - 0, 0, 0, clean
    * - Workload power, static IR drop
      - 59.2 mW, 0.056%
-     - 282.0 mW, 0.565% (``VDDA``) †
+     - 283.0 mW, 0.565% (``VDDA``) †
 
 The lane's figures are for one lane. Both levels were signed off with the
 kit's main DRC rules. The extra rules, which a release also leaves out, had not
