@@ -196,3 +196,12 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0 global, 0 detailed
      - 0
      - 414,609 um2, 22,021 cells
+   * - `closure-1 <closure-1.rst>`_
+     - 2d135ae
+     - clean checkout to GDS through the ECO stage, both sign-offs PASS, own checks but the budget check pass
+     - +0.371 lane, +0.565 top
+     - 0
+     - +0.065 lane, +0.075 top
+     - 0 global, 0 detailed at both levels
+     - 0
+     - as lane-route-3, top-route-5
