@@ -15,9 +15,9 @@ Where the overflow lay
 
 The congestion report of top-route-4 put every overflowed edge in the neck
 of the strip above the PHY, between the keep-out's north edge (y = 283.4 um)
-and the lanes' south edge (y = 408.2 um), at x = 2,100 to 2,600 um. All but 11
-were horizontal edges on Metal5 (199) and Metal3 (40), full over the whole
-height of the neck at the cuts x = 2,160, 2,470 and 2,570 um.
+and the lanes' south edge (y = 408.2 um), at x = 2,100 to 2,600 um, over the
+whole height of the neck. Of the 257 tracks, 239 were on horizontal layers,
+Metal5 (199) and Metal3 (40).
 
 ::
 
@@ -26,9 +26,8 @@ height of the neck at the cuts x = 2,160, 2,470 and 2,570 um.
     Metal5          565829        128426           22.70%             1 /  0 / 199
     [INFO GRT-9011] Tightest area (2462.4, 403.2) (2491.2, 432.0) um: 129% of what detailed routing can fill
 
-The nets on those edges were mostly the PHY register's outputs (615 of the
-named entries), the FIFOs' words and the repair buffers of the links to lanes
-2 and 3. Left to the placer, the 121 bits of the PHY register spread over
+Most nets on those edges were repair buffers' nets. Among the named ones the
+PHY register's outputs came first (615 entries), then the FIFOs' words (246). Left to the placer, the 121 bits of the PHY register spread over
 x = 2,233 to 3,289 um, most of them east of the PHY, with FIFOs 1 to 3 at
 x = 3,060 to 3,700 um. Their bits then ran back west to the PHY's pins
 through the neck, which also carries every link between the strip's west half
@@ -124,7 +123,7 @@ repair added 40 cells, resized 33 and rerouted 951 nets:
       func_fast    setup   2.682 ns  TNS    0.000  ends    0    hold   0.075 ns
       limits       slew 0  capacitance 0  fanout 0
 
-The whole sign-off run (``signoff run signoff/banjo_oac.toml``, 38 minutes
+The whole sign-off run (``signoff run signoff/banjo_oac.toml``, 34 minutes
 beside other runs) ended as follows:
 
 ::
