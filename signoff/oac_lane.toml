@@ -41,9 +41,10 @@ model = ["tb/sd_link_tx_model.v"]
 
 # Port budgets, derived from the top's
 #
-# The pixel ports are wired straight to the top's pixel ports, which get 3.3 ns outside the block.
-# The top adds its port buffer and the route from the north edge to the lane's north pins, for which
-# 0.3 ns is allowed: 3.3 + 0.3 = 3.6 ns. In scan shift the top gives them a quarter of the 40 ns period,
+# The pixel ports are wired to the top's pixel ports, which get 3.3 ns outside the block. The top adds
+# its own sg13g2_buf_4 in the north band right under each pin and a straight route of about 20 um, for
+# which 0.3 ns is allowed: 3.3 + 0.3 = 3.6 ns. The routed top takes up to 0.297 ns of it at the slow
+# corner (3.597 ns at the lane's pix_g[8] pin, run closure-1). In scan shift the top gives them a quarter of the 40 ns period,
 # so 10.0 + 0.3 = 10.3 ns, rounded up to 26%.
 [[timing.port]]
 name = ["pix_*"]
