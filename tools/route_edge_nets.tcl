@@ -25,3 +25,6 @@ if { [llength $edge_nets] > 0 } {
   set_net_routing -layers Metal2-Metal4 [get_nets $edge_nets]
 }
 utl::info FLW 837 "Edge inputs kept to Metal2 to Metal4: [llength $edge_nets] nets."
+
+# The repair at global routing goes on to the ends within reach
+source [file join [file dirname [info script]] repair_reach.tcl]
