@@ -27,7 +27,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 LANE_VIEW_DIR ?= $(LANE)/views
 LANE_VIEWS = $(LANE_VIEW_DIR)/oac_lane.lef $(LANE_VIEW_DIR)/oac_lane_slow.lib $(LANE_VIEW_DIR)/oac_lane_typ.lib $(LANE_VIEW_DIR)/oac_lane_fast.lib
 TOP_CHECK_LEFS = $(KIT_LEFS) $(call SRAM_LEF,256x48) views/sd_link_tx.lef $(LANE_VIEW_DIR)/oac_lane.lef
-BACKEND_FILES = $(wildcard flow/*/backend.mk flow/common/cts_*.tcl flow/*/route_*.tcl flow/common/final_*.tcl flow/common/eco*.tcl)
+BACKEND_FILES = $(wildcard flow/*/backend.mk flow/*/cts_*.tcl flow/*/eco_*.sdc flow/*/route_*.tcl flow/common/final_*.tcl flow/common/eco*.tcl)
 PHY_VIEWS := views/sd_link_tx.lef views/sd_link_tx_slow.lib views/sd_link_tx_fast.lib
 TOP_LIBS := $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib
 TOP_LEFS := $(call SRAM_LEF,256x48) views/sd_link_tx.lef
@@ -184,7 +184,8 @@ route-top: $(TOP)/route.done
 final-top: $(TOP)/final.gds
 
 $(TOP)/cts.stamp: $(TOP)/placed.def FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/place.stamp flow/banjo_oac/backend.mk $(wildcard flow/common/cts_*.tcl)
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/place.stamp flow/banjo_oac/backend.mk \
+	  $(wildcard flow/common/cts_*.tcl flow/banjo_oac/cts_*.tcl tools/repair_*.tcl)
 
 $(TOP)/cts.done: $(TOP)/cts.stamp
 	$(call TOP_ORFS,do-cts)
@@ -192,7 +193,7 @@ $(TOP)/cts.done: $(TOP)/cts.stamp
 	touch $@
 
 $(TOP)/route.stamp: $(TOP)/cts.done FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/cts.stamp $(wildcard flow/common/route_*.tcl flow/banjo_oac/route_*.tcl tools/route_*.tcl)
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(TOP)/cts.stamp $(wildcard flow/common/route_*.tcl flow/banjo_oac/route_*.tcl tools/route_*.tcl tools/repair_*.tcl)
 
 $(TOP)/route.done: $(TOP)/route.stamp
 	$(call TOP_ORFS,do-5_1_grt)
@@ -264,6 +265,8 @@ check-reset-paths-test:
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS=--release runs make signoff against the release bars
+SIGNOFF_FLAGS ?=
 
 function-top:
 	$(SIGNOFF) run signoff/banjo_oac.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function
@@ -312,7 +315,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-lane views-lane final-top || exit 1; \
 	for level in oac_lane banjo_oac; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record | tee $(BUILD)/signoff_$$level.log; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; \
 	for check in $(OWN_CHECKS); do \

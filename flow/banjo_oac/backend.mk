@@ -5,7 +5,8 @@
 # 0.5 ns, so the tree reaches their clock pins that much earlier than the top's registers.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_FLOW)/common/cts_post.tcl
+# Repair behind the tree holds the lanes' port budgets
+export POST_CTS_TCL = $(PROJECT_FLOW)/banjo_oac/cts_budgets.tcl
 export PROJECT_SDC = $(TOP_SDC)
 
 # Routing

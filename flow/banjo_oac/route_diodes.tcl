@@ -2,7 +2,7 @@
 
 # The router's antenna check reads a lane pin's gate area as seen from Metal4 only, and so passes
 # long Metal3 wires from the strip to the far lanes that the sign-off's check refuses (ratios up to
-# 1,230 against 200). Each lane input driven by a cell of the top gets a diode beside its pin
+# 1,230 against 200). Each lane input driven by a cell of the strip gets a diode beside its pin
 # after global routing and its repairs, which would otherwise cut a buffer in between, so that
 # every such net is protected however it is routed.
 set diode_block [ord::get_db_block]
@@ -18,6 +18,11 @@ foreach lane [$diode_block getInsts] {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } { continue }
 
+    # A pixel input runs straight from its buffer in the north band, about 20 um, and needs no diode.
+    # Diodes that joined the band were legalized up to 1.1 mm from their pins, and the detour cost the
+    # pixel inputs' budget 0.15 ns (run top-route-6).
+    if { [[$driver getInst] getGroup] ne "NULL" } { continue }
+
     # Place the diode at the pin; legalization moves it to the nearest row
     incr diode_count
     set diode [odb::dbInst_create $diode_block $diode_master "lane_diode_$diode_count"]
@@ -25,10 +30,6 @@ foreach lane [$diode_block getInsts] {
     $diode setLocation [$box xMin] [$box yMin]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
-
-    # A pixel input's diode joins its buffer's band, the only rows near the lane's north pins
-    set band [[$driver getInst] getGroup]
-    if { $band ne "NULL" } { $band addInst $diode }
   }
 }
 global_connect
