@@ -1,29 +1,15 @@
-# Timing repair behind the top's clock tree, with the lanes' port budgets as constraints
-#
-# The top is timed on the lanes' views, whose setup arcs carry only what each lane needs inside, so a
-# link into a lane shows about two nanoseconds of slack. Repair then sizes its cells for area, and
-# a link from the middle of the south strip to the far lane came to take up to 5.4 ns of its 4.4 ns
-# budget, a scan route from the west edge 3.1 ns of its 1.5 ns (run closure-1, budget check). Here each
-# such pin gets a bound for the flow alone, derived from the lane's budget, so that repair keeps it:
-#
-# - links from the top's registers into a lane: clock-to-output and route within the budget;
-# - scan inputs from the top's ports: the route within the budget less the port's share;
-# - scan outputs and pix_ready into the top's ports: the route within the budget less the port's share.
-#
-# The bounds are maximum delays that leave the clock latency out. A bound on a lane's input replaces
-# the view's setup check there, so its value adds back the view's setup time, which is read from the
-# required time that the plain check gives. They go into the stage's SDC and so hold through global
-# routing. budget_bounds_eco.sdc beside the stage's results holds them for the top's ECO, which
-# reads them with the functional constraints: estimated wires gave the long scan routes about half
-# the capacitance that extraction finds (run top-route-6). Sign-off and the hand-off read the project's SDC and do not see them. The budget
-# check across the levels judges the result on the routed layout.
+# Timing repair behind the top's clock tree
 
+# Bound each lane pin by the lane's port budget, for the flow alone. The lanes' views leave a link
+# about 2 ns of slack at the top, which repair otherwise spends on area (run closure-1). A bound on a
+# lane input replaces the view's setup check, so it adds back the view's setup time. The ECO reads
+# the bounds again from budget_bounds_eco.sdc, without the margins for estimated wires.
 source $::env(PROJECT_ROOT)/tools/repair_reach.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-# Budgets of the lane's ports in functional mode, as signoff/oac_lane.toml gives them, ns
+# Lane port budgets in functional mode, ns
 set link_budget 4.4
 set scan_budget 3.35
 set pixel_budget 3.6
