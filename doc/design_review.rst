@@ -2,20 +2,18 @@
 Banjo-OAC design review
 =======================
 
-The architecture of Banjo-OAC was reviewed against
-the requirements by working concrete cases through it: area and pin counts
-against the floorplan, timing budgets across boundaries and corners, the clock
-and power plans, and the design's own hazards. Each row below is a fault that
-was shown with a failing case. The Banjo-OAC specification and the Banjo-OAC
-interface specification carry every fix.
+Each row below is a fault in the architecture of Banjo-OAC, found by working a
+concrete case through it (area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's hazards) and shown with a failing case. The Banjo-OAC specification
+and the Banjo-OAC interface specification carry every fix.
 
-The last column names the testbench run, flow run or check that covers the
-case. The testbench has eight runs: workload, reset_core, reset_ahb,
-reset_sweep, malformed_lines, malformed_sof, skew and save_restore. Each checks
-every PHY word against the reference model. The flow runs made so far are
-lane-synth-1, lane-place-1, lane-place-2, top-strip-300, top-place-1 and
-top-place-2, each recorded with its results. No run has reached the clock
-tree, routing, IR drop or GDS yet.
+The last column names the testbench test, flow run or check that covers the
+case. The top-level testbench has eight tests (workload, reset_core,
+reset_ahb, reset_sweep, malformed_lines, malformed_sof, skew and
+save_restore) and the lane's bench adds edge_ring (run bench-2). Each checks
+every PHY word against the reference model. The flow runs are listed in the
+run table. Both levels are routed and pass the sign-off (run closure-1).
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +136,8 @@ tree, routing, IR drop or GDS yet.
        cycles.
      - Run lane-synth-1: 56,782 cells at ``NEWTON_ITERS`` = 1 and 79,352 at 2,
        so 1 is used. The outline is derived from it and from run lane-place-1
-       in the table Cell counts and outline of the specification. In run
-       lane-synth-1 the lane misses the planned 18,000 cells and the size bar
-       of the limits.
+       (Banjo-OAC specification, section Outline). The planned size of 53,000
+       cells was then taken from this run.
    * - R9
      - High
      - Turned a quarter turn, the SRAMs' Metal4 supply bars run horizontally,
@@ -294,14 +291,14 @@ The figures below come from the sign-off command's runs on the RTL of commit
        of 20 in the control logic.
    * - Coverage
      - 97.9% of lines and 96.8% of branches at the top (run top-route-2),
-       97.7% and 96.5% for the lane's modules (run lane-route-2). Coverage
+       98.3% and 97.2% for the lane's modules (run lane-route-3). Coverage
        runs in continuous integration at both levels.
 
-Each surviving mutant is answered by a better test, not by a change to the
-design. The top level's one survivor, a bit of the ring-slot sum in
+No surviving mutant was removed by a change to the design. The lane's three
+remaining survivors are argued below as weaknesses of the draw. The top level's one survivor, a bit of the ring-slot sum in
 ``lane_update``, acts only once the frame base plus the row reaches 18, which
 needs row 16 of a 17-row frame. That lies beyond the eight runs' 40 s budget,
-and the run ``long_zone_rows`` outside the list catches it.
+and the test ``long_zone_rows`` outside the list catches it (run bench-1).
 
 The run ``edge_ring`` catches two former lane survivors: it runs a frame of
 five zone rows from ring slot 2, and checks the cycle at which ``pix_ready``

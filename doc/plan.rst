@@ -1354,8 +1354,8 @@ Every tree keeps at most eight loads on a net, the kit's fanout limit, and is
 built with a skew bound of 0.15 ns, so that the registers at the ports stay
 near the mean arrival that the port budgets count from. The SRAMs' clock pins
 are sinks of the register tree and are balanced with the registers, which
-keeps the full period for their 5.15 to 5.40 ns read paths (lane-route-2:
-0.06 to 0.08 ns ahead of the registers' mean of 1.68 ns). After the tree the constraints
+keeps the full period for their 5.15 to 5.40 ns read paths (run lane-route-1:
+0.045 to 0.071 ns ahead of the registers' mean of 1.772 ns). After the tree the constraints
 are read again, so that the port budgets take the propagated mean arrival,
 before timing is repaired.
 
@@ -1567,5 +1567,41 @@ delay of 0.
 from the port is bounded by a maximum delay of the period less the 1.5 ns
 route (5.799 ns in ``func``, 38.5 ns in ``shift``), and its hold check is cut.
 ``test_mode`` and ``scan_en`` are fixed by case analysis, 0 in ``func`` and 1 in
-``shift``. The 1.5 ns route allowance is checked by the flat timing of both
-levels, which has not been run yet.
+``shift``. The budget check across the levels (``make check-budgets``) compares
+the time that the routed top takes at each lane pin, in flat timing of both
+levels with extracted parasitics, with these budgets, by port group, mode and
+corner.
+
+How the top keeps the budgets
+-----------------------------
+
+The top is timed on the lanes' views, whose setup arcs carry only what each
+lane needs inside. A link into a lane therefore shows about 2 ns of slack at
+the top, and timing repair, which sizes cells for area where paths meet, left
+such links slow: in run closure-1 the links from the register block to lane 3
+took up to 5.39 ns of their 4.4 ns, the scan routes from the west edge up to
+3.2 ns of their 1.5 ns, and ``pix_ready``, behind a hold buffer that had been
+legalized 1.1 mm away, 4.63 ns of its 3.6 ns.
+
+The top's repair behind the clock tree therefore bounds each lane pin by its
+budget, as maximum delays that leave the clock latency out, for the flow alone:
+
+* a link from the top's registers into a lane (400 pins): clock-to-output and
+  route within the link budget less 0.25 ns, kept for the spread of the
+  launching registers' clock arrival about the lane's mean;
+* a scan input (16 pins): the route from the port within the scan budget less
+  the port's quarter period, 1.525 ns;
+* a scan output and ``pix_ready`` (20 pins): the route to the port within the
+  budget less the port's external delay, 1.525 ns and 0.3 ns.
+
+A bound on a lane's input replaces the view's setup check there, so its value
+adds back the view's setup time, read from the required time of the plain
+check. The bounds pass into each later stage's constraints and hold through
+global routing, with a further 0.1 ns on the scan routes and 0.05 ns on
+``pix_ready`` for the estimated wires. The ECO reads them again with the
+functional constraints, without those margins, since it times extracted wires:
+global routing's estimate gave the long scan routes about half the capacitance
+that extraction finds (run top-route-6). Sign-off and the hand-off read the
+project's constraints alone. The pixel inputs need no bound: each runs about
+20 um from its buffer in the north band, and gets no antenna diode, since such
+diodes were legalized up to 1.1 mm away (run top-route-6).

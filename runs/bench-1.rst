@@ -78,5 +78,5 @@ frame beyond the runs' budget, and one changes only when pix_ready rises; the
 miss is listed in ``signoff/pending`` with these reasons. With those changes
 the eight runs take 29.3 s together and the top's check still passes.
 
-Not run: gate-level simulation (no final netlist yet) and a Poppy four-state
-run of the design.
+Not run in this run: gate-level simulation and a four-state simulation of the
+design (both run later, in runs lane-route-2 and top-route-4).

@@ -8,7 +8,8 @@ that had never been located. This run adds a band of rows along the north
 edge for the pixel ports' buffers, holds the PHY register above the PHY's
 pins, and gives the strip's neck above the PHY more height, all within the
 specification's new die-area goal. The top was then taken through the new ECO
-stage to GDS and signed off in full, on the lane of lane-route-3.
+stage to GDS and through a whole sign-off run on the lane of lane-route-3,
+which failed (see Results). Run closure-1 repeated the layout with SIGNOFF PASS.
 
 Where the overflow lay
 ======================
@@ -19,12 +20,27 @@ and the lanes' south edge (y = 408.2 um), at x = 2,100 to 2,600 um, over the
 whole height of the neck. Of the 257 tracks, 239 were on horizontal layers,
 Metal5 (199) and Metal3 (40).
 
-::
+.. list-table::
+   :header-rows: 1
 
-    [INFO GRT-0096] Final congestion report:
-    Metal3          542630        104989           19.35%             1 /  0 / 40
-    Metal5          565829        128426           22.70%             1 /  0 / 199
-    [INFO GRT-9011] Tightest area (2462.4, 403.2) (2491.2, 432.0) um: 129% of what detailed routing can fill
+   * - Layer
+     - Resource
+     - Demand
+     - Usage
+     - Overflow
+   * - Metal3
+     - 542,630
+     - 104,989
+     - 19.35%
+     - 40
+   * - Metal5
+     - 565,829
+     - 128,426
+     - 22.70%
+     - 199
+
+The fullest global-routing cell lay at (2,462, 403) um, at 129% of what
+detailed routing can fill.
 
 Most nets on those edges were repair buffers' nets. Among the named ones the
 PHY register's outputs came first (615 entries), then the FIFOs' words (246). Left to the placer, the 121 bits of the PHY register spread over
