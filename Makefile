@@ -265,7 +265,9 @@ check-reset-paths-test:
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 SIGNOFF_CORES ?= 8
-# SIGNOFF_FLAGS=--release runs make signoff against the release bars
+# The sign-off records its figures in runs/signoff.csv; a release run compares with that record instead:
+# make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release
+SIGNOFF_RECORD ?= --record
 SIGNOFF_FLAGS ?=
 
 function-top:
@@ -315,7 +317,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-lane views-lane final-top || exit 1; \
 	for level in oac_lane banjo_oac; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_$$level.log; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; \
 	for check in $(OWN_CHECKS); do \
