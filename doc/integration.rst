@@ -417,163 +417,60 @@ Budget check across the levels
 ``make check-budgets`` times the routed top flat with the netlists and
 parasitics of both levels, at both modes and all three corners, and compares
 the delay that the top takes outside each lane pin with the lane's budget.
-On runs top-route-5 and lane-route-3 it fails on 15 port groups, listed below.
-This is open. Each level meets its own constraints, and the flat timing of
-both levels passes (see `Timing results`_), so the assembled block meets
-137 MHz, but the lane's sign-off rests on budgets that the top does not keep.
+The top's repair and ECO hold each link, scan route and ``pix_ready`` route
+to its budget (Banjo-OAC specification, section How the top keeps the
+budgets). On run release-1.0 the check fails on the 3 port groups below, of
+36. Each level meets its own constraints, and the flat timing of both levels
+passes (see `Timing results`_), so the assembled block meets 137 MHz, but
+the lane's sign-off rests on budgets that the top misses by these amounts.
 
-.. list-table:: Port groups over their budget, runs top-route-5 and lane-route-3
+.. list-table:: Port groups over their budget, run release-1.0
    :header-rows: 1
-   :widths: 9 8 22 9 11 11 11 19
+   :widths: 9 8 18 12 12 12 29
 
    * - Mode
      - Corner
      - Group
-     - Side
      - Budget (ns)
      - Taken (ns)
      - Margin (ns)
      - Worst pin
    * - ``func``
      - slow
-     - Links
-     - input
-     - 4.400
-     - 5.392
-     - -0.992
-     - ``u_lane3/update_en``
-   * - ``func``
-     - slow
-     - ``pix_*``
-     - output
-     - 3.600
-     - 4.628
-     - -1.028
-     - ``u_lane1/pix_ready``
-   * - ``func``
-     - slow
-     - Scan
-     - input
-     - 3.350
-     - 4.984
-     - -1.634
-     - ``u_lane2/scan_in[1]``
-   * - ``func``
-     - slow
-     - Scan
-     - output
-     - 3.350
-     - 5.046
-     - -1.696
-     - ``u_lane3/scan_out[0]``
-   * - ``func``
-     - typical
-     - ``pix_*``
-     - output
-     - 3.600
-     - 4.087
-     - -0.487
-     - ``u_lane2/pix_ready``
-   * - ``func``
-     - typical
-     - Scan
-     - input
-     - 3.350
-     - 3.974
-     - -0.624
-     - ``u_lane2/scan_in[1]``
-   * - ``func``
-     - typical
-     - Scan
-     - output
-     - 3.350
-     - 3.813
-     - -0.463
-     - ``u_lane3/scan_out[0]``
+     - Scan inputs
+     - 0 to 3.350
+     - 3.395
+     - -0.045
+     - ``u_lane3/scan_in[2]``
    * - ``func``
      - fast
-     - ``pix_*``
-     - output
-     - 3.600
-     - 3.810
-     - -0.210
-     - ``u_lane2/pix_ready``
-   * - ``shift``
-     - slow
-     - ``pix_*``
-     - output
-     - 10.400
-     - 11.328
-     - -0.928
-     - ``u_lane1/pix_ready``
-   * - ``shift``
-     - slow
-     - Scan
-     - input
-     - 11.600
-     - 13.159
-     - -1.559
-     - ``u_lane2/scan_in[1]``
-   * - ``shift``
-     - slow
-     - Scan
-     - output
-     - 11.600
-     - 13.221
-     - -1.621
-     - ``u_lane3/scan_out[0]``
-   * - ``shift``
-     - typical
-     - ``pix_*``
-     - output
-     - 10.400
-     - 10.787
-     - -0.386
-     - ``u_lane2/pix_ready``
-   * - ``shift``
-     - typical
-     - Scan
-     - input
-     - 11.600
-     - 12.149
-     - -0.549
-     - ``u_lane2/scan_in[1]``
-   * - ``shift``
-     - typical
-     - Scan
-     - output
-     - 11.600
-     - 11.988
-     - -0.388
-     - ``u_lane3/scan_out[0]``
+     - Pixel inputs
+     - 0 to 3.600
+     - -0.001
+     - -0.001
+     - ``u_lane1/pix_r[9]``
    * - ``shift``
      - fast
-     - ``pix_*``
-     - output
-     - 10.400
-     - 10.510
-     - -0.110
-     - ``u_lane2/pix_ready``
+     - Pixel inputs
+     - 0 to 10.400
+     - -0.001
+     - -0.001
+     - ``u_lane1/pix_r[9]``
 
-The other groups pass: the links' outputs at every corner, the links' inputs
-at the typical and fast corners, and the pixel inputs everywhere, the closest
-with 0.003 ns to spare at ``u_lane2/pix_g[8]`` (``func``, slow). The misses
-have three causes:
+The closest of the passing groups are the pixel inputs' latest arrival, with
+0.014 ns to spare at ``u_lane2/pix_g[8]`` (``func``, slow), and the scan
+inputs in ``shift``, with 0.029 ns. The misses have two causes:
 
-* The links from the register block at the west end of the strip to lane 3
-  (``update_en``, ``frame_commit``, ``cfg_wdata``) are long top-level routes
-  through chains of weak repeaters (sg13g2_inv_1 and sg13g2_inv_2), and take
-  up to 0.992 ns more than their budget.
-* The scan ports run from the west edge to the south pins of the far lanes,
-  about 3.1 mm to lane 2 and 4.3 mm to lane 3, which takes well over the
-  1.5 ns allowed for the route.
-* ``pix_ready`` is measured from the lane's output register, not from its pin,
-  so the lane's own wire from that register to its north pin is counted
-  against the top's share, together with the top's buffer and the 3.3 ns
-  outside.
+* Lane 3's scan inputs run about 4.4 mm from the west edge to the lane's
+  south pins. At the slow corner this route takes about 1.57 ns, against the
+  1.525 ns that the lane's budget leaves for it.
+* A pixel input's window is 0.3 ns wide on the setup side and 0 on the hold
+  side. At the fast corner the route from the band buffer takes about 0.05 ns,
+  and the top's reference register sees the clock about 0.06 ns before lane
+  1's registers, so the earliest pixel input arrives 0.001 ns early.
 
-In ``func`` the chains carry no data, and in ``shift`` the flat timing keeps
-over 25 ns of setup slack, so the scan misses do not limit the block.
+In ``func`` the scan chains carry no data. Flat timing meets the hold check of
+``pix1_r[9]`` at lane 1's input register with +0.067 ns at the fast corner.
 
 Timing results
 ==============

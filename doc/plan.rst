@@ -1099,8 +1099,8 @@ was 4,759.68 x 2,380.14 um, a ratio of 2.00. The lane keeps this outline.
 The top's outline follows from the lane row, the channels, the north band and
 the strip, and the specification's die-area goal of 11,400,000 um^2 holds it.
 The 56% utilization applies to the partition, which is the lane. The top's own
-cells, rate tables and PHY fill a third of its area outside the lanes, and that
-share is reported as a figure.
+cells, rate tables and PHY fill 34.4% of its area outside the lanes (run
+top-route-5), which is reported without a limit.
 
 The strip must hold the PHY (260.82 um) and its 15 um keep-out, and above them
 a neck through which every link between the strip's west and east halves

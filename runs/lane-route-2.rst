@@ -14,8 +14,8 @@ signoff/oac_lane.toml --record``. The run took 34 minutes on ten cores.
 
 Every check but one passes, including DRC (main rules), LVS, equivalence,
 crossings, both modes at every corner, IR drop and the gate-level bench.
-The open check is the mutant bar, whose five survivors are described in the
-pending file.
+The open check was the mutant bar, with five survivors, which run bench-2
+then met (run lane-route-3).
 
 .. list-table::
    :header-rows: 1

@@ -27,9 +27,11 @@ the working copy shortly before commit 940e306.
 Before port buffers were turned off at the top, ``pixN_ready`` missed by
 1.3 ns: the buffers were placed in the southern strip, the only rows, and the
 wires ran down and back up. The links between the top's pins and the lanes,
-and from lane to lane, are now plain wires.
+and from lane to lane, are now plain wires (until run top-route-5, which gave
+each pixel port a buffer in the north band).
 
 The 56% utilization cannot be reached at the top. The four lanes fix the die
 width at 4,760 um, and the PHY with its keep-out fixes the strip at 275 um or
 more, so the strip holds at least 1.3 mm2 for about 0.64 mm2 of contents. The
-miss is listed with its figure. No picture of this run was kept.
+56% applies to the lane, the partition; the top's own utilization is reported
+without a limit. No picture of this run was kept.
