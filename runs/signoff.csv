@@ -1,19 +1,19 @@
 name,figure,value
 banjo_oac,bench_latency_cycles,22
 banjo_oac,bench_pixels_per_cycle,4
-banjo_oac,cell_area_um2,414609
+banjo_oac,cell_area_um2,411981
 banjo_oac,core_area_um2,1.13037e+07
 banjo_oac,die_area_um2,1.13895e+07
 banjo_oac,excepted_endpoints,3306
 banjo_oac,exceptions,11
-banjo_oac,hold_slack_ns,0.074861
+banjo_oac,hold_slack_ns,0.025248
 banjo_oac,max_delays_ns,102.598
 banjo_oac,period_ns,7.299
-banjo_oac,power_mw,283.011
-banjo_oac,setup_slack_ns,0.56513
+banjo_oac,power_mw,283.001
+banjo_oac,setup_slack_ns,0.816876
 banjo_oac,synth_cells,16137
 banjo_oac,timed_endpoints,21336
-banjo_oac,wire_length_um,2.23577e+06
+banjo_oac,wire_length_um,2.29678e+06
 oac_lane,bench_latency_cycles,22
 oac_lane,bench_pixels_per_cycle,4
 oac_lane,cell_area_um2,918041
