@@ -9,8 +9,9 @@ edge. These notes give what the chip around it must provide and how software
 starts and stops it. The ports and registers are specified in the Banjo-OAC
 interface specification.
 
-Every figure names the run that produced it. Run lane-route-3 is the lane's
-sign-off and run top-route-5 the top's, built on the lane of lane-route-3.
+Every figure names the run that produced it. Run release-1.0 rebuilt both
+levels from a clean checkout and signed them off. Runs lane-route-3 and
+top-route-5 gave the earlier figures that it repeats.
 Figures marked † rest on the PHY's written view (see `PHY`_). Figures marked
 as estimates rest on the lanes' abstracts or timing views, or on the power
 that the PHY's view states.
@@ -239,7 +240,7 @@ and capture the block's ports see the clock at that time. The block's
 constraints allow 0.2 ns of setup and 50 ps of hold uncertainty for jitter and
 for the skew that remains between the chip's tree and the block's.
 
-.. list-table:: Clock insertion inside the block, run top-route-5
+.. list-table:: Clock insertion inside the block, run release-1.0
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -248,33 +249,32 @@ for the skew that remains between the chip's tree and the block's.
      - Fast corner
      - Source
    * - ``clk`` pin to the top's registers, mean
-     - 2.797 ns
-     - 1.280 ns
+     - 2.771 ns
+     - 1.249 ns
      - ECO timing
    * - ``clk``, spread over the top's 3,844 registers
-     - 0.157 ns
-     - 0.116 ns
+     - 0.177 ns
+     - 0.098 ns
      - ECO timing
    * - ``clk`` pin to the lanes' port registers
-     - 2.554 to 2.869 ns
-     - 1.150 to 1.335 ns
+     - 2.565 to 2.806 ns
+     - 1.146 to 1.328 ns
      - Flat timing
    * - ``clk`` pin to the PHY's clock pin †
-     - 2.300 ns
-     - 1.052 ns
+     - 2.289 ns
+     - 1.024 ns
      - Flat timing
    * - ``hclk`` pin to its 106 registers, mean
-     - 0.425 ns
-     - 0.177 ns
+     - 0.429 ns
+     - 0.178 ns
      - ECO timing
    * - ``hclk``, spread
      - 0.011 ns
      - 0.006 ns
      - ECO timing
-   * - Largest offset of a top port register from the mean, ``clk`` /
-       ``hclk``
-     - 0.028 / 0.007 ns
-     - 0.044 / 0.003 ns
+   * - Largest offset of a top port register from the mean, both clocks
+     - 0.039 ns, the larger corner
+     - 
      - Sign-off
 
 The PHY's internal clock follows its pin by the 0.5 ns of its written view,
@@ -477,11 +477,11 @@ Timing results
 
 The flat timing (``make flat-timing``) reads the netlists and parasitics of
 both levels, each lane instance with its own SPEF, with the constraints of the
-top, at both modes and at the slow and fast corners. On runs top-route-5 and
-lane-route-3 it passes at every mode and corner, with no failing endpoint and
-no unconstrained one but the serial pins and the unread ``htrans[0]``.
+top, at both modes and at the slow and fast corners. On run release-1.0 it
+passes at every mode and corner, with no failing endpoint and no
+unconstrained one but the serial pins and the unread ``htrans[0]``.
 
-.. list-table:: Flat timing, runs top-route-5 and lane-route-3
+.. list-table:: Flat timing, run release-1.0
    :header-rows: 1
    :widths: 16 11 11 62
 
@@ -493,38 +493,36 @@ no unconstrained one but the serial pins and the unread ``htrans[0]``.
      - +0.371
      - +0.210
      - Setup inside lane 2's update engine (``tag_two_color`` to
-       ``decay_sum``), hold inside lane 1 from its configuration to its red
-       state SRAM. Across the levels, setup +0.521 ns from lane 1's
-       ``pix_ready`` register to ``pix1_ready``, hold +0.350 ns from
-       ``pix0_eol`` into lane 0.
+       ``decay_sum``), hold inside lane 2 from its configuration to its red
+       state SRAM. Across the levels, setup +0.981 ns from ``rst_n`` to lane
+       3's reset synchronizer, hold +0.295 ns from ``pix1_eol`` into lane 1.
    * - ``func``, fast
-     - +2.638
-     - +0.069
+     - +3.162
+     - +0.025
      - Setup from lane 1's ``pix_ready`` register to ``pix1_ready``, hold
-       inside lane 0 from its configuration to its row buffer SRAM. Across
-       the levels, hold +0.071 ns from ``pix0_eol`` into lane 0.
+       from the rate server to the green rate table's data pins. Across the
+       levels, hold +0.034 ns from ``pix1_eol`` into lane 1.
    * - ``shift``, slow
-     - +25.201
+     - +26.170
      - +0.210
-     - Setup from lane 2 to ``scan_out[9]``, hold inside lane 2 from its
-       configuration to its red state SRAM
+     - Setup from lane 3 to ``scan_out[15]``, hold as in ``func``
    * - ``shift``, fast
-     - +27.833
-     - +0.069
-     - Setup from ``scan_in[15]`` into lane 3, hold as in ``func``
+     - +28.273
+     - +0.025
+     - Setup from lane 3 to ``scan_out[15]``, hold as in ``func``
    * - PHY data pins, ``func`` †
-     - +4.482 (slow), +5.318 (fast)
-     - +0.653 (slow), +0.098 (fast)
+     - +4.482 (slow), +5.334 (fast)
+     - +0.620 (slow), +0.088 (fast)
      - Against the written view's 1.2 ns setup and 0.25 ns hold
 
 The sign-off of the top alone times the lanes and the PHY by their timing
 views, so its figures are estimates. In ``func`` its worst setup slack is
-+0.565 ns at the slow corner, on the link of ``cfg_wdata[19]`` to lane 3, and
-its worst hold slack +0.075 ns at the fast corner, from the rate server to a
-rate table's data pins (run top-route-5). In ``shift`` they are +25.270 ns
-and +0.075 ns. The lane's own sign-off has a setup slack of +0.371 ns and a
-hold slack of +0.065 ns in ``func``, and +17.028 ns and +0.065 ns in
-``shift`` (run lane-route-3).
++0.817 ns at the slow corner, inside the PHY path's FIFO, and its worst hold
+slack +0.025 ns at the fast corner, from the rate server to a rate table's
+data pins (run release-1.0). In ``shift`` they are +26.484 ns and +0.025 ns.
+The lane's own sign-off has a setup slack of +0.371 ns and a hold slack of
++0.065 ns in ``func``, and +17.028 ns and +0.065 ns in ``shift`` (run
+release-1.0).
 
 IR drop and current density
 ===========================
@@ -534,7 +532,7 @@ at the level's pins. ``make ir-sum`` adds the lane's worst drop to the top's
 drop at the lanes' pins for each core rail, and takes ``VDDA`` from its block
 pin to the PHY's pins.
 
-.. list-table:: Static IR drop, runs lane-route-3 and top-route-5
+.. list-table:: Static IR drop, run release-1.0
    :header-rows: 1
    :widths: 12 20 26 24 18
 
@@ -571,7 +569,7 @@ draws them from ``VDD`` and ``VSS`` as well as from ``VDDA``. The top's worst
 both levels, from the same IR runs, with the DC limits of the technology LEF.
 It passes. The worst of each rail:
 
-.. list-table:: Current density, runs lane-route-3 and top-route-5
+.. list-table:: Current density, run release-1.0
    :header-rows: 1
    :widths: 16 16 68
 
@@ -589,8 +587,8 @@ It passes. The worst of each rail:
      - 0.038 mA in a 0.26 um Metal1 rail, limit 0.260 mA. The largest
        current, 5.03 mA in a 10 um TopMetal2 strap, is 0.031 of its limit.
    * - Top, ``VSS``
-     - 0.139
-     - 0.035 mA in a 0.25 um Metal1 rail, limit 0.250 mA
+     - 0.116
+     - 0.029 mA in a 0.25 um Metal1 rail, limit 0.250 mA
    * - Top, ``VDDA`` †
      - 0.125
      - 20.01 mA in the 10 um TopMetal2 strap at the block pin, limit 160 mA
@@ -614,11 +612,11 @@ out.
        The clock network takes 13.55 mW. The four SRAMs take 0.04 mW, an
        estimate, because the kit's SRAM views give only a fixed energy for
        each pin's toggle.
-     - lane-route-3
+     - lane-route-3, repeated by release-1.0
    * - Whole block, estimate †
      - 283.0 mW: 236.8 mW for the four lanes, 24.0 mW for the PHY and
-       22.2 mW for the top's own logic, of which 6.5 mW in its clock network
-     - top-route-5
+       22.2 mW for the top's own logic, of which 6.6 mW in its clock network
+     - release-1.0
    * - ``VDDA``
      - 24 mW (20 mA at 1.2 V) †
      - PHY's written view
@@ -676,12 +674,13 @@ arrival of the level, chosen with all three corners loaded. A chip that times
 the block flat should read both netlists and each lane instance's SPEF with
 ``read_spef -path``, as the project's flat timing does.
 
-On the layouts of runs top-route-5 and lane-route-3, ``make handoff`` wrote
-31 files and read back 21 views, all of which passed: the Liberty files give
-501 pins at the lane, 321 at the top and 146 at the PHY, the same arcs at
-every corner; each SPEF annotates every net that has a load (60,886 nets in
-the lane, 22,500 at the top, where 140 lane outputs have no load); each SDC
-reads with no warning and is written back unchanged.
+In run release-1.0, ``make handoff`` on the clean checkout's build wrote 31
+files and read back 21 views, all of which passed. The Liberty files give 501
+pins at the lane, 321 at the top and 146 at the PHY, with the same arcs at
+every corner. Each SPEF annotates every net that has a load (60,886 nets in
+the lane and 22,440 at the top, where 140 lane outputs have no load). Each SDC
+reads with no warning and is written back unchanged. The GDS, DEF and LEF
+files are copies and are not read back.
 
 Scan and test
 =============
@@ -789,13 +788,14 @@ passes are not run later.
 Open items
 ==========
 
-* The budget check across the levels fails on the 15 port groups listed in
-  `Budget check across the levels`_.
-* The top's whole sign-off run (top-route-5) ends FAIL, so the block is not
-  signed off. Its placement legality check stopped with an internal error
-  (an index out of range) and gave no verdict. Three more checks fail on the
-  project's records rather than on the layout: two open-item rows that no
-  longer had anything under them, since removed, and figures still recorded
-  from run top-route-4. The lane's run (lane-route-3) passes.
+* The budget check across the levels fails on 3 of its 36 port groups
+  (`Budget check across the levels`_). Both levels pass the sign-off command
+  in run release-1.0, and flat timing meets every path, but the lane's budgets
+  for its scan inputs and for the hold side of its pixel inputs are not kept
+  by the top.
 * The PHY's views are written by this project. Every figure marked † must be
   checked again against the supplier's views.
+* The kit's extra DRC rules were not run at either level.
+* The flow's own parasitics, from which the lane's timing views are written,
+  carry via resistances at a tenth of the technology LEF's. The sign-off and
+  the hand-off's SPEF use the LEF's values.

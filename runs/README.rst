@@ -205,3 +205,39 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0 global, 0 detailed at both levels
      - 0
      - as lane-route-3, top-route-5
+   * - `top-route-6 <top-route-6.rst>`_
+     - 7e9044e RTL, flow before 737b774 (bounds without the ECO)
+     - GDS through the ECO stage; sign-off stopped at LVS (lane GDS replaced during the run)
+     - +0.259 (ECO)
+     - 0
+     - +0.018 (ECO)
+     - 0 global, 0 detailed
+     - not judged
+     - not kept
+   * - `top-route-7 <top-route-7.rst>`_
+     - flow before 737b774 (pixel diodes left out, bounds in the ECO)
+     - ECO (failed, 3 bounds missed)
+     - -0.044 (bounds)
+     - -0.069
+     - +0.025 (ECO)
+     - 0 global
+     - n/a
+     - not kept
+   * - `top-route-8 <top-route-8.rst>`_
+     - 737b774
+     - GDS through the ECO stage; budget check 3 of 36 groups fail
+     - as release-1.0
+     - 0
+     - as release-1.0
+     - 0 global, 0 detailed
+     - as release-1.0
+     - as release-1.0
+   * - `release-1.0 <release-1.0.rst>`_
+     - 72119db, release run at d14abf5
+     - clean checkout to GDS through the ECO stage, both sign-offs and release runs PASS, own checks but the budget check pass
+     - +0.371 lane, +0.817 top
+     - 0
+     - +0.065 lane, +0.025 top
+     - 0 global, 0 detailed at the top
+     - 0
+     - lane 918,041 um2, 60,404 cells; top 411,981 um2, 21,801 cells
