@@ -1,14 +1,6 @@
 # Reset-to-SRAM enable timing check
-#
-# Every SRAM's A_MEN pin must be reached from the core reset synchronizer by an
-# ordinary timed path, with setup and hold met, so that a reset taking effect in
-# the middle of a cycle blocks the macro inside the timed window. Paths through
-# a register's asynchronous clear are not propagated by static timing, so a
-# design that relies on them shows "no path" here and fails.
-#
-# Environment: CHECK_LIBS, CHECK_NETLIST, CHECK_TOP, CHECK_SDC, CHECK_FROM (cell
-# pattern of the synchronizer's output register).
 
+# Require every setting
 foreach name {CHECK_LIBS CHECK_NETLIST CHECK_TOP CHECK_SDC CHECK_FROM} {
     if {![info exists ::env($name)]} {
         puts "check_reset_paths: FAIL, $name is not set"
@@ -24,6 +16,7 @@ read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_TOP)
 read_sdc $::env(CHECK_SDC)
 
+# Find the synchronizer's output register by its cell pattern
 set from_cells [get_cells -hierarchical $::env(CHECK_FROM)]
 if {[llength $from_cells] == 0} {
     puts "check_reset_paths: FAIL, no cell matches $::env(CHECK_FROM)"
@@ -37,6 +30,8 @@ if {[llength $enable_pins] == 0} {
 }
 
 # Time each enable pin from the synchronizer
+# A missing path fails, because static timing does not propagate an asynchronous clear, and a reset
+# that reaches A_MEN only that way can block the macro outside the timed window.
 set failures 0
 foreach pin $enable_pins {
     set pin_name [get_full_name $pin]

@@ -1,11 +1,5 @@
 # Buffers at the top's ports
 
-# The stock port buffering is off at this level. Every port gets a buffer of its own here, but for the
-# PHY's analog serial pins and the clocks: in the strip the buffer stands at the port's pin, and a
-# pixel port's buffer stands in the north band right under its pin, in line with the lane's pin, so
-# that both wires run straight north to south. A port whose net reaches only buffers already has one.
-# The buffers are kept from timing repair, which would otherwise take them out again where a port
-# has slack.
 source [file dirname [info script]]/plan.tcl
 set port_block [ord::get_db_block]
 set strip_top [expr { round($plan(lane_y) * $plan_dbu) }]
@@ -41,11 +35,13 @@ proc band_location { iterm } {
   return [list $origin $y [expr { $index % 2 == 0 ? "R0" : "MX" }]]
 }
 
+# Buffer every port here, because the stock port buffering is off at this level
 set port_count 0
 set band_count 0
 foreach bterm [$port_block getBTerms] {
   set net [$bterm getNet]
   if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+  # Skip the clocks
   if { [$bterm getName] in { clk hclk } } { continue }
   set unbuffered 0
   set serial 0
@@ -56,6 +52,7 @@ foreach bterm [$port_block getBTerms] {
     if { $master eq "sd_link_tx" } { set serial 1 }
     if { $master eq "oac_lane" } { set lane_pin $iterm }
   }
+  # Skip the PHY's analog serial pins, and ports whose nets reach only buffers and so have one already
   if { !$unbuffered || $serial } { continue }
   set north [expr { [[$bterm getBBox] yMin] >= $strip_top }]
   if { $north && $lane_pin eq "" } {
@@ -82,6 +79,7 @@ foreach bterm [$port_block getBTerms] {
   }
 
   # Place it in the band under the pin, or at the pin in the strip
+  # A pixel port's buffer stands in line with the lane's pin, so both of its wires run straight north to south.
   if { $north } {
     lassign [band_location $lane_pin] x y orient
     $buffer setOrient $orient
@@ -94,6 +92,7 @@ foreach bterm [$port_block getBTerms] {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
   }
+  # Keep it from timing repair, which would otherwise take it out again where the port has slack
   $buffer setDoNotTouch 1
   incr port_count
 }
