@@ -1,13 +1,13 @@
 # Antenna diodes at the lanes' inputs
 
-# The router's antenna check reads a lane pin's gate area as seen from Metal4 only, and so passes
-# long Metal3 wires from the strip to the far lanes that the sign-off's check refuses (ratios up to
-# 1,230 against 200). Each lane input driven by a cell of the strip gets a diode beside its pin
-# after global routing and its repairs, which would otherwise cut a buffer in between, so that
-# every such net is protected however it is routed.
 set diode_block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
+
+# Add a diode at every lane input driven by a cell of the strip
+# The router's antenna check sees a lane pin's gate area from Metal4 only, so it passes long Metal3 wires
+# to the far lanes that the sign-off refuses (ratios up to 1,230 against 200). The diodes go in after
+# global routing and its repairs, which would otherwise cut a buffer in between.
 global_route -start_incremental
 foreach lane [$diode_block getInsts] {
   if { [[$lane getMaster] getName] ne "oac_lane" } { continue }

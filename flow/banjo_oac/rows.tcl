@@ -1,7 +1,8 @@
-# Top rows, cut clear of every macro and of the PHY keep-out
+# Top rows
 
 source [file dirname [info script]]/plan.tcl
 
+# Cut the rows clear of every macro
 cut_rows -halo_width_x 15 -halo_width_y 15
 
 # Cut the rows whose rails would reach into the keep-out
@@ -40,12 +41,8 @@ foreach row [$plan_block getRows] {
 utl::info FLW 833 "Rows cut around the PHY keep-out: $cut."
 
 # Band rows along the north edge, one segment over each lane's pixel pins
-# cut_rows took every row within its halo of the lanes, so the band's rows are made here. A segment
-# reaches 100 um past the pins on each side, where the grid's TopMetal1 straps of both supplies cross
-# it; over the pins TopMetal1 is closed, so that no via stack stands in the way of the pins' wires.
-# The band is a region that holds the pixel ports' buffers alone. Without it, the tie cells of the
-# lanes' edge inputs were legalized into the band, 700 um from their pins, and the long wire down the
-# east margin broke the antenna rule at lane 3.
+# The rows are made here because cut_rows took every row within its halo of the lanes. A segment reaches
+# 100 um past the pins on each side, where the grid's TopMetal1 straps of both supplies cross it.
 set band_margin [expr { round(100.0 * $plan_dbu) }]
 set site [[lindex [$plan_block getRows] 0] getSite]
 set site_width [$site getWidth]
@@ -55,6 +52,9 @@ set band_ly [expr { round($plan(band_ly) * $plan_dbu) }]
 set band_uy [expr { round($plan(band_uy) * $plan_dbu) }]
 set row_step [expr { round($plan(row_height) * $plan_dbu) }]
 set segments 0
+# Keep the band for the pixel ports' buffers alone
+# Without the region, the tie cells of the lanes' edge inputs were legalized into the band, 700 um from
+# their pins, and the long wire down the east margin broke the antenna rule at lane 3.
 set band_region [odb::dbRegion_create $plan_block north_band]
 odb::dbGroup_create $band_region north_band
 foreach lane [plan_instances oac_lane] {
@@ -74,6 +74,7 @@ foreach lane [plan_instances oac_lane] {
     odb::dbRow_create $plan_block band_[$lane getName]_$index $site $lx $y $orient HORIZONTAL $sites $site_width
   }
   odb::dbBox_create $band_region $lx $band_ly [expr { $lx + $sites * $site_width }] $band_uy
+  # Close TopMetal1 over the pins, so that no via stack stands in the way of the pins' wires
   odb::dbObstruction_create $plan_block $top_metal1 [expr { $pins_lx - round(8.0 * $plan_dbu) }] $band_ly \
     [expr { $pins_ux + round(8.0 * $plan_dbu) }] [expr { round($plan(die_uy) * $plan_dbu) }]
   incr segments

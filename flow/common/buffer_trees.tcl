@@ -1,10 +1,5 @@
 # Buffer trees on wide nets
 
-# Repair strings buffers along a net with thousands of loads, which delays the far end by 25 stages
-# (scan enable, the synchronized resets). Such nets get a tree here, after global placement: loads
-# are grouped by recursive bisection into clusters of at most eight, each cluster gets a buffer at
-# its centre, and the buffers are grouped again until the driver sees eight loads or fewer. Repair
-# then sizes the buffers and cuts wires that are too long.
 set ::tree_block [ord::get_db_block]
 set ::tree_fanout 8
 set ::tree_min_loads 64
@@ -102,6 +97,7 @@ foreach net [$::tree_block getNets] {
 }
 
 # Take out the old repeaters
+# Repair strings buffers along a net with thousands of loads, which delays its far end by 25 stages.
 foreach entry $wide_nets {
   foreach cell [lindex $entry 2] {
     set outputs {}
