@@ -1,10 +1,6 @@
 #!/bin/sh
 # Port budget check with a tightened budget
 
-# Arguments: the lane's configuration and the tables of scripts/check_budgets.tcl. A copy of the
-# configuration with the functional pix_ready output budget cut from 3.6 to 2.0 ns must fail those
-# lines alone, which must pass with the configuration as it is. The pixel inputs are not used, since
-# the design misses their hold side by 0.001 ns at the fast corner.
 python=${PYTHON:-python3}
 out=${TEST_OUT:-build/budgets/test}
 config=$1
@@ -22,7 +18,9 @@ if [ ! -s "$out/unchanged.pixel" ] || grep -q ': FAIL$' "$out/unchanged.pixel"; 
     exit 1
 fi
 
-# Tighten the functional pixel output budget
+# Tighten the functional pixel output budget from 3.6 to 2.0 ns
+# The output (pix_ready) is used rather than the pixel inputs, because the design misses the inputs'
+# hold side by 0.001 ns at the fast corner.
 tight="$out/$(basename "$config" .toml)_tight.toml"
 sed '/^name = \["pix_\*"\]/,/^output_/ s/^output_ns = \[0\.0, 3\.6\]$/output_ns = [0.0, 2.0]/' "$config" > "$tight"
 if [ "$(diff "$config" "$tight" | grep -c '^>')" -ne 1 ] || ! grep -q '^output_ns = \[0\.0, 2\.0\]$' "$tight"; then

@@ -1,9 +1,6 @@
 #!/bin/sh
 # Flat timing on bad inputs
 
-# Each case must make scripts/flat_timing.tcl fail with its own miss, and with no miss that the baseline,
-# run on the same inputs, does not have. ROUTER runs the script, and FLAT_* settings pass through to
-# every run.
 : "${ROUTER:?ROUTER must give the command that runs the script}"
 out=${TEST_OUT:-build/flat/test}
 rm -rf "$out"

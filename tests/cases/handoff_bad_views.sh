@@ -1,8 +1,6 @@
 #!/bin/sh
 # Hand-off read-back on bad views
 
-# Each case copies the lane's views from READBACK_DIR with one file spoiled, and the read-back of that
-# view must fail with its own message. The same views unspoiled must pass first. ROUTER runs the script.
 : "${ROUTER:?ROUTER must give the command that runs the script}"
 : "${READBACK_DIR:?READBACK_DIR must name a hand-off folder}"
 out=${TEST_OUT:-build/handoff_work/test}

@@ -1,9 +1,6 @@
 #!/bin/sh
 # Summed IR drop on bad inputs
 
-# Arguments: the settings of scripts/ir_sum.py (--lane-ir LANE --top-ir TOP --top-def DEF). Each case
-# copies the IR folders with one file missing or changed, and the sum must fail with its own message.
-# The unchanged results must pass first.
 python=${PYTHON:-python3}
 out=${TEST_OUT:-build/ir_sum/test}
 settings="$*"
