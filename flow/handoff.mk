@@ -11,8 +11,8 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 .PHONY: handoff handoff-views handoff-readback handoff-readback-test check-budgets check-budgets-test budget-tables ir-sum ir-sum-test
 
-# Kit views of a corner
-# The kit has no standard-cell view at -55 C, so the fast corner takes the -40 C one beside the SRAMs' -55 C.
+# PDK views of a corner
+# The PDK has no standard-cell view at -55 C, so the fast corner takes the -40 C one beside the SRAMs' -55 C.
 HANDOFF_CELL_slow := slow_1p08V_125C
 HANDOFF_CELL_typ := typ_1p20V_25C
 HANDOFF_CELL_fast := fast_1p32V_m40C

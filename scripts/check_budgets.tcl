@@ -33,7 +33,7 @@ if {$mode ni {func shift} || $corner ni {slow typ fast}} {
 }
 
 # Views of the corner
-# The kit has no standard-cell view at -55 C, so the fast corner takes the -40 C one beside the SRAMs' -55 C.
+# The PDK has no standard-cell view at -55 C, so the fast corner takes the -40 C one beside the SRAMs' -55 C.
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set libs [list $platform/lib/sg13g2_stdcell_$cell_corner.lib]

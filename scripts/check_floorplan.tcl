@@ -417,7 +417,7 @@ foreach bit $own_chains($level) {
   }
 }
 
-# Scan enable through a buffer tree: the port itself drives no more than the kit's fanout limit
+# Scan enable through a buffer tree: the port itself drives no more than the PDK's fanout limit
 set enable [$block findBTerm scan_en]
 if { $enable eq "NULL" || [$enable getNet] eq "NULL" } {
   fail "no scan_en port"

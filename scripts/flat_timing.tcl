@@ -71,7 +71,7 @@ set summary [open $out/summary.txt w]
 note "mode $mode, corner $corner, reports in $out"
 
 # Liberty of the corner
-# The kit has no standard-cell view at -55 C, so the fast corner takes the -40 C one beside the SRAMs' -55 C.
+# The PDK has no standard-cell view at -55 C, so the fast corner takes the -40 C one beside the SRAMs' -55 C.
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 set phy_view views/sd_link_tx_$corner.lib

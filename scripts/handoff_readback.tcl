@@ -53,8 +53,8 @@ proc counted {command} {
     return [regexp -all -line {^\[(WARNING|ERROR)} $text]
 }
 
-# Kit views of a corner
-# The kit has no standard-cell view at -55 C, so the fast corner takes the -40 C one beside the SRAMs' -55 C.
+# PDK views of a corner
+# The PDK has no standard-cell view at -55 C, so the fast corner takes the -40 C one beside the SRAMs' -55 C.
 proc kit_libs {corner} {
     set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
     set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
@@ -72,7 +72,7 @@ proc kit_lefs {} {
     return $lefs
 }
 
-# Link a level's netlist with the kit's views and, at the top, the blocks' hand-off views
+# Link a level's netlist with the PDK's views and, at the top, the blocks' hand-off views
 proc link_level {level corner} {
     set lefs [kit_lefs]
     set libs [kit_libs $corner]

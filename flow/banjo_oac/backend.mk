@@ -19,7 +19,7 @@ export FASTROUTE_TCL = $(PROJECT_FLOW)/common/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Fill cells only, since decaps break the kit's Metal1 rule M1.b
+# Fill cells only, since decaps break the PDK's Metal1 rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Layouts for the GDS: the rate tables and the routed lane; the PHY is a black box with no layout

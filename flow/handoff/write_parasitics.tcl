@@ -24,7 +24,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# Extract with the kit's rules
+# Extract with the PDK's rules
 # They hold one corner, so each corner's file holds the same extraction.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
