@@ -104,8 +104,8 @@ foreach table [plan_instances RM_IHPSG13_1P_256x48_c2_bm_bist] {
 
 # PHY register band
 # Left to the placer, the PHY register spread over 1 mm east of the PHY, and its bits ran back west
-# to their pins through the strip's neck above the PHY, where every link between the strip's west
-# and east halves also passes. The register is held to a band right over the PHY's pins instead.
+# to their pins through the strip's routing passage above the PHY, where every link between the
+# strip's west and east halves also passes. The register is held to a band right over the PHY's pins instead.
 set phy_band [um_to_dbu 45.36]
 set phy_register {}
 foreach inst [$block getInsts] {
