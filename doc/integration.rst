@@ -610,7 +610,7 @@ out.
    * - Lane, one copy
      - 59.21 mW: 42.53 mW internal, 16.66 mW switching, 0.01 mW leakage.
        The clock network takes 13.55 mW. The four SRAMs take 0.04 mW, an
-       estimate, because the kit's SRAM views give only a fixed energy for
+       estimate, because the PDK's SRAM views give only a fixed energy for
        each pin's toggle.
      - lane-route-3, repeated by release-1.0
    * - Whole block, estimate †
@@ -653,7 +653,7 @@ read back. Each level has a folder of its own (``banjo_oac/``, ``oac_lane/``).
    * - ``LEVEL.v``
      - Netlist without fill cells, written from the routed database
    * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
-     - Parasitics. The kit's extraction rules hold a single nominal corner, so
+     - Parasitics. The PDK's extraction rules hold a single nominal corner, so
        the three files hold the same extraction under each corner's name. The
        sign-off times the slow corner with its capacitance times 1.12 and the
        fast one times 0.88.
@@ -795,7 +795,7 @@ Open items
   by the top.
 * The PHY's views are written by this project. Every figure marked † must be
   checked again against the supplier's views.
-* The kit's extra DRC rules were not run at either level.
+* The PDK's extra DRC rules were not run at either level.
 * The flow's own parasitics, from which the lane's timing views are written,
   carry via resistances at a tenth of the technology LEF's. The sign-off and
   the hand-off's SPEF use the LEF's values.

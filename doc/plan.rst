@@ -1350,7 +1350,7 @@ beside its pins.
 Clock and buffer trees
 ----------------------
 
-Every tree keeps at most eight loads on a net, the kit's fanout limit, and is
+Every tree keeps at most eight loads on a net, the PDK's fanout limit, and is
 built with a skew bound of 0.15 ns, so that the registers at the ports stay
 near the mean arrival that the port budgets count from. The SRAMs' clock pins
 are sinks of the register tree and are balanced with the registers, which
@@ -1383,7 +1383,7 @@ ECO stage
 
 Each level goes through an ECO stage between detailed routing, with its fill
 cells, and the final views (``flow/common/eco.tcl``). It extracts the routed
-layout with the kit's rules, scales the capacitance by corner as the sign-off
+layout with the PDK's rules, scales the capacitance by corner as the sign-off
 does (1.12 at the slow corner, 0.88 at the fast), and times both modes: setup
 at the slow corner, hold at the slow and fast corners, and the slew,
 capacitance and fanout limits. Where anything fails, it repairs with the
@@ -1435,7 +1435,7 @@ Routed results
      - 283.0 mW, 0.565% (``VDDA``) †
 
 The lane's figures are for one lane. Both levels were signed off with the
-kit's main DRC rules. The extra rules, which a release also leaves out, had not
+PDK's main DRC rules. The extra rules, which a release also leaves out, had not
 finished after an hour on the lane (run lane-route-1).
 
 

@@ -222,5 +222,5 @@ their 1.5 ns, and ``pix_ready``, timed from the lane's output register, up to
 What went unchecked
 ===================
 
-The kit's extra DRC rules were left out at both levels, as at a release.
+The PDK's extra DRC rules were left out at both levels, as at a release.
 ``signoff run --release`` and ``make handoff`` were not run on this build.

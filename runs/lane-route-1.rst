@@ -48,5 +48,5 @@ run was stopped there.
 
 Fixes: the stitch now puts a buffer at each chain port and keeps it from timing
 repair, which took one out (``scan_in[0]``) in the next build, and the
-sign-off leaves out the kit's extra rules as a release does. Both went into
+sign-off leaves out the PDK's extra rules as a release does. Both went into
 lane-route-2.

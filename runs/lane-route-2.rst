@@ -39,7 +39,7 @@ then met (run lane-route-3).
    * - Lines and branches covered
      - 97.7%, 96.5%
 
-The run's figures are in ``runs/signoff.csv``. The kit's extra DRC rules were
+The run's figures are in ``runs/signoff.csv``. The PDK's extra DRC rules were
 left out, as at a release.
 
 .. image:: img/lane-route-2.png

@@ -52,6 +52,6 @@ that run's. The changes are in the function checks.
 
 The bench's nine runs took 59 s in all, and the sign-off notes that over 40 s
 slows its gate-level simulation and mutant checks; the mutant check took
-15 minutes. The kit's extra DRC rules were left out, as at a release. The
+15 minutes. The PDK's extra DRC rules were left out, as at a release. The
 lane's five worst paths of each mode and its clock latency are listed in run
 closure-1, whose ECO stage timed this same layout.

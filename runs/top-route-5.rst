@@ -209,7 +209,7 @@ Worst paths
 ===========
 
 From the ECO stage's timing of the final layout (``build/banjo_oac/eco/timing.txt``),
-extracted with the kit's rules and the sign-off's capacitance scaling.
+extracted with the PDK's rules and the sign-off's capacitance scaling.
 Slack, then clock skew (capture less launch), cell and wire delay, and the
 slowest cell, in ns. The worst setup paths are the links from the register
 block in the west to lane 3, through chains of small rebuffers; the worst
@@ -298,4 +298,4 @@ between the levels is left open, with the figures above.
 What went unchecked
 ===================
 
-The kit's extra DRC rules were left out, as at a release.
+The PDK's extra DRC rules were left out, as at a release.
