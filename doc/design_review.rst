@@ -284,10 +284,10 @@ The figures below come from the sign-off command's runs on the RTL of commit
      - All pass: nine runs in 45.2 s at the lane level, eight in 27.2 s at
        the top level
    * - Mutant check, top level
-     - Passes its bars. 29 of 30 mutants are caught over all modules (one
+     - Passes its limits. 29 of 30 mutants are caught over all modules (one
        more proved equivalent) and 20 of 20 in the control logic.
    * - Mutant check, lane level
-     - Passes its bars. 27 of 30 mutants are caught over all modules and 20
+     - Passes its limits. 27 of 30 mutants are caught over all modules and 20
        of 20 in the control logic.
    * - Coverage
      - 97.9% of lines and 96.8% of branches at the top (run top-route-2),

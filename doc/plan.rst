@@ -1069,8 +1069,8 @@ through its stages. The interpolator takes about 7,000 cells, the update engine
 about 5,500 and the configuration block about 3,600. The planned size is
 therefore taken from this first synthesis: 53,000 cells for the lane (52,599 at
 ``NEWTON_ITERS`` = 1) and 16,500 for the top's own logic (16,137). The
-specification's limits hold these planned sizes, and its size bar is 1.5 times
-each.
+specification's limits hold these planned sizes, and its size limit is 1.5
+times each.
 
 The lane's core is sized from the synthesized cell area, with 20% for scan
 flops, the clock tree and repair, and from its four SRAMs:
@@ -1152,13 +1152,13 @@ The block is 4,722.72 x 2,411.64 um, a ratio of 1.96, within the goal of
      - 1
      - 1
      - lane-synth-1
-   * - Lane cells without buffers and ties, against the size bar of 79,500
+   * - Lane cells without buffers and ties, against the size limit of 79,500
      -
      - 55,158
      - lane-synth-1
    * - Lane cells, synthesized and placed
      -
-     - 52,603 and 57,395 (52,835 by the size count, under the bar)
+     - 52,603 and 57,395 (52,835 by the size count, under the limit)
      - lane-place-3
    * - Lane outline
      - 880 x 1,415 um

@@ -72,7 +72,7 @@ At the lane level the runs first caught 23 of 30 mutants drawn over the
 lane's modules and 18 of 20 in control logic. With the workload's graded
 blue last zone row, aged red zones, blanking sweep and pix_ready check
 (commit of the bench after 4766752) they catch 25 of 30 and 20 of 20, under
-the bar of 85% over all modules. Three of the five survivors change no output
+the limit of 85% over all modules. Three of the five survivors change no output
 for any input but were not proved equivalent in the check's time, one needs a
 frame beyond the runs' budget, and one changes only when pix_ready rises; the
 miss is listed in ``signoff/pending`` with these reasons. With those changes

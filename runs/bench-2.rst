@@ -3,7 +3,7 @@ bench-2: lane mutants, the reload's end and the row-slot ring
 =============================================================
 
 Run bench-1 left the lane's mutant check at 25 of 30 mutants caught over all
-modules, one short of the bar of 85%. Two of the five survivors needed a
+modules, one short of the limit of 85%. Two of the five survivors needed a
 better test, and three change no output that the testbench can see. This run
 adds the test, settles the cycle that one of them depends on, and repeats the
 lane's bench and mutant check and the top's, with the sign-off command on the
@@ -70,7 +70,7 @@ The lane's check, bench and mutants::
     control  pass  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
 
 The one failed item is the open row in ``signoff/pending``, which must go now
-that the bar is met.
+that the limit is met.
 
 .. list-table::
    :header-rows: 1

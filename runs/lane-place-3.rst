@@ -14,7 +14,7 @@ figures.
      - lane-place-3
    * - Cells at synthesis
      - 52,693
-     - 52,603 (52,835 by the sign-off's size count, bar 54,000)
+     - 52,603 (52,835 by the sign-off's size count, limit 54,000)
    * - Placed cells
      - 57,355
      - 57,395, cell area 868,561 um2

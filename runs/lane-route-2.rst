@@ -14,7 +14,7 @@ signoff/oac_lane.toml --record``. The run took 34 minutes on ten cores.
 
 Every check but one passes, including DRC (main rules), LVS, equivalence,
 crossings, both modes at every corner, IR drop and the gate-level bench.
-The open check was the mutant bar, with five survivors, which run bench-2
+The open check was the mutant score limit, with five survivors, which run bench-2
 then met (run lane-route-3).
 
 .. list-table::

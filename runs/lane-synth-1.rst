@@ -24,10 +24,10 @@ and derive the outline. The RTL was the working copy shortly before commit
      - not kept
 
 ``NEWTON_ITERS`` = 1 comes nearest the first estimate of 18,000 cells and is
-chosen. The count is about three times that estimate, and was over the size bar
-of the limits then in force (54,000 cells, 1.5 times 36,000): the sign-off's
+chosen. The count is about three times that estimate, and was over the size limit
+then in force (54,000 cells, 1.5 times 36,000): the sign-off's
 own count without buffers and ties was 55,158. The specification's planned size
-has since been taken from this run, 53,000 cells for the lane, with a bar of
+has since been taken from this run, 53,000 cells for the lane, with a limit of
 79,500. Syntheses of single units split the
 lane as follows.
 

@@ -17,7 +17,7 @@ twelve cores).
 Both open items are listed. The 160 ports are the pixel ports, which run
 straight across the 10 um channel to the lanes' pins, where the top has no
 rows; each is buffered inside its lane. The level check is open because the
-lane's own run is open on its mutant bar (25 of 30).
+lane's own run is open on its mutant score limit (25 of 30).
 
 .. list-table::
    :header-rows: 1
