@@ -259,11 +259,11 @@ run table. Both levels are routed and pass the sign-off (run closure-1).
        unbuffered port; the outline check holds the die to its area goal.
    * - R18
      - High
-     - The strip's neck above the PHY, 124.9 um tall, must carry every link
-       between the strip's west half and lanes 2 and 3 as well as the PHY
-       register's bits, which the placer spread 1 mm east of the PHY: global
-       routing overflowed by 257 tracks.
-     - The PHY register is held to a band over the PHY's pins, and the neck
+     - The strip's routing passage above the PHY, 124.9 um tall, must carry
+       every link between the strip's west half and lanes 2 and 3 as well as
+       the PHY register's bits, which the placer spread 1 mm east of the PHY:
+       global routing overflowed by 257 tracks.
+     - The PHY register is held to a band over the PHY's pins, and the passage
        is 143.8 um tall.
      - Run top-route-5: no overflow at global routing, with the congestion
        pictures before and after.

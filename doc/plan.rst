@@ -1103,28 +1103,28 @@ cells, rate tables and PHY fill 34.4% of its area outside the lanes (run
 top-route-5), which is reported without a limit.
 
 The strip must hold the PHY (260.82 um) and its 15 um keep-out, and above them
-a neck through which every link between the strip's west and east halves
-passes: the rate and configuration links of lanes 2 and 3 to the rate server
-and registers in the west (about 300 wires), the east rate table's read data
-(about 60), the codes of lanes 1 and 2 to the PHY register (about 60) and the
-trees of the clock, reset and scan enable. Metal3 and Metal5 carry these
+a routing passage through which every link between the strip's west and east
+halves passes: the rate and configuration links of lanes 2 and 3 to the rate
+server and registers in the west (about 300 wires), the east rate table's read
+data (about 60), the codes of lanes 1 and 2 to the PHY register (about 60) and
+the trees of the clock, reset and scan enable. Metal3 and Metal5 carry these
 horizontally, at about four tracks per micron of height once the grid's via
-stacks and the router's 5% reserve are taken off, so the neck needs about
+stacks and the router's 5% reserve are taken off, so the passage needs about
 110 um beside the 45 um band of the PHY register. A 300 um strip (run
 top-strip-300) overflowed global routing by about 25,000 tracks above the PHY.
-A 380.52 um strip, whose neck is 124.86 um, left 257 tracks of overflow (run
-top-route-4) and still 14 once the PHY register was held above its pins. The
-strip is therefore 419.58 um tall, with a neck of 143.76 um, which routes with
-no overflow (run top-route-5).
+A 380.52 um strip, whose passage is 124.86 um tall, left 257 tracks of overflow
+(run top-route-4) and still 14 once the PHY register was held above its pins.
+The strip is therefore 419.58 um tall, with a passage of 143.76 um, which
+routes with no overflow (run top-route-5).
 
-The north band holds the top's own buffers of the pixel ports, one
-sg13g2_buf_4 right under each pin. A lane's 40 pixel pins stand 0.96 um apart
-and a buffer is 3.84 um wide, so the band has four rows (15.12 um), and one
-empty row separates it from the lanes. Its height is taken from the north
-margin, not from the strip, because the strip's neck is what limits routing.
-The die area goal leaves room for it only with narrower channels. Each
-channel carries only the straight edge links between neighbors, so the
-channels are 10.08 um and the lanes stand 6.72 um from the west and east edges:
+The north band holds the top's own buffers of the pixel ports, one sg13g2_buf_4
+right under each pin. A lane's 40 pixel pins stand 0.96 um apart and a buffer
+is 3.84 um wide, so the band has four rows (15.12 um), and one empty row
+separates it from the lanes. Its height is taken from the north margin, not
+from the strip, because the passage above the PHY is what limits routing. The
+die area goal leaves room for it only with narrower channels. Each channel
+carries only the straight edge links between neighbors, so the channels are
+10.08 um and the lanes stand 6.72 um from the west and east edges:
 
 ::
 
@@ -1307,7 +1307,7 @@ and against it, with its data pins facing north and a 15 um keep-out that holds
 no cells, no core grid and no signals but the PHY's own. The PHY register is
 held to a band 45.36 um deep right above the PHY's pins, so that each bit drops
 onto its pin through the keep-out's Metal2; left free, it spread over 1 mm east
-of the PHY and its bits ran back through the neck (run top-route-5). The rate tables stand along the south edge,
+of the PHY and its bits ran back through the passage above it (run top-route-5). The rate tables stand along the south edge,
 ``u_rate_r`` and ``u_rate_g`` west of the PHY and ``u_rate_b`` east of it,
 mirrored (MX) so that their pins face north. The read registers of each table
 are held to a band 30 um deep above its pin edge. The rate server sits near the

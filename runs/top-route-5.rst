@@ -1,12 +1,12 @@
-===========================================================
-top-route-5: north band, PHY register band and a wider neck
-===========================================================
+============================================================================
+top-route-5: north band, PHY register band and a taller passage over the PHY
+============================================================================
 
 Run top-route-4 left two things open at the top: the 160 pixel ports had no
 buffer of the top's own, and global routing ended with 257 tracks of overflow
 that had never been located. This run adds a band of rows along the north
 edge for the pixel ports' buffers, holds the PHY register above the PHY's
-pins, and gives the strip's neck above the PHY more height, all within the
+pins, and gives the strip's routing passage above the PHY more height, all within the
 specification's new die-area goal. The top was then taken through the new ECO
 stage to GDS and through a whole sign-off run on the lane of lane-route-3,
 which failed (see Results). Run closure-1 repeated the layout with SIGNOFF PASS.
@@ -14,10 +14,10 @@ which failed (see Results). Run closure-1 repeated the layout with SIGNOFF PASS.
 Where the overflow lay
 ======================
 
-The congestion report of top-route-4 put every overflowed edge in the neck
-of the strip above the PHY, between the keep-out's north edge (y = 283.4 um)
+The congestion report of top-route-4 put every overflowed edge in the
+strip's passage above the PHY, between the keep-out's north edge (y = 283.4 um)
 and the lanes' south edge (y = 408.2 um), at x = 2,100 to 2,600 um, over the
-whole height of the neck. Of the 257 tracks, 239 were on horizontal layers,
+whole height of the passage. Of the 257 tracks, 239 were on horizontal layers,
 Metal5 (199) and Metal3 (40).
 
 .. list-table::
@@ -46,7 +46,7 @@ Most nets on those edges were repair buffers' nets. Among the named ones the
 PHY register's outputs came first (615 entries), then the FIFOs' words (246). Left to the placer, the 121 bits of the PHY register spread over
 x = 2,233 to 3,289 um, most of them east of the PHY, with FIFOs 1 to 3 at
 x = 3,060 to 3,700 um. Their bits then ran back west to the PHY's pins
-through the neck, which also carries every link between the strip's west half
+through the passage, which also carries every link between the strip's west half
 (registers, rate server, two rate tables) and lanes 2 and 3.
 
 .. image:: img/top-route-4-congestion.png
@@ -65,9 +65,9 @@ Each attempt was taken to global routing on the same netlist and lane views.
    * - Change
      - Overflow at global route
      - Finding
-   * - PHY register held to a 45 um band over the PHY's pins, neck 124.9 um
+   * - PHY register held to a 45 um band over the PHY's pins, passage 124.9 um
      - 14
-     - the register's bits no longer cross the neck
+     - the register's bits no longer cross the passage
    * - and each lane's capture register and FIFO fenced on its side of the PHY
      - 334
      - a fence keeps out the FIFOs' unnamed read multiplexers, which then
@@ -75,21 +75,21 @@ Each attempt was taken to global routing on the same netlist and lane views.
    * - and the same with the FIFOs' logic joined by connectivity
      - 340
      - the FIFO fences cost more than they saved
-   * - PHY register placed bit by bit above its pin in six rows, neck 124.9 um
+   * - PHY register placed bit by bit above its pin in six rows, passage 124.9 um
      - 232
      - the enable multiplexers, placed freely, pulled the bits' outputs back
-       across the neck
-   * - and cells kept out of the neck by a placement blockage
+       across the passage
+   * - and cells kept out of the passage by a placement blockage
      - 152
-     - the neck's crossing demand itself exceeds its capacity
-   * - band over the pins, 13.44 um channels, neck 140.0 um
+     - the demand of the links crossing the passage alone exceeds its capacity
+   * - band over the pins, 13.44 um channels, passage 140.0 um
      - 1
      - close
-   * - band over the pins, 10.08 um channels, neck 143.8 um
+   * - band over the pins, 10.08 um channels, passage 143.8 um
      - 0
      - kept
 
-The neck's height is what limits the top. The north band and the narrower
+The passage's height is what limits the top. The north band and the narrower
 channels were therefore paid for out of the north margin and the channels,
 and the strip gained 18.9 um (see the Banjo-OAC specification, section
 Outline). The die is 4,722.72 x 2,411.64 um, 11,389,500 um2 against the goal
