@@ -142,7 +142,7 @@ run table. Both levels are routed and pass the sign-off (run closure-1).
      - High
      - Turned a quarter turn, the SRAMs' Metal4 supply bars run horizontally,
        parallel to the lane's Metal5 straps. The straps cannot cross them, so
-       the SRAMs are unpowered or starved.
+       the SRAMs are unpowered or short of supply.
      - No Metal5 straps over the SRAM columns. TopMetal1 straps cross the bars
        and reach them through via stacks, in a macro grid for each column.
      - Runs lane-place-2 and top-place-2 build the grid. The record of

@@ -907,7 +907,7 @@ Register bridge and resets
      - Carried out normally
    * - Core reset seen on ``hclk`` in the same cycle as the reply to an
        access
-     - ERROR, which wins over the reply
+     - ERROR, which takes precedence over the reply
    * - ``hresetn`` asserts during an access
      - The AHB side abandons it and drives ``hreadyout`` = 1 during the reset.
        The request toggle and held request fields keep their values. If the

@@ -907,7 +907,7 @@ What ``rst_n`` alone does:
   word writes.
 * The AHB slave keeps running. It ends every access to the block with an ERROR
   response while it sees the core in reset, including an access in flight when
-  ``rst_n`` asserts. The ERROR wins over a reply that comes in the same cycle.
+  ``rst_n`` asserts. The ERROR takes precedence over a reply in the same cycle.
   ``irq`` falls once the cleared flags have crossed to ``hclk``.
 * The core reset as seen on ``hclk`` clears the bridge's request toggle and the
   request fields held beside it, so both halves of the bridge restart from the

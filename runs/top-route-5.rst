@@ -89,9 +89,9 @@ Each attempt was taken to global routing on the same netlist and lane views.
      - 0
      - kept
 
-The passage's height is what limits the top. The north band and the narrower
-channels were therefore paid for out of the north margin and the channels,
-and the strip gained 18.9 um (see the Banjo-OAC specification, section
+The passage's height is what limits the top. The north band's height was
+therefore taken from the north margin and from narrower channels, and the
+strip gained 18.9 um (see the Banjo-OAC specification, section
 Outline). The die is 4,722.72 x 2,411.64 um, 11,389,500 um2 against the goal
 of 11,400,000 um2.
 
