@@ -2,18 +2,18 @@
 Banjo-OAC design review
 =======================
 
-Each row below is a fault in the architecture of Banjo-OAC, found by working a
-concrete case through it (area and pin counts against the floorplan, timing
-budgets across boundaries and corners, the clock and power plans, and the
-design's hazards) and shown with a failing case. The Banjo-OAC specification
-and the Banjo-OAC interface specification carry every fix.
+Working concrete cases through the architecture of Banjo-OAC (area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's hazards) found the faults in the
+table, each shown with a failing case. The Banjo-OAC specification and the
+Banjo-OAC interface specification carry every fix.
 
-The last column names the testbench test, flow run or check that covers the
-case. The top-level testbench has eight tests (workload, reset_core,
+The last column names the testbench test, flow run or check that exercises
+each case. The top-level testbench has eight tests (workload, reset_core,
 reset_ahb, reset_sweep, malformed_lines, malformed_sof, skew and
 save_restore) and the lane's bench adds edge_ring (run bench-2). Each checks
 every PHY word against the reference model. The flow runs are listed in the
-run table. Both levels are routed and pass the sign-off (run closure-1).
+run table. Both levels are routed and pass the sign-off (run release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ run table. Both levels are routed and pass the sign-off (run closure-1).
      - Severity
      - Failing case
      - Fix
-     - Covered by
+     - Checked by
    * - R1
      - High
      - A zone at full drive sums 4,096 x 1,023 = 4,190,208, which wraps a
@@ -165,11 +165,11 @@ run table. Both levels are routed and pass the sign-off (run closure-1).
        flow check (``make check-flow-top``) finds ``VDD``, ``VDDA`` and
        ``VSS`` each a connected grid on the placed top, and the floorplan
        check (``make check-floorplan``) finds nothing in the keep-out but the
-       PHY's own nets and TopMetal2 straps. On the routed top (run
-       top-route-4) the sign-off's grid, IR and LVS checks pass, and the
+       PHY's own nets and TopMetal2 straps. On the routed top of run
+       release-1.0 the sign-off's grid, IR and LVS checks pass, and the
        project's supply check finds the ``VDDA`` drop at the PHY pins
-       6.78 mV (0.565%) and every wire and via of ``VDDA``, ``VDD`` and ``VSS`` within
-       DCCURRENTDENSITY †.
+       6.78 mV (0.565%) and every wire and via of ``VDDA``, ``VDD`` and
+       ``VSS`` within DCCURRENTDENSITY, at worst 0.147 of it (``VDD``) †.
    * - R11
      - Medium
      - The SRAMs' clock-to-output of 5.15 to 5.40 ns at the slow corner leaves
@@ -181,8 +181,8 @@ run table. Both levels are routed and pass the sign-off (run closure-1).
        path has +1.108 ns of slack at the slow corner in the lane
        (``u_rowbuf``) and +1.092 ns at the top (``u_rate_g``). Routed, with the
        SRAM clock pins on the register tree, every path meets setup at the
-       slow corner: worst slack +0.371 ns in the lane (run lane-route-2) and
-       +0.402 ns at the top (run top-route-4).
+       slow corner: worst slack +0.371 ns in the lane and +0.817 ns at the
+       top (run release-1.0).
    * - R12
      - High
      - An early ``sof`` in one lane makes it reload rows 0 and 1 while its
@@ -294,11 +294,11 @@ The figures below come from the sign-off command's runs on the RTL of commit
        98.3% and 97.2% for the lane's modules (run lane-route-3). Coverage
        runs in continuous integration at both levels.
 
-No surviving mutant was removed by a change to the design. The lane's three
-remaining survivors are argued below as weaknesses of the draw. The top level's one survivor, a bit of the ring-slot sum in
-``lane_update``, acts only once the frame base plus the row reaches 18, which
-needs row 16 of a 17-row frame. That lies beyond the eight runs' 40 s budget,
-and the test ``long_zone_rows`` outside the list catches it (run bench-1).
+No surviving mutant was removed by a change to the design. The top level's one
+survivor, a bit of the ring-slot sum in ``lane_update``, acts only once the
+frame base plus the row reaches 18, which needs row 16 of a 17-row frame. That
+lies beyond the eight runs' 40 s budget, and the test ``long_zone_rows``
+outside the list catches it (run bench-1).
 
 The run ``edge_ring`` catches two former lane survivors: it runs a frame of
 five zone rows from ring slot 2, and checks the cycle at which ``pix_ready``
