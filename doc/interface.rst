@@ -2,13 +2,15 @@
 Banjo-OAC interface specification
 =================================
 
-This document gives what you see at the ports and registers of ``banjo_oac``
-and of its partition ``oac_lane``, and what happens wherever two requests can
-meet on one address or resource. The function, the arithmetic and the schedule
-behind it are in the Banjo-OAC specification. Addresses on the AHB are byte
-addresses. Lane configuration addresses (``cfg``) are word addresses. Unless a
-row says otherwise, a register bit that is not listed reads 0 and ignores
-writes.
+``banjo_oac`` takes four pixels per cycle on the pixel ports of its four lanes,
+is configured through an AHB-Lite slave and hands its codes to the PHY
+(``sd_link_tx``). Each lane is a copy of the hardened partition ``oac_lane``,
+with ports and registers of its own. Wherever two requests can meet on one
+address or resource, the outcome is specified here too. The function, the
+arithmetic and the schedule behind it are in the Banjo-OAC specification.
+Addresses on the AHB are byte addresses. Lane configuration addresses (``cfg``)
+are word addresses. Unless a row says otherwise, a register bit that is not
+listed reads 0 and ignores writes.
 
 
 Top level
