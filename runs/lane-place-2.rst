@@ -11,7 +11,7 @@ pins on lane-place-1 found nothing::
 The registers behind the SRAM pins are cleared through their asynchronous
 pins, and static timing does not propagate a clear-to-output arc, so a reset
 taking effect in the middle of a state write changed the SRAM's pins untimed
-(review finding R14). Commit 40b420d gates each wrapper's A_MEN with the
+(Banjo-OAC design review, R14). Commit 40b420d gates each wrapper's A_MEN with the
 synchronizer's output. ``make check-reset-paths`` now finds every enable::
 
     check_reset_paths: u_rowbuf.u_macro/A_MEN max slack 5.068 ns
@@ -71,7 +71,7 @@ placement, passes ``check_power_grid`` on VDD and VSS::
 
 The picture below shows the grid without the logic cells: vertical TopMetal1
 straps, three over each SRAM column's VDD, VDDARRAY and VSS bars, and the
-Metal5 straps over the logic only (review finding R9). It was made with
+Metal5 straps over the logic only (Banjo-OAC design review, R9). It was made with
 ``IMAGE_GRID_ONLY=1`` and ``scripts/layout_image.tcl`` from this run's DEF.
 No IR drop has been computed yet.
 
