@@ -121,7 +121,7 @@ sign-off run of each level, written by ``signoff run --record``.
      - +0.693 (tree)
      - 0
      - +0.084 (tree)
-     - 0 detailed
+     - 14 global, 0 detailed
      - 0 (main decks)
      - GDS
    * - `lane-route-2 <lane-route-2.rst>`_
@@ -130,7 +130,7 @@ sign-off run of each level, written by ``signoff run --record``.
      - +0.371
      - 0
      - +0.065
-     - 14 global, 0 detailed
+     - 0 detailed, global not recorded
      - 0
      - 918,041 um2, 60,404 cells
    * - `top-route-1 <top-route-1.rst>`_
@@ -202,7 +202,7 @@ sign-off run of each level, written by ``signoff run --record``.
      - +0.371 lane, +0.565 top
      - 0
      - +0.065 lane, +0.075 top
-     - 0 global, 0 detailed at both levels
+     - 0 global, 0 detailed at the top, lane as lane-route-2
      - 0
      - as lane-route-3, top-route-5
    * - `top-route-6 <top-route-6.rst>`_
