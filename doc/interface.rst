@@ -881,9 +881,9 @@ enable bits and setting them again.
 A directed check on the RTL showed the clear at an enable and at an early
 ``sof``, the new words of a broadcast enable kept, and the 2,048-cycle wait
 with ``edge_miss`` both for a lane enabled alone and for an early ``sof`` after
-the neighbors' commit points. The check was not kept. The testbench's test edge_ring covers the clear at an
-early ``sof`` and the 2,048-cycle wait (run bench-2). A lane enabled alone and
-the open case are not covered.
+the neighbors' commit points. The check was not kept. The testbench's test
+edge_ring checks the clear at an early ``sof`` and the 2,048-cycle wait (run
+bench-2). No test checks a lane enabled alone or the open case.
 
 Sticky flags
 ------------

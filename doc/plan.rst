@@ -1434,8 +1434,11 @@ Routed results
      - 59.2 mW, 0.056%
      - 283.0 mW, 0.565% (``VDDA``) †
 
-The lane's figures are for one lane. Both levels were signed off with the
-PDK's main DRC rules. The extra rules, which a release also leaves out, had not
+The lane's figures are for one lane. The released layout of run release-1.0
+has the lane of run lane-route-3 and a top with setup slack +0.817 ns (func,
+slow), hold slack +0.025 ns (func, fast), +26.484 / +0.025 ns in shift and
+21,801 placed cells. Both levels were signed off with the PDK's main DRC
+rules. The extra rules, which a release also leaves out, had not
 finished after an hour on the lane (run lane-route-1).
 
 
