@@ -1230,7 +1230,7 @@ Lane floorplan
 
 Partitions route Metal1 to Metal5, whose preferred direction is horizontal,
 and an SRAM blocks Metal1 to Metal4. An SRAM left in its R0 orientation
-(784 um wide) would wall off most of the lane from north to south. The lane's
+(784 um wide) would block north-south routing across most of the lane. The lane's
 SRAMs are therefore turned a quarter turn into columns 784.48 um tall on the
 south side of the core. Their signal pins lie on the south edge of the macro in
 R0, so R90 makes them face east and MXR90 west, with bit 0 at the south end of
