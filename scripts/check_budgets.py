@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lane port budgets against the times that the routed top gives the lane pins."""
+"""Lane port budgets against the routed top."""
 
 import argparse
 import re

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop summed over the lane and the top, and the VDDA drop at the PHY."""
+"""Summed static IR drop and the VDDA drop."""
 
 import argparse
 import csv
