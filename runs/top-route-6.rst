@@ -1,6 +1,6 @@
-==============================================================
+==================================================================
 top-route-6: the lanes' port budgets as bounds in the top's repair
-==============================================================
+==================================================================
 
 The budget check across the levels failed on 15 port groups in run closure-1.
 Flat timing of both levels showed the cause on each path. The top is timed on

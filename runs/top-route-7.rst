@@ -1,6 +1,6 @@
-========================================================
+=========================================================
 top-route-7: the bounds in the ECO, with the wire margins
-========================================================
+=========================================================
 
 Two changes followed run top-route-6. The pixel inputs, which run about 20 um
 from their buffers in the north band, get no antenna diode, so no diode is
