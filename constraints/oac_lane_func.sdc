@@ -12,8 +12,10 @@ source constraints/oac_lane_common.sdc
 
 # Pixel ports
 # These are wired to the top's pixel ports: the top's 3.3 ns and 0.3 ns for its port buffer and route.
+# The earliest input may come 0.1 ns before the lane's mean clock arrival, the skew allowed between the
+# top's reference register and the lane's registers.
 set_input_delay {*}$core -max 3.6 $pixel_inputs
-set_input_delay {*}$core -min 0.0 $pixel_inputs
+set_input_delay {*}$core -min -0.1 $pixel_inputs
 set_output_delay {*}$core -max 3.6 $pixel_outputs
 set_output_delay {*}$core -min 0.0 $pixel_outputs
 
@@ -27,8 +29,9 @@ set_output_delay {*}$core -min 0.0 $link_outputs
 
 # Scan ports
 # These are wired to the top's scan ports, which get a quarter of the period, and the route from the
-# west edge takes up to 1.5 ns: 0.25 * 7.299 + 1.5 = 3.33 ns, rounded up.
-set_input_delay {*}$core -max 3.35 $scan_inputs
-set_input_delay {*}$core -min 0.0 $scan_inputs
-set_output_delay {*}$core -max 3.35 $scan_outputs
+# west edge to the farthest lane takes up to 1.75 ns: 0.25 * 7.299 + 1.75 = 3.575 ns, rounded up.
+# The earliest input may come 0.1 ns before the lane's mean clock arrival, as for the pixel inputs.
+set_input_delay {*}$core -max 3.6 $scan_inputs
+set_input_delay {*}$core -min -0.1 $scan_inputs
+set_output_delay {*}$core -max 3.6 $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs

@@ -11,9 +11,10 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/oac_lane_common.sdc
 
 # Pixel ports
-# The top's quarter of the period and 0.3 ns for its port buffer and route, rounded up to 26%.
+# The top's quarter of the period and 0.3 ns for its port buffer and route, rounded up to 26%. The
+# earliest input may come 0.1 ns before the lane's mean clock arrival, as in functional mode.
 set_input_delay {*}$core -max [expr {0.26 * $core_period}] $pixel_inputs
-set_input_delay {*}$core -min 0.0 $pixel_inputs
+set_input_delay {*}$core -min -0.1 $pixel_inputs
 set_output_delay {*}$core -max [expr {0.26 * $core_period}] $pixel_outputs
 set_output_delay {*}$core -min 0.0 $pixel_outputs
 
@@ -25,8 +26,9 @@ set_output_delay {*}$core -max [expr {0.52 * $core_period}] $link_outputs
 set_output_delay {*}$core -min 0.0 $link_outputs
 
 # Scan ports
-# The top's quarter of the period and 1.5 ns of route from the west edge, 11.5 ns, rounded up to 29%.
-set_input_delay {*}$core -max [expr {0.29 * $core_period}] $scan_inputs
-set_input_delay {*}$core -min 0.0 $scan_inputs
-set_output_delay {*}$core -max [expr {0.29 * $core_period}] $scan_outputs
+# The top's quarter of the period and 1.75 ns of route from the west edge, 11.75 ns, rounded up to 30%.
+# The earliest input may come 0.1 ns before the lane's mean clock arrival, as in functional mode.
+set_input_delay {*}$core -max [expr {0.30 * $core_period}] $scan_inputs
+set_input_delay {*}$core -min -0.1 $scan_inputs
+set_output_delay {*}$core -max [expr {0.30 * $core_period}] $scan_outputs
 set_output_delay {*}$core -min 0.0 $scan_outputs

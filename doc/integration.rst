@@ -379,7 +379,10 @@ The lane is signed off by itself, so each of its ports has a budget derived
 from the top's. A link between partitions is registered at both ends and gets
 1.5 ns for its route at the top, and each end half of the rest of the period.
 The pixel and scan ports pass the top's budget through, with an allowance for
-the top's port buffer and route.
+the top's port buffer and route. Their inputs' minimum delay is -0.1 ns (in
+``shift`` -0.25% of the period), because the top times them from its reference
+register, whose clock may run up to 0.1 ns ahead of a lane's registers or
+behind them.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +393,7 @@ the top's port buffer and route.
      - ``shift``
      - Derivation
    * - ``pix_*``
-     - 3.6 ns
+     - 3.6 ns; inputs -0.1 to 3.6 ns
      - 26% (10.4 ns)
      - The top's 3.3 ns and 0.3 ns for the top's buffer and the route from
        the north edge. In ``shift``, 10 + 0.3 ns rounded up.
@@ -401,10 +404,11 @@ the top's port buffer and route.
      - 1.5 + (7.299 - 1.5) / 2 = 4.3995 ns, rounded up. In ``shift``,
        1.5 + (40 - 1.5) / 2 = 20.75 ns, rounded up.
    * - ``scan_in``, ``scan_out``
-     - 3.35 ns
-     - 29% (11.6 ns)
-     - The top's 25% of the period and 1.5 ns of route from the west edge,
-       0.25 x 7.299 + 1.5 = 3.32 ns, rounded up. In ``shift``, 10 + 1.5 ns
+     - 3.6 ns; inputs -0.1 to 3.6 ns
+     - 30% (12.0 ns)
+     - The top's 25% of the period and 1.75 ns of route from the west edge to
+       lane 3 (its route took 1.57 ns in run release-1.0),
+       0.25 x 7.299 + 1.75 = 3.575 ns, rounded up. In ``shift``, 10 + 1.75 ns
        rounded up.
    * - ``rst_n``
      - No budget

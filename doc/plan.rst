@@ -1518,10 +1518,17 @@ link port to the far end's half plus the route:
 Each end's own check also takes the 0.2 ns setup uncertainty. The pixel ports
 pass the top's budget of 3.3 ns through, with 0.3 ns allowed for the top's port
 buffer and the route from the north edge. The scan ports get the top's 25% of the
-period and 1.5 ns for the route from the west edge. In ``shift`` the same
-rules are taken as shares of the 40 ns period and rounded up. Budgets count
-from the mean clock arrival at the registers, and every port has a minimum
-delay of 0.
+period and 1.75 ns for the route from the west edge to the farthest lane: lane
+3's scan inputs lie about 4.4 mm from that edge, and their repeated route took
+1.57 ns at the slow corner (runs top-route-7 and release-1.0), against the 1.5 ns
+first allowed. In ``shift`` the same rules are taken as shares of the 40 ns
+period and rounded up. Budgets count from the mean clock arrival at the
+registers, and every port has a minimum delay of 0, except the pixel and scan
+inputs. The top times those from its reference register, whose clock may run up
+to 0.1 ns ahead of a lane's registers or behind them (0.06 ns behind lane 1's at
+the fast corner in run release-1.0), and adds only a buffer, or a route, to an
+input with no minimum delay outside the block. Their minimum delay is therefore
+-0.1 ns, which asks more of the lane's hold and gives the top that skew.
 
 .. list-table::
    :header-rows: 1
@@ -1535,8 +1542,8 @@ delay of 0.
        ``pix_b``, ``pix_ready``
      - Top pins ``pixN_``, 3.3 ns outside, and 0.3 ns for the top's buffer and
        route
-     - 3.6 ns
-     - 26% (10.3 ns)
+     - 3.6 ns; inputs' minimum -0.1 ns
+     - 26% (10.3 ns); inputs' minimum -0.25%
    * - ``out_valid``, ``out_sof``, ``out_eol``, ``out_code``
      - Capture register near the PHY
      - 4.4 ns
@@ -1562,9 +1569,9 @@ delay of 0.
      - 4.4 ns
      - 52%
    * - ``scan_in``, ``scan_out``
-     - Top pins, 25% of the period outside, and 1.5 ns of route
-     - 3.35 ns (0.25 x 7.299 + 1.5, rounded up)
-     - 29% (11.5 ns)
+     - Top pins, 25% of the period outside, and 1.75 ns of route
+     - 3.6 ns (0.25 x 7.299 + 1.75, rounded up); inputs' minimum -0.1 ns
+     - 30% (11.75 ns); inputs' minimum -0.25%
 
 ``rst_n`` gets no input budget, because each lane synchronizes it. Its path
 from the port is bounded by a maximum delay of the period less the 1.5 ns
@@ -1593,9 +1600,12 @@ budget, as maximum delays that leave the clock latency out, for the flow alone:
   route within the link budget less 0.25 ns, kept for the spread of the
   launching registers' clock arrival about the lane's mean;
 * a scan input (16 pins): the route from the port within the scan budget less
-  the port's quarter period, 1.525 ns;
+  the port's quarter period, 1.775 ns, less 0.1 ns for the skew between the
+  top's reference register, from which the bound counts, and the lane's mean
+  clock arrival, from which the budget counts (lane 3's registers saw the clock
+  0.1 ns before that register in run top-route-8);
 * a scan output and ``pix_ready`` (20 pins): the route to the port within the
-  budget less the port's external delay, 1.525 ns and 0.3 ns.
+  budget less the port's external delay, 1.775 ns and 0.3 ns.
 
 A bound on a lane's input replaces the view's setup check there, so its value
 adds back the view's setup time, read from the required time of the plain

@@ -43,19 +43,23 @@ model = ["tb/sd_link_tx_model.v"]
 #
 # The pixel ports are wired to the top's pixel ports, which get 3.3 ns outside the block. The top adds
 # its own sg13g2_buf_4 in the north band right under each pin and a straight route of about 20 um, for
-# which 0.3 ns is allowed: 3.3 + 0.3 = 3.6 ns. The routed top takes up to 0.297 ns of it at the slow
-# corner (3.597 ns at the lane's pix_g[8] pin, run closure-1). In scan shift the top gives them a quarter of the 40 ns period,
-# so 10.0 + 0.3 = 10.3 ns, rounded up to 26%.
+# which 0.3 ns is allowed: 3.3 + 0.3 = 3.6 ns. The routed top takes up to 0.286 ns of it at the slow
+# corner (3.586 ns at a lane's pixel input, run release-1.0). In scan shift the top gives them a quarter
+# of the 40 ns period, so 10.0 + 0.3 = 10.3 ns, rounded up to 26%.
+# The top times these ports from its reference register, whose clock may run up to 0.1 ns ahead of or
+# behind a lane's registers (0.06 ns behind lane 1's at the fast corner, run release-1.0). An input
+# with no delay of its own outside the block may therefore arrive 0.1 ns before the lane's mean clock
+# arrival: -0.1 ns, which is -0.25% of the shift period.
 [[timing.port]]
 name = ["pix_*"]
 modes = ["func"]
-input_ns = [0.0, 3.6]
+input_ns = [-0.1, 3.6]
 output_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = ["pix_*"]
 modes = ["shift"]
-input_pct = [0, 26]
+input_pct = [-0.25, 26]
 output_pct = [0, 26]
 
 # Every other signal port is one end of a link registered at both ends, to the top (codes, frame
@@ -76,19 +80,21 @@ input_pct = [0, 52]
 output_pct = [0, 52]
 
 # The scan ports are wired straight to the top's scan ports, which get a quarter of the period, over a
-# route of up to 1.5 ns from the west edge to the farthest lane: 0.25 * 7.299 + 1.5 = 3.32 ns, rounded up
-# to 3.35 ns. In scan shift, 10.0 + 1.5 = 11.5 ns, rounded up to 29%.
+# route from the west edge to the farthest lane. Lane 3's scan inputs lie about 4.4 mm from the west
+# edge, and their repeated route took 1.57 ns at the slow corner (runs top-route-7 and release-1.0);
+# 1.75 ns is allowed: 0.25 * 7.299 + 1.75 = 3.575 ns, rounded up to 3.6 ns. In scan shift,
+# 10.0 + 1.75 = 11.75 ns, rounded up to 30%. The inputs' earliest arrival is as for the pixel inputs.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 3.35]
-output_ns = [0.0, 3.35]
+input_ns = [-0.1, 3.6]
+output_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_pct = [0, 29]
-output_pct = [0, 29]
+input_pct = [-0.25, 30]
+output_pct = [0, 30]
 
 # Drivers and loads as at the top
 [[timing.port]]

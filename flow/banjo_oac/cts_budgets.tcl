@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 # Lane port budgets in functional mode, ns
 set link_budget 4.4
-set scan_budget 3.35
+set scan_budget 3.6
 set pixel_budget 3.6
 # Room kept for the spread of the launching registers' clock arrival about the lane's mean, and for
 # the reconvergence credit that the derived setup time leaves out. The routes of the scan ports and
@@ -19,6 +19,10 @@ set pixel_budget 3.6
 set link_margin 0.25
 set scan_margin 0.1
 set pixel_margin 0.05
+# A scan input's bound counts from the top's reference register, and the lane's budget from the lane's
+# mean clock arrival, which lies up to 0.1 ns from it (0.1 ns earlier at lane 3, run top-route-8).
+# Both the repair and the ECO keep that skew.
+set reference_skew 0.1
 
 set clock [lindex [all_clocks] 0]
 foreach candidate [all_clocks] {
@@ -100,7 +104,7 @@ foreach lane $lanes {
         set port_delay [expr { $period * 0.25 }]
         # Arrival with the bound counts the reference latency and the port's delay; the route gets the rest
         set target [expr { $port_arrival + $scan_budget - $port_delay }]
-        set bound [expr { $target + $setup - $scan_margin }]
+        set bound [expr { $target + $setup - $reference_skew - $scan_margin }]
         set objects "-from \[get_ports {[lindex $driver 0]}\] -to \[get_pins {$lane_name/$port}\]"
         lappend commands "set_max_delay [format %.4f $bound] -ignore_clock_latency $objects"
         lappend eco_commands "set_max_delay [format %.4f [expr { $bound + $scan_margin }]] -ignore_clock_latency $objects"
