@@ -1,15 +1,13 @@
 # Timing repair behind the top's clock tree
 
-# Bound each lane pin by the lane's port budget, for the flow alone. The lanes' views leave a link
-# about 2 ns of slack at the top, which repair otherwise spends on area (run closure-1). A bound on a
-# lane input replaces the view's setup check, so it adds back the view's setup time. The ECO reads
-# the bounds again from budget_bounds_eco.sdc, without the margins for estimated wires.
 source $::env(PROJECT_ROOT)/tools/repair_reach.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 # Lane port budgets in functional mode, ns
+# Each lane pin is bounded by its budget, for the flow alone, because the lanes' views leave a link
+# about 2 ns of slack at the top and repair otherwise sizes such links for area (run closure-1).
 set link_budget 4.4
 set scan_budget 3.6
 set pixel_budget 3.6
@@ -92,7 +90,8 @@ foreach lane $lanes {
         dict incr counts skipped
         continue
       }
-      # The view's setup time at this pin, from the plain check's required time
+      # Take the view's setup time from the plain check's required time
+      # A bound on a lane input replaces the view's setup check, so the bound adds that time back.
       set setup [expr { $period + $clock_early - $uncertainty - $required }]
       if { [string match "scan_in*" $port] } {
         set driver [lsearch -inline -all -regexp [lmap p [get_fanin -to $pin -startpoints_only] { get_full_name $p }] {^scan_in\[}]
@@ -153,7 +152,7 @@ if { [dict get $counts skipped] > 0 } {
   error "cts_budgets: [dict get $counts skipped] lane inputs could not be timed"
 }
 
-# The bounds as constraints: this stage's, and the ECO's without the margins for estimated wires
+# Write the bounds for this stage, and for the ECO without the margins for estimated wires
 proc write_bounds { file commands use } {
   set channel [open $file w]
   puts $channel "# Lanes' port budgets as bounds for $use, written by flow/banjo_oac/cts_budgets.tcl"
