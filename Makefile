@@ -99,7 +99,7 @@ $(LANE)/cts.done: $(LANE)/cts.stamp
 route-lane: $(LANE)/route.done
 
 $(LANE)/route.stamp: $(LANE)/cts.done FORCE
-	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/cts.stamp $(wildcard flow/common/route_*.tcl)
+	@$(STAMP) $@ "THREADS=$(THREADS)" $(LANE)/cts.stamp $(wildcard flow/common/route_*.tcl flow/oac_lane/route_*.tcl)
 
 $(LANE)/route.done: $(LANE)/route.stamp
 	$(call LANE_ORFS,do-5_1_grt)
