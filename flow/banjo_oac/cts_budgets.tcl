@@ -17,9 +17,9 @@ set pixel_budget 3.6
 set link_margin 0.25
 set scan_margin 0.1
 set pixel_margin 0.05
-# A scan input's bound counts from the top's reference register, and the lane's budget from the lane's
-# mean clock arrival, which lies up to 0.1 ns from it (0.1 ns earlier at lane 3, run top-route-8).
-# Both the repair and the ECO keep that skew.
+# The bounds of the scan and pix_ready routes count from the top's reference register, and the lane's
+# budgets from the lane's mean clock arrival, which lies up to 0.1 ns from it (0.1 ns earlier at lane
+# 3, run top-route-8). Both the repair and the ECO keep that skew.
 set reference_skew 0.1
 
 set clock [lindex [all_clocks] 0]
@@ -130,10 +130,10 @@ foreach lane $lanes {
       # The view's clock-to-output at this pin; the bound counts the port's output delay against it
       set arc [expr { $arrival - $clock_late }]
       if { [string match "scan_out*" $port] } {
-        set exact [expr { $arc + $scan_budget }]
+        set exact [expr { $arc + $scan_budget - $reference_skew }]
         set bound [expr { $exact - $scan_margin }]
       } else {
-        set exact [expr { $arc + $pixel_budget }]
+        set exact [expr { $arc + $pixel_budget - $reference_skew }]
         set bound [expr { $exact - $pixel_margin }]
       }
       set objects "-through \[get_pins {$lane_name/$port}\] -to \[get_ports {[get_full_name [lindex $targets 0]]}\]"
