@@ -31,8 +31,9 @@ echo "check-budgets-test: case tight, $(diff "$config" "$tight" | grep '^[<>]' |
 $python scripts/check_budgets.py "$tight" "$@" > "$out/tight.log" 2>&1
 status=$?
 grep '^check_budgets: func .* pix_\* *output ' "$out/tight.log" > "$out/tight.pixel"
-grep '^check_budgets: ' "$out/unchanged.log" | grep -v ' pix_\* *output \|FAIL [0-9]* port groups' > "$out/unchanged.others"
-grep '^check_budgets: ' "$out/tight.log" | grep -v ' pix_\* *output \|FAIL [0-9]* port groups' | sed "s|$tight|$config|" > "$out/tight.others"
+# Compare the other lines, without the two runs' verdicts
+grep '^check_budgets: ' "$out/unchanged.log" | grep -v ' pix_\* *output \|FAIL [0-9]* port groups\|: pass, every port group' > "$out/unchanged.others"
+grep '^check_budgets: ' "$out/tight.log" | grep -v ' pix_\* *output \|FAIL [0-9]* port groups\|: pass, every port group' | sed "s|$tight|$config|" > "$out/tight.others"
 cat "$out/tight.pixel"
 if [ $status -eq 0 ]; then
     echo "check-budgets-test: FAIL, the tightened budget passed"
