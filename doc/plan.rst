@@ -1316,7 +1316,12 @@ temperature grid sit at the west end, next to the AHB pins. A slicing
 arrangement of these regions is enough at the top.
 
 The edge links across the channels, where the top has no rows, are kept free
-of buffers.
+of buffers. Lane 0's west inputs and lane 3's east inputs are tied at the top,
+by tie cells in the strip about 1.4 mm from the pins. Their wires run up the
+6.72 um side margins, where no row can hold a diode, or round through the north
+margin where the side margin is full, and such a wire that reached a pin before
+its diode in the strip broke the antenna rule (run closure-2). Each lane
+therefore has its own antenna diode beside every west and east input pin.
 
 .. list-table::
    :header-rows: 1
@@ -1600,12 +1605,14 @@ budget, as maximum delays that leave the clock latency out, for the flow alone:
   route within the link budget less 0.25 ns, kept for the spread of the
   launching registers' clock arrival about the lane's mean;
 * a scan input (16 pins): the route from the port within the scan budget less
-  the port's quarter period, 1.775 ns, less 0.1 ns for the skew between the
-  top's reference register, from which the bound counts, and the lane's mean
-  clock arrival, from which the budget counts (lane 3's registers saw the clock
-  0.1 ns before that register in run top-route-8);
+  the port's quarter period, 1.775 ns;
 * a scan output and ``pix_ready`` (20 pins): the route to the port within the
   budget less the port's external delay, 1.775 ns and 0.3 ns.
+
+The scan and ``pix_ready`` bounds count from the top's reference register, but
+the lane's budgets count from the lane's mean clock arrival, which may lie 0.1
+ns from it (lane 3's registers saw the clock 0.1 ns before that register in run
+top-route-8). Those bounds are therefore 0.1 ns tighter than the budgets.
 
 A bound on a lane's input replaces the view's setup check there, so its value
 adds back the view's setup time, read from the required time of the plain
