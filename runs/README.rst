@@ -241,3 +241,13 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0 global, 0 detailed at the top
      - 0
      - lane 918,041 um2, 60,404 cells; top 411,981 um2, 21,801 cells
+   * - `closure-2 <closure-2.rst>`_
+     - 7243b83
+     - clean checkout to GDS through the ECO stage; lane PASS, top FAIL on
+       one antenna and two slews at lane 3's tied edge inputs
+     - +0.727 lane, +0.639 top
+     - 0
+     - +0.063 lane, +0.086 top
+     - 0 global, 0 detailed at the top
+     - 0
+     - lane 918,930 um2, 60,063 cells; top 410,361 um2, 21,868 cells

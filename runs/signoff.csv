@@ -1,31 +1,31 @@
 name,figure,value
 banjo_oac,bench_latency_cycles,22
 banjo_oac,bench_pixels_per_cycle,4
-banjo_oac,cell_area_um2,411981
+banjo_oac,cell_area_um2,411938
 banjo_oac,core_area_um2,1.13037e+07
 banjo_oac,die_area_um2,1.13895e+07
 banjo_oac,excepted_endpoints,3306
 banjo_oac,exceptions,11
-banjo_oac,hold_slack_ns,0.025248
+banjo_oac,hold_slack_ns,0.043132
 banjo_oac,max_delays_ns,102.598
 banjo_oac,period_ns,7.299
-banjo_oac,power_mw,283.001
-banjo_oac,setup_slack_ns,0.816876
+banjo_oac,power_mw,281.561
+banjo_oac,setup_slack_ns,0.90699
 banjo_oac,synth_cells,16137
 banjo_oac,timed_endpoints,21336
-banjo_oac,wire_length_um,2.29678e+06
+banjo_oac,wire_length_um,2.37005e+06
 oac_lane,bench_latency_cycles,22
 oac_lane,bench_pixels_per_cycle,4
-oac_lane,cell_area_um2,918041
+oac_lane,cell_area_um2,919469
 oac_lane,core_area_um2,2.25848e+06
 oac_lane,die_area_um2,2.29486e+06
 oac_lane,excepted_endpoints,1692
 oac_lane,exceptions,6
-oac_lane,hold_slack_ns,0.06484
+oac_lane,hold_slack_ns,0.059496
 oac_lane,max_delays_ns,44.299
 oac_lane,period_ns,7.299
-oac_lane,power_mw,59.2099
-oac_lane,setup_slack_ns,0.370992
+oac_lane,power_mw,58.9009
+oac_lane,setup_slack_ns,0.712125
 oac_lane,synth_cells,52599
 oac_lane,timed_endpoints,28997
-oac_lane,wire_length_um,2.59111e+06
+oac_lane,wire_length_um,2.59018e+06
