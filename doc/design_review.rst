@@ -13,7 +13,7 @@ each case. The top-level testbench has eight tests (workload, reset_core,
 reset_ahb, reset_sweep, malformed_lines, malformed_sof, skew and
 save_restore) and the lane's bench adds edge_ring (run bench-2). Each checks
 every PHY word against the reference model. The flow runs are listed in the
-run table. Both levels are routed and pass the sign-off (run release-1.0).
+run table. Both levels are routed and pass the sign-off (run release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +166,10 @@ run table. Both levels are routed and pass the sign-off (run release-1.0).
        ``VSS`` each a connected grid on the placed top, and the floorplan
        check (``make check-floorplan``) finds nothing in the keep-out but the
        PHY's own nets and TopMetal2 straps. On the routed top of run
-       release-1.0 the sign-off's grid, IR and LVS checks pass, and the
+       release-1.1 the sign-off's grid, IR and LVS checks pass, and the
        project's supply check finds the ``VDDA`` drop at the PHY pins
        6.78 mV (0.565%) and every wire and via of ``VDDA``, ``VDD`` and
-       ``VSS`` within DCCURRENTDENSITY, at worst 0.147 of it (``VDD``) †.
+       ``VSS`` within DCCURRENTDENSITY, at worst 0.165 of it (``VSS``) †.
    * - R11
      - Medium
      - The SRAMs' clock-to-output of 5.15 to 5.40 ns at the slow corner leaves
@@ -181,8 +181,8 @@ run table. Both levels are routed and pass the sign-off (run release-1.0).
        path has +1.108 ns of slack at the slow corner in the lane
        (``u_rowbuf``) and +1.092 ns at the top (``u_rate_g``). Routed, with the
        SRAM clock pins on the register tree, every path meets setup at the
-       slow corner: worst slack +0.371 ns in the lane and +0.817 ns at the
-       top (run release-1.0).
+       slow corner: worst slack +0.712 ns in the lane and +0.907 ns at the
+       top (run release-1.1).
    * - R12
      - High
      - An early ``sof`` in one lane makes it reload rows 0 and 1 while its

@@ -9,9 +9,8 @@ edge. These notes give what the chip around it must provide and how software
 starts and stops it. The ports and registers are specified in the Banjo-OAC
 interface specification.
 
-Every figure names the run that produced it. Run release-1.0 rebuilt both
-levels from a clean checkout and signed them off. Runs lane-route-3 and
-top-route-5 gave the earlier figures that it repeats.
+Every figure names the run that produced it. Run release-1.1 rebuilt both
+levels from a clean checkout and signed them off.
 Figures marked † rest on the PHY's written view (see `PHY`_). Figures marked
 as estimates rest on the lanes' abstracts or timing views, or on the power
 that the PHY's view states.
@@ -240,7 +239,7 @@ and capture the block's ports see the clock at that time. The block's
 constraints allow 0.2 ns of setup and 50 ps of hold uncertainty for jitter and
 for the skew that remains between the chip's tree and the block's.
 
-.. list-table:: Clock insertion inside the block, run release-1.0
+.. list-table:: Clock insertion inside the block, run release-1.1
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -249,38 +248,38 @@ for the skew that remains between the chip's tree and the block's.
      - Fast corner
      - Source
    * - ``clk`` pin to the top's registers, mean
-     - 2.771 ns
-     - 1.249 ns
+     - 2.516 ns
+     - 1.142 ns
      - ECO timing
    * - ``clk``, spread over the top's 3,844 registers
-     - 0.177 ns
-     - 0.098 ns
+     - 0.198 ns
+     - 0.077 ns
      - ECO timing
    * - ``clk`` pin to the lanes' port registers
-     - 2.565 to 2.806 ns
-     - 1.146 to 1.328 ns
+     - 2.301 to 2.487 ns
+     - 1.094 to 1.226 ns
      - Flat timing
    * - ``clk`` pin to the PHY's clock pin †
-     - 2.289 ns
-     - 1.024 ns
+     - 2.093 ns
+     - 0.940 ns
      - Flat timing
    * - ``hclk`` pin to its 106 registers, mean
-     - 0.429 ns
-     - 0.178 ns
+     - 0.441 ns
+     - 0.188 ns
      - ECO timing
    * - ``hclk``, spread
      - 0.011 ns
      - 0.006 ns
      - ECO timing
    * - Largest offset of a top port register from the mean, both clocks
-     - 0.039 ns, the larger corner
+     - 0.066 ns, the larger corner
      - 
      - Sign-off
 
 The PHY's internal clock follows its pin by the 0.5 ns of its written view,
 which brings it level with the registers that feed it †. Inside a lane the
-clock reaches the registers 1.545 ns after the lane's clock pin at the slow
-corner, with a skew of 0.161 ns (run lane-route-3). The timing views of the
+clock reaches the registers 1.459 ns after the lane's clock pin at the slow
+corner, with a skew of 0.152 ns (run release-1.1). The timing views of the
 hand-off carry these insertions.
 
 Resets
@@ -423,12 +422,10 @@ parasitics of both levels, at both modes and all three corners, and compares
 the delay that the top takes outside each lane pin with the lane's budget.
 The top's repair and ECO hold each link, scan route and ``pix_ready`` route
 to its budget (Banjo-OAC specification, section How the top keeps the
-budgets). On run release-1.0 the check fails on the 3 port groups below, of
-36. Each level meets its own constraints, and the flat timing of both levels
-passes (see `Timing results`_), so the assembled block meets 137 MHz, but
-the lane's sign-off rests on budgets that the top misses by these amounts.
+budgets). On run release-1.1 every one of the 36 port groups is within its
+budget. The closest are these:
 
-.. list-table:: Port groups over their budget, run release-1.0
+.. list-table:: Closest port groups, run release-1.1
    :header-rows: 1
    :widths: 9 8 18 12 12 12 29
 
@@ -438,54 +435,65 @@ the lane's sign-off rests on budgets that the top misses by these amounts.
      - Budget (ns)
      - Taken (ns)
      - Margin (ns)
-     - Worst pin
+     - Pin
    * - ``func``
      - slow
-     - Scan inputs
-     - 0 to 3.350
-     - 3.395
-     - -0.045
-     - ``u_lane3/scan_in[2]``
+     - Pixel inputs, latest
+     - -0.100 to 3.600
+     - 3.576
+     - +0.024
+     - ``u_lane1/pix_eol``
    * - ``func``
      - fast
-     - Pixel inputs
+     - ``pix_ready``, earliest
      - 0 to 3.600
-     - -0.001
-     - -0.001
-     - ``u_lane1/pix_r[9]``
-   * - ``shift``
+     - 0.046
+     - +0.046
+     - ``u_lane1/pix_ready``
+   * - ``func``
      - fast
-     - Pixel inputs
-     - 0 to 10.400
-     - -0.001
-     - -0.001
-     - ``u_lane1/pix_r[9]``
+     - Pixel inputs, earliest
+     - -0.100 to 3.600
+     - 0.031
+     - +0.131
+     - ``u_lane3/pix_r[9]``
+   * - ``func``
+     - slow
+     - Links out of the lanes
+     - 0 to 4.400
+     - 3.702
+     - +0.144
+     - ``u_lane2/out_code[9]``
+   * - ``func``
+     - slow
+     - Scan outputs
+     - 0 to 3.600
+     - 3.302
+     - +0.298
+     - ``u_lane3/scan_out[3]``
+   * - ``func``
+     - slow
+     - Scan inputs, latest
+     - -0.100 to 3.600
+     - 3.103
+     - +0.497
+     - ``u_lane3/scan_in[2]``
 
-The closest of the passing groups are the pixel inputs' latest arrival, with
-0.014 ns to spare at ``u_lane2/pix_g[8]`` (``func``, slow), and the scan
-inputs in ``shift``, with 0.029 ns. The misses have two causes:
-
-* Lane 3's scan inputs run about 4.4 mm from the west edge to the lane's
-  south pins. At the slow corner this route takes about 1.57 ns, against the
-  1.525 ns that the lane's budget leaves for it.
-* A pixel input's window is 0.3 ns wide on the setup side and 0 on the hold
-  side. At the fast corner the route from the band buffer takes about 0.05 ns,
-  and the top's reference register sees the clock about 0.06 ns before lane
-  1's registers, so the earliest pixel input arrives 0.001 ns early.
-
-In ``func`` the scan chains carry no data. Flat timing meets the hold check of
-``pix1_r[9]`` at lane 1's input register with +0.067 ns at the fast corner.
+In this run the scan inputs and the pixel inputs' earliest arrival would also
+have met the budgets that run release-1.0 missed (3.35 ns, and a minimum of 0).
+The wider budgets keep the allowance for the skew between the top's reference
+register and a lane's registers, which reached 0.1 ns in run top-route-8.
 
 Timing results
 ==============
 
 The flat timing (``make flat-timing``) reads the netlists and parasitics of
 both levels, each lane instance with its own SPEF, with the constraints of the
-top, at both modes and at the slow and fast corners. On run release-1.0 it
+top, at both modes and at the slow and fast corners. On run release-1.1 it
 passes at every mode and corner, with no failing endpoint and no
 unconstrained one but the serial pins and the unread ``htrans[0]``.
 
-.. list-table:: Flat timing, run release-1.0
+.. list-table:: Flat timing, run release-1.1
    :header-rows: 1
    :widths: 16 11 11 62
 
@@ -494,39 +502,42 @@ unconstrained one but the serial pins and the unread ``htrans[0]``.
      - Hold (ns)
      - Worst paths
    * - ``func``, slow
-     - +0.371
-     - +0.210
-     - Setup inside lane 2's update engine (``tag_two_color`` to
-       ``decay_sum``), hold inside lane 2 from its configuration to its red
-       state SRAM. Across the levels, setup +0.981 ns from ``rst_n`` to lane
-       3's reset synchronizer, hold +0.295 ns from ``pix1_eol`` into lane 1.
+     - +0.712
+     - +0.182
+     - Setup inside lane 0's update engine (``task_kind`` to
+       ``multiply_b``), hold inside lane 1 from its configuration arbiter to
+       its row-buffer SRAM. Across the levels, setup +1.130 ns from ``rst_n``
+       to lane 3's reset synchronizer, hold +0.553 ns from ``pix3_r[7]`` into
+       lane 3.
    * - ``func``, fast
-     - +3.162
-     - +0.025
-     - Setup from lane 1's ``pix_ready`` register to ``pix1_ready``, hold
-       from the rate server to the green rate table's data pins. Across the
-       levels, hold +0.034 ns from ``pix1_eol`` into lane 1.
+     - +3.081
+     - +0.043
+     - Setup from ``pix1_g[6]`` to lane 1's input register, hold from the
+       rate server to the green rate table's data pins. Across the levels,
+       hold +0.137 ns from ``pix3_valid`` into lane 3.
    * - ``shift``, slow
-     - +26.170
-     - +0.210
-     - Setup from lane 3 to ``scan_out[15]``, hold as in ``func``
+     - +25.490
+     - +0.182
+     - Setup from the PHY path's capture register to ``scan_out[18]``, hold
+       as in ``func``
    * - ``shift``, fast
-     - +28.273
-     - +0.025
-     - Setup from lane 3 to ``scan_out[15]``, hold as in ``func``
+     - +28.062
+     - +0.043
+     - Setup from the PHY path's capture register to ``scan_out[18]``, hold
+       as in ``func``
    * - PHY data pins, ``func`` †
-     - +4.482 (slow), +5.334 (fast)
-     - +0.620 (slow), +0.088 (fast)
+     - +4.448 (slow), +5.309 (fast)
+     - +0.713 (slow), +0.122 (fast)
      - Against the written view's 1.2 ns setup and 0.25 ns hold
 
 The sign-off of the top alone times the lanes and the PHY by their timing
 views, so its figures are estimates. In ``func`` its worst setup slack is
-+0.817 ns at the slow corner, inside the PHY path's FIFO, and its worst hold
-slack +0.025 ns at the fast corner, from the rate server to a rate table's
-data pins (run release-1.0). In ``shift`` they are +26.484 ns and +0.025 ns.
-The lane's own sign-off has a setup slack of +0.371 ns and a hold slack of
-+0.065 ns in ``func``, and +17.028 ns and +0.065 ns in ``shift`` (run
-release-1.0).
++0.907 ns at the slow corner, inside the PHY path's FIFO, and its worst hold
+slack +0.043 ns at the fast corner, from the rate server to a rate table's
+data pins (run release-1.1). In ``shift`` they are +25.746 ns, to the scan
+outputs, and +0.043 ns. The lane's own sign-off has a setup slack of +0.712 ns
+and a hold slack of +0.059 ns in ``func``, and +17.123 ns and +0.060 ns in
+``shift`` (run release-1.1).
 
 IR drop and current density
 ===========================
@@ -536,7 +547,7 @@ at the level's pins. ``make ir-sum`` adds the lane's worst drop to the top's
 drop at the lanes' pins for each core rail, and takes ``VDDA`` from its block
 pin to the PHY's pins.
 
-.. list-table:: Static IR drop, run release-1.0
+.. list-table:: Static IR drop, run release-1.1
    :header-rows: 1
    :widths: 12 20 26 24 18
 
@@ -546,14 +557,14 @@ pin to the PHY's pins.
      - Assembled
      - Limit
    * - ``VDD``
-     - 0.418 mV (0.035%)
-     - 1.64 mV (0.137%) at the PHY, 0.366 mV at lane 0's pins, estimate †
-     - 0.784 mV (0.065%), estimate †
+     - 0.348 mV (0.029%)
+     - 1.64 mV (0.137%) at the PHY, 0.364 mV at lane 0's pins, estimate †
+     - 0.712 mV (0.059%), estimate †
      - 36 mV (3%)
    * - ``VSS``
-     - 0.674 mV (0.056%)
-     - 1.09 mV (0.091%) at the PHY, 0.571 mV at lane 0's pins, estimate †
-     - 1.245 mV (0.104%), estimate †
+     - 0.754 mV (0.063%)
+     - 1.09 mV (0.091%) at the PHY, 0.568 mV at lane 0's pins, estimate †
+     - 1.322 mV (0.110%), estimate †
      - 36 mV (3%)
    * - ``VDDA``
      -
@@ -573,7 +584,7 @@ draws them from ``VDD`` and ``VSS`` as well as from ``VDDA``. The top's worst
 both levels, from the same IR runs, with the DC limits of the technology LEF.
 It passes. The worst of each rail:
 
-.. list-table:: Current density, run release-1.0
+.. list-table:: Current density, run release-1.1
    :header-rows: 1
    :widths: 16 16 68
 
@@ -581,18 +592,18 @@ It passes. The worst of each rail:
      - Share of limit
      - Worst wire
    * - Lane, ``VDD``
-     - 0.098
-     - 0.025 mA in a 0.26 um Metal1 rail, limit 0.260 mA
+     - 0.124
+     - 0.032 mA in a 0.26 um Metal1 rail, limit 0.260 mA
    * - Lane, ``VSS``
-     - 0.137
-     - 0.036 mA in a 0.26 um Metal1 rail, limit 0.260 mA
+     - 0.211
+     - 0.053 mA in a 0.25 um Metal1 rail, limit 0.250 mA
    * - Top, ``VDD``
-     - 0.147
-     - 0.038 mA in a 0.26 um Metal1 rail, limit 0.260 mA. The largest
+     - 0.139
+     - 0.036 mA in a 0.26 um Metal1 rail, limit 0.260 mA. The largest
        current, 5.03 mA in a 10 um TopMetal2 strap, is 0.031 of its limit.
    * - Top, ``VSS``
-     - 0.116
-     - 0.029 mA in a 0.25 um Metal1 rail, limit 0.250 mA
+     - 0.165
+     - 0.043 mA in a 0.26 um Metal1 rail, limit 0.260 mA
    * - Top, ``VDDA`` †
      - 0.125
      - 20.01 mA in the 10 um TopMetal2 strap at the block pin, limit 160 mA
@@ -612,20 +623,20 @@ out.
      - Power
      - Run
    * - Lane, one copy
-     - 59.21 mW: 42.53 mW internal, 16.66 mW switching, 0.01 mW leakage.
-       The clock network takes 13.55 mW. The four SRAMs take 0.04 mW, an
+     - 58.90 mW: 42.47 mW internal, 16.41 mW switching, 0.01 mW leakage.
+       The clock network takes 13.19 mW. The four SRAMs take 0.04 mW, an
        estimate, because the PDK's SRAM views give only a fixed energy for
        each pin's toggle.
-     - lane-route-3, repeated by release-1.0
+     - release-1.1
    * - Whole block, estimate †
-     - 283.0 mW: 236.8 mW for the four lanes, 24.0 mW for the PHY and
-       22.2 mW for the top's own logic, of which 6.6 mW in its clock network
-     - release-1.0
+     - 281.6 mW: 235.6 mW for the four lanes, 24.0 mW for the PHY and
+       22.0 mW for the top's own logic, of which 6.3 mW in its clock network
+     - release-1.1
    * - ``VDDA``
      - 24 mW (20 mA at 1.2 V) †
      - PHY's written view
 
-The block's figure counts each lane with the 59.21 mW of its own run and the
+The block's figure counts each lane with the 58.90 mW of its own run and the
 PHY with the 20 mA of ``VDDA`` that its written view states, so it is an
 estimate. The PHY's view gives no power on ``VDD`` †.
 
@@ -650,7 +661,9 @@ read back. Each level has a folder of its own (``banjo_oac/``, ``oac_lane/``).
    * - ``LEVEL.def``
      - Routed layout
    * - ``LEVEL.lef``
-     - Abstract. The block's supply pins are on TopMetal2.
+     - Abstract, with antenna areas. The block's supply pins are on TopMetal2.
+       Each west and east input pin of the lane has an antenna diode inside
+       the lane, which its diffusion area states.
    * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
      - Timing views, each written in a session with that corner alone, from
        the constraints without the port drivers
@@ -678,13 +691,15 @@ arrival of the level, chosen with all three corners loaded. A chip that times
 the block flat should read both netlists and each lane instance's SPEF with
 ``read_spef -path``, as the project's flat timing does.
 
-In run release-1.0, ``make handoff`` on the clean checkout's build wrote 31
+In run release-1.1, ``make handoff`` on the clean checkout's build wrote 31
 files and read back 21 views, all of which passed. The Liberty files give 501
 pins at the lane, 321 at the top and 146 at the PHY, with the same arcs at
-every corner. Each SPEF annotates every net that has a load (60,886 nets in
-the lane and 22,440 at the top, where 140 lane outputs have no load). Each SDC
-reads with no warning and is written back unchanged. The GDS, DEF and LEF
-files are copies and are not read back.
+every corner. The serial pins ``sd_p`` and ``sd_n`` have no timing group, and
+the timer warns of this once for each Liberty file of the top and the PHY.
+Each SPEF annotates every net that has a load (60,548 nets in the lane and
+22,702 at the top, where 140 lane outputs have no load). Each SDC reads with
+no warning and is written back unchanged. The GDS, DEF and LEF files are
+copies and are not read back.
 
 Scan and test
 =============
@@ -792,11 +807,6 @@ passes are not run later.
 Open items
 ==========
 
-* The budget check across the levels fails on 3 of its 36 port groups
-  (`Budget check across the levels`_). Both levels pass the sign-off command
-  in run release-1.0, and flat timing meets every path, but the lane's budgets
-  for its scan inputs and for the hold side of its pixel inputs are not kept
-  by the top.
 * The PHY's views are written by this project. Every figure marked † must be
   checked again against the supplier's views.
 * The PDK's extra DRC rules were not run at either level.

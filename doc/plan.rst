@@ -1415,35 +1415,32 @@ Routed results
    :widths: 34 33 33
 
    * - Quantity, sign-off run
-     - Lane (run lane-route-3)
-     - Top (run top-route-5)
+     - Lane (run release-1.1)
+     - Top (run release-1.1)
    * - Setup slack, func, slow / fast
-     - +0.371 / +1.953 ns
-     - +0.565 / +2.756 ns
+     - +0.712 / +1.979 ns
+     - +0.907 / +3.065 ns
    * - Hold slack, func, slow / fast
-     - +0.210 / +0.065 ns
-     - +0.241 / +0.075 ns
+     - +0.182 / +0.059 ns
+     - +0.213 / +0.043 ns
    * - Setup and hold slack, shift, slow / fast
-     - +17.028 ns / +0.065 ns
-     - +25.270 ns / +0.075 ns
+     - +17.123 ns / +0.060 ns
+     - +25.746 ns / +0.043 ns
    * - Clock latency, skew at the port registers
-     - 1.545 ns, 0.075 ns
-     - 2.796 ns, 0.044 ns
+     - 1.459 ns, 0.068 ns
+     - 2.515 ns, 0.066 ns
    * - Placed cells, utilization
-     - 60,404, 55.3%
-     - 22,021, own area 34.4% (a figure)
+     - 60,162, 55.3%
+     - 22,048, own area 34.3% (a figure)
    * - Global route overflow, router violations, DRC markers, LVS
      - 0, 0, 0, clean
      - 0, 0, 0, clean
    * - Workload power, static IR drop
-     - 59.2 mW, 0.056%
-     - 283.0 mW, 0.565% (``VDDA``) †
+     - 58.9 mW, 0.063%
+     - 281.6 mW, 0.565% (``VDDA``) †
 
-The lane's figures are for one lane. The released layout of run release-1.0
-has the lane of run lane-route-3 and a top with setup slack +0.817 ns (func,
-slow), hold slack +0.025 ns (func, fast), +26.484 / +0.025 ns in shift and
-21,801 placed cells. Both levels were signed off with the PDK's main DRC
-rules. The extra rules, which a release also leaves out, had not
+The lane's figures are for one lane. Both levels were signed off with the PDK's
+main DRC rules. The extra rules, which a release also leaves out, had not
 finished after an hour on the lane (run lane-route-1).
 
 

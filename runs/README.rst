@@ -251,3 +251,13 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0 global, 0 detailed at the top
      - 0
      - lane 918,930 um2, 60,063 cells; top 410,361 um2, 21,868 cells
+   * - `release-1.1 <release-1.1.rst>`_
+     - c75e638 (closure-3), release run at 077ad63
+     - clean checkout to GDS through the ECO stage, both sign-offs and release
+       runs PASS, every own check passes
+     - +0.712 lane, +0.907 top
+     - 0
+     - +0.059 lane, +0.043 top
+     - 0 global, 0 detailed at the top
+     - 0
+     - lane 919,469 um2, 60,162 cells; top 411,938 um2, 22,048 cells

@@ -65,7 +65,7 @@ lane 3's ``scan_out[3]`` 0.003 ns over its budget at the slow corner.
 A partial sign-off (antenna, electrical and slack) of both rebuilt levels then
 passed: top antenna and electrical clean, top setup +0.907 ns, hold +0.043 ns;
 lane setup +0.712 ns, hold +0.059 ns; and the budget check passed in all 36
-groups. The whole run is closure-3.
+groups. The whole run is release-1.1.
 
 Not checked here: nothing beyond the partial sign-off was run on the fix.
 

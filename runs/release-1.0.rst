@@ -148,6 +148,6 @@ unchanged.
 Against the README
 ==================
 
-Every figure of the README's table is this run's. Not checked: the kit's extra
+Every figure of the README's table is this run's. Not checked: the PDK's extra
 DRC rules (left out at both levels, as the sign-off does at a release of over
 10,000 cells), the PHY against its supplier's views, and silicon.
