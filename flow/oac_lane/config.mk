@@ -37,5 +37,6 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/global_place_post.tcl
+export PORT_BUFFERS_TCL = $(PROJECT_FLOW)/oac_lane/port_buffers.tcl
 export HOLD_SLACK_MARGIN = 0.1
 include $(PROJECT_FLOW)/oac_lane/backend.mk
