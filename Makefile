@@ -27,7 +27,8 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 LANE_VIEW_DIR ?= $(LANE)/views
 LANE_VIEWS = $(LANE_VIEW_DIR)/oac_lane.lef $(LANE_VIEW_DIR)/oac_lane_slow.lib $(LANE_VIEW_DIR)/oac_lane_typ.lib $(LANE_VIEW_DIR)/oac_lane_fast.lib
 TOP_CHECK_LEFS = $(KIT_LEFS) $(call SRAM_LEF,256x48) views/sd_link_tx.lef $(LANE_VIEW_DIR)/oac_lane.lef
-BACKEND_FILES = $(wildcard flow/*/backend.mk flow/*/cts_*.tcl flow/*/eco_*.sdc flow/*/route_*.tcl flow/common/final_*.tcl flow/common/eco*.tcl)
+BACKEND_FILES = $(wildcard flow/*/backend.mk flow/*/cts_*.tcl flow/*/eco_*.sdc flow/*/route_*.tcl flow/common/final_*.tcl flow/common/eco*.tcl \
+  flow/common/extract_*.tcl)
 PHY_VIEWS := views/sd_link_tx.lef views/sd_link_tx_slow.lib views/sd_link_tx_fast.lib
 TOP_LIBS := $(STD_SLOW) $(call SRAM_SLOW,256x48) views/sd_link_tx_slow.lib
 TOP_LEFS := $(call SRAM_LEF,256x48) views/sd_link_tx.lef
@@ -44,7 +45,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 orfs_results = $(abspath $(1))/orfs/results/ihp-sg13g2/$(2)/base
 
 .DEFAULT_GOAL := all
-.PHONY: all signoff function-both views-top cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
+.PHONY: all signoff function-both views-top extract-top extract-lane views-lane-flow-spef cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
 all: place-lane
 
 # Lane synthesis
@@ -122,18 +123,53 @@ $(LANE)/final.gds: $(LANE)/final.stamp
 	IMAGE_LEFS="$(KIT_LEFS) $(LANE_LEFS)" IMAGE_DEF=$(abspath $(LANE)/final.def) IMAGE_PNG=$(abspath $(LANE)/final.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
 
+# Parasitics of a routed level at each corner, extracted as sign-off does
+# OpenROAD extracts from the final DEF with the technology LEF's via resistances and the PDK's rules. The
+# corners scale the capacitance as sign-off's maximum and minimum RC. The flow's own final.spef, with a
+# tenth of the via resistance, stays for the final report.
+CORNER_CAP_SCALE := slow 1.12 typ 1 fast 0.88
+EXTRACT_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# extract_corners DESIGN,FOLDER,DEF,LEFS
+define extract_corners
+	mkdir -p $(2)
+	EXTRACT_DESIGN=$(1) EXTRACT_DIR=$(2) EXTRACT_DEF=$(3) EXTRACT_LEFS="$(4)" EXTRACT_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_CAP_SCALE="$(CORNER_CAP_SCALE)" EXTRACT_THREADS=$(VIEW_THREADS) \
+	  $(OPENROAD) -no_splash -exit flow/common/extract_corners.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
+	@grep '^extract_corners: .* extracted in' $(2)/extract.log
+endef
+VIEW_THREADS ?= 4
+LANE_EXTRACTED := $(LANE)/extracted
+
+extract-lane: $(LANE_EXTRACTED)/oac_lane_slow.spef
+
+$(LANE_EXTRACTED)/oac_lane_slow.spef: $(LANE)/final.gds flow/common/extract_corners.tcl
+	$(call extract_corners,oac_lane,$(LANE_EXTRACTED),$(LANE)/final.def,$(KIT_LEFS) $(LANE_LEFS))
+
+$(LANE_EXTRACTED)/oac_lane_%.spef: $(LANE_EXTRACTED)/oac_lane_slow.spef
+	@test -f $@
+
 # Lane views for the top, one corner a session
 # A session with several corners loaded gives the fast view the slow clock-to-output, which hides hold at the top.
+# views_of LEVEL_ORFS,LEVEL,FOLDER,SPEF_OF_CORNER,SDC,VARIANT
+views_of = rm -rf $(3) && mkdir -p $(3) && \
+	$(foreach corner,slow typ fast,$(call $(1),run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) \
+	  CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SPEF=$(abspath $(call $(4),$(corner))) VIEW_SDC=$(5) \
+	  VIEW_DIR=$(abspath $(3)) FLOW_VARIANT=$(6)) &&) true
+lane_spef = $(LANE_EXTRACTED)/oac_lane_$(1).spef
+lane_flow_spef = $(LANE)/final.spef
 views-lane: $(LANE)/views/oac_lane.lef
 
-$(LANE)/views/oac_lane.lef: $(LANE)/final.gds flow/common/write_views.tcl $(LANE_SDC)
-	rm -rf $(LANE)/views && mkdir -p $(LANE)/views
-	$(foreach corner,slow typ fast,$(call LANE_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) \
-	  CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SPEF=$(abspath $(LANE)/final.spef) VIEW_SDC=$(LANE_SDC) \
-	  VIEW_DIR=$(abspath $(LANE)/views) FLOW_VARIANT=$(LANE_FINAL_VARIANT)) &&) true
+$(LANE)/views/oac_lane.lef: $(LANE)/final.gds $(foreach corner,slow typ fast,$(call lane_spef,$(corner))) flow/common/write_views.tcl $(LANE_SDC)
+	$(call views_of,LANE_ORFS,oac_lane,$(LANE)/views,lane_spef,$(LANE_SDC),$(LANE_FINAL_VARIANT))
 
 $(LANE)/views/%.lib: $(LANE)/views/oac_lane.lef
 	@test -f $@
+
+# Lane views on the flow's own parasitics, as release 1.1 wrote them, for the view check's test
+views-lane-flow-spef: $(LANE)/views_flow_spef/oac_lane.lef
+
+$(LANE)/views_flow_spef/oac_lane.lef: $(LANE)/final.gds flow/common/write_views.tcl $(LANE_SDC)
+	$(call views_of,LANE_ORFS,oac_lane,$(LANE)/views_flow_spef,lane_flow_spef,$(LANE_SDC),$(LANE_FINAL_VARIANT))
 
 # Top synthesis, the lanes left as black boxes
 synth-top: $(TOP)/synth.v
@@ -214,14 +250,22 @@ $(TOP)/final.gds: $(TOP)/final.stamp
 	IMAGE_LEFS="$(TOP_CHECK_LEFS)" IMAGE_DEF=$(abspath $(TOP)/final.def) IMAGE_PNG=$(abspath $(TOP)/final.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
 
+# Top parasitics at each corner, over the lanes' abstracts
+TOP_EXTRACTED := $(TOP)/extracted
+extract-top: $(TOP_EXTRACTED)/banjo_oac_slow.spef
+
+$(TOP_EXTRACTED)/banjo_oac_slow.spef: $(TOP)/final.gds $(LANE_VIEW_DIR)/oac_lane.lef flow/common/extract_corners.tcl
+	$(call extract_corners,banjo_oac,$(TOP_EXTRACTED),$(TOP)/final.def,$(TOP_CHECK_LEFS))
+
+$(TOP_EXTRACTED)/banjo_oac_%.spef: $(TOP_EXTRACTED)/banjo_oac_slow.spef
+	@test -f $@
+
 # Top views for the chip, one corner a session
+top_spef = $(TOP_EXTRACTED)/banjo_oac_$(1).spef
 views-top: $(TOP)/views/banjo_oac.lef
 
-$(TOP)/views/banjo_oac.lef: $(TOP)/final.gds flow/common/write_views.tcl $(TOP_SDC)
-	rm -rf $(TOP)/views && mkdir -p $(TOP)/views
-	$(foreach corner,slow typ fast,$(call TOP_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) \
-	  CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SPEF=$(abspath $(TOP)/final.spef) VIEW_SDC=$(TOP_SDC) \
-	  VIEW_DIR=$(abspath $(TOP)/views) FLOW_VARIANT=$(TOP_FINAL_VARIANT)) &&) true
+$(TOP)/views/banjo_oac.lef: $(TOP)/final.gds $(foreach corner,slow typ fast,$(call top_spef,$(corner))) flow/common/write_views.tcl $(TOP_SDC)
+	$(call views_of,TOP_ORFS,banjo_oac,$(TOP)/views,top_spef,$(TOP_SDC),$(TOP_FINAL_VARIANT))
 
 # Floorplan and scan targets of both placed levels
 check-floorplan: $(LANE)/placed.def $(TOP)/placed.def
@@ -345,6 +389,35 @@ flat-timing:
 flat-timing-test:
 	ROUTER="$(ROUTER)" TEST_OUT=$(FLAT_OUT)/test $(FLAT_SETTINGS) sh tests/cases/flat_bad_inputs.sh
 
+# Lane views against flat timing of the worst paths across the lane boundary, at each mode and corner
+LANE_VIEWS_OUT := $(BUILD)/lane_views
+CHECK_VIEW_DIR ?= $(LANE)/views
+LANE_VIEWS_SETTINGS = CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_SIGNOFF_OUT=$(BUILD)/signoff CHECK_THREADS=$(VIEW_THREADS)
+# lane_views_check VIEWS,OUT: every mode and corner, status 1 where any failed
+lane_views_check = status=0; for mode in func shift; do for corner in slow fast; do \
+	  echo "check-lane-views: $$mode $$corner on $(1)"; \
+	  $(LANE_VIEWS_SETTINGS) CHECK_VIEWS=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(2)/$${mode}_$$corner \
+	    $(ROUTER) scripts/check_lane_views.tcl > $(2)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^VIEWS\|^MISS' $(2)/$${mode}_$$corner.log | grep -v ' setup_[0-9]\| hold_[0-9]'; \
+	done; done
+.PHONY: check-lane-views check-lane-views-test
+check-lane-views:
+	@mkdir -p $(LANE_VIEWS_OUT)
+	@$(call lane_views_check,$(CHECK_VIEW_DIR),$(LANE_VIEWS_OUT)); \
+	if [ $$status -ne 0 ]; then echo "check-lane-views: FAIL, see the MISS lines"; exit 1; fi; \
+	echo "check-lane-views: pass"
+
+# The check must refuse views written on the flow's own parasitics, as release 1.1 wrote them
+check-lane-views-test: $(LANE)/views_flow_spef/oac_lane.lef
+	@mkdir -p $(LANE_VIEWS_OUT)/test
+	@$(call lane_views_check,$(LANE)/views_flow_spef,$(LANE_VIEWS_OUT)/test); \
+	if [ $$status -eq 0 ]; then echo "check-lane-views-test: FAIL, the views on the flow's parasitics passed"; exit 1; fi; \
+	if ! grep -q '^MISS lane_views_.*_optimism ' $(LANE_VIEWS_OUT)/test/*.log; then \
+	  echo "check-lane-views-test: FAIL, no optimistic path was found"; exit 1; fi; \
+	if grep '^MISS ' $(LANE_VIEWS_OUT)/test/*.log | grep -v '^[^:]*:MISS lane_views_[a-z]*_[a-z]*_\(setup\|hold\)_[0-9]*_optimism '; then \
+	  echo "check-lane-views-test: FAIL, the check failed for another reason"; exit 1; fi; \
+	echo "check-lane-views-test: pass, the views on the flow's parasitics were refused as optimistic"
+
 .PHONY: check-supply check-supply-test check-outline check-outline-test
 
 # Supply current density of both levels' IR runs, and the VDDA drop at the PHY
@@ -396,3 +469,4 @@ check-outline-test: $(TOP)/placed.def
 	  echo "check-outline-test: pass, the 40 um channel was refused"
 
 include flow/handoff.mk
+include flow/pictures.mk

@@ -5,7 +5,6 @@ HANDOFF_THREADS ?= 2
 HANDOFF_WORK ?= $(HANDOFF)_work
 HANDOFF_LANE_VIEWS ?= $(LANE)/views
 HANDOFF_TOP_VIEWS ?= $(TOP)/views
-HANDOFF_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 HANDOFF_LEVELS := oac_lane banjo_oac
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -27,6 +26,7 @@ handoff_libs_oac_lane = $(call handoff_kit_libs,$(1),256x64 64x64)
 handoff_libs_banjo_oac = $(call handoff_kit_libs,$(1),256x48) views/sd_link_tx_$(1).lib $(HANDOFF_LANE_VIEWS)/oac_lane_$(1).lib
 handoff_libs = $(call handoff_libs_$(1),$(2))
 handoff_views = $(if $(filter oac_lane,$(1)),$(HANDOFF_LANE_VIEWS),$(HANDOFF_TOP_VIEWS))
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/extracted/$(1)_$(corner).spef)
 handoff_settings = HANDOFF_LEVEL=$(1) HANDOFF_ODB=$(call eco_results,$(BUILD)/$(1),$(1),$$(cat $(BUILD)/$(1)/eco/variant))/6_final.odb \
   HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_THREADS=$(HANDOFF_THREADS) \
   $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_$(corner)_LIBS="$(call handoff_libs,$(1),$(corner))")
@@ -59,10 +59,11 @@ that package and serves simulation only.
 
 Parasitics
 
-The kit's extraction rules ($(notdir $(HANDOFF_RULES))) hold a single, nominal corner. Each level's
-files LEVEL_slow.spef, LEVEL_typ.spef and LEVEL_fast.spef therefore hold the same nominal extraction,
-written once under each corner's name. Via resistances are those of the technology LEF. The project's
-sign-off times the slow corner with this capacitance times 1.12 and the fast one with it times 0.88.
+Each level's routed layout is extracted once with the kit's rules ($(notdir $(EXTRACT_RULES))) and the
+via resistances of the technology LEF, as the project's sign-off extracts it. The rules hold a single,
+nominal corner, so LEVEL_slow.spef, LEVEL_typ.spef and LEVEL_fast.spef differ only in their *C_UNIT:
+the capacitance counts 1.12 times at slow, 1 time at typ and 0.88 times at fast, for maximum and
+minimum RC. The timing views were written from the same files, each corner from its own.
 
 Constraints
 
@@ -85,25 +86,25 @@ handoff_rows = $(call handoff_row,$(1)/$(1).gds,layout$(comma) from $(BUILD)/$(1
   $(call handoff_row,$(1)/$(1).lef,abstract$(comma) from $(2)/$(1).lef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row,$(1)/$(1)_$(corner).lib,timing view at $(corner)$(comma) from $(2)/$(1)_$(corner).lib)) \
   $(call handoff_row,$(1)/$(1).v,netlist without fill cells$(comma) written from the routed database) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row,$(1)/$(1)_$(corner).spef,parasitics under the name $(corner)$(comma) extracted from the routed database)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row,$(1)/$(1)_$(corner).spef,parasitics at $(corner)$(comma) from $(BUILD)/$(1)/extracted/$(1)_$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(1)/$(1)_$(mode).sdc,constraints of mode $(mode)$(comma) written by the timer from constraints/$(1)_$(mode).sdc))
 
 # Every view of both levels and the PHY
 # The previous hand-off is removed first, so that no file of an older layout is left behind.
-handoff-views: $(LANE)/final.gds $(TOP)/final.gds $(HANDOFF_LANE_VIEWS)/oac_lane.lef $(HANDOFF_TOP_VIEWS)/banjo_oac.lef
+handoff-views: $(LANE)/final.gds $(TOP)/final.gds $(HANDOFF_LANE_VIEWS)/oac_lane.lef $(HANDOFF_TOP_VIEWS)/banjo_oac.lef \
+  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_spefs,$(level)))
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) sd_link_tx)
 	$(foreach level,$(HANDOFF_LEVELS),\
 	  cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	  cp $(BUILD)/$(level)/final.def $(HANDOFF)/$(level)/$(level).def && \
 	  cp $(call handoff_views,$(level))/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,$(level))/$(level)_$(corner).lib) \
-	    $(HANDOFF)/$(level)/ &&) true
+	    $(call handoff_spefs,$(level)) $(HANDOFF)/$(level)/ &&) true
 	cp views/sd_link_tx.lef $(foreach corner,$(HANDOFF_CORNERS),views/sd_link_tx_$(corner).lib) tb/sd_link_tx_model.v tb/oac_bench_pkg.sv \
 	  $(HANDOFF)/sd_link_tx/
 	$(foreach level,$(HANDOFF_LEVELS),\
-	  echo "handoff: parasitics and netlist of $(level)" && \
-	  $(call handoff_run,write_parasitics.tcl,parasitics_$(level).log,$(call handoff_settings,$(level)) \
-	    HANDOFF_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef HANDOFF_RULES=$(HANDOFF_RULES)) && \
-	  grep '^handoff:' $(HANDOFF_WORK)/parasitics_$(level).log && \
+	  echo "handoff: netlist of $(level)" && \
+	  $(call handoff_run,write_netlist.tcl,netlist_$(level).log,$(call handoff_settings,$(level))) && \
+	  grep '^handoff:' $(HANDOFF_WORK)/netlist_$(level).log && \
 	  $(foreach mode,$(HANDOFF_MODES),\
 	    echo "handoff: constraints of $(level) in mode $(mode)" && \
 	    $(call handoff_run,write_constraints.tcl,constraints_$(level)_$(mode).log,$(call handoff_settings,$(level)) \
