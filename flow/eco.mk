@@ -14,8 +14,9 @@ ECO_EXTRACTOR ?= $(OPENROAD)
 ECO_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ECO_FILES := flow/eco.mk flow/common/eco.tcl flow/common/eco_summary.tcl
 LANE_MODES ?= func constraints/oac_lane_func.sdc shift constraints/oac_lane_shift.sdc
-# The top's functional mode adds the bounds that hold the lanes' port budgets
-TOP_MODES ?= func flow/banjo_oac/eco_func.sdc shift constraints/banjo_oac_shift.sdc
+# The top's modes are the sign-off's, and a third, bounds, adds to func the flow-only bounds that hold
+# the lanes' port budgets. The summary thus gives the sign-off constraints' figures apart from them.
+TOP_MODES ?= func constraints/banjo_oac_func.sdc shift constraints/banjo_oac_shift.sdc bounds flow/banjo_oac/eco_func.sdc
 
 # eco FLOW,LEVEL,DESIGN,MODES,NAME
 # The ECO reads the routed and filled layout of the base variant. Where it repairs, its result is the
