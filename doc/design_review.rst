@@ -268,6 +268,113 @@ run table. Both levels are routed and pass the sign-off (run release-1.1).
      - Run top-route-5: no overflow at global routing, with the congestion
        pictures before and after.
 
+Code ceilings
+=============
+
+Release 1.2 adds the code ceilings (``CODE_LIMIT``) to the top of release 1.1
+as an ECO. Working cases through the requirements, both specifications and the
+change found the faults below. Run +test=code_limit is the testbench's test of
+the change. The ECO's sign-off run covers the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Checked by
+   * - R19
+     - High
+     - The zone sums use the codes before the ceiling. With ``CODE_LIMIT``
+       red = 256 on a full-white zone the solver gives 1023, the sum is
+       4,096 x 511 = 2,093,056, bin 15, while the panel is driven at 256
+       (code[9:1] = 128, sum 524,288, bin 4). The limited zone ages too fast.
+     - None in the RTL: the lanes are frozen, and the ceiling stays at the
+       PHY's data. The specification states the deviation, with this case as
+       its error per frame, and that a ceiling below the codes makes the aging
+       estimate pessimistic. The integration notes say the same to software.
+       Moving the ceiling into the lane is left to a later release.
+     - Run +test=code_limit, against the reference model, which sums the
+       codes before the ceilings
+   * - R20
+     - High
+     - A write in the ``sof`` cycle cannot be placed from the ports. A mutant
+       that loads the active ceilings from the next value of ``CODE_LIMIT``
+       gives the same output as a write stored one edge earlier, and the
+       specification named two different edges as the write's cycle.
+     - The store edge is defined once, as the ``clk`` edge at which
+       ``oac_code_limit`` stores the write. In RTL simulation it is the fifth
+       ``clk`` edge after the write's launch edge, the ``hclk`` edge at which
+       the bridge samples ``hwdata``, and the sof edge follows from the pixel
+       ports, so a testbench places the store edge on the sof edge.
+     - Run +test=code_limit: a write stored on the sof edge
+   * - R21
+     - High
+     - No physical plan or results for the change as an ECO: placement of the
+       new cells, the netlist and parasitics of the hand-off views, the RTL
+       against which equivalence is proved, and the ECO's sign-off
+       configuration.
+     - The ECO's plan, written with the ECO
+     - The ECO's sign-off run
+   * - R22
+     - Medium
+     - The claim that the ceiling adds no cycle at 137 MHz has no timing
+       support. The path runs from a head's ``sof`` marker through the choice
+       between ``CODE_LIMIT`` and the active ceilings, 12 ten-bit comparisons
+       and 120 selections to the PHY register, and would cross about 2.3 mm
+       from the west end.
+     - ``oac_code_limit`` holds both registers and the minimum and stands
+       beside the PHY register band. The path has a line in the timing
+       budgets. Only register-to-register paths of the write and the
+       read-back cross the strip.
+     - The ECO's sign-off run
+   * - R23
+     - Medium
+     - The scan of the 60 new flops is not specified.
+     - They are scan flops, joined by the ECO to the ``clk`` chain that passes
+       nearest to them, after that chain's nearest flop and never between the
+       two stages of a synchronizer. The scan shift check covers every chain.
+     - The ECO's sign-off run
+   * - R24
+     - Medium
+     - The ``frame_commit`` trigger is ambiguous. In drop mode with a commit
+       pending, lane 0's head holds ``sof`` while lanes 1 to 3 present heads
+       without it, so the PHY register loads a word carrying ``sof`` with
+       ``valid`` = 0. One reading pulses at once, the other at the emitted sof
+       word.
+     - The sof word is defined once, in the interface specification, as the
+       word that the PHY register takes while the path emits it and whose lane
+       0 code carries ``sof``, as the RTL forms ``sof_emitted``. Both
+       ``frame_commit`` and the ceilings use it.
+     - Run +test=code_limit for the ceilings. No listed run holds a commit
+       pending through this case.
+   * - R25
+     - Medium
+     - The outcome of a ``CODE_LIMIT`` write abandoned by ``hresetn`` depends
+       on an unstated internal event. Case: ``hresetn`` falls in the first
+       cycle of the write's data phase.
+     - The slave launches an access at its launch edge, the ``hclk`` edge
+       that ends the first data-phase cycle. With ``hresetn`` low at that
+       edge the write has no effect, and with ``hresetn`` falling after it
+       the write is stored at the fifth ``clk`` edge after it.
+     - Run +test=code_limit
+   * - R26
+     - Low
+     - (a) Every code on the PHY's ``data`` was said to be limited by the
+       active ceilings, though a loaded word with ``sof`` that is not emitted
+       is limited by ``CODE_LIMIT``. (b) The reset edges were given as the
+       second edge, though a synchronizer can take one more. (c) The ``ID``
+       value, the reset value of ``CODE_LIMIT`` and the load rule were stated
+       in several places.
+     - (a) Both statements now hold for words with ``valid`` = 1 only. (b)
+       The second edge, or the third when ``rst_n`` changes inside the
+       sampling window of the synchronizer's first flop. (c) Each rule stands
+       once, in the interface specification, and the specification refers to
+       it.
+     - None, a change of the text
+
 Verification status
 ===================
 

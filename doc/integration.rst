@@ -10,7 +10,9 @@ starts and stops it. The ports and registers are specified in the Banjo-OAC
 interface specification.
 
 Every figure names the run that produced it. Run release-1.1 rebuilt both
-levels from a clean checkout and signed them off.
+levels from a clean checkout and signed them off. Release 1.2 adds the code
+ceilings (see `Code ceilings`_) to the top of release 1.1 and keeps its lanes.
+The top's figures that name run release-1.1 were taken before that change.
 Figures marked † rest on the PHY's written view (see `PHY`_). Figures marked
 as estimates rest on the lanes' abstracts or timing views, or on the power
 that the PHY's view states.
@@ -751,6 +753,13 @@ the sources to start a frame again in all four lanes in step.
 Software
 ========
 
+Identifying the block
+---------------------
+
+Read ``ID`` at 0x0000 first. Release 1.2 reads 0x0AC0_0102, and releases 1.0
+and 1.1 read 0x0AC0_0100. Only release 1.2 has ``CODE_LIMIT`` at 0x0010. On
+the earlier releases an access to that address ends with an ERROR response.
+
 Starting
 --------
 
@@ -765,6 +774,7 @@ After power-up, or after a core reset:
 #. Set ``CTRL.enable`` of all four lanes with one broadcast write to lane
    address 0x000.
 #. Set ``CTRL.update_en``.
+#. Write ``CODE_LIMIT`` if the panel needs ceilings below 1023.
 #. Start the pixel sources in step.
 
 Each lane loads rows 0 and 1 within 1,000 cycles of the enable, which the
@@ -790,6 +800,33 @@ Changing parameters
 Write the new parameters by broadcast, then write ``CTRL`` with ``commit`` = 1
 and ``update_en`` at its present value. ``CTRL.commit`` reads 0 once the top has
 sent the commit, and all lanes then change at the same frame.
+
+Code ceilings
+-------------
+
+``CODE_LIMIT`` (0x0010) holds a ceiling for each color, red in bits 9:0, green
+in 19:10 and blue in 29:20. The codes that go to the PHY never exceed them. A
+write sets all three, so give every field its value. A core reset sets every
+ceiling to 1023, which limits nothing, so write the register again after every
+core reset. A bus reset alone leaves it as it was.
+
+A new value takes effect with the first frame that reaches the PHY after the
+write, and a frame in progress keeps the ceilings with which it started. A
+write that ends before the ``sof`` pixels of a frame are sent applies to that
+frame, so write in the vertical blanking when the frame matters. A read
+returns the value written, even before a frame has taken it. The exact rules
+are given in the Banjo-OAC interface specification, section Code ceilings.
+
+The ceilings act on the PHY's data only. The lanes count their own codes into
+the zone current sums, before the ceilings, so the aging that the block
+applies follows the codes that the solver gives, not the drive that reaches
+the panel. A ceiling below a zone's codes makes the aging estimate pessimistic,
+and the zone's states decay faster than the panel ages. With a red ceiling of
+256 on a full-white zone, for example, the zone's red states decay in every
+frame at the rates of current bin 15 (code 1023) instead of bin 4 (the 256 that
+the panel gets). Zones whose codes stay at or below the ceilings age exactly.
+The Banjo-OAC specification, section Zone current sums and bins, gives the
+sums behind these bins.
 
 Saving
 ------

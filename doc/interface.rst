@@ -163,8 +163,21 @@ The PHY ``sd_link_tx`` has the pins ``clk``, ``valid``, ``data[119:0]`` on its
 north face and ``sd_p[11:0]``, ``sd_n[11:0]`` on its south face. The top's PHY
 register drives ``valid`` and ``data``. ``valid`` is 1 in every cycle in which
 an aligned word of all four lanes is presented, and ``data`` then holds lane n's
-code word in bits 30n+29 to 30n. ``data`` carries no meaning while ``valid`` is
-0. The lanes' ``out_sof`` and ``out_eol`` markers are not passed to the PHY.
+code word in bits 30n+29 to 30n, each code after its ceiling as given in `Code
+ceilings`_. ``data`` carries no meaning while ``valid`` is 0. The lanes'
+``out_sof`` and ``out_eol`` markers are not passed to the PHY.
+
+The PHY register loads the four FIFO heads in every cycle in which all four are
+present, and the path emits the word, with ``valid`` = 1 in the next cycle, only
+when their markers agree (Banjo-OAC specification, section Lane alignment). A
+*sof word* is a word that the PHY register takes while the path emits it and
+whose lane 0 code carries ``sof``. An emitted word carries the same markers in
+all four lanes, so a sof word carries ``sof`` in every lane. It is the first
+word of every frame at the PHY, also of a frame that the lanes restarted in
+step after an early ``sof``. A word that the PHY register loads without
+emitting it is never a sof word, even when its heads carry ``sof``. The sof
+word drives both ``frame_commit`` (see `Parameters and commit`_) and the load
+of the code ceilings.
 
 
 AHB-Lite slave
@@ -188,14 +201,19 @@ and ``hresp`` = 0, and a write returns ``hrdata`` = 0. An ERROR response takes
 two cycles, first ``hreadyout`` = 0 with ``hresp`` = 1, then ``hreadyout`` = 1
 with ``hresp`` = 1.
 
+The slave launches an accepted access into the register bridge at its launch
+edge, the ``hclk`` edge that ends the first cycle of its data phase, where the
+bridge samples ``hwdata``. The bridge is free at that edge, except while its
+core half still finishes an access abandoned by ``hresetn``. The launch edge is
+then the end of the first data-phase cycle in which the bridge is free again.
+
 While ``hresetn`` is low, the slave drives ``hreadyout`` = 1 and ``hresp`` = 0
 and takes no transfer. AHB-Lite releases ``hresetn`` on a rising ``hclk`` edge,
 and the slave takes it without a synchronizer, so a transfer in the first cycle
-after the release is served normally. If the reset abandoned an access that had
-reached the core half of the bridge, the first accepted transfer waits in its
-data phase, with ``hreadyout`` = 0, until the core half has finished that
-access. IDLE, BUSY and unselected cycles still get a zero-wait OKAY in that
-time.
+after the release is served normally. If the reset abandoned an access after
+its launch edge, the first accepted transfer waits in its data phase, with
+``hreadyout`` = 0, until the core half has finished that access. IDLE, BUSY and
+unselected cycles still get a zero-wait OKAY in that time.
 
 Register map
 ------------
@@ -209,7 +227,9 @@ Register map
      - Contents
    * - 0x0000
      - ``ID``
-     - Read only, 0x0AC0_0100. A write is ignored and ends with OKAY.
+     - Read only, 0x0AC0_0102. A write is ignored and ends with OKAY.
+       Releases 1.0 and 1.1 read 0x0AC0_0100 and end an access to
+       ``CODE_LIMIT`` with ERROR.
    * - 0x0004
      - ``CTRL``
      - Update enable and commit request
@@ -219,6 +239,9 @@ Register map
    * - 0x000C
      - ``IRQ_EN``
      - Interrupt enables
+   * - 0x0010
+     - ``CODE_LIMIT``
+     - Ceilings of the red, green and blue codes sent to the PHY
    * - 0x0100 + 4*i, i = 0 to 59
      - ``TEMP[i]``
      - Temperature of grid cell i
@@ -232,7 +255,7 @@ Register map
      - lane window
      - Lane address ``cfg`` of one lane, lane 0 to 3
 
-Every other address ends with an ERROR response. These are 0x0010 to 0x00FC,
+Every other address ends with an ERROR response. These are 0x0014 to 0x00FC,
 0x01F0 to 0x1FFF, 0x3800 to 0x3FFF (``RATE`` of color 3) and 0x4000 to
 0x5FFF. Colors are numbered 0 red, 1 green, 2 blue, here and on every port.
 
@@ -309,6 +332,36 @@ you request a commit.
 ``irq`` is the OR of the enabled sticky bits, formed on ``clk`` and registered
 on ``hclk`` behind a two-flop synchronizer. It follows the sticky bits and their
 enables 3 to 4 ``hclk`` cycles later.
+
+.. list-table:: CODE_LIMIT (0x0010)
+   :header-rows: 1
+   :widths: 10 18 12 10 50
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 9:0
+     - ``red``
+     - RW
+     - 1023
+     - Ceiling of the red codes
+   * - 19:10
+     - ``green``
+     - RW
+     - 1023
+     - Ceiling of the green codes
+   * - 29:20
+     - ``blue``
+     - RW
+     - 1023
+     - Ceiling of the blue codes
+
+Bits 31:30 read 0 and ignore writes, so ``CODE_LIMIT`` reads 0x3FFF_FFFF after
+a core reset. A read returns the last value written, whether or not a frame has
+taken it yet. A ceiling of 1023 limits nothing, and a ceiling of 0 sends code 0.
+How the ceilings reach the PHY's ``data`` is given in `Code ceilings`_.
 
 ``TEMP[i]`` holds the 8-bit temperature code of grid cell i = 12*grid_row +
 grid_col in bits 7:0, read and write, reset 0. How the rate server uses it is
@@ -674,7 +727,8 @@ short line, and to a ``sof`` pixel sent with less than the minimum vertical
 blanking.
 
 At the top, the codes of the four lanes pass through the alignment FIFOs to the
-PHY register as given in the Banjo-OAC specification, section Lane alignment.
+PHY register as given in the Banjo-OAC specification, section Lane alignment,
+and are limited on the way as given in `Code ceilings`_.
 
 Configuration link
 ------------------
@@ -841,17 +895,135 @@ and a later one waits for the next commit.
   disabled has no effect of its own.
 
 The top sends ``frame_commit`` while ``CTRL.commit`` is pending, when the PHY
-register takes a word with ``sof``. The pulse leaves the register block at the
-next ``clk`` edge, and the lanes register it on the second edge after the one
-at which the PHY register took the word. The pending bit clears when the pulse
-is sent. A commit write that reaches the register block in the cycle after the
-PHY register takes a word with ``sof`` stays pending for the next such word,
-even when a pending commit is sent at that moment. A commit requested while no
-frames run stays pending until a frame starts. Writing 0 to ``commit`` has no
-effect, and so has writing 1 while it is pending, apart from that cycle.
+register takes a sof word (see `PHY connection`_). The pulse leaves the
+register block at the next ``clk`` edge, and the lanes register it on the
+second edge after the one at which the PHY register took the word. The pending
+bit clears when the pulse is sent. A commit write that reaches the register
+block in the cycle after the PHY register takes a sof word stays pending for
+the next sof word, even when a pending commit is sent at that moment. A commit
+requested while no frames run stays pending until a frame starts. Writing 0 to
+``commit`` has no effect, and so has writing 1 while it is pending, apart from
+that cycle.
 
 A frame keeps the ``ZONE_ROWS`` with which it started until it ends, so a commit
 that changes ``ZONE_ROWS`` takes effect from the next frame.
+
+Code ceilings
+-------------
+
+Every code of color k in a word on the PHY's ``data`` with ``valid`` = 1 is the
+smaller of the lane's code and ceiling k of the word's frame. At the PHY a frame
+runs from its sof word (see `PHY connection`_) to the word before the next sof
+word. Its ceilings are the value that ``CODE_LIMIT`` holds in the cycle in which
+the PHY register takes its sof word, so every code of a frame has the same
+ceilings.
+
+The top keeps a frame's ceilings in a second copy of the three fields, the
+active ceilings, which cannot be read. The ``clk`` edge at which the PHY
+register takes a sof word is called the sof edge here. At the sof edge the
+active ceilings are loaded from ``CODE_LIMIT``, and the sof word's own codes
+are limited by ``CODE_LIMIT`` directly. Every word that the PHY register takes
+after it, up to the next sof word, is limited by the active ceilings. A word
+that the PHY register loads without emitting it carries no meaning and loads
+no ceilings.
+
+The ceilings act only on the PHY's ``data``. The lanes' ``out_code`` and their
+zone current sums use the codes before the ceilings. What this does to the
+aging is given in the Banjo-OAC specification, section Zone current sums and
+bins.
+
+A write reaches ``CODE_LIMIT`` at its store edge, the ``clk`` edge at which
+``oac_code_limit`` stores the written value. Which frame takes the value follows
+from the store edge alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Store edge
+     - Ceilings
+   * - Before the sof edge of a frame, after the sof edge of the frame
+       before it
+     - The frame takes the new value, its sof word included
+   * - The sof edge itself
+     - The frame takes the value that ``CODE_LIMIT`` held before the write,
+       and the next frame takes the new value
+   * - After the sof edge, inside the frame
+     - The frame keeps its ceilings to its end, and the next frame takes the
+       new value
+   * - Several store edges between two sof edges
+     - The next frame takes the last value written
+   * - Any, with an alignment or skew error inside the frame
+     - The path emits nothing in drop mode. The sof word that ends drop mode
+       takes the value that ``CODE_LIMIT`` then holds.
+
+In RTL simulation the store edge follows from the ports. Let E be the write's
+launch edge (see `Transfers`_), normally the ``hclk`` edge that ends the first
+cycle of its data phase. The write takes two ``clk`` edges through the bridge's
+synchronizer, one edge into the core half's request register and one into the
+register block, and is stored at the next, the fifth ``clk`` edge after E. A
+``clk`` edge at the same instant as E does not count. Keep the edges of the two
+clocks apart, so that their order is not left to the simulator.
+
+The sof edge of a frame is the ``clk`` edge that ends cycle c + 21, where c is
+the cycle in which the last of the four lanes takes its ``sof`` pixel
+(``pixN_valid`` and ``pixN_ready`` both 1). This holds while the lanes stay
+within SKEW_LIMIT cycles of each other and the ``sof`` pixel does not wait in
+the lane's input queue (Banjo-OAC specification, sections Pipeline and latency
+and Lane alignment). To store a write on the sof edge, place E after the fifth
+``clk`` edge before the sof edge and before the fourth. One ``clk`` period
+earlier stores it before the sof edge, and one period later after it.
+
+Seen from the bus, a write that ends with OKAY before the first of the ``sof``
+pixels is taken at the ``pixN_`` ports applies to that frame, because it is
+stored before its OKAY. A write that is still in progress while those pixels
+pass through the block can reach that frame or the next.
+
+The core reset sets ``CODE_LIMIT`` and the active ceilings to their reset
+values at the edge at which it takes effect. The PHY path leaves the reset in
+drop mode and emits nothing before its first sof word, which takes the value
+that ``CODE_LIMIT`` then holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - ``rst_n`` asserts, inside a frame or between frames
+     - Both copies take their reset values at the edge at which the core
+       reset takes effect, the second ``clk`` edge after ``rst_n`` falls, or
+       the third when ``rst_n`` falls inside the sampling window of the
+       synchronizer's first flop. Words that the PHY register took before that
+       edge keep their frame's ceilings. From that edge the PHY's ``valid`` is
+       0.
+   * - Access to ``CODE_LIMIT`` while the ``hclk`` half sees the core in reset
+     - ERROR, not carried out
+   * - ``CODE_LIMIT`` write in flight when ``rst_n`` asserts
+     - ERROR. Whether or not it was stored before the reset took effect,
+       ``CODE_LIMIT`` holds its reset value after the reset.
+   * - Access from the first ``hclk`` cycle after the ``hclk`` half sees the
+       core leave reset, at the second ``hclk`` edge after ``rst_n`` rises, or
+       the third when ``rst_n`` rises inside the sampling window of that
+       synchronizer's first flop
+     - Carried out normally. A read returns the reset value, or the value of
+       a write carried out after the reset. A write is taken by the first sof
+       word after its store edge.
+   * - ``hresetn`` alone
+     - ``CODE_LIMIT`` and the active ceilings keep their values, and the frame
+       in progress keeps its ceilings
+   * - ``CODE_LIMIT`` write, ``hresetn`` low at E, for example falling in the
+       first cycle of the data phase
+     - Not launched, no effect
+   * - ``CODE_LIMIT`` write, ``hresetn`` falling after E
+     - Carried out by the core half and stored at the fifth ``clk`` edge after
+       E, as without the reset. The response is lost.
+   * - Transfer in the first cycle after ``hresetn`` rises
+     - Carried out normally, after any access that the core half still
+       finishes. A read returns the value that ``CODE_LIMIT`` then holds,
+       including that of a write abandoned after E.
+   * - Both resets together
+     - As for ``rst_n``
 
 Edge words across a restart
 ---------------------------
@@ -912,9 +1084,10 @@ Register bridge and resets
      - ERROR, which takes precedence over the reply
    * - ``hresetn`` asserts during an access
      - The AHB side abandons it and drives ``hreadyout`` = 1 during the reset.
-       The request toggle and held request fields keep their values. If the
-       access had reached the core half, it is carried out there and the
-       answer is discarded.
+       The request toggle and held request fields keep their values. If
+       ``hresetn`` falls after the access's launch edge, the core half carries
+       it out and discards the answer. If ``hresetn`` is low at the launch
+       edge, the access is never launched.
    * - Address phase while ``hresetn`` is low
      - Not taken
    * - Transfer in the first cycle after ``hresetn`` rises

@@ -18,7 +18,11 @@ column quarter of the panel, 960 pixels of every line, and takes one pixel per
 cycle, so the block takes four pixels per cycle. The top holds the AHB-Lite
 registers, the temperature grid, a rate server shared by the lanes, and the
 120-bit path into the PHY, ``sd_link_tx``, a hard macro supplied from outside
-the project.
+the project. On that path a programmable ceiling per color limits the codes
+that reach the panel.
+
+This document describes release 1.2. Its lanes are those of release 1.1, and
+its top is the top of release 1.1 with the code ceilings added.
 
 The ports and registers are specified in the Banjo-OAC interface
 specification. This document gives the function, the arithmetic, the schedule
@@ -113,6 +117,9 @@ Top
      - One capture register per lane near the PHY, four alignment FIFOs
        (each a head register and a ring of 15 codes) and the 121-bit PHY
        register
+   * - ``oac_code_limit``
+     - The ``CODE_LIMIT`` register, the three active ceilings and the
+       minimum per color between the FIFO heads and the PHY register
    * - ``sd_link_tx``
      - The PHY, a black box with project-written abstract, timing views and
        behavioral model
@@ -348,6 +355,19 @@ read, the segment sums are added and the word is written back. On the first
 line of a zone row (yo = 0) the segment sums are written without a read, so
 sums left over by a reset or an aborted frame are never used.
 
+The sums count the lane's own codes, before the top's code ceilings (see `Code
+ceilings`_), so the current bins and the aging follow the codes that the
+solver gives, not those that reach the panel. This is a known deviation of
+release 1.2, whose lanes are frozen. With a red ceiling of 256 on a full-white
+zone, the solver gives code 1023 and the red sum is 4,096 x 511 = 2,093,056,
+bin 15, while the panel is driven at 256 (code[9:1] = 128, sum 524,288,
+bin 4). Every frame under that ceiling, the zone's red states therefore decay
+at the rates of bin 15 instead of bin 4. A ceiling below a zone's codes makes
+the aging estimate pessimistic, so its states decay faster than the panel
+ages. A zone whose codes stay at or below the ceilings ages exactly as
+without them. Moving the ceiling into the lane, ahead of the sums, would
+remove the deviation.
+
 On the last line of a zone row the final sums are not written back. Instead
 the three 4-bit current bins of the zone are computed and placed in the bin
 store (15 words of 12 bits) for the update engine. The bin is the top four bits
@@ -504,8 +524,9 @@ the lane always commits and clears a pending pulse. A pulse that arrives in the
 same cycle as a commit stays pending for the next commit point.
 
 The top sends ``frame_commit`` to all lanes together while software's commit
-request is pending, when the PHY register takes a word with ``sof``. Lanes that
-run in step therefore change parameters in the same frame.
+request is pending, when the PHY register takes a sof word, as defined in the
+Banjo-OAC interface specification, section PHY connection. Lanes that run in
+step therefore change parameters in the same frame.
 
 A pending commit survives an aborted frame. The reload of rows 0 and 1 after an
 early ``sof`` keeps the parameters in force, and the commit is applied at the
@@ -676,6 +697,38 @@ Each FIFO is a head register and a ring of 15 codes with their markers. A head
 that waits more than SKEW_LIMIT cycles is dropped in either mode, so a FIFO fed
 at one code per cycle never fills, and it has no overflow check.
 
+Code ceilings
+-------------
+
+Panel protection needs a ceiling on the drive code of each color. Software
+sets them in the register ``CODE_LIMIT``, and the top limits the codes of every
+frame on their way from the FIFO heads to the PHY register. The register, the
+rules for which frame takes a write and the resets are given in the Banjo-OAC
+interface specification, sections Register map and Code ceilings.
+
+``oac_code_limit`` holds ``CODE_LIMIT`` and the active ceilings, two registers
+of 30 bits on the core reset, and the minimum. The register block decodes the
+write and sends ``oac_code_limit`` a one-cycle strobe with the data, and reads
+``CODE_LIMIT`` back through its read multiplexer. The store edge of a write is
+therefore the edge that ends the register block's execute cycle, the same edge
+at which the other top registers are written.
+
+Each lane's ceilings are chosen by the ``sof`` marker of that lane's FIFO head:
+``CODE_LIMIT`` for a head with ``sof``, else the active ceilings. The marker
+comes straight from the head register, so the choice starts the cycle. The
+active ceilings load from ``CODE_LIMIT`` only when the path emits a head with
+``sof``, so the late emit decision reaches their 30 enables and, as before,
+none of the PHY register's 120. For an emitted word this gives the
+sof word the value that the active ceilings take at the same edge, and every
+later word of the frame the active ceilings. A word that the PHY register
+loads without emitting it can mix the two, which does not matter because the
+PHY ignores it.
+
+The minimum is three 10-bit comparisons and selections per lane, between the
+FIFO heads and the PHY register, in the cycle that the table above counts as
+the PHY register. It adds no cycle. The latency stays at 22 cycles, 32 at the
+skew limit, and the block still takes and emits four pixels per cycle.
+
 
 Memories and word maps
 ======================
@@ -725,7 +778,8 @@ Word maps
    * - Code word of one lane (30)
      - [9:0] red, [19:10] green, [29:20] blue
    * - PHY word (120)
-     - lane n in bits [30n+29:30n], lane 0 in [29:0] and lane 3 in [119:90]
+     - lane n in bits [30n+29:30n], lane 0 in [29:0] and lane 3 in [119:90],
+       each code after its ceiling
 
 .. list-table:: Row buffer map
    :header-rows: 1
@@ -816,6 +870,10 @@ Timing budgets
      - 25% of the 40 ns shift period for input and output delay
    * - PHY data pins
      - The PHY view's setup of 1.2 ns and hold of 0.25 ns, at both corners †
+   * - Code ceilings, from the FIFO heads, ``CODE_LIMIT`` and the active
+       ceilings to the PHY register
+     - One ``clk`` cycle, with the cells of ``oac_code_limit`` beside the PHY
+       register band. The slack is taken from the ECO's sign-off run.
 
 Figures marked † rest on the PHY's written views (see `Power`_ and the
 Banjo-OAC integration notes).
@@ -834,6 +892,14 @@ Several margins follow from these targets:
   the PHY register against the PHY's internal clock, the pin arrival plus
   0.5 ns, so the register-to-pin path has 7.299 - 0.2 - 1.2 = 5.9 ns for setup
   and needs at least 0.25 + 0.05 = 0.3 ns for hold at the fast corner †.
+* The code ceilings put the choice of 30 ceilings by a head's ``sof`` marker,
+  a 10-bit comparison and the minimum's selection in front of the PHY
+  register. The same marker drives the emit decision, which now shares it with
+  those selections. The cells of ``oac_code_limit`` therefore stand beside the
+  PHY register band, next to the FIFO heads, so that no wire of this path
+  crosses the strip. Only the write from the register block, a strobe and 30
+  data bits, and the read-back of ``CODE_LIMIT`` cross it from the west end,
+  each in a full cycle from register to register.
 
 Resets
 ------
@@ -900,6 +966,7 @@ What ``rst_n`` alone does:
 * Every core register takes its reset value. Lane enables, ``update_en``, a
   pending commit, the lanes' and the top's sticky flags, ``IRQ_EN`` and the
   credit counts are cleared, and each LFSR takes its reset value.
+  ``CODE_LIMIT`` and the active ceilings are core registers too.
 * Pixels in the pipeline, codes in the alignment FIFOs, queued rate requests and
   responses, and edge words are lost. ``pix_ready``, ``out_valid`` and the PHY's
   ``valid`` are 0.
@@ -923,7 +990,7 @@ What ``hresetn`` alone does:
   the toggle or changes an address that the core half has yet to take.
 * The core half completes any access that it has already been given, including
   a write to a lane, and discards the answer. Pixel processing, the update
-  engine and the PHY path go on undisturbed.
+  engine and the PHY path, the code ceilings included, go on undisturbed.
 * After the release, IDLE and BUSY transfers and cycles with ``hsel`` = 0 get a
   zero-wait OKAY, also while the core half finishes such an access. Only the
   data phase of an accepted transfer waits (``hreadyout`` = 0) until the core
@@ -986,6 +1053,16 @@ chains exist only in the placed netlist.
 
 Run top-place-2 was made at commit 40b420d. Chain 19 then still held the two
 flops of the bus reset synchronizer, which the RTL no longer has.
+
+Release 1.2 adds the 60 flops of ``oac_code_limit`` to the routed top by an
+ECO. They are scan flops like every other, all on ``clk``. The ECO orders them
+by location into one segment and splices it into the ``clk`` chain (16 to 18)
+that passes nearest to them, directly after that chain's flop nearest to the
+segment's first flop, or after the second stage where that flop is the first
+stage of a synchronizer. That chain grows by 60 flops and the others keep their
+length. The scan shift check (``make scan-shift``) traces every chain of the
+final netlist from its ``scan_out`` back to its ``scan_in`` and shifts through
+all twenty, so it covers the new flops in their chain.
 
 
 Special cases
@@ -1307,7 +1384,9 @@ and against it, with its data pins facing north and a 15 um keep-out that holds
 no cells, no core grid and no signals but the PHY's own. The PHY register is
 held to a band 45.36 um deep right above the PHY's pins, so that each bit drops
 onto its pin through the keep-out's Metal2; left free, it spread over 1 mm east
-of the PHY and its bits ran back through the passage above it (run top-route-5). The rate tables stand along the south edge,
+of the PHY and its bits ran back through the passage above it (run top-route-5).
+The cells of ``oac_code_limit`` stand beside that band (see `Timing
+budgets`_). The rate tables stand along the south edge,
 ``u_rate_r`` and ``u_rate_g`` west of the PHY and ``u_rate_b`` east of it,
 mirrored (MX) so that their pins face north. The read registers of each table
 are held to a band 30 um deep above its pin edge. The rate server sits near the
@@ -1619,6 +1698,41 @@ global routing, with a further 0.1 ns on the scan routes and 0.05 ns on
 functional constraints, without those margins, since it times extracted wires:
 global routing's estimate gave the long scan routes about half the capacitance
 that extraction finds (run top-route-6). Sign-off and the hand-off read the
-project's constraints alone. The pixel inputs need no bound: each runs about
-20 um from its buffer in the north band, and gets no antenna diode, since such
+project's constraints alone. The pixel inputs need no bound. Each runs about
+20 um from its buffer in the north band to the lane's pin, and the lane places
+its own input buffer of each pixel port in the row under the pin. Left to the
+placer, those buffers stood beside their registers about 320 um inside the
+lane, and the top's buffer drove that wire too (0.06 pF of the 0.064 pF on
+``pix_eol``), which left the latest pixel input 0.024 ns inside its budget in
+run release-1.1. The pixel inputs get no antenna diode at the top, since such
 diodes were legalized up to 1.1 mm away (run top-route-6).
+
+Lane timing views
+-----------------
+
+The top is built and signed off on the lane's Liberty views, and the hand-off
+gives them to the chip team. Each corner's view is written in a session of its
+own from that corner's extraction of the routed lane, made as the sign-off
+makes it: the technology LEF's via resistances, the PDK's extraction rules, and
+the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one for
+maximum and minimum RC. The flow's own extraction, with a tenth of the via
+resistance, left the views of release 1.1 up to 0.221 ns optimistic on a lane
+output at the slow corner.
+
+``make check-lane-views`` holds the views to flat timing. For each mode at the
+slow and fast corners it takes the five worst setup and five worst hold paths
+through a lane pin, as the top sees them on the views, times the same paths
+flat on both levels' netlists and extractions under the same constraints, and
+fails where a view's slack exceeds the flat slack by more than 0.02 ns. That
+tolerance covers the view's own approximations. The view interpolates its
+tables in the slew at its pins and in the load on its outputs. Between the
+PDK's slew points up to 0.33 ns a check table's slope changes by less than 0.15
+ns per ns over one step of 0.16 ns or less, so a straight line misses the curve
+by about 3 ps on each axis, and 10 ps is allowed for both slews of a check and
+the load of an output. The view also gives each pin the lane's part of its net
+as one capacitance, which the top's driver sees in full, while flat timing sees
+part of it behind the lane's wire resistance. That only slows the driver, which
+flatters a hold check, and another 10 ps is allowed for it. The 5% derates add
+nothing, because the top applies them to each arc of a view written under the
+same derates, and the common clock path ends at or before the lane's clock pin
+in both timings.
