@@ -25,8 +25,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Layouts for the GDS: the rate tables and the routed lane; the PHY is a black box with no layout
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(LANE_GDS)
 
-# Edge inputs of the lanes kept below Metal5, by the router's own command
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_edge_nets.tcl
+# Repair at global routing goes on to the ends within reach
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/repair_reach.tcl
 
 # Antenna diodes at the lanes' inputs, after global routing and its repairs
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/banjo_oac/route_diodes.tcl

@@ -33,7 +33,7 @@ export IO_CONSTRAINTS = $(PROJECT_FLOW)/banjo_oac/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/banjo_oac/macros.tcl
 export TAPCELL_TCL = $(PROJECT_FLOW)/banjo_oac/rows.tcl
 export PDN_TCL = $(PROJECT_FLOW)/banjo_oac/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_FLOW)/banjo_oac/phy_supply.tcl
+export POST_PDN_TCL = $(PROJECT_FLOW)/banjo_oac/pdn_post.tcl
 export MAKE_TRACKS = $(PROJECT_FLOW)/common/tracks.tcl
 
 # Routing layers

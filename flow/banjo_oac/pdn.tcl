@@ -28,6 +28,43 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -spacing 2.5 -pitch 80.0 -o
 add_pdn_connect -grid top -layers { Metal1 TopMetal1 }
 add_pdn_connect -grid top -layers { TopMetal1 TopMetal2 }
 
+# Tie columns in the side margins: rails, and a strap of each supply up to the TopMetal2 straps
+# The margins lie outside the core, so each column gets a voltage domain of its own over a region.
+# pdngen takes the offset as the first strap's centre but refuses a set that ends less than a half
+# width inside the region, so the region reaches 1 um past the margin on both sides.
+set columns [dict create]
+foreach row [$plan_block getRows] {
+  if { [regexp {^(edge_ties_.*_(west|east))_[0-9]+$} [$row getName] -> column side] } {
+    dict lappend columns $column [$row getBBox]
+  }
+}
+set reach [expr { round(1.0 * $plan_dbu) }]
+set pair [expr { $plan(tie_strap_width) + $plan(tie_strap_spacing) }]
+dict for { column boxes } $columns {
+  set ly [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set uy [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  if { [string match *_west $column] } {
+    set lx [expr { [$plan_die xMin] - $reach }]
+    set ux [expr { [$plan_core xMin] + $reach }]
+    set first [expr { $plan(die_lx) + $plan(tie_strap_edge) + $plan(tie_strap_width) / 2.0 }]
+    set starts_with GROUND
+  } else {
+    set lx [expr { [$plan_core xMax] - $reach }]
+    set ux [expr { [$plan_die xMax] + $reach }]
+    set first [expr { $plan(die_ux) - $plan(tie_strap_edge) - $plan(tie_strap_width) / 2.0 - $pair }]
+    set starts_with POWER
+  }
+  set region [odb::dbRegion_create $plan_block $column]
+  odb::dbBox_create $region $lx $ly $ux $uy
+  set_voltage_domain -name $column -region $column -power VDD -ground VSS
+  define_pdn_grid -name $column -voltage_domains $column -starts_with $starts_with
+  add_pdn_stripe -grid $column -layer Metal1 -width 0.44 -followpins
+  add_pdn_stripe -grid $column -layer TopMetal1 -width $plan(tie_strap_width) -spacing $plan(tie_strap_spacing) \
+    -pitch [expr { 2 * $pair }] -offset [expr { $first - [plan_um $lx] }] -number_of_straps 1
+  add_pdn_connect -grid $column -layers { Metal1 TopMetal1 }
+  add_pdn_connect -grid $column -layers { TopMetal1 TopMetal2 }
+}
+
 # Lanes: their TopMetal1 straps are their supply pins
 foreach lane [plan_instances oac_lane] {
   set grid [regsub -all {[^A-Za-z0-9]} [$lane getName] _]

@@ -66,3 +66,16 @@ set plan(rate_g_x) [expr { $plan(keepout_lx) - $plan(rate_gap) - $plan(rate_widt
 set plan(rate_r_x) [expr { $plan(rate_g_x) - $plan(rate_gap) - $plan(rate_width) }]
 set plan(rate_b_x) [expr { $plan(keepout_ux) + $plan(rate_gap) }]
 set plan(rate_y) $plan(core_ly)
+
+# Tie columns in the side margins, beside the lanes' tied edge inputs
+# A column's rows leave two sites free at the die edge and one at the lane. Its two TopMetal1 straps,
+# 2.0 um wide for the via to TopMetal2 and 1.64 um apart, start 0.3 um from the die edge, VDD on the
+# lane side.
+# A tie cell serves at most eight pins, the PDK's fanout limit.
+set plan(die_lx) [plan_um [$plan_die xMin]]
+set plan(tie_fanout) 8
+set plan(tie_die_sites) 2
+set plan(tie_lane_sites) 1
+set plan(tie_strap_width) 2.0
+set plan(tie_strap_spacing) 1.64
+set plan(tie_strap_edge) 0.3

@@ -23,6 +23,9 @@ foreach lane [$diode_block getInsts] {
     # pixel inputs' budget 0.15 ns (run top-route-6).
     if { [[$driver getInst] getGroup] ne "NULL" } { continue }
 
+    # A tied edge input, some 30 um of wire from its tie cell in the side margin, needs none.
+    if { [[[$driver getInst] getMaster] getName] in { sg13g2_tielo sg13g2_tiehi } } { continue }
+
     # Place the diode at the pin; legalization moves it to the nearest row
     incr diode_count
     set diode [odb::dbInst_create $diode_block $diode_master "lane_diode_$diode_count"]

@@ -53,8 +53,7 @@ set band_uy [expr { round($plan(band_uy) * $plan_dbu) }]
 set row_step [expr { round($plan(row_height) * $plan_dbu) }]
 set segments 0
 # Keep the band for the pixel ports' buffers alone
-# Without the region, the tie cells of the lanes' edge inputs were legalized into the band, 700 um from
-# their pins, and the long wire down the east margin broke the antenna rule at lane 3.
+# Without the region, legalization put cells of the strip into the band, up to 700 um from their pins.
 set band_region [odb::dbRegion_create $plan_block north_band]
 odb::dbGroup_create $band_region north_band
 foreach lane [plan_instances oac_lane] {
@@ -80,3 +79,6 @@ foreach lane [plan_instances oac_lane] {
   incr segments
 }
 utl::info FLW 838 "Band rows over the pixel pins of $segments lanes."
+
+# Tie cells beside the lanes' tied edge inputs, in rows of their own in the side margins
+source [file dirname [info script]]/edge_ties.tcl

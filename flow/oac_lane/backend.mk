@@ -13,9 +13,6 @@ export FASTROUTE_TCL = $(PROJECT_FLOW)/common/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Antenna diodes at the edge inputs, after global routing and its repairs
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/oac_lane/route_diodes.tcl
-
 # Fill cells only, since decaps break the PDK's Metal1 rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
