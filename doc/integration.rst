@@ -664,8 +664,8 @@ read back. Each level has a folder of its own (``banjo_oac/``, ``oac_lane/``).
      - Routed layout
    * - ``LEVEL.lef``
      - Abstract, with antenna areas. The block's supply pins are on TopMetal2.
-       Each west and east input pin of the lane has an antenna diode inside
-       the lane, which its diffusion area states.
+       A west or east input pin of the lane states a diffusion area where the
+       lane's antenna repair placed a diode beside it.
    * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
      - Timing views, each written in a session with that corner alone, from
        the constraints without the port drivers

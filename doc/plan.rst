@@ -1395,12 +1395,14 @@ temperature grid sit at the west end, next to the AHB pins. A slicing
 arrangement of these regions is enough at the top.
 
 The edge links across the channels, where the top has no rows, are kept free
-of buffers. Lane 0's west inputs and lane 3's east inputs are tied at the top,
-by tie cells in the strip about 1.4 mm from the pins. Their wires run up the
-6.72 um side margins, where no row can hold a diode, or round through the north
-margin where the side margin is full, and such a wire that reached a pin before
-its diode in the strip broke the antenna rule (run closure-2). Each lane
-therefore has its own antenna diode beside every west and east input pin.
+of buffers. Lane 0's west inputs and lane 3's east inputs are tied at the top.
+Each group of up to eight adjacent tied pins has its own tie cell beside it in
+the 6.72 um side margin, fixed in a column of rows with its own Metal1 rails
+and two TopMetal1 straps that join the TopMetal2 straps. A tie net is about
+30 um long and needs no antenna diode. Tie cells in the strip, as release 1.1
+had them, sent these nets up to 5.2 mm through the margins, where one broke the
+antenna rule (run closure-2). A lane has a diode only at the edge inputs where
+its own antenna repair places one.
 
 .. list-table::
    :header-rows: 1
