@@ -356,7 +356,8 @@ check-flow-top: $(TOP)/placed.def
 # Every level from its RTL to GDS, the sign-off of each and the project's own checks
 # Each step runs even when an earlier one fails, and the target fails at the end if any did. Only
 # SIGNOFF PASS counts for a level; OPEN leaves it unsigned, though the command exits 0.
-OWN_CHECKS = equiv-lane-final equiv-top-final scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test check-budgets check-budgets-test ir-sum ir-sum-test
+OWN_CHECKS = equiv-lane-final equiv-top-final scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test \
+  check-lane-views check-lane-views-test check-budgets check-budgets-test ir-sum ir-sum-test
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-lane views-lane final-top || exit 1; \
