@@ -672,10 +672,12 @@ read back. Each level has a folder of its own (``banjo_oac/``, ``oac_lane/``).
    * - ``LEVEL.v``
      - Netlist without fill cells, written from the routed database
    * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
-     - Parasitics. The PDK's extraction rules hold a single nominal corner, so
-       the three files hold the same extraction under each corner's name. The
-       sign-off times the slow corner with its capacitance times 1.12 and the
-       fast one times 0.88.
+     - Parasitics, extracted as the sign-off extracts them, with the
+       technology LEF's via resistances. The PDK's extraction rules hold a
+       single nominal corner, so the slow file gives its capacitance times
+       1.12 and the fast one times 0.88 (``*C_UNIT``), the maximum and minimum
+       RC at which the sign-off times them. Each corner's timing view is
+       written from the same file.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Constraints of each mode, read by the timer on the routed database and
        written out again, so each stands alone
@@ -847,6 +849,3 @@ Open items
 * The PHY's views are written by this project. Every figure marked † must be
   checked again against the supplier's views.
 * The PDK's extra DRC rules were not run at either level.
-* The flow's own parasitics, from which the lane's timing views are written,
-  carry via resistances at a tenth of the technology LEF's. The sign-off and
-  the hand-off's SPEF use the LEF's values.
