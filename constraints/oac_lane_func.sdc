@@ -17,7 +17,7 @@ source constraints/oac_lane_common.sdc
 set_input_delay {*}$core -max 3.6 $pixel_inputs
 set_input_delay {*}$core -min -0.1 $pixel_inputs
 set_output_delay {*}$core -max 3.6 $pixel_outputs
-set_output_delay {*}$core -min 0.0 $pixel_outputs
+set_output_delay {*}$core -min -0.1 $pixel_outputs
 
 # Links to the top and the neighbour lanes
 # Each is registered at both ends. After 1.5 ns for the top-level route, each end gets half of the rest,
@@ -25,7 +25,7 @@ set_output_delay {*}$core -min 0.0 $pixel_outputs
 set_input_delay {*}$core -max 4.4 $link_inputs
 set_input_delay {*}$core -min 0.0 $link_inputs
 set_output_delay {*}$core -max 4.4 $link_outputs
-set_output_delay {*}$core -min 0.0 $link_outputs
+set_output_delay {*}$core -min -0.1 $link_outputs
 
 # Scan ports
 # These are wired to the top's scan ports, which get a quarter of the period, and the route from the
@@ -34,4 +34,4 @@ set_output_delay {*}$core -min 0.0 $link_outputs
 set_input_delay {*}$core -max 3.6 $scan_inputs
 set_input_delay {*}$core -min -0.1 $scan_inputs
 set_output_delay {*}$core -max 3.6 $scan_outputs
-set_output_delay {*}$core -min 0.0 $scan_outputs
+set_output_delay {*}$core -min -0.1 $scan_outputs

@@ -383,7 +383,9 @@ The pixel and scan ports pass the top's budget through, with an allowance for
 the top's port buffer and route. Their inputs' minimum delay is -0.1 ns (in
 ``shift`` -0.25% of the period), because the top times them from its reference
 register, whose clock may run up to 0.1 ns ahead of a lane's registers or
-behind them.
+behind them. Every output of the lane has the same minimum, because the top's
+registers that capture the lanes' outputs see the clock later than the lanes'
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -394,18 +396,18 @@ behind them.
      - ``shift``
      - Derivation
    * - ``pix_*``
-     - 3.6 ns; inputs -0.1 to 3.6 ns
+     - -0.1 to 3.6 ns
      - 26% (10.4 ns)
      - The top's 3.3 ns and 0.3 ns for the top's buffer and the route from
        the north edge. In ``shift``, 10 + 0.3 ns rounded up.
    * - Links: ``lane_id``, ``out_*``, ``frame_commit``, ``update_en``,
        ``update_idle``, ``rate_*``, ``cfg_*``, ``west_*``, ``east_*``
-     - 4.4 ns
+     - Inputs 0 to 4.4 ns, outputs -0.1 to 4.4 ns
      - 52% (20.8 ns)
      - 1.5 + (7.299 - 1.5) / 2 = 4.3995 ns, rounded up. In ``shift``,
        1.5 + (40 - 1.5) / 2 = 20.75 ns, rounded up.
    * - ``scan_in``, ``scan_out``
-     - 3.6 ns; inputs -0.1 to 3.6 ns
+     - -0.1 to 3.6 ns
      - 30% (12.0 ns)
      - The top's 25% of the period and 1.75 ns of route from the west edge to
        lane 3 (its route took 1.57 ns in run release-1.0),

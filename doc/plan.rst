@@ -1606,12 +1606,17 @@ period and 1.75 ns for the route from the west edge to the farthest lane: lane
 1.57 ns at the slow corner (runs top-route-7 and release-1.0), against the 1.5 ns
 first allowed. In ``shift`` the same rules are taken as shares of the 40 ns
 period and rounded up. Budgets count from the mean clock arrival at the
-registers, and every port has a minimum delay of 0, except the pixel and scan
-inputs. The top times those from its reference register, whose clock may run up
-to 0.1 ns ahead of a lane's registers or behind them (0.06 ns behind lane 1's at
-the fast corner in run release-1.0), and adds only a buffer, or a route, to an
+registers. The link inputs have a minimum delay of 0. The top times the pixel
+and scan inputs from its reference register, whose clock may run up to 0.1 ns
+ahead of a lane's registers or behind them (0.06 ns behind lane 1's at the
+fast corner in run release-1.0), and adds only a buffer, or a route, to an
 input with no minimum delay outside the block. Their minimum delay is therefore
--0.1 ns, which asks more of the lane's hold and gives the top that skew.
+-0.1 ns, which asks more of the lane's hold and gives the top that skew. Every
+output has a minimum delay of -0.1 ns too, because the top's registers that
+capture the lanes' outputs see the clock later than the lanes' registers. With
+a minimum of 0 the top took 0.013 ns more than that at ``u_lane0/out_code[18]``
+at the slow corner (run closure-4), where ``u_phy_path.capture_word[18]`` saw
+the clock 0.62 ns after its launching register in lane 0.
 
 .. list-table::
    :header-rows: 1
@@ -1625,8 +1630,8 @@ input with no minimum delay outside the block. Their minimum delay is therefore
        ``pix_b``, ``pix_ready``
      - Top pins ``pixN_``, 3.3 ns outside, and 0.3 ns for the top's buffer and
        route
-     - 3.6 ns; inputs' minimum -0.1 ns
-     - 26% (10.3 ns); inputs' minimum -0.25%
+     - 3.6 ns; minimum -0.1 ns
+     - 26% (10.3 ns); minimum -0.25%
    * - ``out_valid``, ``out_sof``, ``out_eol``, ``out_code``
      - Capture register near the PHY
      - 4.4 ns
@@ -1653,8 +1658,8 @@ input with no minimum delay outside the block. Their minimum delay is therefore
      - 52%
    * - ``scan_in``, ``scan_out``
      - Top pins, 25% of the period outside, and 1.75 ns of route
-     - 3.6 ns (0.25 x 7.299 + 1.75, rounded up); inputs' minimum -0.1 ns
-     - 30% (11.75 ns); inputs' minimum -0.25%
+     - 3.6 ns (0.25 x 7.299 + 1.75, rounded up); minimum -0.1 ns
+     - 30% (11.75 ns); minimum -0.25%
 
 ``rst_n`` gets no input budget, because each lane synchronizes it. Its path
 from the port is bounded by a maximum delay of the period less the 1.5 ns
@@ -1706,7 +1711,11 @@ its own input buffer of each pixel port in the row under the pin. Left to the
 placer, those buffers stood beside their registers about 320 um inside the
 lane, and the top's buffer drove that wire too (0.06 pF of the 0.064 pF on
 ``pix_eol``), which left the latest pixel input 0.024 ns inside its budget in
-run release-1.1. The pixel inputs get no antenna diode at the top, since such
+run release-1.1. Timing repair at the top leaves a pixel input's nets alone on
+both sides of its band buffer. The lane's hold buffers cover the inputs'
+earliest arrival of -0.1 ns, but the flow's hold margin of 0.1 ns asked for
+more, and its hold buffers, legalized outside the band, cost up to 1.6 ns of
+the budget. The pixel inputs get no antenna diode at the top, since such
 diodes were legalized up to 1.1 mm away (run top-route-6).
 
 Lane timing views

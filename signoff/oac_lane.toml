@@ -54,13 +54,19 @@ model = ["tb/sd_link_tx_model.v"]
 name = ["pix_*"]
 modes = ["func"]
 input_ns = [-0.1, 3.6]
-output_ns = [0.0, 3.6]
+output_ns = [-0.1, 3.6]
 
 [[timing.port]]
 name = ["pix_*"]
 modes = ["shift"]
 input_pct = [-0.25, 26]
-output_pct = [0, 26]
+output_pct = [-0.25, 26]
+
+# Every output may also change 0.1 ns after the lane's mean clock arrival at the earliest, -0.1 ns or
+# -0.25% of the shift period. The top's registers that capture a lane's outputs see the clock later than
+# the lane's registers (0.62 ns after lane 0's launching register for u_phy_path.capture_word[18] at the
+# slow corner, run closure-4), and with an earliest output at the lane's clock the top took 0.013 ns more
+# hold than that allowed at u_lane0/out_code[18]. The lane's sign-off checks its outputs against it.
 
 # Every other signal port is one end of a link registered at both ends, to the top (codes, frame
 # control, rate and configuration links) or to a neighbour lane (edge words); lane_id is tied at the top.
@@ -71,13 +77,13 @@ output_pct = [0, 26]
 name = ["lane_id*", "out_*", "frame_commit", "update_en", "update_idle", "rate_*", "cfg_*", "west_*", "east_*"]
 modes = ["func"]
 input_ns = [0.0, 4.4]
-output_ns = [0.0, 4.4]
+output_ns = [-0.1, 4.4]
 
 [[timing.port]]
 name = ["lane_id*", "out_*", "frame_commit", "update_en", "update_idle", "rate_*", "cfg_*", "west_*", "east_*"]
 modes = ["shift"]
 input_pct = [0, 52]
-output_pct = [0, 52]
+output_pct = [-0.25, 52]
 
 # The scan ports are wired straight to the top's scan ports, which get a quarter of the period, over a
 # route from the west edge to the farthest lane. Lane 3's scan inputs lie about 4.4 mm from the west
@@ -88,13 +94,13 @@ output_pct = [0, 52]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [-0.1, 3.6]
-output_ns = [0.0, 3.6]
+output_ns = [-0.1, 3.6]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_pct = [-0.25, 30]
-output_pct = [0, 30]
+output_pct = [-0.25, 30]
 
 # Drivers and loads as at the top
 [[timing.port]]

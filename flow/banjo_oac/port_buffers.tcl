@@ -87,6 +87,14 @@ foreach bterm [$port_block getBTerms] {
     $buffer setPlacementStatus FIRM
     [$port_block findGroup north_band] addInst $buffer
     incr band_count
+    # Keep repair off a pixel input's nets on both sides of its buffer. The lane's own hold buffers cover
+    # the inputs' earliest arrival, -0.1 ns, which its sign-off checks, but the flow's hold margin of 0.1 ns
+    # asked for more: a hold buffer on the route to the lane was legalized up to 1 mm away (1.6 ns over
+    # the budget at u_lane2/pix_g[3]), and one ahead of the band buffer added 0.67 ns (u_lane3/pix_r[1]).
+    if { [$bterm getIoType] eq "INPUT" } {
+      $net setDoNotTouch 1
+      $inner setDoNotTouch 1
+    }
   } else {
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
