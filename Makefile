@@ -307,6 +307,8 @@ check-reset-paths-test:
 
 # Sign-off's function checks, early constraint checks and the continuous-integration set
 SIGNOFF ?= signoff
+# Sign-off outputs that the own checks read, one folder a level
+SIGNOFF_OUT ?= $(BUILD)/signoff
 CI_OUT := $(BUILD)/ci
 SIGNOFF_CORES ?= 8
 # The sign-off records its figures in runs/signoff.csv; a release run compares with that record instead:
@@ -373,7 +375,7 @@ signoff:
 
 # Flat timing of both levels, from their sign-off runs, at each mode and corner
 FLAT_OUT := $(BUILD)/flat
-FLAT_SETTINGS = FLAT_PLATFORM=$(PLATFORM_DIR) FLAT_SIGNOFF_OUT=$(BUILD)/signoff FLAT_THREADS=$(THREADS)
+FLAT_SETTINGS = FLAT_PLATFORM=$(PLATFORM_DIR) FLAT_SIGNOFF_OUT=$(SIGNOFF_OUT) FLAT_THREADS=$(THREADS)
 .PHONY: flat-timing flat-timing-test
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
@@ -393,7 +395,7 @@ flat-timing-test:
 # Lane views against flat timing of the worst paths across the lane boundary, at each mode and corner
 LANE_VIEWS_OUT := $(BUILD)/lane_views
 CHECK_VIEW_DIR ?= $(LANE)/views
-LANE_VIEWS_SETTINGS = CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_SIGNOFF_OUT=$(BUILD)/signoff CHECK_THREADS=$(VIEW_THREADS)
+LANE_VIEWS_SETTINGS = CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_THREADS=$(VIEW_THREADS)
 # lane_views_check VIEWS,OUT: every mode and corner, status 1 where any failed
 lane_views_check = status=0; for mode in func shift; do for corner in slow fast; do \
 	  echo "check-lane-views: $$mode $$corner on $(1)"; \
@@ -422,9 +424,9 @@ check-lane-views-test: $(LANE)/views_flow_spef/oac_lane.lef
 .PHONY: check-supply check-supply-test check-outline check-outline-test
 
 # Supply current density of both levels' IR runs, and the VDDA drop at the PHY
-SUPPLY_IR ?= $(BUILD)/signoff/banjo_oac/ir
+SUPPLY_IR ?= $(SIGNOFF_OUT)/banjo_oac/ir
 check-supply:
-	CHECK_NETS="VDD VSS" CHECK_IR=$(BUILD)/signoff/oac_lane/ir CHECK_DEF=$(LANE)/final.def CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" \
+	CHECK_NETS="VDD VSS" CHECK_IR=$(SIGNOFF_OUT)/oac_lane/ir CHECK_DEF=$(LANE)/final.def CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" \
 	  $(OPENROAD) -no_splash -exit scripts/check_supply.tcl
 	CHECK_IR=$(SUPPLY_IR) CHECK_DEF=$(TOP)/final.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	  $(OPENROAD) -no_splash -exit scripts/check_supply.tcl

@@ -153,7 +153,7 @@ handoff-readback-test:
 # Lane port budgets against the flat top, at each mode and corner
 BUDGET_OUT ?= $(BUILD)/budgets
 BUDGET_TABLES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(BUDGET_OUT)/$(mode)_$(corner).txt))
-BUDGET_SETTINGS = BUDGET_PLATFORM=$(PLATFORM_DIR) BUDGET_SIGNOFF_OUT=$(BUILD)/signoff BUDGET_THREADS=$(HANDOFF_THREADS)
+BUDGET_SETTINGS = BUDGET_PLATFORM=$(PLATFORM_DIR) BUDGET_SIGNOFF_OUT=$(SIGNOFF_OUT) BUDGET_THREADS=$(HANDOFF_THREADS)
 budget-tables:
 	@mkdir -p $(BUDGET_OUT)
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
@@ -171,8 +171,8 @@ check-budgets-test: budget-tables
 	PYTHON=$(PYTHON) TEST_OUT=$(BUDGET_OUT)/test sh tests/cases/budget_tight.sh signoff/oac_lane.toml $(BUDGET_TABLES)
 
 # Core rails summed over both levels, and VDDA from its block pin to the PHY
-IR_SUM_SETTINGS = --lane-ir $(BUILD)/signoff/oac_lane/ir --top-ir $(BUILD)/signoff/banjo_oac/ir \
-  --top-def $(BUILD)/signoff/banjo_oac/layout/final.def
+IR_SUM_SETTINGS = --lane-ir $(SIGNOFF_OUT)/oac_lane/ir --top-ir $(SIGNOFF_OUT)/banjo_oac/ir \
+  --top-def $(SIGNOFF_OUT)/banjo_oac/layout/final.def
 IR_SUM_OUT ?= $(BUILD)/ir_sum
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py $(IR_SUM_SETTINGS)

@@ -1,31 +1,31 @@
 name,figure,value
 banjo_oac,bench_latency_cycles,22
 banjo_oac,bench_pixels_per_cycle,4
-banjo_oac,cell_area_um2,411938
+banjo_oac,cell_area_um2,404052
 banjo_oac,core_area_um2,1.13037e+07
 banjo_oac,die_area_um2,1.13895e+07
 banjo_oac,excepted_endpoints,3306
 banjo_oac,exceptions,11
-banjo_oac,hold_slack_ns,0.043132
+banjo_oac,hold_slack_ns,0.056278
 banjo_oac,max_delays_ns,102.598
 banjo_oac,period_ns,7.299
-banjo_oac,power_mw,281.561
-banjo_oac,setup_slack_ns,0.90699
+banjo_oac,power_mw,280.503
+banjo_oac,setup_slack_ns,0.421736
 banjo_oac,synth_cells,16137
 banjo_oac,timed_endpoints,21336
-banjo_oac,wire_length_um,2.37005e+06
+banjo_oac,wire_length_um,2.15054e+06
 oac_lane,bench_latency_cycles,22
 oac_lane,bench_pixels_per_cycle,4
-oac_lane,cell_area_um2,919469
+oac_lane,cell_area_um2,918297
 oac_lane,core_area_um2,2.25848e+06
 oac_lane,die_area_um2,2.29486e+06
 oac_lane,excepted_endpoints,1692
 oac_lane,exceptions,6
-oac_lane,hold_slack_ns,0.059496
+oac_lane,hold_slack_ns,0.049983
 oac_lane,max_delays_ns,44.299
 oac_lane,period_ns,7.299
-oac_lane,power_mw,58.9009
-oac_lane,setup_slack_ns,0.712125
+oac_lane,power_mw,58.7132
+oac_lane,setup_slack_ns,0.61706
 oac_lane,synth_cells,52599
 oac_lane,timed_endpoints,28997
-oac_lane,wire_length_um,2.59018e+06
+oac_lane,wire_length_um,2.58774e+06

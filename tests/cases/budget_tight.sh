@@ -19,12 +19,11 @@ if [ ! -s "$out/unchanged.pixel" ] || grep -q ': FAIL$' "$out/unchanged.pixel"; 
 fi
 
 # Tighten the functional pixel output budget from 3.6 to 2.0 ns
-# The output (pix_ready) is used rather than the pixel inputs, because the design misses the inputs'
-# hold side by 0.001 ns at the fast corner.
+# The pixel output (pix_ready) is tightened, because its four pins all fail at 2.0 ns in every corner.
 tight="$out/$(basename "$config" .toml)_tight.toml"
-sed '/^name = \["pix_\*"\]/,/^output_/ s/^output_ns = \[0\.0, 3\.6\]$/output_ns = [0.0, 2.0]/' "$config" > "$tight"
-if [ "$(diff "$config" "$tight" | grep -c '^>')" -ne 1 ] || ! grep -q '^output_ns = \[0\.0, 2\.0\]$' "$tight"; then
-    echo "check-budgets-test: FAIL, $config has no functional 'output_ns = [0.0, 3.6]' for pix_* to tighten"
+sed '/^name = \["pix_\*"\]/,/^output_/ s/^output_ns = \[-0\.1, 3\.6\]$/output_ns = [-0.1, 2.0]/' "$config" > "$tight"
+if [ "$(diff "$config" "$tight" | grep -c '^>')" -ne 1 ] || ! grep -q '^output_ns = \[-0\.1, 2\.0\]$' "$tight"; then
+    echo "check-budgets-test: FAIL, $config has no functional 'output_ns = [-0.1, 3.6]' for pix_* to tighten"
     exit 1
 fi
 echo "check-budgets-test: case tight, $(diff "$config" "$tight" | grep '^[<>]' | tr '\n' ' ')"
