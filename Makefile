@@ -37,6 +37,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 include flow/eco.mk
+include flow/eco_code_limit.mk
 
 # The flow on one level
 # orfs LEVEL,WORK,SETTINGS,TARGETS
