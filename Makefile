@@ -46,7 +46,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 orfs_results = $(abspath $(1))/orfs/results/ihp-sg13g2/$(2)/base
 
 .DEFAULT_GOAL := all
-.PHONY: all signoff function-both views-top extract-top extract-lane views-lane-flow-spef cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
+.PHONY: all signoff function-both function-code-limit views-top extract-top extract-lane views-lane-flow-spef cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
 all: place-lane
 
 # Lane synthesis
@@ -335,14 +335,21 @@ ci:
 	$(MAKE) --no-print-directory ci-checks LANE_VIEW_DIR=$(LANE)/views_placed \
 	  SIM_LANE_NETLIST=$(LANE)/placed.v SIM_TOP_NETLIST=$(TOP)/placed.v
 
-# Both levels' function checks side by side, each on half the cores
+# The ECO configuration's function checks on the patched copies of the RTL and the testbench
+function-code-limit: eco-copy
+	$(SIGNOFF) run signoff/banjo_oac-code_limit.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+	  --out $(CI_OUT)/code_limit_function
+
+# Both levels' and the ECO configuration's function checks side by side, each on a third of the cores
+FUNCTION_LOGS = $(CI_OUT)/function_top.log $(CI_OUT)/function_lane.log $(CI_OUT)/function_code_limit.log
 function-both:
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory function-top SIGNOFF_CORES=6 > $(CI_OUT)/function_top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory function-lane SIGNOFF_CORES=6 > $(CI_OUT)/function_lane.log 2>&1; lane=$$?; \
-	wait $$top; top=$$?; \
-	grep -h '^SIGNOFF\|^FAIL' $(CI_OUT)/function_top.log $(CI_OUT)/function_lane.log; \
-	[ $$top -eq 0 ] && [ $$lane -eq 0 ] && ! grep -q '^SIGNOFF FAIL\|^SIGNOFF ERROR' $(CI_OUT)/function_top.log $(CI_OUT)/function_lane.log
+	@$(MAKE) --no-print-directory function-top SIGNOFF_CORES=5 > $(CI_OUT)/function_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory function-code-limit SIGNOFF_CORES=5 > $(CI_OUT)/function_code_limit.log 2>&1 & code_limit=$$!; \
+	$(MAKE) --no-print-directory function-lane SIGNOFF_CORES=5 > $(CI_OUT)/function_lane.log 2>&1; lane=$$?; \
+	wait $$top; top=$$?; wait $$code_limit; code_limit=$$?; \
+	grep -H '^SIGNOFF\|^FAIL' $(FUNCTION_LOGS); \
+	[ $$top -eq 0 ] && [ $$lane -eq 0 ] && [ $$code_limit -eq 0 ] && ! grep -q '^SIGNOFF FAIL\|^SIGNOFF ERROR' $(FUNCTION_LOGS)
 
 ci-checks: model-check model-check-test function-both ci-flow check-flow-top equiv-lane early-lane early-top check-floorplan check-floorplan-test \
   check-reset-paths check-reset-paths-test scan-shift scan-shift-test reset-xcheck reset-xcheck-test check-outline check-outline-test check-supply-test
@@ -357,22 +364,45 @@ check-flow-top: $(TOP)/placed.def
 	  $(OPENROAD) -no_splash -exit scripts/check_flow.tcl &&) true
 
 # Every level from its RTL to GDS, the sign-off of each and the project's own checks
+# make signoff signs off the lane and the top after the ECO of the code ceiling (signoff/banjo_oac-code_limit.toml),
+# and runs every own check on that top. The base top's configuration can still be signed off with its own checks:
+# make signoff SIGNOFF_TOP=banjo_oac.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did. Only
 # SIGNOFF PASS counts for a level; OPEN leaves it unsigned, though the command exits 0.
-OWN_CHECKS = equiv-lane-final equiv-top-final scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test \
+SIGNOFF_TOP ?= banjo_oac-code_limit
+ifeq ($(SIGNOFF_TOP),banjo_oac)
+SIGNOFF_BUILD := final-lane views-lane final-top
+TOP_EQUIV := equiv-top-final
+SIGNOFF_CHECK_SETTINGS :=
+SIGNOFF_LINKS := true
+else
+SIGNOFF_BUILD := final-lane views-lane final-top final-code-limit
+TOP_EQUIV := equiv-code-limit
+# The own checks read the sign-off outputs of the lane and of the ECO's top under the level names, the ECO's
+# netlist and scan chains, and its DEF.
+SIGNOFF_CHECK_OUT := $(BUILD)/signoff_code_limit
+SIGNOFF_CHECK_SETTINGS := SIGNOFF_OUT=$(SIGNOFF_CHECK_OUT) SIM_TOP_NETLIST=$(CODE_LIMIT)/final.v \
+  SIM_TOP_SCAN_REPORT=$(CODE_LIMIT)/eco/scan_chains.txt SIM_DIR=$(CODE_LIMIT)/sim TOP_CHECK_DIR=$(CODE_LIMIT)
+SIGNOFF_LINKS := rm -rf $(SIGNOFF_CHECK_OUT) && mkdir -p $(SIGNOFF_CHECK_OUT) && \
+  ln -s ../signoff/oac_lane $(SIGNOFF_CHECK_OUT)/oac_lane && ln -s ../signoff/$(SIGNOFF_TOP) $(SIGNOFF_CHECK_OUT)/banjo_oac
+endif
+# Folder of the top's final and checked DEF files
+TOP_CHECK_DIR ?= $(TOP)
+OWN_CHECKS = equiv-lane-final $(TOP_EQUIV) scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test \
   check-lane-views check-lane-views-test check-budgets check-budgets-test ir-sum ir-sum-test
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory final-lane views-lane final-top || exit 1; \
-	for level in oac_lane banjo_oac; do \
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || exit 1; \
+	for level in oac_lane $(SIGNOFF_TOP); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; \
+	$(SIGNOFF_LINKS) || exit 1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final $(SIGNOFF_CHECK_SETTINGS) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the failures above"; exit 1; fi; \
-	echo "signoff: every level and every check passed"
+	echo "signoff: every level and every check passed, top $(SIGNOFF_TOP)"
 
 # Flat timing of both levels, from their sign-off runs, at each mode and corner
 FLAT_OUT := $(BUILD)/flat
@@ -429,7 +459,7 @@ SUPPLY_IR ?= $(SIGNOFF_OUT)/banjo_oac/ir
 check-supply:
 	CHECK_NETS="VDD VSS" CHECK_IR=$(SIGNOFF_OUT)/oac_lane/ir CHECK_DEF=$(LANE)/final.def CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" \
 	  $(OPENROAD) -no_splash -exit scripts/check_supply.tcl
-	CHECK_IR=$(SUPPLY_IR) CHECK_DEF=$(TOP)/final.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	CHECK_IR=$(SUPPLY_IR) CHECK_DEF=$(TOP_CHECK_DIR)/final.def CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	  $(OPENROAD) -no_splash -exit scripts/check_supply.tcl
 
 # The check must pass a sound IR result and refuse each faulty one
@@ -452,10 +482,10 @@ check-supply-test: $(TOP)/placed.def
 
 # Outline, utilization and channels of both levels
 CHECK_STAGE ?= placed
-check-outline: $(LANE)/$(CHECK_STAGE).def $(TOP)/$(CHECK_STAGE).def
+check-outline: $(LANE)/$(CHECK_STAGE).def $(TOP_CHECK_DIR)/$(CHECK_STAGE).def
 	CHECK_CONFIG=flow/oac_lane/config.mk CHECK_DEF=$(LANE)/$(CHECK_STAGE).def CHECK_PENDING=signoff/pending \
 	  CHECK_LEFS="$(KIT_LEFS) $(LANE_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_outline.tcl
-	CHECK_CONFIG=flow/banjo_oac/config.mk CHECK_DEF=$(TOP)/$(CHECK_STAGE).def CHECK_PENDING=signoff/pending \
+	CHECK_CONFIG=flow/banjo_oac/config.mk CHECK_DEF=$(TOP_CHECK_DIR)/$(CHECK_STAGE).def CHECK_PENDING=signoff/pending \
 	  CHECK_LEFS="$(TOP_CHECK_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_outline.tcl
 
 # The check must refuse a lane moved to a 40 um channel

@@ -108,11 +108,15 @@ $(CODE_LIMIT)/eco/variant: $(CODE_LIMIT)/eco.stamp
 	echo $(CODE_LIMIT_VARIANT) > $@
 
 # Final report, GDS, netlist, parasitics and picture of the ECO's layout
+# The start cells that the ECO removed or moved are the exceptions of sign-off's frozen placement. They are
+# written from the start and final layouts and must equal the committed list, which the sign-off
+# configuration includes and a reviewer reads.
+CODE_LIMIT_FROZEN := signoff/banjo_oac-code_limit.frozen.toml
 final-code-limit: $(CODE_LIMIT)/final.gds
 
 $(CODE_LIMIT)/final.stamp: $(CODE_LIMIT)/eco/variant FORCE
 	@$(STAMP) $@ "$(CODE_LIMIT_THREADS)" $(CODE_LIMIT)/eco.stamp $(CODE_LIMIT)/eco/variant $(LANE)/final.gds \
-	  $(wildcard flow/common/final_*.tcl) scripts/frozen_except.py
+	  $(wildcard flow/common/final_*.tcl) scripts/frozen_except.py $(CODE_LIMIT_FROZEN)
 
 $(CODE_LIMIT)/final.gds: $(CODE_LIMIT)/final.stamp
 	$(call CODE_LIMIT_ORFS,do-6_report FLOW_VARIANT=$(CODE_LIMIT_VARIANT))
@@ -121,8 +125,13 @@ $(CODE_LIMIT)/final.gds: $(CODE_LIMIT)/final.stamp
 	cp $(CODE_LIMIT_RESULTS)/6_final.def $(CODE_LIMIT)/final.def
 	cp $(CODE_LIMIT_RESULTS)/6_final.v $(CODE_LIMIT)/final.v
 	cp $(CODE_LIMIT_RESULTS)/6_final.spef $(CODE_LIMIT)/final.spef
-	cp $(CODE_LIMIT_RESULTS)/6_final.gds $@
 	$(PYTHON) scripts/frozen_except.py --start $(CODE_LIMIT)/start.def --final $(CODE_LIMIT)/final.def --out $(CODE_LIMIT)/frozen.toml
+	@if ! cmp -s $(CODE_LIMIT)/frozen.toml $(CODE_LIMIT_FROZEN); then \
+	  diff $(CODE_LIMIT_FROZEN) $(CODE_LIMIT)/frozen.toml | head -20; \
+	  echo "final-code-limit: the start cells that the ECO removed or moved differ from $(CODE_LIMIT_FROZEN),"; \
+	  echo "final-code-limit: which sign-off reads; review $(CODE_LIMIT)/frozen.toml and commit it there"; exit 1; \
+	fi
+	cp $(CODE_LIMIT_RESULTS)/6_final.gds $@
 	IMAGE_LEFS="$(TOP_CHECK_LEFS)" IMAGE_DEF=$(abspath $(CODE_LIMIT)/final.def) IMAGE_PNG=$(abspath $(CODE_LIMIT)/final.png) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/layout_image.tcl
 
@@ -130,3 +139,25 @@ $(CODE_LIMIT)/final.gds: $(CODE_LIMIT)/final.stamp
 scan-shift-code-limit: $(CODE_LIMIT)/final.gds
 	$(MAKE) --no-print-directory scan-shift-top SIM_TOP_NETLIST=$(CODE_LIMIT)/final.v \
 	  SIM_TOP_SCAN_REPORT=$(CODE_LIMIT)/eco/scan_chains.txt SIM_DIR=$(CODE_LIMIT)/sim
+
+# Parasitics of the ECO's layout at each corner, over the lanes' abstracts, as the base top's
+CODE_LIMIT_EXTRACTED := $(CODE_LIMIT)/extracted
+.PHONY: extract-code-limit views-code-limit
+extract-code-limit: $(CODE_LIMIT_EXTRACTED)/banjo_oac_slow.spef
+
+$(CODE_LIMIT_EXTRACTED)/banjo_oac_slow.spef: $(CODE_LIMIT)/final.gds $(LANE_VIEW_DIR)/oac_lane.lef flow/common/extract_corners.tcl
+	$(call extract_corners,banjo_oac,$(CODE_LIMIT_EXTRACTED),$(CODE_LIMIT)/final.def,$(TOP_CHECK_LEFS))
+
+$(CODE_LIMIT_EXTRACTED)/banjo_oac_%.spef: $(CODE_LIMIT_EXTRACTED)/banjo_oac_slow.spef
+	@test -f $@
+
+# Views of the ECO's top for the chip, one corner a session
+code_limit_spef = $(CODE_LIMIT_EXTRACTED)/banjo_oac_$(1).spef
+views-code-limit: $(CODE_LIMIT)/views/banjo_oac.lef
+
+$(CODE_LIMIT)/views/banjo_oac.lef: $(CODE_LIMIT)/final.gds $(foreach corner,slow typ fast,$(call code_limit_spef,$(corner))) \
+  flow/common/write_views.tcl $(TOP_SDC)
+	$(call views_of,CODE_LIMIT_ORFS,banjo_oac,$(CODE_LIMIT)/views,code_limit_spef,$(TOP_SDC),$(CODE_LIMIT_VARIANT))
+
+$(CODE_LIMIT)/views/%.lib: $(CODE_LIMIT)/views/banjo_oac.lef
+	@test -f $@

@@ -3,8 +3,15 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_WORK ?= $(HANDOFF)_work
+# The top handed off is the ECO's of the code ceiling; make handoff HANDOFF_TOP_SOURCE=$(TOP) gives the base top's.
+# Each source folder holds the level's final.gds, final.def, extracted/, views/ and eco/variant, the flow
+# variant whose database the netlist and constraints are written from.
+HANDOFF_TOP_SOURCE ?= $(CODE_LIMIT)
+handoff_source_oac_lane = $(LANE)
+handoff_source_banjo_oac = $(HANDOFF_TOP_SOURCE)
+handoff_source = $(handoff_source_$(1))
 HANDOFF_LANE_VIEWS ?= $(LANE)/views
-HANDOFF_TOP_VIEWS ?= $(TOP)/views
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_SOURCE)/views
 HANDOFF_LEVELS := oac_lane banjo_oac
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -26,8 +33,9 @@ handoff_libs_oac_lane = $(call handoff_kit_libs,$(1),256x64 64x64)
 handoff_libs_banjo_oac = $(call handoff_kit_libs,$(1),256x48) views/sd_link_tx_$(1).lib $(HANDOFF_LANE_VIEWS)/oac_lane_$(1).lib
 handoff_libs = $(call handoff_libs_$(1),$(2))
 handoff_views = $(if $(filter oac_lane,$(1)),$(HANDOFF_LANE_VIEWS),$(HANDOFF_TOP_VIEWS))
-handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/extracted/$(1)_$(corner).spef)
-handoff_settings = HANDOFF_LEVEL=$(1) HANDOFF_ODB=$(call eco_results,$(BUILD)/$(1),$(1),$$(cat $(BUILD)/$(1)/eco/variant))/6_final.odb \
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_source,$(1))/extracted/$(1)_$(corner).spef)
+handoff_settings = HANDOFF_LEVEL=$(1) \
+  HANDOFF_ODB=$(call eco_results,$(BUILD)/$(1),$(1),$$(cat $(call handoff_source,$(1))/eco/variant))/6_final.odb \
   HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_THREADS=$(HANDOFF_THREADS) \
   $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_$(corner)_LIBS="$(call handoff_libs,$(1),$(corner))")
 
@@ -37,13 +45,16 @@ handoff_run = { $(3) $(ROUTER) flow/handoff/$(1) > $(HANDOFF_WORK)/$(2) 2>&1 || 
 
 
 # Text of README.txt around its list of files
+HANDOFF_TOP_TEXT = $(if $(filter $(CODE_LIMIT),$(HANDOFF_TOP_SOURCE)),The top's database is the routed top after the\
+functional ECO that adds the drive-code ceiling (register CODE_LIMIT).,The top's database is the routed top\
+without the ECO of the drive-code ceiling.)
 define HANDOFF_README_HEAD
 Banjo-OAC hand-off views
 
 The block banjo_oac holds four copies of the lane partition oac_lane (u_lane0 to u_lane3), the rate
 tables and the link transmitter sd_link_tx, which is a black box. Each level's files come from its
-final routed database. The hand-off target writes this folder and then reads every view back, each
-in a session of its own.
+final routed database. $(HANDOFF_TOP_TEXT) The hand-off target writes this folder and
+then reads every view back, each in a session of its own.
 
 Files
 
@@ -81,22 +92,23 @@ export HANDOFF_README_HEAD HANDOFF_README_TAIL
 # handoff_row FILE,CONTENT: one line of the list in README.txt
 comma := ,
 handoff_row = printf '%-30s %s\n' '$(1)' '$(2)' >> $(HANDOFF)/README.txt &&
-handoff_rows = $(call handoff_row,$(1)/$(1).gds,layout$(comma) from $(BUILD)/$(1)/final.gds) \
-  $(call handoff_row,$(1)/$(1).def,routed layout$(comma) from $(BUILD)/$(1)/final.def) \
+handoff_rows = $(call handoff_row,$(1)/$(1).gds,layout$(comma) from $(call handoff_source,$(1))/final.gds) \
+  $(call handoff_row,$(1)/$(1).def,routed layout$(comma) from $(call handoff_source,$(1))/final.def) \
   $(call handoff_row,$(1)/$(1).lef,abstract$(comma) from $(2)/$(1).lef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row,$(1)/$(1)_$(corner).lib,timing view at $(corner)$(comma) from $(2)/$(1)_$(corner).lib)) \
   $(call handoff_row,$(1)/$(1).v,netlist without fill cells$(comma) written from the routed database) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row,$(1)/$(1)_$(corner).spef,parasitics at $(corner)$(comma) from $(BUILD)/$(1)/extracted/$(1)_$(corner).spef)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row,$(1)/$(1)_$(corner).spef,parasitics at $(corner)$(comma) from $(call handoff_source,$(1))/extracted/$(1)_$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),$(call handoff_row,$(1)/$(1)_$(mode).sdc,constraints of mode $(mode)$(comma) written by the timer from constraints/$(1)_$(mode).sdc))
 
 # Every view of both levels and the PHY
 # The previous hand-off is removed first, so that no file of an older layout is left behind.
-handoff-views: $(LANE)/final.gds $(TOP)/final.gds $(HANDOFF_LANE_VIEWS)/oac_lane.lef $(HANDOFF_TOP_VIEWS)/banjo_oac.lef \
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_source,$(level))/final.gds) $(HANDOFF_LANE_VIEWS)/oac_lane.lef \
+  $(HANDOFF_TOP_VIEWS)/banjo_oac.lef \
   $(foreach level,$(HANDOFF_LEVELS),$(call handoff_spefs,$(level)))
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) sd_link_tx)
 	$(foreach level,$(HANDOFF_LEVELS),\
-	  cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	  cp $(BUILD)/$(level)/final.def $(HANDOFF)/$(level)/$(level).def && \
+	  cp $(call handoff_source,$(level))/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(call handoff_source,$(level))/final.def $(HANDOFF)/$(level)/$(level).def && \
 	  cp $(call handoff_views,$(level))/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,$(level))/$(level)_$(corner).lib) \
 	    $(call handoff_spefs,$(level)) $(HANDOFF)/$(level)/ &&) true
 	cp views/sd_link_tx.lef $(foreach corner,$(HANDOFF_CORNERS),views/sd_link_tx_$(corner).lib) tb/sd_link_tx_model.v tb/oac_bench_pkg.sv \

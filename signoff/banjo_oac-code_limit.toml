@@ -1,5 +1,5 @@
 # Banjo-OAC top-level sign-off, code ceiling ECO
-include = ["signoff/banjo_oac.limits.toml", "build/code_limit/frozen.toml"]
+include = ["signoff/banjo_oac.limits.toml", "signoff/banjo_oac-code_limit.frozen.toml"]
 name = "banjo_oac-code_limit"
 design = "designs/banjo_oac-code_limit.json"
 
@@ -13,8 +13,9 @@ def = "build/code_limit/final.def"
 gds = "build/code_limit/final.gds"
 
 # The ECO changes the routed top of the corrected base, copied by the stage, and lays out nothing anew
-# The start cells that it removes or moves differ with each patch, so the final stage lists them, each
-# group with its reason, in build/code_limit/frozen.toml, which is included above.
+# The start cells that it removes or moves differ with each patch. The final stage lists them, each group
+# with its reason, and fails unless the list equals signoff/banjo_oac-code_limit.frozen.toml, which is
+# included above.
 [frozen]
 start = "build/code_limit/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
