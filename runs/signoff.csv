@@ -14,6 +14,21 @@ banjo_oac,setup_slack_ns,0.421736
 banjo_oac,synth_cells,16137
 banjo_oac,timed_endpoints,21336
 banjo_oac,wire_length_um,2.15054e+06
+banjo_oac-code_limit,bench_latency_cycles,22
+banjo_oac-code_limit,bench_pixels_per_cycle,4
+banjo_oac-code_limit,cell_area_um2,417361
+banjo_oac-code_limit,core_area_um2,1.13037e+07
+banjo_oac-code_limit,die_area_um2,1.13895e+07
+banjo_oac-code_limit,excepted_endpoints,3426
+banjo_oac-code_limit,exceptions,11
+banjo_oac-code_limit,hold_slack_ns,0.063282
+banjo_oac-code_limit,max_delays_ns,102.598
+banjo_oac-code_limit,period_ns,7.299
+banjo_oac-code_limit,power_mw,281.443
+banjo_oac-code_limit,setup_slack_ns,0.417618
+banjo_oac-code_limit,synth_cells,16783
+banjo_oac-code_limit,timed_endpoints,21696
+banjo_oac-code_limit,wire_length_um,2.38034e+06
 oac_lane,bench_latency_cycles,22
 oac_lane,bench_pixels_per_cycle,4
 oac_lane,cell_area_um2,918297
