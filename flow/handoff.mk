@@ -45,16 +45,23 @@ handoff_run = { $(3) $(ROUTER) flow/handoff/$(1) > $(HANDOFF_WORK)/$(2) 2>&1 || 
 
 
 # Text of README.txt around its list of files
-HANDOFF_TOP_TEXT = $(if $(filter $(CODE_LIMIT),$(HANDOFF_TOP_SOURCE)),The top's database is the routed top after the\
-functional ECO that adds the drive-code ceiling (register CODE_LIMIT).,The top's database is the routed top\
-without the ECO of the drive-code ceiling.)
+define HANDOFF_TOP_ECO
+The top's database is the routed top after the functional ECO that adds the
+drive-code ceiling (register CODE_LIMIT).
+endef
+define HANDOFF_TOP_BASE
+The top's database is the routed top without the ECO of the drive-code ceiling.
+endef
+HANDOFF_TOP_TEXT = $(if $(filter $(CODE_LIMIT),$(HANDOFF_TOP_SOURCE)),$(HANDOFF_TOP_ECO),$(HANDOFF_TOP_BASE))
 define HANDOFF_README_HEAD
 Banjo-OAC hand-off views
 
 The block banjo_oac holds four copies of the lane partition oac_lane (u_lane0 to u_lane3), the rate
 tables and the link transmitter sd_link_tx, which is a black box. Each level's files come from its
-final routed database. $(HANDOFF_TOP_TEXT) The hand-off target writes this folder and
-then reads every view back, each in a session of its own.
+final routed database. The hand-off target writes this folder and then reads every view back, each
+in a session of its own.
+
+$(HANDOFF_TOP_TEXT)
 
 Files
 
