@@ -271,10 +271,11 @@ run table. Both levels are routed and pass the sign-off (run release-1.1).
 Code ceilings
 =============
 
-Release 1.2 adds the code ceilings (``CODE_LIMIT``) to the top of release 1.1
-as an ECO. Working cases through the requirements, both specifications and the
-change found the faults below. Run +test=code_limit is the testbench's test of
-the change. The ECO's sign-off run covers the layout.
+Release 1.2 adds the code ceilings (``CODE_LIMIT``) to the routed top of the
+corrected base (run closure-5) as an ECO. Working cases through the
+requirements, both specifications and the change found the faults below. Run
++test=code_limit is the testbench's test of the change. Run release-1.2 signs
+off the ECO's layout.
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +317,12 @@ the change. The ECO's sign-off run covers the layout.
        new cells, the netlist and parasitics of the hand-off views, the RTL
        against which equivalence is proved, and the ECO's sign-off
        configuration.
-     - The ECO's plan, written with the ECO
-     - The ECO's sign-off run
+     - The Banjo-OAC specification, section Functional ECO of the code
+       ceilings, gives the start, the cell changes from the two syntheses,
+       placement, clock and scan, routing and repair, the sign-off
+       configuration with its goals, and equivalence with the patched RTL.
+       The hand-off views come from the ECO's database.
+     - Run release-1.2: the ECO's sign-off and every own check on its top
    * - R22
      - Medium
      - The claim that the ceiling adds no cycle at 137 MHz has no timing
@@ -326,17 +331,19 @@ the change. The ECO's sign-off run covers the layout.
        and 120 selections to the PHY register, and would cross about 2.3 mm
        from the west end.
      - ``oac_code_limit`` holds both registers and the minimum and stands
-       beside the PHY register band. The path has a line in the timing
-       budgets. Only register-to-register paths of the write and the
-       read-back cross the strip.
-     - The ECO's sign-off run
+       beside the PHY register band. The path has its budget in the
+       Banjo-OAC specification, section Timing of the ceiling path. Only
+       register-to-register paths of the write and the read-back cross the
+       strip.
+     - Run release-1.2, sign-off slack of the top in ``func`` at the slow
+       corner
    * - R23
      - Medium
      - The scan of the 60 new flops is not specified.
      - They are scan flops, joined by the ECO to the ``clk`` chain that passes
        nearest to them, after that chain's nearest flop and never between the
        two stages of a synchronizer. The scan shift check covers every chain.
-     - The ECO's sign-off run
+     - Run release-1.2, scan shift through every chain of the ECO's top
    * - R24
      - Medium
      - The ``frame_commit`` trigger is ambiguous. In drop mode with a commit

@@ -9,13 +9,16 @@ edge. These notes give what the chip around it must provide and how software
 starts and stops it. The ports and registers are specified in the Banjo-OAC
 interface specification.
 
-Every figure names the run that produced it. Run release-1.1 rebuilt both
-levels from a clean checkout and signed them off. Release 1.2 adds the code
-ceilings (see `Code ceilings`_) to the top of release 1.1 and keeps its lanes.
-The top's figures that name run release-1.1 were taken before that change.
-Figures marked † rest on the PHY's written view (see `PHY`_). Figures marked
-as estimates rest on the lanes' abstracts or timing views, or on the power
-that the PHY's view states.
+Every figure names the run that produced it. Release 1.2 keeps the RTL of
+the lanes of release 1.1, with corrections to their layout and timing views,
+and adds the code ceilings (see `Code ceilings`_) to its top by a functional
+ECO. Run release-1.2 built both levels from a clean checkout,
+signed off the lane and the ECO'd top with ``make signoff`` and collected the
+views with ``make handoff``. Its release sign-off used the same build, from a
+commit that differs only in the sign-off record. The figures come from the
+first sign-off and from the hand-off. Figures marked † rest on the PHY's
+written view (see `PHY`_). Figures marked as estimates rest on the lanes'
+abstracts or timing views, or on the power that the PHY's view states.
 
 Pins
 ====
@@ -99,7 +102,7 @@ Supplies
      - 1.2 V
      - 29 straps on TopMetal2, 10 um wide, every 80 um from y = 107.56 to
        2,357.56 um, each a pin at the west and the east edge
-     - About 216 mA for the workload of `Power`_, an estimate †
+     - About 215 mA for the workload of `Power`_, an estimate †
    * - ``VSS``
      - 0 V
      - 30 straps on TopMetal2, 10 um wide, every 80 um from y = 67.56 to
@@ -241,7 +244,7 @@ and capture the block's ports see the clock at that time. The block's
 constraints allow 0.2 ns of setup and 50 ps of hold uncertainty for jitter and
 for the skew that remains between the chip's tree and the block's.
 
-.. list-table:: Clock insertion inside the block, run release-1.1
+.. list-table:: Clock insertion inside the block, run release-1.2
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -250,38 +253,38 @@ for the skew that remains between the chip's tree and the block's.
      - Fast corner
      - Source
    * - ``clk`` pin to the top's registers, mean
-     - 2.516 ns
-     - 1.142 ns
+     - 2.489 ns
+     - 1.115 ns
      - ECO timing
-   * - ``clk``, spread over the top's 3,844 registers
-     - 0.198 ns
-     - 0.077 ns
+   * - ``clk``, spread over the top's 3,904 registers
+     - 0.210 ns
+     - 0.101 ns
      - ECO timing
    * - ``clk`` pin to the lanes' port registers
-     - 2.301 to 2.487 ns
-     - 1.094 to 1.226 ns
+     - 2.230 to 2.462 ns
+     - 1.008 to 1.223 ns
      - Flat timing
    * - ``clk`` pin to the PHY's clock pin †
-     - 2.093 ns
-     - 0.940 ns
+     - 1.954 ns
+     - 0.896 ns
      - Flat timing
    * - ``hclk`` pin to its 106 registers, mean
-     - 0.441 ns
-     - 0.188 ns
+     - 0.420 ns
+     - 0.176 ns
      - ECO timing
    * - ``hclk``, spread
-     - 0.011 ns
      - 0.006 ns
+     - 0.004 ns
      - ECO timing
    * - Largest offset of a top port register from the mean, both clocks
-     - 0.066 ns, the larger corner
-     - 
+     - 0.022 ns
+     - 0.023 ns
      - Sign-off
 
 The PHY's internal clock follows its pin by the 0.5 ns of its written view,
 which brings it level with the registers that feed it †. Inside a lane the
-clock reaches the registers 1.459 ns after the lane's clock pin at the slow
-corner, with a skew of 0.152 ns (run release-1.1). The timing views of the
+clock reaches the registers 1.494 ns after the lane's clock pin at the slow
+corner, with a skew of 0.164 ns (run release-1.2). The timing views of the
 hand-off carry these insertions.
 
 Resets
@@ -426,10 +429,10 @@ parasitics of both levels, at both modes and all three corners, and compares
 the delay that the top takes outside each lane pin with the lane's budget.
 The top's repair and ECO hold each link, scan route and ``pix_ready`` route
 to its budget (Banjo-OAC specification, section How the top keeps the
-budgets). On run release-1.1 every one of the 36 port groups is within its
+budgets). On run release-1.2 every one of the 36 port groups is within its
 budget. The closest are these:
 
-.. list-table:: Closest port groups, run release-1.1
+.. list-table:: Closest port groups, run release-1.2
    :header-rows: 1
    :widths: 9 8 18 12 12 12 29
 
@@ -441,63 +444,71 @@ budget. The closest are these:
      - Margin (ns)
      - Pin
    * - ``func``
-     - slow
-     - Pixel inputs, latest
-     - -0.100 to 3.600
-     - 3.576
-     - +0.024
-     - ``u_lane1/pix_eol``
-   * - ``func``
-     - fast
-     - ``pix_ready``, earliest
-     - 0 to 3.600
-     - 0.046
-     - +0.046
-     - ``u_lane1/pix_ready``
-   * - ``func``
      - fast
      - Pixel inputs, earliest
      - -0.100 to 3.600
-     - 0.031
-     - +0.131
-     - ``u_lane3/pix_r[9]``
-   * - ``func``
-     - slow
-     - Links out of the lanes
-     - 0 to 4.400
-     - 3.702
-     - +0.144
-     - ``u_lane2/out_code[9]``
-   * - ``func``
-     - slow
-     - Scan outputs
-     - 0 to 3.600
-     - 3.302
-     - +0.298
-     - ``u_lane3/scan_out[3]``
+     - -0.030
+     - +0.070
+     - ``u_lane3/pix_b[11]``
    * - ``func``
      - slow
      - Scan inputs, latest
      - -0.100 to 3.600
-     - 3.103
-     - +0.497
-     - ``u_lane3/scan_in[2]``
+     - 3.529
+     - +0.071
+     - ``u_lane3/scan_in[3]``
+   * - ``func``
+     - slow
+     - Pixel inputs, latest
+     - -0.100 to 3.600
+     - 3.522
+     - +0.078
+     - ``u_lane0/pix_r[6]``
+   * - ``func``
+     - fast
+     - ``pix_ready``, earliest
+     - -0.100 to 3.600
+     - -0.008
+     - +0.092
+     - ``u_lane0/pix_ready``
+   * - ``func``
+     - slow
+     - Links into the lanes, latest
+     - 0 to 4.400
+     - 4.277
+     - +0.123
+     - ``u_lane3/cfg_wdata[19]``
+   * - ``func``
+     - fast
+     - Links out of the lanes, earliest
+     - -0.100 to 4.400
+     - 0.035
+     - +0.135
+     - ``u_lane0/update_idle``
+   * - ``func``
+     - slow
+     - Scan outputs, latest
+     - -0.100 to 3.600
+     - 3.424
+     - +0.176
+     - ``u_lane3/scan_out[2]``
 
-In this run the scan inputs and the pixel inputs' earliest arrival would also
-have met the budgets that run release-1.0 missed (3.35 ns, and a minimum of 0).
-The wider budgets keep the allowance for the skew between the top's reference
-register and a lane's registers, which reached 0.1 ns in run top-route-8.
+In this run the scan inputs (3.529 ns) and the pixel inputs' earliest arrival
+(-0.030 ns) would again have missed the budgets that run release-1.0 missed
+(3.35 ns, and a minimum of 0). The wider budgets keep the allowance for the
+skew between the top's reference register and a lane's registers, which
+reached 0.1 ns in run top-route-8.
 
 Timing results
 ==============
 
 The flat timing (``make flat-timing``) reads the netlists and parasitics of
 both levels, each lane instance with its own SPEF, with the constraints of the
-top, at both modes and at the slow and fast corners. On run release-1.1 it
+top, at both modes and at the slow and fast corners. On run release-1.2 it
 passes at every mode and corner, with no failing endpoint and no
 unconstrained one but the serial pins and the unread ``htrans[0]``.
 
-.. list-table:: Flat timing, run release-1.1
+.. list-table:: Flat timing, run release-1.2
    :header-rows: 1
    :widths: 16 11 11 62
 
@@ -506,42 +517,45 @@ unconstrained one but the serial pins and the unread ``htrans[0]``.
      - Hold (ns)
      - Worst paths
    * - ``func``, slow
-     - +0.712
-     - +0.182
-     - Setup inside lane 0's update engine (``task_kind`` to
-       ``multiply_b``), hold inside lane 1 from its configuration arbiter to
-       its row-buffer SRAM. Across the levels, setup +1.130 ns from ``rst_n``
-       to lane 3's reset synchronizer, hold +0.553 ns from ``pix3_r[7]`` into
-       lane 3.
+     - +0.201
+     - +0.144
+     - Setup across the levels, from ``rst_n`` to lane 3's reset
+       synchronizer against its 7.299 ns bound. The worst clocked setup path,
+       +0.416 ns, runs inside the top from the PHY path's FIFO 0 through the
+       ceiling logic to ``phy_data[12]``. Hold from the rate server to the red
+       rate table's data pins. Across the levels, hold +0.509 ns from
+       ``pix3_r[10]`` into lane 3.
    * - ``func``, fast
-     - +3.081
-     - +0.043
-     - Setup from ``pix1_g[6]`` to lane 1's input register, hold from the
-       rate server to the green rate table's data pins. Across the levels,
-       hold +0.137 ns from ``pix3_valid`` into lane 3.
+     - +3.115
+     - +0.062
+     - Setup across the levels, from lane 3's ``pix_ready`` register to
+       ``pix3_ready``. Hold inside each lane, from its configuration block to
+       its red state SRAM. Across the levels, hold +0.065 ns from
+       ``pix3_valid`` into lane 3.
    * - ``shift``, slow
-     - +25.490
-     - +0.182
-     - Setup from the PHY path's capture register to ``scan_out[18]``, hold
-       as in ``func``
+     - +25.981
+     - +0.144
+     - Setup from the last register of chain 15, in lane 3, to
+       ``scan_out[15]``, hold as in ``func``
    * - ``shift``, fast
-     - +28.062
-     - +0.043
-     - Setup from the PHY path's capture register to ``scan_out[18]``, hold
-       as in ``func``
+     - +28.150
+     - +0.062
+     - Setup from the last register of chain 15, in lane 3, to
+       ``scan_out[15]``, hold as in ``func``
    * - PHY data pins, ``func`` †
-     - +4.448 (slow), +5.309 (fast)
-     - +0.713 (slow), +0.122 (fast)
+     - +3.496 (slow), +5.046 (fast)
+     - +0.844 (slow), +0.138 (fast)
      - Against the written view's 1.2 ns setup and 0.25 ns hold
 
 The sign-off of the top alone times the lanes and the PHY by their timing
 views, so its figures are estimates. In ``func`` its worst setup slack is
-+0.907 ns at the slow corner, inside the PHY path's FIFO, and its worst hold
-slack +0.043 ns at the fast corner, from the rate server to a rate table's
-data pins (run release-1.1). In ``shift`` they are +25.746 ns, to the scan
-outputs, and +0.043 ns. The lane's own sign-off has a setup slack of +0.712 ns
-and a hold slack of +0.059 ns in ``func``, and +17.123 ns and +0.060 ns in
-``shift`` (run release-1.1).
++0.418 ns at the slow corner, from the PHY path's FIFO 0 (``head_word[31]``)
+through the new ceiling logic to ``phy_data[12]``, and its worst hold slack
++0.063 ns at the fast corner, from ``pix3_valid`` into lane 3 (run
+release-1.2). In ``shift`` they are +26.260 ns, from lane 3's scan output to
+``scan_out[15]``, and +0.063 ns. The lane's own sign-off has a setup slack of
++0.617 ns and a hold slack of +0.050 ns in ``func``, and +17.355 ns and
++0.050 ns in ``shift`` (run release-1.2).
 
 IR drop and current density
 ===========================
@@ -551,7 +565,7 @@ at the level's pins. ``make ir-sum`` adds the lane's worst drop to the top's
 drop at the lanes' pins for each core rail, and takes ``VDDA`` from its block
 pin to the PHY's pins.
 
-.. list-table:: Static IR drop, run release-1.1
+.. list-table:: Static IR drop, run release-1.2
    :header-rows: 1
    :widths: 12 20 26 24 18
 
@@ -561,14 +575,14 @@ pin to the PHY's pins.
      - Assembled
      - Limit
    * - ``VDD``
-     - 0.348 mV (0.029%)
-     - 1.64 mV (0.137%) at the PHY, 0.364 mV at lane 0's pins, estimate †
-     - 0.712 mV (0.059%), estimate †
+     - 0.416 mV (0.035%)
+     - 1.64 mV (0.137%) at the PHY, 0.363 mV at lane 0's pins, estimate †
+     - 0.779 mV (0.065%), estimate †
      - 36 mV (3%)
    * - ``VSS``
-     - 0.754 mV (0.063%)
-     - 1.09 mV (0.091%) at the PHY, 0.568 mV at lane 0's pins, estimate †
-     - 1.322 mV (0.110%), estimate †
+     - 0.684 mV (0.057%)
+     - 1.09 mV (0.091%) at the PHY, 0.566 mV at lane 0's pins, estimate †
+     - 1.250 mV (0.104%), estimate †
      - 36 mV (3%)
    * - ``VDDA``
      -
@@ -588,7 +602,7 @@ draws them from ``VDD`` and ``VSS`` as well as from ``VDDA``. The top's worst
 both levels, from the same IR runs, with the DC limits of the technology LEF.
 It passes. The worst of each rail:
 
-.. list-table:: Current density, run release-1.1
+.. list-table:: Current density, run release-1.2
    :header-rows: 1
    :widths: 16 16 68
 
@@ -596,18 +610,18 @@ It passes. The worst of each rail:
      - Share of limit
      - Worst wire
    * - Lane, ``VDD``
-     - 0.124
-     - 0.032 mA in a 0.26 um Metal1 rail, limit 0.260 mA
+     - 0.119
+     - 0.031 mA in a 0.26 um Metal1 rail, limit 0.260 mA
    * - Lane, ``VSS``
-     - 0.211
-     - 0.053 mA in a 0.25 um Metal1 rail, limit 0.250 mA
+     - 0.169
+     - 0.044 mA in a 0.26 um Metal1 rail, limit 0.260 mA
    * - Top, ``VDD``
-     - 0.139
-     - 0.036 mA in a 0.26 um Metal1 rail, limit 0.260 mA. The largest
+     - 0.156
+     - 0.040 mA in a 0.26 um Metal1 rail, limit 0.260 mA. The largest
        current, 5.03 mA in a 10 um TopMetal2 strap, is 0.031 of its limit.
    * - Top, ``VSS``
-     - 0.165
-     - 0.043 mA in a 0.26 um Metal1 rail, limit 0.260 mA
+     - 0.188
+     - 0.049 mA in a 0.26 um Metal1 rail, limit 0.260 mA
    * - Top, ``VDDA`` †
      - 0.125
      - 20.01 mA in the 10 um TopMetal2 strap at the block pin, limit 160 mA
@@ -627,20 +641,21 @@ out.
      - Power
      - Run
    * - Lane, one copy
-     - 58.90 mW: 42.47 mW internal, 16.41 mW switching, 0.01 mW leakage.
-       The clock network takes 13.19 mW. The four SRAMs take 0.04 mW, an
+     - 58.71 mW: 42.32 mW internal, 16.38 mW switching, 0.01 mW leakage.
+       The clock network takes 13.10 mW. The four SRAMs take 0.04 mW, an
        estimate, because the PDK's SRAM views give only a fixed energy for
        each pin's toggle.
-     - release-1.1
+     - release-1.2
    * - Whole block, estimate †
-     - 281.6 mW: 235.6 mW for the four lanes, 24.0 mW for the PHY and
-       22.0 mW for the top's own logic, of which 6.3 mW in its clock network
-     - release-1.1
+     - 281.44 mW: 234.85 mW for the four lanes, 24.00 mW for the PHY and
+       22.59 mW for the top's own logic, of which 6.41 mW in its clock
+       network
+     - release-1.2
    * - ``VDDA``
      - 24 mW (20 mA at 1.2 V) †
      - PHY's written view
 
-The block's figure counts each lane with the 58.90 mW of its own run and the
+The block's figure counts each lane with the 58.71 mW of its own run and the
 PHY with the 20 mA of ``VDDA`` that its written view states, so it is an
 estimate. The PHY's view gives no power on ``VDD`` †.
 
@@ -650,8 +665,12 @@ Hand-off views
 ``make handoff`` collects the views of both levels in ``build/handoff`` after
 ``make signoff`` has built them, writes a ``README.txt`` that lists every file,
 and then reads every Liberty, SPEF and SDC file and the PHY's model back, each
-in a session of its own. The GDS, DEF and LEF files are copies and are not
-read back. Each level has a folder of its own (``banjo_oac/``, ``oac_lane/``).
+in a session of its own. The GDS, DEF and LEF files are copies. The GDS and
+DEF files are not read back, and each LEF serves only as the list of pins that
+the Liberty files and the model are compared with. Each level has a folder of
+its own (``banjo_oac/``, ``oac_lane/``). The top's files come from the ECO's
+database in ``build/code_limit``, so they hold the code ceilings, and the
+lane's from ``build/oac_lane``.
 
 .. list-table::
    :header-rows: 1
@@ -697,15 +716,19 @@ arrival of the level, chosen with all three corners loaded. A chip that times
 the block flat should read both netlists and each lane instance's SPEF with
 ``read_spef -path``, as the project's flat timing does.
 
-In run release-1.1, ``make handoff`` on the clean checkout's build wrote 31
-files and read back 21 views, all of which passed. The Liberty files give 501
-pins at the lane, 321 at the top and 146 at the PHY, with the same arcs at
-every corner. The serial pins ``sd_p`` and ``sd_n`` have no timing group, and
-the timer warns of this once for each Liberty file of the top and the PHY.
-Each SPEF annotates every net that has a load (60,548 nets in the lane and
-22,702 at the top, where 140 lane outputs have no load). Each SDC reads with
-no warning and is written back unchanged. The GDS, DEF and LEF files are
-copies and are not read back.
+In run release-1.2, ``make handoff`` on the signed-off build wrote 31 files
+and read back 21 views, all of which passed. The Liberty files give 501 pins
+at the lane, 321 at the top and 146 at the PHY, as in their LEF files, with
+the same arcs at every corner. The serial pins ``sd_p`` and ``sd_n`` have no
+timing group, and the timer warns of this once for each Liberty file of the
+top and the PHY. The lane's netlist links 60,139 cells and the top's 22,463,
+among them the four lanes, the PHY and the three rate tables. Each SPEF
+annotates every net that has a load (60,619 nets in the lane and 23,244 at
+the top, where 141 drivers have no load). Each SDC reads with no warning and
+is written back unchanged. The top's SDC of each mode holds 2 clocks, 467
+input delays, 118 output delays, 4 maximum delays and 3 false paths, and the
+lane's 1 clock, 555 input delays, 440 output delays, 1 maximum delay and 1
+false path.
 
 Scan and test
 =============

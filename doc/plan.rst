@@ -21,8 +21,9 @@ registers, the temperature grid, a rate server shared by the lanes, and the
 the project. On that path a programmable ceiling per color limits the codes
 that reach the panel.
 
-This document describes release 1.2. Its lanes are those of release 1.1, and
-its top is the top of release 1.1 with the code ceilings added.
+This document describes release 1.2. Its lanes have the RTL of release 1.1,
+and its top is the top of release 1.1 with the code ceilings added by a
+functional ECO.
 
 The ports and registers are specified in the Banjo-OAC interface
 specification. This document gives the function, the arithmetic, the schedule
@@ -1747,3 +1748,166 @@ flatters a hold check, and another 10 ps is allowed for it. The 5% derates add
 nothing, because the top applies them to each arc of a view written under the
 same derates, and the common clock path ends at or before the lane's clock pin
 in both timings.
+
+
+Functional ECO of the code ceilings
+===================================
+
+Release 1.2 adds the code ceilings (Banjo-OAC interface specification, section
+Code ceilings) to the routed top as a functional ECO. The lanes, the SRAMs, the
+PHY, every port and pin and the outline stay as they are. The lane is not
+rebuilt and keeps its sign-off, and the top is not laid out again.
+
+Start and change
+----------------
+
+The ECO starts from the routed top of the corrected base, signed off in run
+closure-5. ``make final-top`` rebuilds that database unchanged, and the ECO's
+stage (``make final-code-limit``) copies its final DEF as the start of the
+sign-off's frozen checks.
+
+The RTL of release 1.1 stays as it is. The change is a patch to it, which the
+build applies to a copy (``make eco-copy``) and refuses if any hunk does not
+apply exactly:
+
+* a new module ``oac_code_limit`` (instance ``u_code_limit``) holds
+  ``CODE_LIMIT``, the active ceilings and the minimum of each of the 12 codes and
+  its ceiling, between the heads of the alignment FIFOs and the PHY register;
+* ``oac_regs`` decodes 0x0010, reads ``CODE_LIMIT`` back and gives the new
+  ``ID``;
+* ``oac_phy_path`` passes the heads' codes and ``sof`` markers through
+  ``u_code_limit`` and tells it when the PHY register takes a sof word;
+* ``banjo_oac`` joins them.
+
+No other logic changes. Synthesis of the patched RTL, run as the base top's,
+gives 16,791 cells, 646 more than the base's 16,145, of which 60 are the new
+registers.
+
+Cell changes from the two syntheses
+-----------------------------------
+
+The cell changes come from a script, never from a hand edit. The script reads
+the base synthesis, the patched synthesis and the routed layout, and compares
+the fan-in cone of every endpoint (a register's data input, a clock gate's or a
+macro's input, an output port) between the two syntheses, with registers matched
+by name. Buffers, inverter pairs, drive strengths and swaps of like pins are no
+difference. Where a cone differs only in its structure, random simulation pairs
+its nets with the layout's and an SMT solver proves each pair equal, and the
+endpoint keeps its layout cone. The other endpoints are changed: their cones
+are copied from the patched synthesis into the layout, down to registers, ports
+and layout nets proved equal, and the layout stage then removes every old cell
+that no longer drives anything.
+
+.. list-table:: Cell changes of the ECO (run release-1.2)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Count
+   * - Endpoints that differ in structure
+     - 3,241
+   * - Of these, proved equal in the layout
+     - 3,089
+   * - Changed endpoints: the 120 PHY register bits, 30 bits of the register
+       block's read data and its two decode flops
+     - 152
+   * - New cells from the copied cones, 60 of them registers
+     - 1,295
+   * - Layout nets reused by the copies
+     - 235
+   * - Old cells removed, driving nothing once the copies took their loads
+     - 713
+
+Placement
+---------
+
+Every start cell is locked while the new cells are placed, so no start cell
+moves. A new cell that feeds a PHY register starts at the centroid of the cells
+at both ends of its paths through the new logic, the PHY register bits that it
+feeds and the start cells that drive it; so the ceilings and the minimum start
+at the PHY register band (fault R22 of the Banjo-OAC design review), and only
+the ``CODE_LIMIT`` write data and read-back, which have a whole cycle, cross to
+the register block. Every other new cell starts at the mean of the cells that it
+joins. The rows at the PHY register are full, so the placer spreads the new
+cells alone from those places into free sites, at a target density of 0.45
+with its routability pass, and detailed placement legalizes them. In run
+release-1.2, 830 of the 1,295 new cells started at the PHY register, and the
+new cells ended 257 um from their first places on average and 1,243 um at most.
+
+Clock and scan
+--------------
+
+The new registers are scan flops, so full scan holds. Each joins a leaf net of
+its clock that passes within reach and has room under the fanout limit of 8, or
+else a new leaf buffer on the parent net of the nearest leaf; it never hangs
+on a clock gate or a macro's clock net, whose latency would move. Each goes
+into a chain of its clock after the nearest scan flop of that chain. A
+synchronizer's first stage keeps its second stage as its only successor, so
+no new flop goes between the two stages. The stage writes the new chain order,
+which the scan shift check follows. In run release-1.2, the 60 registers
+joined existing leaves and four new leaf buffers, and chains 17 and 18 took 9
+and 51 of them (1,290 and 1,331 flops); every one of 4,007 scan flops is on a
+chain.
+
+Routing, repair and extraction
+------------------------------
+
+Every start cell is held, and so is every net that the ECO left alone, except
+the scan nets: new chain members and clock loads change the shift paths'
+hold, and the scan port buffer chains to the lanes run through the rows of the
+new logic. The new logic is first repaired on placement parasitics at the slow
+corner with 0.3 ns of setup margin, for the wires that routing adds. The nets
+whose pins changed or moved are then routed incrementally (incremental global
+routing, their old wires removed, detailed routing). Repair after routing, on
+extracted parasitics, holds both sign-off modes (``func`` and ``shift``) at the
+slow and fast corners for setup, hold, slew, capacitance and fanout, and each
+round is routed and extracted again. The stage writes the database, DEF,
+netlist, parasitics and GDS, a layout picture, and a report of every change.
+
+The flow-only bounds that hold the lanes' budgets at the top (section How the
+top keeps the budgets) are timed and reported apart, as mode ``bounds``, and
+are not repaired: with the start cells held, a bound on an unchanged path has
+no remedy in the ECO. The budget check across the levels judges the lanes'
+budgets on the result.
+
+Timing of the ceiling path
+--------------------------
+
+The ceiling adds no cycle, so its logic must fit the cycle into the PHY
+register. The path starts at an alignment FIFO's head register, passes the
+choice between ``CODE_LIMIT`` and the active ceilings by the head's ``sof``
+marker, a ten-bit comparison and a selection, and the PHY path's own emit
+choice, and ends at the PHY register. Its budget is the ``func`` period less
+the setup uncertainty, 7.299 - 0.2 = 7.099 ns, at the slow corner, and the
+sign-off times it with every other path of the top.
+
+Sign-off and goals
+------------------
+
+The ECO has its own sign-off configuration, ``banjo_oac-code_limit``, which
+includes the top's locked limits. Its frozen checks start from the corrected
+base's routed top, and keep the ports, the pins, their order, the outline and
+the placement. The placement's exceptions are the start cells that the ECO
+removes or moves: the stage writes them from the start and final layouts and
+fails unless they equal the committed list that the configuration includes,
+which has one group, the 713 removed cells, and no moved cell.
+
+The configuration's goals bound the ECO's size from the patched synthesis,
+which has 646 cells more than the base:
+
+* cells added: the cones of the changed endpoints are copied whole, with the
+  unchanged logic that they repeat, taken as large as the growth, so 2 x 646 =
+  1,292 copied cells; repair and clock leaf buffers are allowed half that again,
+  so at most 3 x 646 = 1,938 cells;
+* cells moved: 0, since every start cell is locked;
+* nets rerouted: the cells removed are no more than the copies, 1,292; a cell
+  joins about 3.6 nets in the patched synthesis, so at most
+  (1,938 + 1,292) x 3.6 = 11,600 nets.
+
+The equivalence check proves the ECO's routed netlist equal to the patched RTL,
+with the lanes as black boxes, the macros compared at their pins and
+``scan_out``, which only the layout's chains drive, left out (``make
+equiv-code-limit``). ``make signoff`` builds the base levels, applies the ECO,
+signs off the lane and the ECO's configuration, and runs every own check of the
+project on the ECO's top. The hand-off views of release 1.2 are written from the
+ECO's database.

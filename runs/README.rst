@@ -261,3 +261,36 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0 global, 0 detailed at the top
      - 0
      - lane 919,469 um2, 60,162 cells; top 411,938 um2, 22,048 cells
+   * - `closure-4 <closure-4.rst>`_
+     - f15dedf
+     - clean checkout to GDS through the ECO stage with the corrections to
+       release 1.1; both sign-offs PASS, the budget check FAIL (lane outputs'
+       minimum, -0.013 ns)
+     - +0.526 top (lane not kept)
+     - 0
+     - +0.064 top
+     - not kept
+     - 0
+     - not kept
+   * - `closure-5 <closure-5.rst>`_
+     - 4f5b599
+     - clean checkout to GDS through the ECO stage, the corrected base of
+       release 1.2; both sign-offs PASS, every own check passes but the budget
+       test's precondition (fixed, passed when run again)
+     - +0.617 lane, +0.422 top
+     - 0
+     - +0.050 lane, +0.056 top
+     - 0 global, 0 detailed at the top
+     - 0
+     - lane 918,297 um2, 60,135 cells; top 404,052 um2, 21,451 cells
+   * - `release-1.2 <release-1.2.rst>`_
+     - b40bd6d, release run at e153bb7
+     - clean checkout to GDS, the code ceiling ECO on the routed top; lane and
+       ECO configuration sign-offs and release runs PASS, every own check
+       passes
+     - +0.617 lane, +0.418 top
+     - 0
+     - +0.050 lane, +0.063 top
+     - 0 violations after the ECO's incremental routing
+     - 0
+     - lane 918,297 um2, 60,135 cells; top 417,361 um2, 22,455 cells
