@@ -21,7 +21,11 @@ pictures-test: $(LANE)/final.def
 	PYTHON=$(PICTURE_PYTHON) sh tests/cases/routing_use_bad_input.sh $(LANE)/final.def $(KIT_LEFS) $(LANE_LEFS)
 
 # Cells that the code ceiling ECO added, removed or moved on the routed top
-pictures-code-limit: $(CODE_LIMIT)/eco_cells.png
+pictures-code-limit: $(CODE_LIMIT)/eco_cells.png $(CODE_LIMIT)/final_use.png
+
+$(CODE_LIMIT)/final_use.png: $(CODE_LIMIT)/final.def scripts/routing_use_image.py
+	$(PICTURE_PYTHON) scripts/routing_use_image.py --def $< $(addprefix --lef ,$(TOP_CHECK_LEFS)) \
+	  --tile $(PICTURE_TILE) --figures $(CODE_LIMIT)/final_use.txt --out $@
 
 $(CODE_LIMIT)/eco_cells.png: $(CODE_LIMIT)/start.def $(CODE_LIMIT)/final.def scripts/eco_cells_image.py
 	$(PICTURE_PYTHON) scripts/eco_cells_image.py --start $(CODE_LIMIT)/start.def --final $(CODE_LIMIT)/final.def \
