@@ -1879,7 +1879,9 @@ choice between ``CODE_LIMIT`` and the active ceilings by the head's ``sof``
 marker, a ten-bit comparison and a selection, and the PHY path's own emit
 choice, and ends at the PHY register. Its budget is the ``func`` period less
 the setup uncertainty, 7.299 - 0.2 = 7.099 ns, at the slow corner, and the
-sign-off times it with every other path of the top.
+sign-off times it with every other path of the top. In run release-1.2 it is
+the top's worst ``func`` setup path, from FIFO 0's ``head_word[31]`` to
+``phy_data[12]``, with +0.418 ns of slack.
 
 Sign-off and goals
 ------------------
