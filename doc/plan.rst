@@ -1497,29 +1497,29 @@ Routed results
    :widths: 34 33 33
 
    * - Quantity, sign-off run
-     - Lane (run release-1.1)
-     - Top (run release-1.1)
+     - Lane (run release-1.2)
+     - Top after the ECO (run release-1.2)
    * - Setup slack, func, slow / fast
-     - +0.712 / +1.979 ns
-     - +0.907 / +3.065 ns
+     - +0.617 / +2.062 ns
+     - +0.418 / +3.155 ns
    * - Hold slack, func, slow / fast
-     - +0.182 / +0.059 ns
-     - +0.213 / +0.043 ns
+     - +0.188 / +0.050 ns
+     - +0.144 / +0.063 ns
    * - Setup and hold slack, shift, slow / fast
-     - +17.123 ns / +0.060 ns
-     - +25.746 ns / +0.043 ns
+     - +17.355 ns / +0.050 ns
+     - +26.260 ns / +0.063 ns
    * - Clock latency, skew at the port registers
-     - 1.459 ns, 0.068 ns
-     - 2.515 ns, 0.066 ns
+     - 1.494 ns, 0.067 ns
+     - 2.488 ns, 0.023 ns
    * - Placed cells, utilization
-     - 60,162, 55.3%
-     - 22,048, own area 34.3% (a figure)
+     - 60,135, 55.3%
+     - 22,455, own area 34.6% (a figure)
    * - Global route overflow, router violations, DRC markers, LVS
      - 0, 0, 0, clean
-     - 0, 0, 0, clean
+     - 0 (base, run closure-5), 0, 0, clean
    * - Workload power, static IR drop
-     - 58.9 mW, 0.063%
-     - 281.6 mW, 0.565% (``VDDA``) †
+     - 58.7 mW, 0.057%
+     - 281.4 mW, 0.565% (``VDDA``) †
 
 The lane's figures are for one lane. Both levels were signed off with the PDK's
 main DRC rules. The extra rules, which a release also leaves out, had not
