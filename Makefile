@@ -38,6 +38,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include flow/eco.mk
 include flow/eco_code_limit.mk
+include flow/eco_clamp_status.mk
 
 # The flow on one level
 # orfs LEVEL,WORK,SETTINGS,TARGETS
