@@ -390,7 +390,7 @@ endif
 # Folder of the top's final and checked DEF files
 TOP_CHECK_DIR ?= $(TOP)
 OWN_CHECKS = equiv-lane-final $(TOP_EQUIV) scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test \
-  check-lane-views check-lane-views-test check-budgets check-budgets-test ir-sum ir-sum-test
+  check-lane-views check-lane-views-test check-budgets check-budgets-test ir-sum ir-sum-test spare-report spare-report-test
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || exit 1; \
@@ -480,6 +480,35 @@ check-supply-test: $(TOP)/placed.def
 	done; \
 	if [ $$failed -gt 0 ]; then echo "check-supply-test: $$failed cases failed"; exit 1; fi; \
 	echo "check-supply-test: pass, the sound result passed and every faulty one was refused"
+
+# Spare cells of both base levels, found by name, and the free sites beside the top's register block and
+# PHY register, at least twice the code ceiling's added cell area (8,543 um2) within 100 um
+SPARES_OUT := $(BUILD)/spares
+SPARE_ROOM_UM2 := 17086
+SPARE_ROOMS := --room 'u_phy_path\.phy_(data|valid):$(SPARE_ROOM_UM2)' --room 'u_regs\.:$(SPARE_ROOM_UM2)'
+.PHONY: spare-report spare-report-test
+spare-report: $(LANE)/final.def $(TOP)/final.def
+	@mkdir -p $(SPARES_OUT)
+	$(PYTHON) scripts/spare_report.py --def $(LANE)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --level oac_lane \
+	  --list $(SPARES_OUT)/oac_lane.txt
+	$(PYTHON) scripts/spare_report.py --def $(TOP)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --level banjo_oac \
+	  $(SPARE_ROOMS) --list $(SPARES_OUT)/banjo_oac.txt
+
+# The report must refuse a level without spares and a room short of free sites
+spare-report-test: $(LANE)/final.def $(TOP)/final.def
+	@mkdir -p $(SPARES_OUT)/test
+	sed 's/ spare_/ renamed_/g' $(LANE)/final.def > $(SPARES_OUT)/test/no_spares.def
+	@$(PYTHON) scripts/spare_report.py --def $(SPARES_OUT)/test/no_spares.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --level oac_lane --list $(SPARES_OUT)/test/no_spares.txt > $(SPARES_OUT)/test/no_spares.log 2>&1; status=$$?; \
+	  tail -1 $(SPARES_OUT)/test/no_spares.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL no spare cell found' $(SPARES_OUT)/test/no_spares.log; then \
+	    echo "spare-report-test: FAIL, the level without spares was not refused for that reason"; exit 1; fi
+	@$(PYTHON) scripts/spare_report.py --def $(TOP)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --level banjo_oac \
+	  --room 'u_phy_path\.phy_(data|valid):1000000' --list $(SPARES_OUT)/test/room.txt > $(SPARES_OUT)/test/room.log 2>&1; status=$$?; \
+	  tail -1 $(SPARES_OUT)/test/room.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL room' $(SPARES_OUT)/test/room.log; then \
+	    echo "spare-report-test: FAIL, the short room was not refused"; exit 1; fi
+	@echo "spare-report-test: pass, the level without spares and the short room were refused"
 
 # Outline, utilization and channels of both levels
 CHECK_STAGE ?= placed

@@ -1489,6 +1489,91 @@ to the RTL. Two tests tighten the constraints of a copy of each routed level
 (``make eco-lane-test``, ``make eco-top-test``) and require the stage to find
 and repair setup, hold and slew misses.
 
+Spare cells and room for ECOs
+-----------------------------
+
+Once the block has taped out, a change can only be made in metal, from cells
+that the layout already holds. Both levels therefore carry spare cells, and
+the top leaves free sites where functional changes land. Every cell figure in
+this document and the README says whether it includes the spares.
+
+The mix and the number follow from the changes that this block has seen and
+from a fix of the usual size:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Change
+     - Registers
+     - Gates
+   * - Code ceiling (release 1.2), synthesis growth
+     - 60
+     - 586
+   * - Clamp status flag with its enable (release 1.3)
+     - 3
+     - about 20
+   * - Register field or datapath fix of 8 to 10 bits
+     - 10
+     - about 20
+
+The code ceiling is too large for spares and stays a placed ECO. The other
+two need up to 10 registers and 20 gates, at one place. A group holds 2 scan
+flops with reset (``sg13g2_sdfrbpq_1``), 2 each of ``inv_1``, ``nand2_1`` and
+``nor2_1``, one each of ``mux2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1``,
+``a22oi_1`` and ``buf_2``, 5 ``tielo`` cells (one for each 8 tied inputs, the
+fanout limit), a ``tiehi`` and an antenna diode: 21 cells, 13 of them gates.
+Five groups near a change give it 10 flops and 65 gates, three times the gates
+that such a fix needs, so that each gate finds a spare of its function close
+by.
+
+A stage after global placement (``flow/common/spare_cells.tcl``) places one
+group at the centroid of the logic in each tile of a grid over the core that
+holds at least 100 cells, and more groups on a 60 um ring around the logic
+where changes land:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Level
+     - Grid
+     - Extra groups
+   * - Lane
+     - 5 x 8 tiles
+     - 3 at the register decode (``u_cfg``), 2 each at the interpolator and
+       the update engine, 1 each at the accumulator and the three Newton
+       stages
+   * - Top
+     - 12 x 4 tiles
+     - 3 at the register block, 3 at the PHY register
+
+Detailed placement legalizes them with the other cells. Every spare input is
+tied to one of its group's ``tielo`` cells and every output is left open.
+Gates, tie cells, diodes and the tie nets are ``dont_touch``, so that repair
+leaves them alone. The spare flops are not, because the clock tree builder
+refuses a ``dont_touch`` sink. Each spare flop takes a leaf of ``clk`` in the
+base, so that a change can use it without a new clock connection and no spare
+is an unclocked register. Its data, scan and reset inputs are tied low, so it
+is held in reset with Q at 0, times no path and leaves no unconstrained
+endpoint. Spare flops stay out of the scan chains until a change uses them.
+The scan shift check counts the free ones apart, and the four-state reset
+check confirms that each is held in reset, since the watched outputs cannot
+see them. All spares are named ``spare_gNN_*`` and are found by that name:
+``make spare-report`` lists every spare with its master, place and state
+(free or used).
+
+The room for a functional change follows from the code ceiling's added cell
+area, 8,543 um^2 in synthesis. Legalizing new cells between placed ones
+reaches about half of the free sites near them, so the top keeps at least
+twice that, 17,086 um^2, of free sites within 100 um of the register block's
+cells and of the PHY register. During global placement the top holds two boxes
+at half density: 600 x 130 um over the PHY register band and the rows above
+it, and 300 x 180 um at the register block. The boxes are taken out before
+detailed placement, which would take them as closed. ``make spare-report``
+measures the free sites and fails below the minimum.
+
+
 Routed results
 --------------
 

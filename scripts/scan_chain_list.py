@@ -15,6 +15,9 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate|dlyhold)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 
 
+SPARE_TIE = re.compile(r"^spare_g\d+_lo_\d+$")
+
+
 def read_report(path):
     chains = {}
     with open(path) as report:
@@ -93,6 +96,13 @@ def trace(connectivity, libraries, bit, partitions):
             return chain
 
 
+# A free spare flop: a spare cell whose scan enable is still on its group's tie net
+def free_spare(instance):
+    name = instance.name.lstrip("\\")
+    enable = instance.pins.get("SCE", [])
+    return name.startswith("spare_") and len(enable) == 1 and bool(SPARE_TIE.match(str(enable[0]).lstrip("\\")))
+
+
 def trace_module(path, top, libraries, partitions):
     print(f"scan_chain_list: reading {path}")
     modules = sim_netlist.read_modules(path)
@@ -106,7 +116,10 @@ def trace_module(path, top, libraries, partitions):
     chains = {}
     for bit in range(min(high, low), max(high, low) + 1):
         chains[bit] = trace(connectivity, libraries, bit, partitions)
-    flops = sum(1 for instance in module.instances if SCAN_FLOP.match(instance.cell))
+    flops = sum(1 for instance in module.instances if SCAN_FLOP.match(instance.cell) and not free_spare(instance))
+    spares = sum(1 for instance in module.instances if SCAN_FLOP.match(instance.cell) and free_spare(instance))
+    print(f"scan_chain_list: {top}: {flops} scan flops, and {spares} free spare flops counted apart, "
+          "which hold their scan enable on a spare tie net and stay out of the chains until a change uses them")
     return module, chains, flops
 
 

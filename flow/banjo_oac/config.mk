@@ -46,4 +46,11 @@ export DONT_BUFFER_PORTS = 1
 export PORT_BUFFERS_TCL = $(PROJECT_FLOW)/banjo_oac/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/global_place_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
+
+# Spare cells after global placement: a group in each grid tile with logic, more at the register block
+# and the PHY register
+export SPARE_GRID = 12 4
+export SPARE_MIN_CELLS = 100
+export SPARE_FOCUS = u_regs.* 3 u_phy_path.phy_data* 3
+export SPARE_CLOCK = clk
 include $(PROJECT_FLOW)/banjo_oac/backend.mk

@@ -39,4 +39,11 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/common/global_place_post.tcl
 export PORT_BUFFERS_TCL = $(PROJECT_FLOW)/oac_lane/port_buffers.tcl
 export HOLD_SLACK_MARGIN = 0.1
+
+# Spare cells after global placement: a group in each grid tile with logic, more at the register
+# decode and the pipeline stages
+export SPARE_GRID = 5 8
+export SPARE_MIN_CELLS = 100
+export SPARE_FOCUS = u_cfg.* 3 u_interp.* 2 u_update.* 2 u_accum.* 1 u_newton_r.* 1 u_newton_g.* 1 u_newton_b.* 1
+export SPARE_CLOCK = clk
 include $(PROJECT_FLOW)/oac_lane/backend.mk
