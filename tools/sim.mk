@@ -112,12 +112,14 @@ reset-xcheck: reset-xcheck-lane reset-xcheck-top
 reset-xcheck-lane:
 	$(call sim_need,$(SIM_LANE_NETLIST))
 	@mkdir -p $(SIM_DIR)/lane
+	$(PYTHON) scripts/spare_flops.py --netlist $(SIM_LANE_NETLIST) --top oac_lane
 	$(call sim_pass,reset-xcheck lane,$(SIM_DIR)/lane/reset_xcheck.log,XCHECK PASS,reset xcheck|XCHECK,\
 	  $(SIM_LANE_MODELS) $(SIM_LANE_NETLIST) tb/reset_xcheck_tb.sv --top reset_xcheck_tb -G TOP_LEVEL=0)
 
 reset-xcheck-top:
 	$(call sim_need,$(SIM_LANE_NETLIST) $(SIM_TOP_NETLIST))
 	@mkdir -p $(SIM_DIR)/top
+	$(PYTHON) scripts/spare_flops.py --netlist $(SIM_TOP_NETLIST) --top banjo_oac
 	$(call sim_pass,reset-xcheck top,$(SIM_DIR)/top/reset_xcheck.log,XCHECK PASS,reset xcheck|XCHECK,\
 	  $(SIM_TOP_MODELS) $(SIM_LANE_NETLIST) $(SIM_TOP_NETLIST) tb/reset_xcheck_tb.sv --top reset_xcheck_tb -G TOP_LEVEL=1)
 
