@@ -382,6 +382,91 @@ off the ECO's layout.
        it.
      - None, a change of the text
 
+Clamp status
+============
+
+Release 1.3 adds the flag ``STATUS.clamped`` as a metal-only ECO on the routed
+top of the code ceiling ECO. Working cases through the requirements, both
+specifications as first drafted and the change, before the RTL was written,
+found the faults below. Test +test=clamp_status is the testbench's test of the
+change. Run release-1.3 signs off the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Checked by
+   * - R27
+     - High
+     - The routed top of release 1.2 holds no spare cells: its ECO swept the
+       cells that drove nothing and refilled the sites. The flag needs 3 to 6
+       flops and 15 to 25 gates, so it cannot be made in metal alone. The set
+       term also crosses about 1.4 mm of the strip, 0.24 pF of wire, over the
+       0.3 pF limit of a drive-1 cell.
+     - Both base levels carry spare cells (specification, section Spare cells
+       and room for ECOs), with ``buf_2`` cells among them for long nets, and
+       the ECO starts from the code ceiling ECO on that base.
+     - ``make spare-report``; the ECO's sign-off (goals on cells added,
+       removed, moved and resized, and the electrical check)
+   * - R28
+     - High
+     - The draft set the flag at the PHY register's load edge, through the
+       comparisons, a 12-input OR and the late emit decision. That path
+       starts as the ceiling path, the top's worst at +0.418 ns (run
+       release-1.2), and adds two or three gate levels in drive-1 spares,
+       about 0.25 to 0.45 ns, which a metal-only ECO cannot repair.
+     - Each lane's three results are ORed and registered on every edge, with
+       no enable, and the set term ``phy_valid & |lowered_word`` is formed in
+       the next cycle from registers. The path after the comparison is as deep
+       as the ceiling path's selection and hold multiplexer. The flag sets one
+       edge later, as the alignment and skew flags do after their events.
+     - Sign-off slack of the ECO's top (run release-1.3)
+   * - R29
+     - Medium
+     - With ``CODE_LIMIT`` red = 800 and a lane's red code of 900, the PHY's
+       ``data`` carries 800, equal to the ceiling. The draft compared "the
+       word's codes", which are after the ceiling, with the ceiling, so the
+       flag never set.
+     - The interface specification compares the lane's code before the
+       ceiling and says that this code is not visible at the ports.
+     - Test +test=clamp_status, by each lane and color
+   * - R30
+     - Medium
+     - The new flops must be in a scan chain for full scan, and the draft did
+       not say how. ``lowered_word`` stands at the PHY register band, the
+       sticky flop and its enable at the register block.
+     - The ECO joins each new flop to the nearest chain of ``clk`` by metal,
+       and the specification's section on the ECO gives the chains and their
+       lengths.
+     - ``make scan-shift`` on the ECO's netlist
+   * - R31
+     - Medium
+     - The draft's ``ID`` of 0x0AC0_0106 matched neither value that the
+       integration notes tell software to test, so a driver would skip the
+       ceilings and run the panel unprotected.
+     - ``ID`` is 0x0AC0_0103. Bits 7:0 give the release's minor number, and
+       the notes test for 0x0AC0_0102 or more for ``CODE_LIMIT`` and
+       0x0AC0_0103 or more for ``clamped``.
+     - Test +test=clamp_status reads ``ID``
+   * - R32
+     - Medium
+     - The first model set the flag at the load edge, one edge before the
+       specification, so a bench built on it would fail the RTL in the case
+       of a read or a clear at that edge.
+     - The model sets the flag one edge after the load, as the specification.
+     - Test +test=clamp_status, a set and a clear in one cycle
+   * - R33
+     - Low
+     - Release 1.2 software that writes all ones to ``IRQ_EN`` and clears
+       only ``STATUS[1:0]`` gets an ``irq`` that never falls once a ceiling
+       acts.
+     - The interface specification and the integration notes warn of it.
+     - None, a change of the text
+
 Verification status
 ===================
 

@@ -227,15 +227,20 @@ Register map
      - Contents
    * - 0x0000
      - ``ID``
-     - Read only, 0x0AC0_0102. A write is ignored and ends with OKAY.
-       Releases 1.0 and 1.1 read 0x0AC0_0100 and end an access to
+     - Read only, 0x0AC0_0103. A write is ignored and ends with OKAY.
+       From release 1.2, bits 7:0 give the release's minor number, so a
+       value of 0x0AC0_0102 or more has ``CODE_LIMIT`` and 0x0AC0_0103 or
+       more has ``clamped``.
+       Release 1.2 reads 0x0AC0_0102 and has no ``clamped`` flag, so
+       ``STATUS[2]`` and ``IRQ_EN[2]`` read 0 and ignore writes. Releases
+       1.0 and 1.1 read 0x0AC0_0100 and also end an access to
        ``CODE_LIMIT`` with ERROR.
    * - 0x0004
      - ``CTRL``
      - Update enable and commit request
    * - 0x0008
      - ``STATUS``
-     - Alignment flags, idle and commit status
+     - Alignment and clamp flags, idle and commit status
    * - 0x000C
      - ``IRQ_EN``
      - Interrupt enables
@@ -303,6 +308,11 @@ you request a commit.
      - W1C
      - 0
      - A FIFO head waited more than SKEW_LIMIT cycles
+   * - 2
+     - ``clamped``
+     - W1C
+     - 0
+     - A code ceiling lowered a code sent to the PHY (see `Clamp status`_)
    * - 4
      - ``update_idle``
      - RO
@@ -323,15 +333,19 @@ you request a commit.
      - Access
      - Reset
      - Meaning
-   * - 1:0
+   * - 2:0
      - ``enable``
      - RW
      - 0
-     - Enables of ``STATUS[1:0]``
+     - Enables of ``STATUS[2:0]``
 
-``irq`` is the OR of the enabled sticky bits, formed on ``clk`` and registered
-on ``hclk`` behind a two-flop synchronizer. It follows the sticky bits and their
-enables 3 to 4 ``hclk`` cycles later.
+``irq`` is the OR of the sticky bits ``STATUS[2:0]``, each masked by its enable
+in ``IRQ_EN[2:0]``. It is formed on ``clk`` and registered on ``hclk`` behind a
+two-flop synchronizer, and follows the sticky bits and their enables 3 to 4
+``hclk`` cycles later. Software written for release 1.2 that sets ``IRQ_EN[2]``
+along with bits 1:0, for example by writing all ones, also enables
+``clamped``, and must clear ``STATUS[2]`` in its handler or write ``IRQ_EN``
+with bit 2 at 0.
 
 .. list-table:: CODE_LIMIT (0x0010)
    :header-rows: 1
@@ -1022,6 +1036,59 @@ that ``CODE_LIMIT`` then holds.
      - Carried out normally, after any access that the core half still
        finishes. A read returns the value that ``CODE_LIMIT`` then holds,
        including that of a write abandoned after E.
+   * - Both resets together
+     - As for ``rst_n``
+
+Clamp status
+------------
+
+``STATUS.clamped`` tells you that a code ceiling has acted on the codes sent to
+the PHY. It is set at the end of the cycle in which the PHY receives a word
+with ``valid`` = 1, that is one ``clk`` edge after the PHY register took the
+word, if at least one of the word's 12 codes (lanes 0 to 3, colors 0 to 2), as the
+lane sent it before the ceiling, was greater than its ceiling. The PHY's
+``data`` carries the codes after the ceilings, so the codes that the flag
+compares are not visible at the block's ports. The alignment and skew flags are likewise set one
+edge after their events. The ceiling of a code is the one that the minimum
+applies to it, ``CODE_LIMIT`` for the sof word and the active ceilings for
+every later word of the frame. A code equal to its ceiling is not lowered, so a
+ceiling of 1023 never sets the flag. A word that the PHY register loads without
+emitting it never sets the flag, whatever its codes.
+
+The flag is formed from the same comparisons as the minimum, in the cycle in
+which the PHY register loads the word, and takes nothing from the PHY path. The
+latency and the throughput given in the Banjo-OAC specification, section
+Pipeline and latency, are therefore unchanged. In RTL simulation a read of ``STATUS`` returns ``clamped`` = 1 when
+the edge at which a word sets the flag is the fourth ``clk`` edge after the
+read's launch edge E or an earlier one, with the edges counted as for a write
+in `Code ceilings`_. That read is the first access that the register block
+carries out after the flag is set. The flag then stays set until you write 1
+to ``STATUS[2]``, which clears it at the write's store edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A word sets ``clamped`` at the store edge of a write of 1 to
+       ``STATUS[2]``
+     - The flag stays set (see `Sticky flags`_)
+   * - ``rst_n`` asserts, inside a frame or between frames
+     - ``clamped`` and ``IRQ_EN[2]`` are 0 from the edge at which the core
+       reset takes effect, like bits 1:0 of both registers, also when a word
+       of the frame in progress has set the flag. The PHY's ``valid`` is 0
+       from that edge, so no word sets the flag again before the first sof
+       word after the reset.
+   * - ``hresetn`` alone
+     - ``clamped`` and ``IRQ_EN[2]`` keep their values, and words taken while
+       ``hresetn`` is low still set the flag. The ``irq`` register and its
+       synchronizer are on the bus reset, so ``irq`` is 0 while ``hresetn`` is
+       low and follows the kept bits again from the third ``hclk`` edge after
+       the release.
+   * - Write to ``STATUS`` or ``IRQ_EN``, ``hresetn`` falling after E
+     - Carried out by the core half as without the reset, and the response is
+       lost (see `Register bridge and resets`_)
    * - Both resets together
      - As for ``rst_n``
 

@@ -730,6 +730,24 @@ FIFO heads and the PHY register, in the cycle that the table above counts as
 the PHY register. It adds no cycle. The latency stays at 22 cycles, 32 at the
 skew limit, and the block still takes and emits four pixels per cycle.
 
+Release 1.3 adds the clamp flag ``STATUS.clamped`` on the same comparisons,
+as a metal-only ECO built from spare cells. For each lane, ``oac_code_limit``
+ORs the three code-above-ceiling results of the minimum and registers them on
+every ``clk`` edge in a 4-bit register, ``lowered_word``, with no enable. The
+PHY register loads at every edge at which the path emits, so in the cycle after
+an emit ``phy_valid`` is 1 and ``lowered_word`` holds that word's results. The
+set term ``phy_valid & |lowered_word`` therefore comes from registers, and the
+flag is set one edge after the PHY register took the word, as the alignment
+and skew flags are set one edge after their events. After its comparison, the
+path into ``lowered_word`` passes an OR of three, as deep as the selection and
+hold multiplexer of the ceiling path beside it, so it fits the same cycle. The
+set term crosses the strip to the register block with a whole cycle, like the
+other links between the PHY register band and the west end. The sticky flop,
+its enable in ``IRQ_EN``, the third term of the interrupt OR and bit 2 of the
+read multiplexer sit in ``oac_regs`` beside the two alignment flags, and the
+new ``ID`` changes bit 0 of that multiplexer. The flag adds no cycle to the
+PHY path.
+
 
 Memories and word maps
 ======================
