@@ -273,6 +273,8 @@ proc sweep { } {
       set master [$inst getMaster]
       if { [$master isFiller] || [$master isBlock] || ![string match CORE* [$master getType]] } { continue }
       if { [$master getType] in {CORE_ANTENNACELL CORE_WELLTAP CORE_SPACER} || [$inst isDoNotTouch] } { continue }
+      # Keep the spares, which drive nothing until a later change uses them
+      if { [string match spare_* [$inst getName]] } { continue }
       if { [drives_nothing $inst] } { lappend dead $inst }
     }
     if { [llength $dead] == 0 } { break }
@@ -792,9 +794,18 @@ while { [gets $channel line] >= 0 } {
 }
 close $channel
 set top_flops 0
+set free_spare_flops 0
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } { incr top_flops }
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } { continue }
+  # Count free spare flops apart: their scan enable stays on a spare tie net
+  set enable [[$inst findITerm SCE] getNet]
+  if { [string match spare_* [$inst getName]] && $enable ne "NULL" && [string match spare_*_lo_* [$enable getName]] } {
+    incr free_spare_flops
+    continue
+  }
+  incr top_flops
 }
+note "scan: $free_spare_flops free spare flops counted apart"
 if { $chain_total != $top_flops } {
   error "eco_function: $chain_total of $top_flops scan flops on the chains"
 }
