@@ -43,3 +43,8 @@ equiv-top-final: $(TOP)/final.gds
 equiv-code-limit: $(BUILD)/code_limit/final.gds
 	$(call equiv_final,$(CODE_LIMIT),banjo_oac,$(CODE_LIMIT)/final.v,$(TOP_EQUIV_LIBS),--blackbox oac_lane,eqcheck_top.yaml)
 
+
+.PHONY: equiv-clamp-status
+# Equivalence of the clamp status ECO's netlist with the twice-patched RTL, the lanes as black boxes
+equiv-clamp-status: $(BUILD)/clamp_status/final.gds
+	$(call equiv_final,$(CLAMP_STATUS),banjo_oac,$(CLAMP_STATUS)/final.v,$(TOP_EQUIV_LIBS),--blackbox oac_lane,eqcheck_top.yaml)
