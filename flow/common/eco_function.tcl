@@ -757,6 +757,15 @@ while { [check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITE
   incr antenna_rounds
 }
 set route_faults [detailed_route_num_drvs]
+
+# Go on from the wires where a call stops short of a clean route
+set route_rounds 1
+while { $route_faults > 0 && $route_rounds < 3 } {
+  detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 {*}$route_args
+  set route_faults [detailed_route_num_drvs]
+  incr route_rounds
+  note "router: round $route_rounds leaves $route_faults violations"
+}
 set antennas [check_antennas]
 if { ![design_is_routed] } {
   error "eco_function: nets left unrouted"
