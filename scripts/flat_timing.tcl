@@ -193,6 +193,7 @@ foreach lane $lanes {
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 set constants 0
+set spares 0
 set counted 0
 set listed 0
 set unparsed 0
@@ -225,6 +226,11 @@ foreach line [split $annotation "\n"] {
                 incr constants
                 continue
             }
+            # Count free spares apart: their outputs are on no net until a change uses them
+            if {[string match spare_g* [get_name [$pin instance]]] && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+                incr spares
+                continue
+            }
         }
     }
     incr unannotated
@@ -234,6 +240,7 @@ if {$headings != 2 || $unparsed > 0 || $listed != $counted} {
     miss annotation_report "${headings}_counts_${unparsed}_unparsed_lines_${listed}_of_${counted}_drivers_listed"
 }
 note "$constants tie cells and unloaded ports have no parasitics, as expected"
+note "$spares outputs of free spare cells drive no net and have no parasitics, as expected"
 figure unannotated_drivers $unannotated
 if {$unannotated > 0} {
     miss unannotated_drivers $unannotated
