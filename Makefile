@@ -341,16 +341,19 @@ function-code-limit: eco-copy
 	$(SIGNOFF) run signoff/banjo_oac-code_limit.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out $(CI_OUT)/code_limit_function
 
-# Both levels' and the ECO configuration's function checks side by side, each on a third of the cores
-FUNCTION_LOGS = $(CI_OUT)/function_top.log $(CI_OUT)/function_lane.log $(CI_OUT)/function_code_limit.log
+# Both levels' and the two ECO configurations' function checks side by side, each on a quarter of the cores
+FUNCTION_LOGS = $(CI_OUT)/function_top.log $(CI_OUT)/function_lane.log $(CI_OUT)/function_code_limit.log \
+  $(CI_OUT)/function_clamp_status.log
 function-both:
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory function-top SIGNOFF_CORES=5 > $(CI_OUT)/function_top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory function-code-limit SIGNOFF_CORES=5 > $(CI_OUT)/function_code_limit.log 2>&1 & code_limit=$$!; \
-	$(MAKE) --no-print-directory function-lane SIGNOFF_CORES=5 > $(CI_OUT)/function_lane.log 2>&1; lane=$$?; \
-	wait $$top; top=$$?; wait $$code_limit; code_limit=$$?; \
+	@$(MAKE) --no-print-directory function-top SIGNOFF_CORES=4 > $(CI_OUT)/function_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory function-code-limit SIGNOFF_CORES=4 > $(CI_OUT)/function_code_limit.log 2>&1 & code_limit=$$!; \
+	$(MAKE) --no-print-directory function-clamp-status SIGNOFF_CORES=3 > $(CI_OUT)/function_clamp_status.log 2>&1 & clamp=$$!; \
+	$(MAKE) --no-print-directory function-lane SIGNOFF_CORES=4 > $(CI_OUT)/function_lane.log 2>&1; lane=$$?; \
+	wait $$top; top=$$?; wait $$code_limit; code_limit=$$?; wait $$clamp; clamp=$$?; \
 	grep -H '^SIGNOFF\|^FAIL' $(FUNCTION_LOGS); \
-	[ $$top -eq 0 ] && [ $$lane -eq 0 ] && [ $$code_limit -eq 0 ] && ! grep -q '^SIGNOFF FAIL\|^SIGNOFF ERROR' $(FUNCTION_LOGS)
+	[ $$top -eq 0 ] && [ $$lane -eq 0 ] && [ $$code_limit -eq 0 ] && [ $$clamp -eq 0 ] && \
+	  ! grep -q '^SIGNOFF FAIL\|^SIGNOFF ERROR' $(FUNCTION_LOGS)
 
 ci-checks: model-check model-check-test function-both ci-flow check-flow-top equiv-lane early-lane early-top check-floorplan check-floorplan-test \
   check-reset-paths check-reset-paths-test scan-shift scan-shift-test reset-xcheck reset-xcheck-test check-outline check-outline-test check-supply-test

@@ -458,11 +458,48 @@ class Prover:
 
     def prove(self, pairs, work):
         """Which pairs of (netlist, net) are equal for every leaf value."""
-        if not pairs:
-            return []
         queries = []
         for (first, first_net), (second, second_net) in pairs:
             queries.append((self.smt(first, first_net), self.smt(second, second_net)))
+        return self.prove_terms(queries, work)
+
+    def cone_order(self, netlist, top):
+        """Nets of a cone, each after its inputs."""
+        order = []
+        done = set()
+        stack = [(top, False)]
+        while stack:
+            net, expanded = stack.pop()
+            if net in done:
+                continue
+            leaf, gate = self.kind_of(netlist, net)
+            if expanded or gate is None:
+                done.add(net)
+                order.append(net)
+                continue
+            stack.append((net, True))
+            stack.extend((gate[1][pin], False) for pin in set(collect_vars(gate[0])))
+        return order
+
+    def forced(self, netlist, order, net, value):
+        """Value of the last net of a cone order with one net of it held at a value."""
+        values = {}
+        for current in order:
+            if current == net:
+                values[current] = value
+                continue
+            leaf, gate = self.kind_of(netlist, current)
+            if gate is None:
+                values[current] = self.value(netlist, current)
+                continue
+            function, pins = gate
+            values[current] = self.evaluate(function, lambda pin: values[pins[pin]])
+        return values[order[-1]]
+
+    def prove_terms(self, queries, work):
+        """Which pairs of SMT terms are equal for every leaf value."""
+        if not queries:
+            return []
         script = os.path.join(work, "cones.smt2")
         with open(script, "w") as output:
             output.write("\n".join(self.definitions) + "\n")
@@ -487,6 +524,7 @@ def collect_vars(node):
 
 
 def main():
+    global WIDTH, MASK
     arguments = argparse.ArgumentParser(description=__doc__)
     arguments.add_argument("--base", required=True, help="synthesis of the frozen RTL")
     arguments.add_argument("--patched", required=True, help="synthesis of the patched RTL")
@@ -495,8 +533,17 @@ def main():
     arguments.add_argument("--liberty", required=True, help="cell functions")
     arguments.add_argument("--plan", required=True, help="edits for eco_function.tcl")
     arguments.add_argument("--report", required=True)
+    arguments.add_argument("--complements", action="store_true",
+                           help="take a layout net of the opposite value through a new inverter, and try further layout "
+                                "nets of the same value where the first is refuted")
+    arguments.add_argument("--rectify", action="store_true",
+                           help="keep the layout's net at a changed endpoint behind a new multiplexer where that costs "
+                                "fewer cells than the patched cone")
+    arguments.add_argument("--patterns", type=int, default=WIDTH, help="random patterns of the simulation")
     options = arguments.parse_args()
     sys.setrecursionlimit(200000)
+    WIDTH = options.patterns
+    MASK = (1 << WIDTH) - 1
 
     masters = read_masters(options.layout)
     print(f"eco_cones: {len(masters)} masters")
@@ -587,27 +634,59 @@ def main():
         cone_nets.append(net)
         stack += list(gate[1][pin] for pin in set(collect_vars(gate[0])))
     layout_values = {}
+    ranked_values = defaultdict(list)
     for net, (cell, pin) in layout.drivers.items():
-        if layout.cells[cell][0].startswith("sg13g2_") and signatures.kind(layout.cells[cell][0]) != "leaf":
+        master = layout.cells[cell][0]
+        if master.startswith("sg13g2_") and signatures.kind(master) != "leaf":
             value = prover.value(layout, net)
-            rank = 2 if BUFFER.match(layout.cells[cell][0]) else 0
+            rank = 2 if BUFFER.match(master) else 0
             candidate = (rank, len(layout.loads.get(net, [])), net)
             if value not in layout_values or candidate < layout_values[value]:
                 layout_values[value] = candidate
-    pairs = []
-    for net in cone_nets:
-        if signatures.of(patched, net) in layout_index:
-            continue
-        match = layout_values.get(prover.value(patched, net))
-        if match:
-            pairs.append((net, match[2]))
-    proved = prover.prove([((patched, net), (layout, other)) for net, other in pairs], work)
-    functional_match = {net: other for (net, other), equal in zip(pairs, proved) if equal}
+            ranked_values[value].append(candidate)
+        elif options.complements and signatures.kind(master) == "leaf" and master.startswith("sg13g2_"):
+            ranked_values[prover.value(layout, net)].append((1, len(layout.loads.get(net, [])), net))
+    functional_match = {}
+    complement_match = {}
+    if not options.complements:
+        pairs = []
+        for net in cone_nets:
+            if signatures.of(patched, net) in layout_index:
+                continue
+            match = layout_values.get(prover.value(patched, net))
+            if match:
+                pairs.append((net, match[2]))
+        proved = prover.prove([((patched, net), (layout, other)) for net, other in pairs], work)
+        functional_match = {net: other for (net, other), equal in zip(pairs, proved) if equal}
+    else:
+        # Up to three layout nets of the same value, then three of the opposite one, each net of the cones in
+        # turn until one is proved. Random patterns pair nets loosely where a wide OR is almost always 1.
+        queues = {}
+        for net in cone_nets:
+            if signatures.of(patched, net) in layout_index:
+                continue
+            value = prover.value(patched, net)
+            same = [(False, other) for _, _, other in sorted(ranked_values.get(value, []))[:3]]
+            opposite = [(True, other) for _, _, other in sorted(ranked_values.get(MASK ^ value, []))[:3]]
+            if same or opposite:
+                queues[net] = same + opposite
+        while queues:
+            trials = [(net, queue.pop(0)) for net, queue in sorted(queues.items())]
+            terms = []
+            for net, (inverted, other) in trials:
+                other_term = prover.smt(layout, other)
+                terms.append((prover.smt(patched, net), f"(not {other_term})" if inverted else other_term))
+            for (net, (inverted, other)), equal in zip(trials, prover.prove_terms(terms, work)):
+                if equal:
+                    (complement_match if inverted else functional_match)[net] = other
+                    del queues[net]
+                elif not queues[net]:
+                    del queues[net]
     print(f"eco_cones: {len(cone_nets)} nets in the changed cones, {len(functional_match)} of them proved "
-          f"equal to layout nets of another structure")
+          f"equal to layout nets of another structure, {len(complement_match)} to the opposite of one")
 
     plan = []
-    counter = {"cell": 0, "tie": 0, "reused": 0, "depth": 0}
+    counter = {"cell": 0, "tie": 0, "reused": 0, "depth": 0, "inverted": 0, "rectified": 0}
     resolved = {}
     new_nets = set()
 
@@ -641,6 +720,15 @@ def main():
         plan.append(("conn", name, TIE[master][0], net))
         plan.append(("conn", cell, pin, net))
 
+    def inverter(source):
+        counter["cell"] += 1
+        name = f"eco_{counter['cell']}"
+        plan.append(("cell", name, "sg13g2_inv_1"))
+        result = new_net(f"{name}_Y")
+        plan.append(("conn", name, "Y", result))
+        plan.append(("conn", name, "A", source))
+        return result
+
     def resolve(net, depth=0):
         """Layout net that carries the patched net, built where the layout has none."""
         if net in resolved:
@@ -660,6 +748,9 @@ def main():
         elif net in functional_match:
             result = exact(functional_match[net])
             counter["reused"] += 1
+        elif net in complement_match:
+            result = inverter(exact(complement_match[net]))
+            counter["inverted"] += 1
         elif kind[0] == "U":
             sys.exit(f"eco_cones: patched net {net} has no driver")
         else:
@@ -699,12 +790,124 @@ def main():
                 new_register_nets[(cell, pin)] = name
                 plan.append(("conn", exact_name, pin, name))
 
+    # Patched nets that a copy of a cone would build
+    needs_memo = {}
+
+    def needs(net):
+        if net in needs_memo:
+            return needs_memo[net]
+        key = signatures.of(patched, net)
+        kind = signatures.keys[key]
+        if kind[0] in ("C", "P", "L", "U") or key in layout_index or net in functional_match:
+            result = frozenset()
+        elif net in complement_match:
+            result = frozenset([net])
+        else:
+            cell, pin = patched.drivers[net]
+            master, pins = patched.cells[cell]
+            if BUFFER.match(master):
+                result = needs(pins["A"])
+            else:
+                inputs = [needs(value) for name, value in pins.items() if masters[master].directions.get(name) != "OUTPUT"]
+                result = frozenset([net]).union(*inputs)
+        needs_memo[net] = result
+        return result
+
+    # Layout nets as selects of a rectifying multiplexer
+    select_values = []
+    if options.rectify:
+        for net, (cell, pin) in layout.drivers.items():
+            if layout.cells[cell][0].startswith("sg13g2_"):
+                select_values.append((len(layout.loads.get(net, [])), net, prover.value(layout, net)))
+        select_values.sort()
+
+    def rectify(cell, pin):
+        """A patched net T, its polarity and a layout select S with new = S ? T : old, proved."""
+        top = patched_ends[(cell, pin)]
+        old = layout_ends[(cell, pin)]
+        copy_cost = len(needs(top))
+        if copy_cost <= 2:
+            return None
+        patched_value = prover.value(patched, top)
+        difference = patched_value ^ prover.value(layout, old)
+        order = prover.cone_order(patched, top)
+        found = []
+        for net in order[:-1]:
+            if signatures.keys[signatures.of(patched, net)][0] == "C":
+                continue
+            cost = 1 + len(needs(net))
+            if cost >= copy_cost:
+                continue
+            observed = prover.forced(patched, order, net, 0) ^ prover.forced(patched, order, net, MASK)
+            if difference & ~observed & MASK:
+                continue
+            value = prover.value(patched, net)
+            for inverted in (False, True):
+                if (patched_value ^ (MASK ^ value if inverted else value)) & observed:
+                    continue
+                extra = 1 if inverted and net not in complement_match else 0
+                if cost + extra < copy_cost:
+                    found.append((cost + extra, net, inverted, observed))
+        for cost, net, inverted, observed in sorted(found, key=lambda item: item[:3])[:8]:
+            selects = []
+            for _, select, value in select_values:
+                for select_inverted, literal in ((False, value), (True, MASK ^ value)):
+                    if not (difference & ~literal & MASK) and not (literal & ~observed & MASK):
+                        selects.append((select, select_inverted))
+                if len(selects) >= 4:
+                    break
+            terms = []
+            for select, select_inverted in selects:
+                wanted = prover.smt(patched, net)
+                wanted = f"(not {wanted})" if inverted else wanted
+                select_term = prover.smt(layout, select)
+                arms = (prover.smt(layout, old), wanted) if select_inverted else (wanted, prover.smt(layout, old))
+                terms.append((prover.smt(patched, top), f"(ite {select_term} {arms[0]} {arms[1]})"))
+            for (select, select_inverted), equal in zip(selects, prover.prove_terms(terms, work)):
+                if equal:
+                    return net, inverted, select, select_inverted, cost, copy_cost
+        return None
+
     # Changed endpoints move to the patched cone
+    # With --rectify an endpoint may instead keep its layout net behind a multiplexer whose other input
+    # is a smaller part of the patched cone.
     unchanged_in_layout = 0
+    rectified = []
     for cell, pin in changed:
         net = patched_ends[(cell, pin)]
         if (cell, pin) in layout_ends and signatures.of(layout, layout_ends[(cell, pin)]) == signatures.of(patched, net):
             unchanged_in_layout += 1
+            continue
+        choice = rectify(cell, pin) if options.rectify and cell != "<port>" and (cell, pin) in layout_ends else None
+        if choice:
+            part, inverted, select, select_inverted, cost, copy_cost = choice
+            if inverted and part in complement_match:
+                wanted = exact(complement_match[part])
+            else:
+                wanted = resolve(part)
+                if isinstance(wanted, tuple):
+                    wanted = ("tie", 1 - wanted[1]) if inverted else wanted
+                elif inverted:
+                    wanted = inverter(wanted)
+            counter["cell"] += 1
+            counter["rectified"] += 1
+            name = f"eco_{counter['cell']}"
+            plan.append(("cell", name, "sg13g2_mux2_1"))
+            source = new_net(f"{name}_X")
+            plan.append(("conn", name, "X", source))
+            plan.append(("conn", name, "S", exact(select)))
+            arms = {"A0": exact(layout_ends[(cell, pin)]), "A1": wanted}
+            if select_inverted:
+                arms = {"A0": wanted, "A1": arms["A0"]}
+            for arm, arm_source in arms.items():
+                if isinstance(arm_source, tuple):
+                    tie(arm_source[1], name, arm)
+                else:
+                    plan.append(("conn", name, arm, arm_source))
+            plan.append(("rewire", layout.exact[cell], pin, source))
+            rectified.append(f"rectified {cell} {pin}: {'not ' if inverted else ''}{part} where "
+                             f"{'not ' if select_inverted else ''}{select}, else the layout net, {cost} cells "
+                             f"against {copy_cost}")
             continue
         source = resolve(net)
         if cell == "<port>":
@@ -797,15 +1000,23 @@ def main():
         f"removed registers      {len(removed)}",
         f"new cells              {cells} (ties {counter['tie']})",
         f"layout nets reused     {counter['reused']}",
+    ]
+    if options.complements or options.rectify:
+        lines += [
+            f"layout nets inverted   {counter['inverted']}",
+            f"endpoints rectified    {counter['rectified']}",
+        ]
+    lines += [
         f"deepest cone copied    {counter['depth']} levels",
         "",
     ]
     lines += [f"changed {cell} {pin}" for cell, pin in changed]
+    lines += rectified
     lines += [f"new {cell}" for cell in new_cells]
     lines += [f"removed {cell}" for cell in removed]
     with open(options.report, "w") as report:
         report.write("\n".join(lines) + "\n")
-    for line in lines[4:13]:
+    for line in lines[4:lines.index("", 4)]:
         print(f"eco_cones: {line.strip()}")
     print(f"eco_cones: wrote {options.plan}")
 
