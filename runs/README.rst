@@ -294,3 +294,16 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0 violations after the ECO's incremental routing
      - 0
      - lane 918,297 um2, 60,135 cells; top 417,361 um2, 22,455 cells
+   * - `spares-1 <spares-1.rst>`_
+     - def589f
+     - clean checkout to GDS of the base levels with spare cells (1,071 in
+       the lane, 336 in the top) and ECO room; both sign-offs PASS; flat
+       timing failed (spare outputs counted as unannotated, since fixed, and
+       one scan input hold path at -0.007 ns, fast)
+     - +0.568 lane, +1.053 top
+     - 0
+     - +0.028 lane, +0.057 top
+     - 0 global, 0 detailed at the top
+     - 0
+     - lane 934,164 um2, 61,153 cells with spares; top 408,378 um2, 21,884
+       cells with spares
