@@ -1,19 +1,19 @@
 name,figure,value
 banjo_oac,bench_latency_cycles,22
 banjo_oac,bench_pixels_per_cycle,4
-banjo_oac,cell_area_um2,404052
+banjo_oac,cell_area_um2,408378
 banjo_oac,core_area_um2,1.13037e+07
 banjo_oac,die_area_um2,1.13895e+07
 banjo_oac,excepted_endpoints,3306
 banjo_oac,exceptions,11
-banjo_oac,hold_slack_ns,0.056278
+banjo_oac,hold_slack_ns,0.05657
 banjo_oac,max_delays_ns,102.598
 banjo_oac,period_ns,7.299
-banjo_oac,power_mw,280.503
-banjo_oac,setup_slack_ns,0.421736
+banjo_oac,power_mw,286.476
+banjo_oac,setup_slack_ns,1.05296
 banjo_oac,synth_cells,16137
 banjo_oac,timed_endpoints,21336
-banjo_oac,wire_length_um,2.15054e+06
+banjo_oac,wire_length_um,2.20492e+06
 banjo_oac-code_limit,bench_latency_cycles,22
 banjo_oac-code_limit,bench_pixels_per_cycle,4
 banjo_oac-code_limit,cell_area_um2,417361
@@ -31,16 +31,16 @@ banjo_oac-code_limit,timed_endpoints,21696
 banjo_oac-code_limit,wire_length_um,2.38034e+06
 oac_lane,bench_latency_cycles,22
 oac_lane,bench_pixels_per_cycle,4
-oac_lane,cell_area_um2,918297
+oac_lane,cell_area_um2,934164
 oac_lane,core_area_um2,2.25848e+06
 oac_lane,die_area_um2,2.29486e+06
 oac_lane,excepted_endpoints,1692
 oac_lane,exceptions,6
-oac_lane,hold_slack_ns,0.049983
+oac_lane,hold_slack_ns,0.028223
 oac_lane,max_delays_ns,44.299
 oac_lane,period_ns,7.299
-oac_lane,power_mw,58.7132
-oac_lane,setup_slack_ns,0.61706
+oac_lane,power_mw,60.1556
+oac_lane,setup_slack_ns,0.567614
 oac_lane,synth_cells,52599
 oac_lane,timed_endpoints,28997
-oac_lane,wire_length_um,2.58774e+06
+oac_lane,wire_length_um,2.6018e+06
