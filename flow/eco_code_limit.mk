@@ -61,15 +61,14 @@ eco-code-limit: $(CODE_LIMIT)/eco/variant
 # across the levels judges the lanes' budgets on the result.
 CODE_LIMIT_MODES := $(wordlist 1,4,$(TOP_MODES))
 
+# The functional step and the repair after routing are stages of their own, each saving its database.
 $(CODE_LIMIT)/eco.stamp: $(CODE_LIMIT)/synth.v FORCE
 	@$(STAMP) $@ "$(CODE_LIMIT_THREADS) $(CODE_LIMIT_SETUP_MARGIN) $(CODE_LIMIT_DENSITY) $(ECO_SETTINGS) $(TOP_MODES)" $(CODE_LIMIT)/synth.v $(TOP)/synth.v \
 	  $(TOP)/eco.stamp $(TOP)/eco/variant $(TOP)/final.stamp $(TOP)/final.def $(CODE_LIMIT_BASE_CHAINS) \
-	  $(CODE_LIMIT_ECO_FILES) $(ECO_FILES) $(sort $(wildcard constraints/banjo_oac_*.sdc) $(filter %.sdc,$(TOP_MODES)))
+	  $(CODE_LIMIT_ECO_FILES) $(sort $(wildcard constraints/banjo_oac_*.sdc) $(filter %.sdc,$(TOP_MODES)))
 
-$(CODE_LIMIT)/eco/variant: $(CODE_LIMIT)/eco.stamp
-	@started=$$(date +%s); \
-	rm -rf $(CODE_LIMIT)/eco $(CODE_LIMIT)/repair $(CODE_LIMIT_RESULTS) && \
-	mkdir -p $(CODE_LIMIT)/eco $(CODE_LIMIT)/repair $(CODE_LIMIT_RESULTS) && \
+$(CODE_LIMIT)/eco/function.odb: $(CODE_LIMIT)/eco.stamp
+	rm -rf $(CODE_LIMIT)/eco && mkdir -p $(CODE_LIMIT)/eco && \
 	cp $(TOP)/final.def $(CODE_LIMIT)/start.def && \
 	$(call CODE_LIMIT_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_function.tcl RUN_LOG_NAME_STEM=6_code_limit_dump \
 	  ECO_FUNCTION_STEP=dump ECO_SOURCE=$(CODE_LIMIT_BASE)/6_1_fill.odb ECO_DIR=$(abspath $(CODE_LIMIT))/eco) > /dev/null && \
@@ -80,8 +79,15 @@ $(CODE_LIMIT)/eco/variant: $(CODE_LIMIT)/eco.stamp
 	  ECO_CHAIN_REPORT=$(abspath $(CODE_LIMIT_BASE_CHAINS)) ECO_REPAIR_SDC=$(abspath $(word 2,$(TOP_MODES))) \
 	  ECO_FUNCTION_SETUP_MARGIN=$(CODE_LIMIT_SETUP_MARGIN) \
 	  ECO_FUNCTION_DENSITY=$(CODE_LIMIT_DENSITY) $(ECO_SETTINGS) ECO_OUTPUT=$(abspath $(CODE_LIMIT))/eco/function.odb) \
-	  > $(CODE_LIMIT)/eco/function.log 2>&1 || { tail -30 $(CODE_LIMIT)/eco/function.log; exit 1; }; \
-	grep '^eco_function:' $(CODE_LIMIT)/eco/function.log | grep -v 'new register'; \
+	  > $(CODE_LIMIT)/eco/function.log 2>&1 || { tail -30 $(CODE_LIMIT)/eco/function.log; rm -f $@; exit 1; }; \
+	grep '^eco_function:' $(CODE_LIMIT)/eco/function.log | grep -v 'new register'
+
+$(CODE_LIMIT)/repair.stamp: $(CODE_LIMIT)/eco/function.odb FORCE
+	@$(STAMP) $@ "$(CODE_LIMIT_THREADS) $(ECO_SETTINGS) $(TOP_MODES)" $(CODE_LIMIT)/eco.stamp $(CODE_LIMIT)/eco/function.odb $(ECO_FILES)
+
+$(CODE_LIMIT)/eco/variant: $(CODE_LIMIT)/repair.stamp
+	@started=$$(date +%s); \
+	rm -rf $(CODE_LIMIT)/repair $(CODE_LIMIT_RESULTS) && mkdir -p $(CODE_LIMIT)/repair $(CODE_LIMIT_RESULTS) && \
 	$(call CODE_LIMIT_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_code_limit_repair \
 	  ECO_SOURCE=$(abspath $(CODE_LIMIT))/eco/function.odb ECO_DIR=$(abspath $(CODE_LIMIT))/repair \
 	  ECO_RESULT=$(CODE_LIMIT_RESULTS)/6_1_fill.odb ECO_SUMMARY=$(abspath $(CODE_LIMIT))/repair/timing.txt \
@@ -115,7 +121,7 @@ CODE_LIMIT_FROZEN := signoff/banjo_oac-code_limit.frozen.toml
 final-code-limit: $(CODE_LIMIT)/final.gds
 
 $(CODE_LIMIT)/final.stamp: $(CODE_LIMIT)/eco/variant FORCE
-	@$(STAMP) $@ "$(CODE_LIMIT_THREADS)" $(CODE_LIMIT)/eco.stamp $(CODE_LIMIT)/eco/variant $(LANE)/final.gds \
+	@$(STAMP) $@ "$(CODE_LIMIT_THREADS)" $(CODE_LIMIT)/eco.stamp $(CODE_LIMIT)/repair.stamp $(CODE_LIMIT)/eco/variant $(LANE)/final.gds \
 	  $(wildcard flow/common/final_*.tcl) scripts/frozen_except.py $(CODE_LIMIT_FROZEN)
 
 $(CODE_LIMIT)/final.gds: $(CODE_LIMIT)/final.stamp

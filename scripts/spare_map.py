@@ -12,6 +12,7 @@ INVERTING = re.compile(r"^sg13g2_inv_")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 TIE_PINS = {"sg13g2_tiehi": ("L_HI", 1), "sg13g2_tielo": ("L_LO", 0)}
 FANOUT_LIMIT = 8
+BUFFER_MASTER = "sg13g2_buf_2"
 
 
 def fail(text):
@@ -136,6 +137,8 @@ def main():
     arguments.add_argument("--chain-report", required=True, help="chain report after the edits")
     arguments.add_argument("--report", required=True)
     arguments.add_argument("--exclude", help="spares to pass over, one a line, such as those that routing found shut in")
+    arguments.add_argument("--buffer-reach", type=float, default=400.0,
+                           help="a new net whose loads lie further than this from its driver (um) gets a spare buffer")
     arguments.add_argument("--diodes", help="nets and gate pins that break the antenna rule, one pair a line, for spare diodes")
     options = arguments.parse_args()
 
@@ -279,6 +282,41 @@ def main():
             taken.add(best[1])
         print(f"spare_map: round {round_number + 1}, total distance "
               f"{sum(cost(name, where(name)) for name in order) / 1000:.0f} um")
+
+    # A spare buffer drives each new net that reaches far from its driver
+    # Drive-1 gates allow 0.3 pF, about 1.2 mm of wire; the buffer allows 0.6 pF.
+    buffered = []
+    for net in sorted(new_nets):
+        drivers = [(name, pin) for name, pin in ends[net] if name in new_cells
+                   and layout.directions[new_cells[name]["master"]].get(pin) == "OUTPUT"]
+        if len(drivers) != 1 or new_cells[drivers[0][0]]["master"] == BUFFER_MASTER:
+            continue
+        source = where(drivers[0][0])
+        loads = [(name, pin) for name, pin in ends[net] if (name, pin) != drivers[0]]
+        reach = max((distance(source, where(name)) for name, _ in loads if where(name)), default=0)
+        if reach <= options.buffer_reach * 1000:
+            continue
+        candidates = [(distance(source, spare["place"]), spare_name) for spare_name, spare in spares.items()
+                      if spare["free"] and spare["master"] == BUFFER_MASTER and spare_name not in taken]
+        if not candidates:
+            fail(f"net {net} reaches {reach / 1000:.0f} um and no free {BUFFER_MASTER} is left to drive it")
+        _, spare_name = min(candidates)
+        buffer = f"eco_buffer_{len(buffered) + 1}"
+        far = f"{net}_far"
+        new_nets.add(far)
+        new_cells[buffer] = {"master": BUFFER_MASTER, "pins": {"A": net, "X": far}}
+        for name, pin in loads:
+            if name in new_cells:
+                new_cells[name]["pins"][pin] = far
+        rewires[:] = [(name, pin, far if wire == net else wire) for name, pin, wire in rewires]
+        ends[far] = loads + [(buffer, "X")]
+        ends[net] = [drivers[0], (buffer, "A")]
+        assigned[buffer] = spare_name
+        taken.add(spare_name)
+        order.append(buffer)
+        buffered.append(f"{spare_name} drives {far}, {reach / 1000:.0f} um from the driver of {net}")
+    for line in buffered:
+        print(f"spare_map: buffer {line}")
 
     # Layout net of each input: the branch of its buffer tree nearest to the spare, with room for a load
     added_loads = defaultdict(int)

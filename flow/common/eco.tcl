@@ -389,6 +389,15 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     incr antenna_rounds
   }
   set route_faults [detailed_route_num_drvs]
+
+  # Go on from the wires where a call stops short of a clean route
+  set route_calls 1
+  while { $route_faults > 0 && $route_calls < 3 } {
+    detailed_route -output_drc $eco_dir/route_drc_$round.rpt -verbose 1 {*}$route_args
+    set route_faults [detailed_route_num_drvs]
+    incr route_calls
+    puts "eco:   router call $route_calls leaves $route_faults violations"
+  }
   set antennas [check_antennas]
   if { ![design_is_routed] } {
     error "eco: round $round left nets unrouted"
