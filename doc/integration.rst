@@ -757,6 +757,29 @@ flops and chain 19 its ``hclk`` flops. The chain lengths at placement are
 given in the Banjo-OAC specification, section Scan, and the scan shift check
 of ``make signoff`` lists the final length of every chain.
 
+Spare cells and later changes
+=============================
+
+Both levels hold spare cells for a change in metal alone: 1,071 in the lane
+and 336 in the top, in groups of 21 (2 scan flops with reset, 2 inverters, 2
+``nand2``, 2 ``nor2``, and one each of ``mux2``, ``xor2``, ``a21oi``,
+``o21ai``, ``a22oi`` and ``buf_2``, 5 tie-low cells, a tie-high cell and an
+antenna diode). They are named ``spare_gNN_*`` and ``make spare-report``
+lists each with its place and whether it is free. The Banjo-OAC
+specification, section Spare cells and room for ECOs, gives the mix, the
+placement and the room left free at the top's register block and PHY
+register. Every cell count in these notes and in the README says whether it
+includes the spares.
+
+A free spare has every input on its group's tie-low net and its output open.
+Its flops are held in reset, take a leaf of ``clk`` and stay out of the scan
+chains. A metal-only change synthesizes the changed RTL restricted to the
+spare masters, takes for each new gate a free spare near its connections,
+moves the inputs from the tie net to the new nets, joins each new flop to a
+scan chain by metal, and reroutes only the changed nets on the metal and via
+layers that the change may use. Release 1.3 adds ``STATUS.clamped`` in this
+way (Banjo-OAC specification, section Metal-only ECO of the clamp status).
+
 Pixel sources
 =============
 
@@ -783,9 +806,13 @@ Software
 Identifying the block
 ---------------------
 
-Read ``ID`` at 0x0000 first. Release 1.2 reads 0x0AC0_0102, and releases 1.0
-and 1.1 read 0x0AC0_0100. Only release 1.2 has ``CODE_LIMIT`` at 0x0010. On
-the earlier releases an access to that address ends with an ERROR response.
+Read ``ID`` at 0x0000 first. Release 1.3 reads 0x0AC0_0103, release 1.2
+0x0AC0_0102, and releases 1.0 and 1.1 0x0AC0_0100. From release 1.2, bits 7:0
+give the release's minor number, so test the value rather than match it: 0x0AC0_0102
+or more has ``CODE_LIMIT`` at 0x0010, and 0x0AC0_0103 or more has
+``STATUS.clamped`` and ``IRQ_EN[2]``. On releases 1.0 and 1.1 an access to
+``CODE_LIMIT`` ends with an ERROR response, and on release 1.2 bit 2 of
+``STATUS`` and ``IRQ_EN`` reads 0 and ignores writes.
 
 Starting
 --------
@@ -843,6 +870,16 @@ write that ends before the ``sof`` pixels of a frame are sent applies to that
 frame, so write in the vertical blanking when the frame matters. A read
 returns the value written, even before a frame has taken it. The exact rules
 are given in the Banjo-OAC interface specification, section Code ceilings.
+
+``STATUS`` bit 2, ``clamped``, tells you that a ceiling has acted: it is set
+one ``clk`` edge after the PHY takes a word in which at least one lane's code
+was above its ceiling, and stays set until you write 1 to it. A code equal to
+its ceiling does not set it. Set ``IRQ_EN`` bit 2 to have it raise ``irq``. A
+core reset clears both bits, and a bus reset alone leaves them. Software written
+for release 1.2 that writes all ones to ``IRQ_EN`` now also enables
+``clamped``, so clear ``STATUS[2]`` in the handler or keep ``IRQ_EN[2]`` at 0.
+The exact rules are given in the Banjo-OAC interface specification, section
+Clamp status.
 
 The ceilings act on the PHY's data only. The lanes count their own codes into
 the zone current sums, before the ceilings, so the aging that the block

@@ -2016,3 +2016,60 @@ equiv-code-limit``). ``make signoff`` builds the base levels, applies the ECO,
 signs off the lane and the ECO's configuration, and runs every own check of the
 project on the ECO's top. The hand-off views of release 1.2 are written from the
 ECO's database.
+
+
+Metal-only ECO of the clamp status
+==================================
+
+Release 1.3 adds ``STATUS.clamped`` (Banjo-OAC interface specification,
+section Clamp status) to the routed top of the code ceiling ECO without a new,
+removed, moved or resized cell, fill included. The logic is built from the
+spare cells of the base (section Spare cells and room for ECOs) by rewiring,
+and only metal and via masks change.
+
+Cells from the spares
+---------------------
+
+Both the code ceiling RTL and the twice-patched RTL are synthesized with every
+cell barred but the spare gates, the tie cells and ``sg13g2_dfrbpq_1``, whose
+scan twin is the spare flop (``make synth-clamp-status``). The cone comparison
+of section Cell changes from the two syntheses then finds only the real change,
+and resolves it against the code ceiling ECO's layout. Two options, used only
+here, keep the change small: a layout net of the opposite value is reused
+through a new inverter, and an endpoint whose new function differs from the
+old one only under a condition keeps its old net behind a new multiplexer.
+
+``scripts/spare_map.py`` maps every new gate onto a free spare of its master,
+the most constrained first, each at the least summed distance to the cells that
+it joins, and every new register onto a free spare flop, whose clock input
+already sits on a leaf of ``clk``. A new net that reaches more than 400 um from
+its driver gets a free ``buf_2`` spare beside the driver, since a drive-1 gate
+allows 0.3 pF, about 1.2 mm of wire. Each new flop joins the nearest chain of
+``clk`` between two neighbouring flops, by its scan data and enable inputs. A
+constant 1 takes the group's tie-high cell. The map fails if any master runs
+out of free spares, and it reports every spare used with its distance to its
+connections.
+
+Masks and routing
+-----------------
+
+A new connection to a cell pin needs a Via1 cut, whose pad lies on Metal1, so
+Metal1, Via1, Metal2, Via2 and Metal3 change at least. The PHY register band
+has few free Metal2 and Metal3 tracks, so Via3 and Metal4 may change too.
+Via4, Metal5 and the top metals, which carry the supply straps, are held: the
+configuration's ``[frozen] layers`` lists them. In a scratch session from the
+DEF, every net that the change leaves alone becomes a special net with its
+shapes as special wiring, the changed nets are routed on Metal2 to Metal4, and
+their wiring is spliced into the database. Antenna faults are met by the
+router's layer changes or by spare diodes beside the gates that break the rule.
+
+Goals
+-----
+
+The configuration ``banjo_oac-clamp_status`` holds ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. A spare gate
+joins at most 4 nets and a spare flop 5 (data, scan data, scan enable, reset
+and output). The change needs 6 registers and, in the synthesis on the spare
+masters, fewer than 30 gates and buffers, so at most 6 x 5 + 30 x 4 = 150
+nets, and the nets of the moved layout pins and the chain splices come on top:
+``nets_rerouted`` is bounded at 200.
