@@ -118,7 +118,12 @@ if { [env_var_equals ECO_METAL_STEP apply] } {
       }
       rewire {
         lassign $rest name pin net
-        if { [string match spare_* $name] } { error "eco_metal: $name.$pin is a spare's, given as a layout pin" }
+        # A new flop spliced in after another new flop takes its scan input from a spare that the edits use
+        if { [string match spare_* $name] } {
+          if { ![dict exists $used $name] } { error "eco_metal: $name.$pin is a spare's, given as a layout pin" }
+          attach $name $pin $net
+          continue
+        }
         attach $name $pin $net
         dict set moved $name/$pin 1
       }
