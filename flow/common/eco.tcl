@@ -383,10 +383,27 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   global_route -end_incremental
   detailed_route -output_drc $eco_dir/route_drc_$round.rpt -verbose 1 {*}$route_args
   set antenna_rounds 0
-  while { [check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  set antenna_released {}
+  while { [check_antennas -report_file $eco_dir/antenna_$round.rpt] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    # Free a held net that breaks the rule for the repair, since the router moved its wires
+    set antenna_file [open $eco_dir/antenna_$round.rpt]
+    foreach line [split [read $antenna_file] "\n"] {
+      if { [regexp {^Net: (\S+)} $line -> name] } {
+        set net [[ord::get_db_block] findNet $name]
+        if { $net ne "NULL" && [$net isDoNotTouch] } {
+          $net setDoNotTouch 0
+          lappend antenna_released $net
+        }
+      }
+    }
+    close $antenna_file
     repair_antennas
     detailed_route -output_drc $eco_dir/route_drc_$round.rpt -verbose 1 {*}$route_args
     incr antenna_rounds
+  }
+  foreach net $antenna_released { $net setDoNotTouch 1 }
+  if { [llength $antenna_released] > 0 } {
+    puts "eco:   [llength $antenna_released] held nets freed for the antenna repair"
   }
   set route_faults [detailed_route_num_drvs]
 

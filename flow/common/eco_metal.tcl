@@ -633,7 +633,12 @@ if { [env_var_equals ECO_METAL_STEP route] } {
     }
     set blockers [dict create]
     foreach {match inst_name pin} $shut {
-      set pin_box [[[must [$block findInst $inst_name] "instance $inst_name"] findITerm $pin] getBBox]
+      # An anchor of kept wiring is a block pin of its own
+      if { $inst_name eq "PIN" } {
+        set pin_box [[must [$block findBTerm $pin] "anchor $pin"] getBBox]
+      } else {
+        set pin_box [[[must [$block findInst $inst_name] "instance $inst_name"] findITerm $pin] getBBox]
+      }
       foreach net [$block getNets] {
         if { ![$net isSpecial] || [$net getSigType] in {POWER GROUND} || [string match eco_kept_* [$net getName]] } { continue }
         foreach special [$net getSWires] {
