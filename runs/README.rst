@@ -308,13 +308,14 @@ sign-off run of each level, written by ``signoff run --record``.
      - lane 934,164 um2, 61,153 cells with spares; top 408,378 um2, 21,884
        cells with spares
    * - `eco-spares-1 <eco-spares-1.rst>`_
-     - 017fd95 to 4b269da, working build
-     - both ECOs on the base of spares-1, not closed: the code ceiling ECO
-       ends with one antenna violation, the clamp status ECO maps 42 spares
-       and rewires 110 nets but stops in routing
-     - +0.106 top, the stage's figure
+     - 017fd95 to f1b954f, working build
+     - both ECOs on the base of spares-1: the code ceiling ECO closes on its
+       third attempt and passes a partial sign-off (frozen, equiv, slack,
+       electrical, routing, antenna, placement); the clamp status ECO maps 42
+       spares and rewires 110 nets but stops in routing
+     - +0.106 top
+     - 0
+     - +0.054 top
+     - 0 violations after the code ceiling's ECO routing
      - n/a
-     - +0.054 top, the stage's figure
-     - 0 violations, 1 antenna violation (code ceiling)
-     - n/a
-     - not kept
+     - top 419,990 um2, 22,770 cells with spares

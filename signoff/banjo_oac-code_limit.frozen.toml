@@ -1,8 +1,8 @@
 # Start cells that the ECO removed or moved, written by scripts/frozen_except.py from build/code_limit/start.def
-# and build/code_limit/final.def: 713 removed, 0 resized and moved, 0 moved;
-# 1717 cells were added.
+# and build/code_limit/final.def: 721 removed, 0 resized and moved, 0 moved;
+# 1607 cells were added.
 [frozen]
-reason = "removed (713): the old cones of the changed endpoints, swept once they drove nothing"
+reason = "removed (721): the old cones of the changed endpoints, swept once they drove nothing"
 except = [
   # removed: the old cones of the changed endpoints, swept once they drove nothing
   "_13593_",
@@ -400,9 +400,7 @@ except = [
   "_14305_",
   "_14306_",
   "_14307_",
-  "_17657_",
   "_17659_",
-  "_17664_",
   "_17667_",
   "_17668_",
   "_17670_",
@@ -584,7 +582,6 @@ except = [
   "_17887_",
   "_17889_",
   "_17890_",
-  "_17892_",
   "_17893_",
   "_17895_",
   "_17896_",
@@ -636,7 +633,6 @@ except = [
   "_17953_",
   "_17954_",
   "_17955_",
-  "_17956_",
   "_17957_",
   "_17958_",
   "_17959_",
@@ -650,72 +646,84 @@ except = [
   "_25320_",
   "_25323_",
   "_25324_",
-  "fanout11441",
-  "fanout11444",
-  "fanout11445",
-  "fanout8319",
-  "fanout8364",
-  "rebuffer3241",
-  "rebuffer3253",
-  "rebuffer3255",
-  "rebuffer5171",
-  "rebuffer5172",
-  "rebuffer5173",
-  "rebuffer5174",
-  "rebuffer5175",
-  "rebuffer5176",
-  "rebuffer5177",
-  "rebuffer5178",
-  "rebuffer5181",
-  "rebuffer6288",
-  "rebuffer6289",
-  "rebuffer6291",
-  "rebuffer6293",
-  "rebuffer6294",
-  "rebuffer6298",
+  "fanout10989",
+  "fanout11005",
+  "fanout11012",
+  "rebuffer10364",
+  "rebuffer10365",
+  "rebuffer10367",
+  "rebuffer10368",
+  "rebuffer10369",
+  "rebuffer10370",
+  "rebuffer10371",
+  "rebuffer10372",
+  "rebuffer5126",
+  "rebuffer5127",
+  "rebuffer5128",
+  "rebuffer5129",
+  "rebuffer5130",
+  "rebuffer5132",
+  "rebuffer5133",
+  "rebuffer5137",
+  "rebuffer5138",
   "rebuffer6299",
-  "rebuffer6303",
-  "rebuffer6304",
-  "rebuffer6306",
-  "rebuffer6311",
-  "rebuffer6314",
-  "rebuffer6328",
-  "rebuffer6339",
-  "rebuffer6341",
-  "rebuffer6343",
-  "rebuffer6344",
-  "rebuffer6346",
-  "rebuffer6349",
-  "rebuffer6350",
-  "rebuffer6353",
+  "rebuffer6300",
+  "rebuffer6320",
+  "rebuffer6334",
+  "rebuffer6335",
+  "rebuffer6336",
+  "rebuffer6337",
+  "rebuffer6351",
   "rebuffer6354",
-  "rebuffer6355",
-  "rebuffer6356",
-  "rebuffer6358",
-  "rebuffer6360",
-  "rebuffer6364",
-  "rebuffer6365",
-  "rebuffer6368",
+  "rebuffer6366",
+  "rebuffer6367",
+  "rebuffer6369",
   "rebuffer6370",
-  "rebuffer6472",
-  "rebuffer6473",
-  "rebuffer6474",
-  "rebuffer6475",
-  "rebuffer6476",
-  "rebuffer6477",
-  "rebuffer6478",
-  "rebuffer7596",
-  "rebuffer7597",
-  "rebuffer7598",
-  "rebuffer7599",
-  "rebuffer7600",
-  "rebuffer7601",
-  "rebuffer7602",
-  "rebuffer7605",
-  "rebuffer7652",
-  "rebuffer7874",
-  "rebuffer7875",
-  "rebuffer7876",
-  "rebuffer7877",
-  "rebuffer9123",
+  "rebuffer6372",
+  "rebuffer6373",
+  "rebuffer6374",
+  "rebuffer6375",
+  "rebuffer6456",
+  "rebuffer6457",
+  "rebuffer6458",
+  "rebuffer6459",
+  "rebuffer6460",
+  "rebuffer6461",
+  "rebuffer6462",
+  "rebuffer6463",
+  "rebuffer6464",
+  "rebuffer6465",
+  "rebuffer7386",
+  "rebuffer7550",
+  "rebuffer7551",
+  "rebuffer7552",
+  "rebuffer7553",
+  "rebuffer7554",
+  "rebuffer7555",
+  "rebuffer7556",
+  "rebuffer7557",
+  "rebuffer7558",
+  "rebuffer7559",
+  "rebuffer7561",
+  "rebuffer7562",
+  "rebuffer7603",
+  "rebuffer7743",
+  "rebuffer7968",
+  "rebuffer9106",
+  "rebuffer9107",
+  "rebuffer9108",
+  "rebuffer9109",
+  "rebuffer9110",
+  "rebuffer9111",
+  "rebuffer9112",
+  "rebuffer9113",
+  "rebuffer9114",
+  "rebuffer9118",
+  "rebuffer9119",
+  "rebuffer9122",
+  "rebuffer9284",
+  "rebuffer9285",
+  "rebuffer9303",
+  "remap9214",
+  "remap9215",
 ]
