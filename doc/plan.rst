@@ -1822,6 +1822,25 @@ more, and its hold buffers, legalized outside the band, cost up to 1.6 ns of
 the budget. The pixel inputs get no antenna diode at the top, since such
 diodes were legalized up to 1.1 mm away (run top-route-6).
 
+Flat timing and the top's sign-off refer the port delays to different
+registers. Both take the register nearest the mean clock arrival, but flat
+timing counts the lanes' registers too, which are about 26,000 of the 30,000 on
+``clk``, and the tree reaches them before the top's own. In run top-hold-1 the
+flat reference, a register in lane 0, saw the clock 0.078 ns before the top's
+reference register at the fast corner and 0.264 ns before it at the slow
+corner. Every input on ``clk`` therefore has that much less hold slack in flat
+timing than at the top's sign-off. The inputs on ``hclk`` keep theirs, because
+``hclk`` clocks no lane register, and ``rst_n`` has no hold check.
+
+The ECO's functional bounds lower the min delay of the scan inputs on ``clk``
+and of the pixel inputs by 0.1 ns, the fast corner's 0.078 ns rounded up. The
+ECO's hold margin of 0.02 ns then leaves at least 0.04 ns in flat timing at
+the fast corner. The skew is larger at the slow corner, but a delay cell added
+for the fast corner is about 2.3 times as long there, and flat timing checks
+both corners. The repair behind the clock tree does not take the lower min
+delay, because its estimated wires gave the path from ``scan_in[18]`` 0.243 ns
+of hold slack at the fast corner, where extraction gives 0.071 ns.
+
 Lane timing views
 -----------------
 

@@ -319,3 +319,15 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0 violations after the code ceiling's ECO routing
      - n/a
      - top 419,990 um2, 22,770 cells with spares
+   * - `top-hold-1 <top-hold-1.rst>`_
+     - 74888fe, working tree
+     - the base top of spares-1 from placement again, its ECO holding the
+       inputs on ``clk`` to the flat reference; partial sign-off (slack,
+       electrical, routing, antenna, placement) passes; flat timing passes
+       (+0.062 ns hold, fast)
+     - +1.053 top
+     - 0
+     - +0.069 top
+     - 0 violations after the ECO's incremental routing
+     - n/a
+     - top 408,596 um2, 21,912 cells with spares
