@@ -306,6 +306,47 @@ proc changes { old new } {
   return $found
 }
 
+# Buffer each block output over its capacitance limit beside its pin
+# repair_design leaves the nets of blocks alone, and a lane output that the ECO gave new loads read
+# 0.31 pF against its view's 0.30 pF after three rounds.
+set ::block_buffers 0
+proc buffer_block_outputs { } {
+  sta::with_output_to_variable text { report_check_types -max_capacitance -violators }
+  set block [ord::get_db_block]
+  foreach {line name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+    set parts [split $name /]
+    if { [llength $parts] != 2 } { continue }
+    set inst [$block findInst [lindex $parts 0]]
+    if { $inst eq "NULL" || ![[$inst getMaster] isBlock] } { continue }
+    set iterm [$inst findITerm [lindex $parts 1]]
+    if { $iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
+    set box [$iterm getBBox]
+    # The block and the start cells are dont_touch, so the buffer goes in by hand, each load freed for the move
+    set net [$iterm getNet]
+    incr ::block_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_block_buffer_$::block_buffers]
+    set buffered [odb::dbNet_create $block eco_block_buffer_net_$::block_buffers]
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach load [$net getITerms] {
+      if { $load ne $iterm && [$load isInputSignal] } {
+        set load_inst [$load getInst]
+        set held [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
+        $load disconnect
+        $load connect $buffered
+        $load_inst setDoNotTouch $held
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $net setDoNotTouch $net_held
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    note "  $name over its capacitance limit, buffered beside its pin"
+  }
+}
+
 # Repair settings
 set rounds $::env(ECO_ROUNDS)
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -342,6 +383,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     set held [case_ports]
     lift_case $held
     repair_design {*}$design_args
+    buffer_block_outputs
     hold_case $held
   }
   if { [total $state setup_ends] > 0 } {
@@ -497,6 +539,11 @@ close $channel
 file delete -force $work_dir
 set minutes [format %.1f [expr { ([clock seconds] - $started) / 60.0 }]]
 if { $best_violations > 0 } {
+  # List the drivers over their limits in the last round's layout
+  set held [case_ports]
+  lift_case $held
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  hold_case $held
   note "$design: $best_violations violations left, round $best_round of $rounds_run kept ($minutes min)"
   close $report
   exit 1
