@@ -547,14 +547,15 @@ foreach flop $new_flops {
 note "clock: [llength $new_flops] registers joined to leaf nets, $clock_buffers leaf buffers added"
 
 # Chains: each new register goes in after the nearest scan flop of its clock
-# A synchroniser's first stage keeps its second stage as its only successor.
+# A synchroniser's first stage keeps its second stage as its only successor, and a free spare flop is on
+# no chain.
 set scan_report {}
 foreach flop $new_flops {
   set domain [dict get $flop_domain $flop]
   lassign [dict get $placed $flop] x y
   set best ""
   foreach name [dict get $scan_domains $domain] {
-    if { [string match *first_stage* $name] || [dict exists $removed_names $name] } { continue }
+    if { [string match *first_stage* $name] || [string match spare_* $name] || [dict exists $removed_names $name] } { continue }
     set other [$block findInst $name]
     if { $other eq "NULL" } { continue }
     set location [$other getLocation]
