@@ -1547,8 +1547,9 @@ by.
 
 A stage after global placement (``flow/common/spare_cells.tcl``) places one
 group at the centroid of the logic in each tile of a grid over the core that
-holds at least 100 cells, and more groups on a 60 um ring around the logic
-where changes land:
+holds at least 100 cells, more groups on a 60 um ring around the logic where
+changes land, and, at the top, a row of groups along the ECO room over the PHY
+register band:
 
 .. list-table::
    :header-rows: 1
@@ -1564,7 +1565,15 @@ where changes land:
        stages
    * - Top
      - 12 x 4 tiles
-     - 3 at the register block, 3 at the PHY register
+     - 3 at the register block, 6 along the ECO room over the PHY register
+       band, one every 100 um
+
+The row along the band replaced a ring of 3 groups at the PHY register's
+centroid. The code ceiling ECO places its cells over about 600 um of that band
+(x from 2,100 to 2,700 um), and the clamp status change taps the ceiling's
+compare nets there. From the ring, the nearest spare inverter lay 250 um or
+more from such a net, and a tap of that length on a drive-1 gate took a
+ceiling path from +0.1 to -1.9 ns (run eco-clamp-1).
 
 Detailed placement legalizes them with the other cells. Every spare input is
 tied to one of its group's ``tielo`` cells and every output is left open.
@@ -2073,13 +2082,25 @@ Masks and routing
 -----------------
 
 A new connection to a cell pin needs a Via1 cut, whose pad lies on Metal1, so
-Metal1, Via1, Metal2, Via2 and Metal3 change at least. The PHY register band
-has few free Metal2 and Metal3 tracks, so Via3 and Metal4 may change too.
-Via4, Metal5 and the top metals, which carry the supply straps, are held: the
-configuration's ``[frozen] layers`` lists them. In a scratch session from the
-DEF, every net that the change leaves alone becomes a special net with its
-shapes as special wiring, the changed nets are routed on Metal2 to Metal4, and
-their wiring is spliced into the database. Antenna faults are met by the
+Metal1, Via1, Metal2, Via2 and Metal3 change at least. The PHY register band,
+where the lowered-code registers and most of the new gates sit, is filled by
+the code ceiling ECO's wiring. Routed on Metal2 to Metal4 alone, the change
+left 58 to 460 violations there in ten mappings each, with three ways of
+holding the old wiring (run eco-clamp-1). Via4 and Metal5 may change as well,
+so that the router can leave the band's lower layers. TopVia1, TopMetal1,
+TopVia2 and TopMetal2, which carry the supply grid's straps, are held, and the
+configuration's ``[frozen] layers`` lists them. The Metal5 straps over the
+rate-table memories are supply wiring and are held as it is, with every other
+net that the change leaves alone.
+
+In a scratch session from the DEF, every such net becomes a special net with
+its shapes as special wiring, the changed nets are routed on Metal2 to Metal5,
+and their wiring is spliced into the database. A changed net keeps its old
+wiring and is extended from one kept segment of 2 um or more, its anchor,
+unless it lost pins and lies wholly on the masks that may change. An anchor
+left in a violation moves to the next segment. Spares left among the
+violations, and spares whose pins the held wiring shuts in, are passed over
+and the mapping is made again, ten times at most. Antenna faults are met by the
 router's layer changes or by spare diodes beside the gates that break the rule.
 
 Goals

@@ -1,8 +1,8 @@
 # Start cells that the ECO removed or moved, written by scripts/frozen_except.py from build/code_limit/start.def
-# and build/code_limit/final.def: 721 removed, 0 resized and moved, 0 moved;
-# 1607 cells were added.
+# and build/code_limit/final.def: 727 removed, 0 resized and moved, 0 moved;
+# 1575 cells were added.
 [frozen]
-reason = "removed (721): the old cones of the changed endpoints, swept once they drove nothing"
+reason = "removed (727): the old cones of the changed endpoints, swept once they drove nothing"
 except = [
   # removed: the old cones of the changed endpoints, swept once they drove nothing
   "_13593_",
@@ -400,6 +400,7 @@ except = [
   "_14305_",
   "_14306_",
   "_14307_",
+  "_17656_",
   "_17659_",
   "_17667_",
   "_17668_",
@@ -629,8 +630,6 @@ except = [
   "_17949_",
   "_17950_",
   "_17951_",
-  "_17952_",
-  "_17953_",
   "_17954_",
   "_17955_",
   "_17957_",
@@ -646,21 +645,17 @@ except = [
   "_25320_",
   "_25323_",
   "_25324_",
-  "fanout10989",
-  "fanout11005",
-  "fanout11012",
-  "rebuffer10364",
-  "rebuffer10365",
-  "rebuffer10367",
-  "rebuffer10368",
-  "rebuffer10369",
-  "rebuffer10370",
-  "rebuffer10371",
-  "rebuffer10372",
+  "fanout12901",
+  "fanout12919",
+  "fanout8363",
+  "rebuffer11083",
+  "rebuffer11084",
+  "rebuffer11086",
+  "rebuffer11088",
+  "rebuffer11089",
   "rebuffer5126",
   "rebuffer5127",
   "rebuffer5128",
-  "rebuffer5129",
   "rebuffer5130",
   "rebuffer5132",
   "rebuffer5133",
@@ -668,19 +663,26 @@ except = [
   "rebuffer5138",
   "rebuffer6299",
   "rebuffer6300",
+  "rebuffer6301",
+  "rebuffer6318",
+  "rebuffer6319",
   "rebuffer6320",
   "rebuffer6334",
   "rebuffer6335",
   "rebuffer6336",
   "rebuffer6337",
+  "rebuffer6349",
+  "rebuffer6350",
   "rebuffer6351",
+  "rebuffer6352",
+  "rebuffer6353",
   "rebuffer6354",
   "rebuffer6366",
   "rebuffer6367",
+  "rebuffer6368",
   "rebuffer6369",
   "rebuffer6370",
-  "rebuffer6372",
-  "rebuffer6373",
+  "rebuffer6371",
   "rebuffer6374",
   "rebuffer6375",
   "rebuffer6456",
@@ -709,21 +711,25 @@ except = [
   "rebuffer7603",
   "rebuffer7743",
   "rebuffer7968",
-  "rebuffer9106",
-  "rebuffer9107",
-  "rebuffer9108",
-  "rebuffer9109",
-  "rebuffer9110",
-  "rebuffer9111",
-  "rebuffer9112",
-  "rebuffer9113",
-  "rebuffer9114",
-  "rebuffer9118",
-  "rebuffer9119",
-  "rebuffer9122",
-  "rebuffer9284",
-  "rebuffer9285",
-  "rebuffer9303",
-  "remap9214",
-  "remap9215",
+  "rebuffer9085",
+  "rebuffer9086",
+  "rebuffer9087",
+  "rebuffer9088",
+  "rebuffer9089",
+  "rebuffer9090",
+  "rebuffer9091",
+  "rebuffer9092",
+  "rebuffer9093",
+  "rebuffer9094",
+  "rebuffer9095",
+  "rebuffer9096",
+  "rebuffer9207",
+  "rebuffer9208",
+  "rebuffer9209",
+  "rebuffer9241",
+  "rebuffer9243",
+  "remap9163",
+  "remap9164",
+  "remap9165",
+  "remap9166",
 ]

@@ -51,6 +51,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # and the PHY register
 export SPARE_GRID = 12 4
 export SPARE_MIN_CELLS = 100
-export SPARE_FOCUS = u_regs.* 3 u_phy_path.phy_data* 3
+export SPARE_FOCUS = u_regs.* 3
+export SPARE_BANDS_TCL = $(PROJECT_FLOW)/banjo_oac/spare_bands.tcl
 export SPARE_CLOCK = clk
 include $(PROJECT_FLOW)/banjo_oac/backend.mk

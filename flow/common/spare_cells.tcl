@@ -102,6 +102,24 @@ proc spare_cells_place {} {
   }
 
 
+  # Groups along a band where a change's cells will land, evenly spaced on its long axis
+  if { [info exists ::env(SPARE_BANDS_TCL)] } {
+    source $::env(SPARE_BANDS_TCL)
+    foreach band $spare_bands {
+      lassign $band name x1 y1 x2 y2 groups
+      for { set index 0 } { $index < $groups } { incr index } {
+        set fraction [expr { ($index + 0.5) / $groups }]
+        if { $x2 - $x1 >= $y2 - $y1 } {
+          set x [expr { $x1 + ($x2 - $x1) * $fraction }]
+          set y [expr { ($y1 + $y2) / 2.0 }]
+        } else {
+          set x [expr { ($x1 + $x2) / 2.0 }]
+          set y [expr { $y1 + ($y2 - $y1) * $fraction }]
+        }
+        lappend centres [list $name [expr { round($x * $spare_dbu) }] [expr { round($y * $spare_dbu) }]]
+      }
+    }
+  }
 
   set clock_net [$spare_block findNet $::env(SPARE_CLOCK)]
   if { $clock_net eq "NULL" } { utl::error FLW 862 "Spare cells: no clock net $::env(SPARE_CLOCK)." }
