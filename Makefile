@@ -368,45 +368,58 @@ check-flow-top: $(TOP)/placed.def
 	  $(OPENROAD) -no_splash -exit scripts/check_flow.tcl &&) true
 
 # Every level from its RTL to GDS, the sign-off of each and the project's own checks
-# make signoff signs off the lane and the top after the ECO of the code ceiling (signoff/banjo_oac-code_limit.toml),
-# and runs every own check on that top. The base top's configuration can still be signed off with its own checks:
-# make signoff SIGNOFF_TOP=banjo_oac.
+# make signoff signs off the lane and the top after the code ceiling ECO (signoff/banjo_oac-code_limit.toml),
+# and runs every own check on that top. SIGNOFF_TOP=banjo_oac-clamp_status adds the top after the clamp
+# status ECO (signoff/banjo_oac-clamp_status.toml) with every own check on it too, and SIGNOFF_TOP=banjo_oac
+# signs off the base top alone with its own checks.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did. Only
 # SIGNOFF PASS counts for a level; OPEN leaves it unsigned, though the command exits 0.
 SIGNOFF_TOP ?= banjo_oac-code_limit
 ifeq ($(SIGNOFF_TOP),banjo_oac)
 SIGNOFF_BUILD := final-lane views-lane final-top
-TOP_EQUIV := equiv-top-final
-SIGNOFF_CHECK_SETTINGS :=
-SIGNOFF_LINKS := true
-else
+SIGNOFF_TOPS := banjo_oac
+else ifeq ($(SIGNOFF_TOP),banjo_oac-code_limit)
 SIGNOFF_BUILD := final-lane views-lane final-top final-code-limit
-TOP_EQUIV := equiv-code-limit
-# The own checks read the sign-off outputs of the lane and of the ECO's top under the level names, the ECO's
-# netlist and scan chains, and its DEF.
-SIGNOFF_CHECK_OUT := $(BUILD)/signoff_code_limit
-SIGNOFF_CHECK_SETTINGS := SIGNOFF_OUT=$(SIGNOFF_CHECK_OUT) SIM_TOP_NETLIST=$(CODE_LIMIT)/final.v \
-  SIM_TOP_SCAN_REPORT=$(CODE_LIMIT)/eco/scan_chains.txt SIM_DIR=$(CODE_LIMIT)/sim TOP_CHECK_DIR=$(CODE_LIMIT)
-SIGNOFF_LINKS := rm -rf $(SIGNOFF_CHECK_OUT) && mkdir -p $(SIGNOFF_CHECK_OUT) && \
-  ln -s ../signoff/oac_lane $(SIGNOFF_CHECK_OUT)/oac_lane && ln -s ../signoff/$(SIGNOFF_TOP) $(SIGNOFF_CHECK_OUT)/banjo_oac
+SIGNOFF_TOPS := banjo_oac-code_limit
+else
+SIGNOFF_BUILD := final-lane views-lane final-top final-code-limit final-clamp-status
+SIGNOFF_TOPS := banjo_oac-code_limit banjo_oac-clamp_status
 endif
+TOP_EQUIV_banjo_oac := equiv-top-final
+TOP_EQUIV_banjo_oac-code_limit := equiv-code-limit
+TOP_EQUIV_banjo_oac-clamp_status := equiv-clamp-status
+# The own checks of an ECO top read the sign-off outputs of the lane and of that top under the level names,
+# its netlist, scan chains and DEF, and write to folders of their own.
+SIGNOFF_CHECK_OUT_banjo_oac-code_limit := $(BUILD)/signoff_code_limit
+SIGNOFF_CHECK_OUT_banjo_oac-clamp_status := $(BUILD)/signoff_clamp_status
+SIGNOFF_CHECK_SETTINGS_banjo_oac :=
+SIGNOFF_CHECK_SETTINGS_banjo_oac-code_limit := SIGNOFF_OUT=$(BUILD)/signoff_code_limit SIM_TOP_NETLIST=$(CODE_LIMIT)/final.v \
+  SIM_TOP_SCAN_REPORT=$(CODE_LIMIT)/eco/scan_chains.txt SIM_DIR=$(CODE_LIMIT)/sim TOP_CHECK_DIR=$(CODE_LIMIT)
+SIGNOFF_CHECK_SETTINGS_banjo_oac-clamp_status := SIGNOFF_OUT=$(BUILD)/signoff_clamp_status SIM_TOP_NETLIST=$(CLAMP_STATUS)/final.v \
+  SIM_TOP_SCAN_REPORT=$(CLAMP_STATUS)/eco/scan_chains.txt SIM_DIR=$(CLAMP_STATUS)/sim TOP_CHECK_DIR=$(CLAMP_STATUS) \
+  FLAT_OUT=$(CLAMP_STATUS)/flat LANE_VIEWS_OUT=$(CLAMP_STATUS)/lane_views BUDGET_OUT=$(CLAMP_STATUS)/budgets \
+  IR_SUM_OUT=$(CLAMP_STATUS)/ir_sum SPARES_OUT=$(CLAMP_STATUS)/spares
+signoff_links = $(if $(SIGNOFF_CHECK_OUT_$(1)),rm -rf $(SIGNOFF_CHECK_OUT_$(1)) && mkdir -p $(SIGNOFF_CHECK_OUT_$(1)) && \
+  ln -s ../signoff/oac_lane $(SIGNOFF_CHECK_OUT_$(1))/oac_lane && ln -s ../signoff/$(1) $(SIGNOFF_CHECK_OUT_$(1))/banjo_oac,true)
 # Folder of the top's final and checked DEF files
 TOP_CHECK_DIR ?= $(TOP)
-OWN_CHECKS = equiv-lane-final $(TOP_EQUIV) scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test \
+OWN_CHECKS = equiv-lane-final scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test \
   check-lane-views check-lane-views-test check-budgets check-budgets-test ir-sum ir-sum-test spare-report spare-report-test
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || exit 1; \
-	for level in oac_lane $(SIGNOFF_TOP); do \
+	for level in oac_lane $(SIGNOFF_TOPS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; \
-	$(SIGNOFF_LINKS) || exit 1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final $(SIGNOFF_CHECK_SETTINGS) || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
+	$(foreach top,$(SIGNOFF_TOPS),$(call signoff_links,$(top)) || exit 1; \
+	for check in $(TOP_EQUIV_$(top)) $(OWN_CHECKS); do \
+	  echo "signoff: $$check on $(top)"; \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final $(SIGNOFF_CHECK_SETTINGS_$(top)) || \
+	    { echo "signoff: $$check failed on $(top)"; status=1; }; \
+	done; )\
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the failures above"; exit 1; fi; \
-	echo "signoff: every level and every check passed, top $(SIGNOFF_TOP)"
+	echo "signoff: every level and every check passed, tops $(SIGNOFF_TOPS)"
 
 # Flat timing of both levels, from their sign-off runs, at each mode and corner
 FLAT_OUT := $(BUILD)/flat

@@ -83,10 +83,11 @@ CLAMP_STATUS_REPORTS = $(TOP)/orfs/reports/ihp-sg13g2/banjo_oac/$(CLAMP_STATUS_V
 CLAMP_STATUS_ORFS = $(call orfs,banjo_oac,$(TOP),TOP_NETLIST=$(abspath $(CLAMP_STATUS)/synth.v) TOP_SDC=$(abspath $(TOP_SDC)) \
   LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) NUM_CORES=$(CLAMP_STATUS_THREADS),$(1))
 # Layers that the new wiring may use, as a routing range and as masks
-# Metal1 changes only by the pads of new Via1 cuts. Via4, Metal5 and the top metals, which carry the
-# supply straps, stay as they are.
-CLAMP_STATUS_LAYERS ?= Metal2-Metal4
-CLAMP_STATUS_MASKS ?= Via1 Metal2 Via2 Metal3 Via3 Metal4
+# Metal1 changes only by the pads of new Via1 cuts. The top metals and their vias, which carry the
+# supply straps, stay as they are. Metal2 to Metal4 alone left 58 or more violations in the PHY register
+# band, which the code ceiling's wiring fills (run eco-clamp-1).
+CLAMP_STATUS_LAYERS ?= Metal2-Metal5
+CLAMP_STATUS_MASKS ?= Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 # Spare groups that the mapping passes over, such as groups in rows that routing cannot reach
 CLAMP_STATUS_PASS_OVER ?=
 CLAMP_STATUS_ECO_FILES := flow/eco_clamp_status.mk flow/common/eco_function.tcl flow/common/spare_query.tcl \
@@ -110,11 +111,11 @@ $(CLAMP_STATUS)/eco/variant: $(CLAMP_STATUS)/eco.stamp
 	$(PYTHON) scripts/eco_cones.py --complements --rectify --base $(CLAMP_STATUS)/base/synth.v --patched $(CLAMP_STATUS)/synth.v \
 	  --layout $(CLAMP_STATUS)/eco/layout.txt --liberty $(STD_SLOW) --plan $(CLAMP_STATUS)/eco/plan.tcl \
 	  --report $(CLAMP_STATUS)/eco/cones.txt && \
-	touch $(CLAMP_STATUS)/eco/excluded.txt $(CLAMP_STATUS)/eco/diodes.txt && \
+	touch $(CLAMP_STATUS)/eco/excluded.txt $(CLAMP_STATUS)/eco/diodes.txt $(CLAMP_STATUS)/eco/held.txt && \
 	for group in $(CLAMP_STATUS_PASS_OVER); do \
 	  awk -v group=$$group '$$6 == group { print $$1 }' $(CLAMP_STATUS)/eco/spares.txt >> $(CLAMP_STATUS)/eco/excluded.txt; \
 	done && \
-	for attempt in 1 2 3 4 5 6; do \
+	for attempt in $$(seq 1 16); do \
 	  $(PYTHON) scripts/spare_map.py --plan $(CLAMP_STATUS)/eco/plan.tcl --spares $(CLAMP_STATUS)/eco/spares.txt \
 	    --layout $(CLAMP_STATUS)/eco/layout.txt --chains $(CLAMP_STATUS_BASE_CHAINS) --edits $(CLAMP_STATUS)/eco/edits.tcl \
 	    --chain-report $(CLAMP_STATUS)/eco/scan_chains.txt --report $(CLAMP_STATUS)/eco/spares.rpt \
@@ -127,10 +128,16 @@ $(CLAMP_STATUS)/eco/variant: $(CLAMP_STATUS)/eco.stamp
 	  $(call CLAMP_STATUS_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_metal.tcl RUN_LOG_NAME_STEM=6_clamp_status_route \
 	    ECO_METAL_STEP=route ECO_DIR=$(abspath $(CLAMP_STATUS))/eco ECO_METAL_LAYERS=$(CLAMP_STATUS_LAYERS) \
 	    'ECO_METAL_MASKS=$(CLAMP_STATUS_MASKS)') > $(CLAMP_STATUS)/eco/route.log 2>&1; status=$$?; \
+	  cp $(CLAMP_STATUS)/eco/route.log $(CLAMP_STATUS)/eco/route.$$attempt.log; \
+	  if [ -f $(CLAMP_STATUS)/eco/route_drc.rpt ]; then cp $(CLAMP_STATUS)/eco/route_drc.rpt $(CLAMP_STATUS)/eco/route_drc.$$attempt.rpt; fi; \
 	  grep '^eco_metal:' $(CLAMP_STATUS)/eco/route.log | grep -v 'joins its kept wiring'; \
 	  if [ -s $(CLAMP_STATUS)/eco/shut_in.txt ]; then \
 	    echo "eco-clamp-status: attempt $$attempt, spares shut in by held wiring are passed over"; \
 	    cat $(CLAMP_STATUS)/eco/shut_in.txt >> $(CLAMP_STATUS)/eco/excluded.txt; continue; fi; \
+	  if [ $$status -ne 0 ] && [ -s $(CLAMP_STATUS)/eco/held_new.txt -o -s $(CLAMP_STATUS)/eco/hot.txt ]; then \
+	    echo "eco-clamp-status: attempt $$attempt, detoured nets stay held and spares among the violations or far from their nets are passed over"; \
+	    cat $(CLAMP_STATUS)/eco/held_new.txt >> $(CLAMP_STATUS)/eco/held.txt 2>/dev/null; \
+	    cat $(CLAMP_STATUS)/eco/hot.txt >> $(CLAMP_STATUS)/eco/excluded.txt 2>/dev/null; continue; fi; \
 	  if [ $$status -ne 0 ]; then grep -h '^Error\|^\[ERROR' $(CLAMP_STATUS)/eco/route.log | tail -3; \
 	    echo "eco-clamp-status: routing failed, see $(CLAMP_STATUS)/eco/route.log"; exit 1; fi; \
 	  $(call CLAMP_STATUS_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_metal.tcl RUN_LOG_NAME_STEM=6_clamp_status_splice \
@@ -143,7 +150,7 @@ $(CLAMP_STATUS)/eco/variant: $(CLAMP_STATUS)/eco.stamp
 	  if [ $$status -ne 0 ]; then tail -20 $(CLAMP_STATUS)/eco/splice.log; exit 1; fi; \
 	  break; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "eco-clamp-status: no clean result in six attempts"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "eco-clamp-status: no clean result in 16 attempts"; exit 1; fi; \
 	cp $(CLAMP_STATUS_SOURCE)/6_1_fill.sdc $(CLAMP_STATUS_SOURCE)/6_final.sdc $(CLAMP_STATUS_RESULTS)/ && \
 	mkdir -p $(CLAMP_STATUS_REPORTS) && cp $(CLAMP_STATUS)/eco/scan_chains.txt $(CLAMP_STATUS_REPORTS)/ && \
 	cat $(CLAMP_STATUS)/eco/cones.txt $(CLAMP_STATUS)/eco/spares.rpt $(CLAMP_STATUS)/eco/eco_metal.rpt > $(CLAMP_STATUS)/eco.rpt && \

@@ -3,7 +3,8 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_WORK ?= $(HANDOFF)_work
-# The top handed off is the ECO's of the code ceiling; make handoff HANDOFF_TOP_SOURCE=$(TOP) gives the base top's.
+# The top handed off is the ECO's of the code ceiling; make handoff HANDOFF_TOP_SOURCE=$(CLAMP_STATUS) gives
+# the top after the clamp status's metal-only ECO on it, and HANDOFF_TOP_SOURCE=$(TOP) the base top.
 # Each source folder holds the level's final.gds, final.def, extracted/, views/ and eco/variant, the flow
 # variant whose database the netlist and constraints are written from.
 HANDOFF_TOP_SOURCE ?= $(CODE_LIMIT)
@@ -49,10 +50,16 @@ define HANDOFF_TOP_ECO
 The top's database is the routed top after the functional ECO that adds the
 drive-code ceiling (register CODE_LIMIT).
 endef
+define HANDOFF_TOP_CLAMP
+The top's database is the routed top after the functional ECO that adds the
+drive-code ceiling (register CODE_LIMIT) and the metal-only ECO that adds the
+clamp status (STATUS bit 2 and IRQ_EN bit 2) from spare cells.
+endef
 define HANDOFF_TOP_BASE
 The top's database is the routed top without the ECO of the drive-code ceiling.
 endef
-HANDOFF_TOP_TEXT = $(if $(filter $(CODE_LIMIT),$(HANDOFF_TOP_SOURCE)),$(HANDOFF_TOP_ECO),$(HANDOFF_TOP_BASE))
+HANDOFF_TOP_TEXT = $(if $(filter $(CLAMP_STATUS),$(HANDOFF_TOP_SOURCE)),$(HANDOFF_TOP_CLAMP),$(if \
+  $(filter $(CODE_LIMIT),$(HANDOFF_TOP_SOURCE)),$(HANDOFF_TOP_ECO),$(HANDOFF_TOP_BASE)))
 define HANDOFF_README_HEAD
 Banjo-OAC hand-off views
 

@@ -97,6 +97,12 @@ class Layout:
         return None
 
 
+# Weight of the wire that a new gate adds to a layout net, against that of a new net
+# A layout net's timing was closed without the new load, and a tap 1.2 mm away took a code ceiling path
+# from +0.1 to -1.9 ns (run eco-clamp-1), while a new gate drives only new loads.
+TAP_WEIGHT = 4
+
+
 def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
@@ -262,7 +268,7 @@ def main():
             if net in new_nets:
                 total += sum(distance(place, point) for point in points)
             else:
-                total += min(distance(place, point) for point in points)
+                total += TAP_WEIGHT * min(distance(place, point) for point in points)
         return total
 
     # Most constrained first: masters with the fewest spares to spare, then cells with the most fixed ends
@@ -348,6 +354,11 @@ def main():
         for pin, net in new_cells[name]["pins"].items():
             if layout.directions[master].get(pin) == "OUTPUT" and net in new_nets:
                 net_names[net] = f"{spare}_{pin}"
+                # A new register's output net takes the register's name, by which sign-off pairs it
+                # with the RTL, since the spare flop keeps its own
+                register = name.rsplit("$", 1)[0]
+                if name in flops and pin == "Q" and register not in layout.drivers and register not in layout.loads:
+                    net_names[net] = register
     edits += [("net", net_names.get(net, net)) for net in sorted(new_nets)]
 
     def rename(net):

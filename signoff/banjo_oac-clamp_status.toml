@@ -17,7 +17,7 @@ gds = "build/clamp_status/final.gds"
 [frozen]
 start = "build/clamp_status/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Kit's extra DRC rules left out, as at a release
 # They run one deck a core, and two of them had not finished after an hour on the lane; the main,

@@ -345,7 +345,7 @@ proc pin_shapes { iterm } {
 # Short segments at pins lie among other pins and wires, where the router found no way in, so the
 # segment is the one on the highest layer that may change, then the longest, of those within 30 um of
 # the nearest to the centre of the gained pins.
-proc anchor_piece { block pieces gained } {
+proc anchor_piece { block pieces gained { excluded {} } } {
   set xs {}
   set ys {}
   foreach pin $gained {
@@ -357,13 +357,20 @@ proc anchor_piece { block pieces gained } {
   set y [expr { [::tcl::mathop::+ {*}$ys] / [llength $ys] }]
   set candidates {}
   foreach piece $pieces {
-    if { [lindex $piece 0] ne "segment" || [lindex $piece 1] ni $::env(ECO_METAL_MASKS) } { continue }
+    if { [lindex $piece 0] ne "segment" || [lindex $piece 1] ni $::env(ECO_METAL_MASKS) || $piece in $excluded } { continue }
     lassign [lindex [piece_shapes $piece] 0] layer x1 y1 x2 y2
     set distance [expr { max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2) }]
     set level [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel]
     lappend candidates [list $distance $level [expr { max($x2 - $x1, $y2 - $y1) }] $piece]
   }
   if { [llength $candidates] == 0 } { return "" }
+  # Take segments of 2 um or more where there are any, because a short one between vias may offer the
+  # router no access point, even if the nearest long one lies further away
+  set long {}
+  foreach candidate $candidates {
+    if { [lindex $candidate 2] >= 2000 } { lappend long $candidate }
+  }
+  if { [llength $long] > 0 } { set candidates $long }
   set nearest [lindex [lsort -integer -index 0 $candidates] 0 0]
   set near {}
   foreach candidate $candidates {
@@ -408,18 +415,74 @@ proc hold_wiring { net keep gained } {
   $holder setSpecial
   if { $anchor eq "" } { return }
   lassign [lindex [piece_shapes $anchor] 0] layer x1 y1 x2 y2
-  puts "eco_metal: $name joins its kept wiring on $layer at [expr { $x1 / 1000.0 }] [expr { $y1 / 1000.0 }] [expr { $x2 / 1000.0 }] [expr { $y2 / 1000.0 }]"
+  puts "eco_metal: $name joins its kept wiring (eco_anchor_$::anchors) on $layer at [expr { $x1 / 1000.0 }] [expr { $y1 / 1000.0 }] [expr { $x2 / 1000.0 }] [expr { $y2 / 1000.0 }]"
   set port [odb::dbBTerm_create $net eco_anchor_$::anchors]
   $port setIoType INOUT
   set port_pin [odb::dbBPin_create $port]
   odb::dbBox_create $port_pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
   $port_pin setPlacementStatus FIRM
+  dict set ::anchor_of $name [list eco_anchor_$::anchors $keep $gained [list $anchor]]
+}
+
+# Move the anchors that the router found no way into, named in its output; the count moved
+proc move_shut_anchors { output } {
+  set moved 0
+  foreach {match port_name} [regexp -all -inline {No access point for PIN/(eco_anchor_[0-9]+)} $output] {
+    dict for {name entry} $::anchor_of {
+      if { [lindex $entry 0] ne $port_name || [llength [lindex $entry 3]] >= 4 } { continue }
+      set net [[ord::get_db_block] findNet $name]
+      if { $net ne "NULL" } { incr moved [move_anchor $net] }
+    }
+  }
+  return $moved
+}
+
+# Wire length of segments, in database units
+proc pieces_length { pieces } {
+  set length 0
+  foreach piece $pieces {
+    if { [lindex $piece 0] ne "segment" } { continue }
+    lassign [lrange $piece 2 end] x1 y1 e1 x2 y2
+    incr length [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
+  }
+  return $length
+}
+
+proc special_length { net } {
+  set length 0
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if { [$box isVia] } { continue }
+      incr length [expr { max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) }]
+    }
+  }
+  return $length
+}
+
+# Move a net's anchor to another kept segment, passing over those tried, and drop its new wiring
+proc move_anchor { net } {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  lassign [dict get $::anchor_of $name] port_name keep gained tried
+  set anchor [anchor_piece $block $keep $gained $tried]
+  if { $anchor eq "" } { return 0 }
+  set port [$block findBTerm $port_name]
+  foreach port_pin [$port getBPins] { odb::dbBPin_destroy $port_pin }
+  lassign [lindex [piece_shapes $anchor] 0] layer x1 y1 x2 y2
+  set port_pin [odb::dbBPin_create $port]
+  odb::dbBox_create $port_pin [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
+  $port_pin setPlacementStatus FIRM
+  if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+  dict set ::anchor_of $name [list $port_name $keep $gained [concat $tried [list $anchor]]]
+  puts "eco_metal: $name joins its kept wiring ($port_name) on $layer at [expr { $x1 / 1000.0 }] [expr { $y1 / 1000.0 }] [expr { $x2 / 1000.0 }] [expr { $y2 / 1000.0 }] instead"
+  return 1
 }
 
 # Violations of a router report, less those between a net and its own kept wiring
 # The kept wiring lies on a net of its own in the scratch session and lacks the segment that stood in as
 # a pin, so the router sees shorts and small areas where the wiring joins in the layout.
 proc route_faults { path holders } {
+  set ::fault_nets [dict create]
   set faults 0
   set joins 0
   set channel [open $path]
@@ -440,6 +503,7 @@ proc route_faults { path holders } {
       incr joins
     } else {
       incr faults
+      foreach name $nets { dict set ::fault_nets $name 1 }
     }
   }
   if { $faults + $joins != [detailed_route_num_drvs] } {
@@ -489,7 +553,7 @@ if { [env_var_equals ECO_METAL_STEP route] } {
   read_def $eco_dir/patched.def
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  file delete $eco_dir/shut_in.txt
+  file delete $eco_dir/shut_in.txt $eco_dir/hot.txt $eco_dir/held_new.txt
 
   # Changed nets: trim the old wiring and choose the anchor pin of the gained ones
   set changed [dict create]
@@ -497,6 +561,13 @@ if { [env_var_equals ECO_METAL_STEP route] } {
   set trimmed 0
   set anew 0
   set anchors 0
+  set ::anchor_of [dict create]
+  set old_length [dict create]
+  set new_net [dict create]
+  set never_release [dict create]
+  if { [file exists $eco_dir/held.txt] } {
+    foreach name [read_lines $eco_dir/held.txt] { dict set never_release $name 1 }
+  }
   set holders [dict create]
   set trimmed_wiring [dict create]
   set routed_nets {}
@@ -506,6 +577,8 @@ if { [env_var_equals ECO_METAL_STEP route] } {
     set net [must [$block findNet $name] "net $name"]
     set wire [$net getWire]
     set pieces [expr { $wire eq "NULL" ? {} : [wire_pieces $wire] }]
+    dict set old_length $name [pieces_length $pieces]
+    if { $new } { dict set new_net $name 1 }
     if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
     set lost_shapes {}
     foreach pin $lost {
@@ -537,6 +610,18 @@ if { [env_var_equals ECO_METAL_STEP route] } {
         for { set other 0 } { $other < [llength $keep] && $neighbours < 2 } { incr other } {
           if { $other != $index && [touching [lindex $shapes $index] [lindex $shapes $other]] } { incr neighbours }
         }
+        # A via whose pad on one layer meets nothing else is left from a removed branch, and its lone
+        # pad breaks the minimum area rule
+        if { $neighbours >= 2 && [lindex $piece 0] eq "via" } {
+          foreach pad [lindex $shapes $index] {
+            if { [[[[ord::get_db] getTech] findLayer [lindex $pad 0]] getType] ne "ROUTING" } { continue }
+            set met 0
+            for { set other 0 } { $other < [llength $keep] && !$met } { incr other } {
+              if { $other != $index && [touching [list $pad] [lindex $shapes $other]] } { set met 1 }
+            }
+            if { !$met && ![touching [list $pad] $kept_shapes] } { set neighbours 0 }
+          }
+        }
         if { $neighbours < 2 } {
           set keep [lreplace $keep $index $index]
           set shapes [lreplace $shapes $index $index]
@@ -546,13 +631,14 @@ if { [env_var_equals ECO_METAL_STEP route] } {
       }
       if { !$removed } { break }
     }
-    # Wiring that lies wholly on the masks that may change is routed anew, which also clears the spares'
-    # pins of the old tie wiring. Other wiring is trimmed, and extended where the net gained pins.
+    # A net that lost pins, with its wiring wholly on the masks that may change, is routed anew, which
+    # also clears the spares' pins of the old tie wiring. Other wiring is trimmed, and extended where the
+    # net gained pins, because old pins among held neighbours may have no other way in.
     set frozen 0
     foreach piece $pieces {
       if { [piece_mask $piece] ni $::env(ECO_METAL_MASKS) } { set frozen 1 }
     }
-    set hold $frozen
+    set hold [expr { $frozen || ([llength $lost] == 0 && [llength $keep] > 0) }]
     dict set trimmed_wiring $name [list $keep $gained]
     if { $hold } {
       incr trimmed [expr { [llength $pieces] - [llength $keep] }]
@@ -624,6 +710,7 @@ if { [env_var_equals ECO_METAL_STEP route] } {
       if { [string match spare_* $inst_name] } { lappend shut_spares $inst_name }
     }
     set shut_spares [lsort -unique $shut_spares]
+    if { [llength $shut_spares] == 0 && [move_shut_anchors $route_output] > 0 } { continue }
     if { [llength $shut_spares] > 0 } {
       set channel [open $eco_dir/shut_in.txt w]
       puts $channel [join $shut_spares "\n"]
@@ -652,6 +739,7 @@ if { [env_var_equals ECO_METAL_STEP route] } {
     }
     if { [dict size $blockers] == 0 } { error $message }
     dict for {net pin_name} $blockers {
+      dict set old_length [$net getName] [special_length $net]
       $net destroySWires
       $net clearSpecial
       dict set changed [$net getName] 1
@@ -665,13 +753,20 @@ if { [env_var_equals ECO_METAL_STEP route] } {
   # From the third pass on, a held net in a violation is routed anew with the changed ones, where its
   # wiring lies wholly on the masks that may change.
   lassign [route_faults $eco_dir/route_drc.rpt $holders] faults joins
-  for { set pass 2 } { $faults > 0 && $pass <= 5 } { incr pass } {
+  for { set pass 2 } { $faults > 0 && $pass <= 8 } { incr pass } {
     note "router pass [expr { $pass - 1 }]: $faults violations left, routing again"
     if { $pass >= 3 } {
       set channel [open $eco_dir/route_drc.rpt]
       set report [read $channel]
       close $channel
       set freed 0
+      # An anchor hemmed in by held wiring leaves its net in a fault pass after pass: try the next segment
+      foreach name [dict keys $::fault_nets] {
+        set net [$block findNet $name]
+        if { $net ne "NULL" && [dict exists $::anchor_of $name] && [llength [lindex [dict get $::anchor_of $name] 3]] < 4 } {
+          incr freed [move_anchor $net]
+        }
+      }
       foreach source [lsort -unique [regexp -all -inline {net:[^ \n]+} $report]] {
         set net [$block findNet [string range $source 4 end]]
         if { $net ne "NULL" && [dict exists $trimmed_wiring [$net getName]] && ![$net isSpecial] \
@@ -688,6 +783,7 @@ if { [env_var_equals ECO_METAL_STEP route] } {
         }
         if { $net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND} } { continue }
         if { [dict exists $changed [$net getName]] || [string match eco_kept_* [$net getName]] } { continue }
+        if { [dict exists $never_release [$net getName]] } { continue }
         set inside 1
         foreach special [$net getSWires] {
           foreach box [$special getWires] {
@@ -696,6 +792,7 @@ if { [env_var_equals ECO_METAL_STEP route] } {
           }
         }
         if { !$inside } { continue }
+        dict set old_length [$net getName] [special_length $net]
         $net destroySWires
         $net clearSpecial
         dict set changed [$net getName] 1
@@ -709,8 +806,15 @@ if { [env_var_equals ECO_METAL_STEP route] } {
         global_route -critical_nets_percentage 0 -allow_congestion
       }
     }
-    detailed_route -no_timing -bridge_antennas -bottom_routing_layer $bottom_layer -or_seed $pass \
-      -output_drc $eco_dir/route_drc.rpt -verbose 0 -first_nets [dict values $holders] {*}$route_args
+    # A moved anchor may offer no way in either: move it again, three times at most
+    for { set retry 0 } { 1 } { incr retry } {
+      set route_output ""
+      set command [list detailed_route -no_timing -bridge_antennas -bottom_routing_layer $bottom_layer -or_seed $pass \
+        -output_drc $eco_dir/route_drc.rpt -verbose 0 -first_nets [dict values $holders] {*}$route_args]
+      if { ![catch { tee -variable route_output $command } message] } { break }
+      if { $retry >= 3 || [move_shut_anchors $route_output] == 0 } { error $message }
+      global_route -critical_nets_percentage 0 -allow_congestion
+    }
     lassign [route_faults $eco_dir/route_drc.rpt $holders] faults joins
   }
   set antennas [check_antennas]
@@ -748,7 +852,73 @@ if { [env_var_equals ECO_METAL_STEP route] } {
   if { [llength $released] > 0 } { note "[llength $released] held nets routed anew: $released" }
   if { [llength $unrouted] > 0 } { error "eco_metal: [llength $unrouted] changed nets left unrouted, first [lindex $unrouted 0]" }
   if { [llength $outside] > 0 } { error "eco_metal: new wiring on [lsort $outside], outside $::env(ECO_METAL_MASKS)" }
-  if { $faults > 0 } { error "eco_metal: $faults routing violations left" }
+  if { $faults > 0 } {
+    # Score each spare by the violations on the nets of its pins, and write the spares that score a
+    # quarter of the highest, and 20 or the highest at least, to hot.txt for the mapping to pass over,
+    # because the violations gather where the new gates sit among held wiring
+    set channel [open $eco_dir/route_drc.rpt]
+    set report [read $channel]
+    close $channel
+    set scores [dict create]
+    foreach source [regexp -all -inline {net:[^ \n]+} $report] {
+      set name [string range $source 4 end]
+      if { [dict exists $holders $name] } { set name [dict get $holders $name] }
+      set net [$block findNet $name]
+      if { $net eq "NULL" || [regexp {^spare_g[0-9]+_(lo|tiehi)_} $name] } { continue }
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if { [string match spare_* $inst_name] } { dict incr scores $inst_name }
+      }
+    }
+    set highest 0
+    dict for {inst_name score} $scores { set highest [expr { max($highest, $score) }] }
+    set hot {}
+    dict for {inst_name score} $scores {
+      if { $score >= min(20, $highest) && $score * 4 >= $highest } { lappend hot $inst_name }
+    }
+    if { [llength $hot] > 0 } {
+      set channel [open $eco_dir/hot.txt w]
+      puts $channel [join [lsort $hot] "\n"]
+      close $channel
+      note "spares among the violations: [lsort $hot]"
+    }
+    error "eco_metal: $faults routing violations left"
+  }
+  # Detours: a released net longer by half again and by 100 um stays held in the next attempt, and the
+  # spares on a layout net that gained more than 300 um of wire are passed over, because either slowed
+  # the code ceiling's paths by up to 2 ns (run eco-clamp-1)
+  set detoured {}
+  set far_spares {}
+  foreach name $routed_nets {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getWire] eq "NULL" || ![dict exists $old_length $name] } { continue }
+    set before [dict get $old_length $name]
+    set after [pieces_length [wire_pieces [$net getWire]]]
+    if { $name in $released } {
+      if { $after > 1.5 * $before && $after - $before > 100000 } {
+        lappend detoured $name
+        note "detour: $name, released, [expr { $before / 1000 }] um before, [expr { $after / 1000 }] um routed"
+      }
+    } elseif { ![dict exists $new_net $name] } {
+      # Kept wiring lies on the holder net, so the net's own wire is new
+      set added [expr { [llength [dict get $kept $name]] > 0 ? $after : $after - $before }]
+      if { $added > 300000 } {
+        foreach iterm [$net getITerms] {
+          if { [string match spare_* [[$iterm getInst] getName]] } { lappend far_spares [[$iterm getInst] getName] }
+        }
+        note "detour: $name, a layout net, gained [expr { $added / 1000 }] um"
+      }
+    }
+  }
+  if { [llength $detoured] > 0 || [llength $far_spares] > 0 } {
+    set channel [open $eco_dir/held_new.txt w]
+    puts $channel [join $detoured "\n"]
+    close $channel
+    set channel [open $eco_dir/hot.txt w]
+    puts $channel [join [lsort -unique $far_spares] "\n"]
+    close $channel
+    error "eco_metal: [llength $detoured] released nets detoured, [llength [lsort -unique $far_spares]] spares too far from a layout net"
+  }
   note "changed nets routed in [expr { [clock seconds] - $started }] s"
   exit 0
 }
