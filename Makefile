@@ -39,6 +39,7 @@ include tools/equiv.mk
 include flow/eco.mk
 include flow/eco_code_limit.mk
 include flow/eco_clamp_status.mk
+include flow/eco_figures.mk
 
 # The flow on one level
 # orfs LEVEL,WORK,SETTINGS,TARGETS

@@ -331,3 +331,16 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0 violations after the ECO's incremental routing
      - n/a
      - top 408,596 um2, 21,912 cells with spares
+   * - `eco-clamp-1 <eco-clamp-1.rst>`_
+     - 74888fe to 7cbbadd, working build
+     - the clamp status ECO in three series of mappings: on Metal2 to Metal4
+       58 violations at best; with Via4 and Metal5 routed clean but failed
+       sign-off (setup -1.948 ns from a tap 1.26 mm away, detoured nets,
+       unpaired registers); on the base with the spare row no clean route in
+       32 mappings
+     - -1.948 top (series 2)
+     - not read
+     - not read
+     - 0 violations in series 2, none clean in series 3
+     - 1 (minimum area, series 2)
+     - no cell added, removed, moved or resized

@@ -424,6 +424,15 @@ proc hold_wiring { net keep gained } {
   dict set ::anchor_of $name [list eco_anchor_$::anchors $keep $gained [list $anchor]]
 }
 
+# Give a released net its old wire back as ordinary wiring, which the router mends where it breaks a rule
+# Routed from nothing, released nets took detours of up to 1.3 mm round the held wiring (run eco-clamp-1).
+proc restore_wire { net } {
+  if { [dict exists $::saved_wires [$net getName]] } {
+    [dict get $::saved_wires [$net getName]] attach $net
+    dict unset ::saved_wires [$net getName]
+  }
+}
+
 # Move the anchors that the router found no way into, named in its output; the count moved
 proc move_shut_anchors { output } {
   set moved 0
@@ -562,6 +571,7 @@ if { [env_var_equals ECO_METAL_STEP route] } {
   set anew 0
   set anchors 0
   set ::anchor_of [dict create]
+  set ::saved_wires [dict create]
   set old_length [dict create]
   set new_net [dict create]
   set never_release [dict create]
@@ -678,7 +688,9 @@ if { [env_var_equals ECO_METAL_STEP route] } {
       }
       incr held_shapes
     }
-    odb::dbWire_destroy $wire
+    # Keep the wire aside, so that a net released later starts from it
+    $wire detach
+    dict set ::saved_wires [$net getName] $wire
     $net setSpecial
     incr held
   }
@@ -742,6 +754,7 @@ if { [env_var_equals ECO_METAL_STEP route] } {
       dict set old_length [$net getName] [special_length $net]
       $net destroySWires
       $net clearSpecial
+      restore_wire $net
       dict set changed [$net getName] 1
       dict set kept [$net getName] {}
       lappend routed_nets [$net getName]
@@ -795,6 +808,7 @@ if { [env_var_equals ECO_METAL_STEP route] } {
         dict set old_length [$net getName] [special_length $net]
         $net destroySWires
         $net clearSpecial
+        restore_wire $net
         dict set changed [$net getName] 1
         dict set kept [$net getName] {}
         lappend routed_nets [$net getName]
