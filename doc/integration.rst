@@ -761,7 +761,7 @@ Spare cells and later changes
 =============================
 
 Both levels hold spare cells for a change in metal alone: 1,071 in the lane
-and 336 in the top, in groups of 21 (2 scan flops with reset, 2 inverters, 2
+and 399 in the top, in groups of 21 (2 scan flops with reset, 2 inverters, 2
 ``nand2``, 2 ``nor2``, and one each of ``mux2``, ``xor2``, ``a21oi``,
 ``o21ai``, ``a22oi`` and ``buf_2``, 5 tie-low cells, a tie-high cell and an
 antenna diode). They are named ``spare_gNN_*`` and ``make spare-report``
@@ -777,8 +777,9 @@ chains. A metal-only change synthesizes the changed RTL restricted to the
 spare masters, takes for each new gate a free spare near its connections,
 moves the inputs from the tie net to the new nets, joins each new flop to a
 scan chain by metal, and reroutes only the changed nets on the metal and via
-layers that the change may use. Release 1.3 adds ``STATUS.clamped`` in this
-way (Banjo-OAC specification, section Metal-only ECO of the clamp status).
+layers that the change may use. ``STATUS.clamped`` of release 1.3 is to be
+added in this way (Banjo-OAC specification, section Metal-only ECO of the
+clamp status), and that layout is not yet signed off.
 
 Pixel sources
 =============

@@ -344,3 +344,15 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0 violations in series 2, none clean in series 3
      - 1 (minimum area, series 2)
      - no cell added, removed, moved or resized
+   * - `spares-2 <spares-2.rst>`_
+     - 7cbbadd, clean checkout
+     - base levels with the top's spare row along the PHY band (1,071 spares
+       in the lane, 399 in the top) and the flat hold fix; both sign-offs
+       PASS and every own check passed
+     - +0.568 lane, +0.715 top
+     - 0
+     - +0.028 lane, +0.085 top
+     - 0 global, 0 detailed at the top
+     - 0
+     - lane 934,164 um2, 61,153 cells with spares; top 405,598 um2, 21,547
+       cells with spares
