@@ -511,14 +511,26 @@ foreach flop $new_flops {
     }
   }
   if { $best eq "" || [lindex $best 1] > $clock_reach } {
-    set leaf [lindex $nearest 0]
-    set leaf_driver [[$leaf getFirstOutput] getInst]
-    set parent [[$leaf_driver findITerm A] getNet]
-    set parent_ok [expr { $parent ne "NULL" && [clock_loads $parent] < $fanout_limit }]
-    if { $parent_ok } {
+    # Take the parent of the nearest leaf whose parent has room and drives only buffers, since a flop
+    # joined to a leaf 200 to 330 um away broke the clock slew limit at sign-off (run eco-spares-2)
+    set candidates {}
+    foreach name [concat $leaves [dict get [dict merge [dict create $domain {}] $new_leaves] $domain]] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } { continue }
+      set distance [net_distance $net $x $y]
+      if { $distance ne "" } { lappend candidates [list $distance $net] }
+    }
+    set parent_ok 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set leaf [lindex $candidate 1]
+      set leaf_driver [[$leaf getFirstOutput] getInst]
+      set parent [[$leaf_driver findITerm A] getNet]
+      if { $parent eq "NULL" || [clock_loads $parent] >= $fanout_limit } { continue }
+      set parent_ok 1
       foreach iterm [$parent getITerms] {
         if { [$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] } { set parent_ok 0 }
       }
+      if { $parent_ok } { break }
     }
     if { $parent_ok } {
       set name eco_clock_buffer_[incr clock_buffers]
