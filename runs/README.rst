@@ -356,3 +356,14 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0
      - lane 934,164 um2, 61,153 cells with spares; top 405,598 um2, 21,547
        cells with spares
+   * - `eco-spares-2 <eco-spares-2.rst>`_
+     - 7cbbadd, clean checkout; 19a6c08 for the clock fix
+     - the code ceiling ECO on the base of spares-2: failed sign-off on clock
+       slew (8 pins, 164 ps); after the clock join fix, failed on one antenna
+       net, with the lanes' scan input budget missed by 0.039 ns
+     - +0.057 top, then +0.009
+     - 0
+     - +0.070 top, then +0.072
+     - 0 violations after the ECO's routing
+     - 0
+     - top 416,858 um2 with spares; 1,548 cells added, 727 removed

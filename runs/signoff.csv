@@ -1,34 +1,34 @@
 name,figure,value
 banjo_oac,bench_latency_cycles,22
 banjo_oac,bench_pixels_per_cycle,4
-banjo_oac,cell_area_um2,408378
+banjo_oac,cell_area_um2,405598
 banjo_oac,core_area_um2,1.13037e+07
 banjo_oac,die_area_um2,1.13895e+07
 banjo_oac,excepted_endpoints,3306
 banjo_oac,exceptions,11
-banjo_oac,hold_slack_ns,0.05657
+banjo_oac,hold_slack_ns,0.084815
 banjo_oac,max_delays_ns,102.598
 banjo_oac,period_ns,7.299
-banjo_oac,power_mw,286.476
-banjo_oac,setup_slack_ns,1.05296
+banjo_oac,power_mw,286.1
+banjo_oac,setup_slack_ns,0.714791
 banjo_oac,synth_cells,16137
 banjo_oac,timed_endpoints,21336
-banjo_oac,wire_length_um,2.20492e+06
+banjo_oac,wire_length_um,2.19485e+06
 banjo_oac-code_limit,bench_latency_cycles,22
 banjo_oac-code_limit,bench_pixels_per_cycle,4
-banjo_oac-code_limit,cell_area_um2,417361
+banjo_oac-code_limit,cell_area_um2,416871
 banjo_oac-code_limit,core_area_um2,1.13037e+07
 banjo_oac-code_limit,die_area_um2,1.13895e+07
 banjo_oac-code_limit,excepted_endpoints,3426
 banjo_oac-code_limit,exceptions,11
-banjo_oac-code_limit,hold_slack_ns,0.063282
+banjo_oac-code_limit,hold_slack_ns,0.071869
 banjo_oac-code_limit,max_delays_ns,102.598
 banjo_oac-code_limit,period_ns,7.299
-banjo_oac-code_limit,power_mw,281.443
-banjo_oac-code_limit,setup_slack_ns,0.417618
+banjo_oac-code_limit,power_mw,287.221
+banjo_oac-code_limit,setup_slack_ns,0.008889
 banjo_oac-code_limit,synth_cells,16783
 banjo_oac-code_limit,timed_endpoints,21696
-banjo_oac-code_limit,wire_length_um,2.38034e+06
+banjo_oac-code_limit,wire_length_um,2.43753e+06
 oac_lane,bench_latency_cycles,22
 oac_lane,bench_pixels_per_cycle,4
 oac_lane,cell_area_um2,934164
