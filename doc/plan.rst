@@ -1571,9 +1571,10 @@ register band:
 The row along the band replaced a ring of 3 groups at the PHY register's
 centroid. The code ceiling ECO places its cells over about 600 um of that band
 (x from 2,100 to 2,700 um), and the clamp status change taps the ceiling's
-compare nets there. From the ring, the nearest spare inverter lay 250 um or
-more from such a net, and a tap of that length on a drive-1 gate took a
-ceiling path from +0.1 to -1.9 ns (run eco-clamp-1).
+compare nets there. From the ring, the nearest spare inverter lay about
+250 um or more from such a net, and once those were passed over, a tap from a
+spare 1.26 mm away on a drive-1 gate took a ceiling path from +0.1 to
+-1.9 ns (run eco-clamp-1).
 
 Detailed placement legalizes them with the other cells. Every spare input is
 tied to one of its group's ``tielo`` cells and every output is left open.
