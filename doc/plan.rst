@@ -1864,7 +1864,7 @@ resistance, left the views of release 1.1 up to 0.221 ns optimistic on a lane
 output at the slow corner.
 
 ``make check-lane-views`` holds the views to flat timing. For each mode at the
-slow and fast corners it takes the five worst setup and five worst hold paths
+slow and fast corners it takes the 25 worst setup and 25 worst hold paths
 through a lane pin, as the top sees them on the views, times the same paths
 flat on both levels' netlists and extractions under the same constraints, and
 fails where a view's slack exceeds the flat slack by more than 0.02 ns. That
@@ -1880,6 +1880,15 @@ flatters a hold check, and another 10 ps is allowed for it. The 5% derates add
 nothing, because the top applies them to each arc of a view written under the
 same derates, and the common clock path ends at or before the lane's clock pin
 in both timings.
+
+The check took the five worst paths of each kind until run eco-spares-2. On
+the code ceiling's top those five held none on which the views written on the
+flow's own parasitics are optimistic, so its refusal test passed them there.
+With 25 paths it refuses them at both tops (optimism up to 0.242 ns on the
+lanes' scan outputs in shift at the slow corner and 0.050 ns on ``pix_valid``
+in hold at the fast corner), and the views of the sign-off's extraction stay
+within 0.004 ns; these figures are from the sign-off results of runs spares-2
+and eco-spares-2.
 
 
 Functional ECO of the code ceilings

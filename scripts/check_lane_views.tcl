@@ -19,7 +19,11 @@ set out [setting CHECK_OUT build/lane_views/${mode}_$corner]
 set platform [setting CHECK_PLATFORM /opt/orfs/flow/platforms/ihp-sg13g2]
 set signoff_out [setting CHECK_SIGNOFF_OUT build/signoff]
 set lanes [setting CHECK_LANES {u_lane0 u_lane1 u_lane2 u_lane3}]
-set path_count [setting CHECK_PATHS 5]
+# Paths across the boundary compared in each mode and corner
+# On the code ceiling top the five worst crossing paths held none on which views written on the flow's
+# own parasitics are optimistic, so the check passed them there (run eco-spares-2). The 25 worst include
+# the lanes' scan outputs and pix_valid at both tops, where such views are up to 0.24 ns optimistic.
+set path_count [setting CHECK_PATHS 25]
 set threads [setting CHECK_THREADS 4]
 set phase [setting CHECK_PHASE view]
 
