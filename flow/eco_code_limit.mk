@@ -13,8 +13,11 @@ CODE_LIMIT_SETUP_MARGIN := 0.3
 CODE_LIMIT_DENSITY := 0.45
 CODE_LIMIT_BASE = $(call eco_results,$(TOP),banjo_oac,$(TOP_FINAL_VARIANT))
 CODE_LIMIT_RESULTS = $(call eco_results,$(TOP),banjo_oac,$(CODE_LIMIT_VARIANT))
+# The ECO's routing steps see the lane pins' antenna areas on every layer (flow/common/eco_lane_antenna.tcl,
+# the hook before global routing, which sources the project's own hook of that step as well).
 CODE_LIMIT_ORFS = $(call orfs,banjo_oac,$(TOP),TOP_NETLIST=$(abspath $(CODE_LIMIT)/synth.v) TOP_SDC=$(abspath $(TOP_SDC)) \
-  LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) NUM_CORES=$(CODE_LIMIT_THREADS),$(1))
+  LANE_VIEWS=$(abspath $(LANE_VIEW_DIR)) NUM_CORES=$(CODE_LIMIT_THREADS) \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/eco_lane_antenna.tcl PROJECT_PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/repair_reach.tcl,$(1))
 
 .PHONY: eco-copy synth-code-limit eco-code-limit final-code-limit scan-shift-code-limit
 
@@ -52,14 +55,16 @@ $(CODE_LIMIT)/synth.v: $(CODE_LIMIT)/synth.stamp
 # ECO stage on the base top's final layout
 # The base top is not rebuilt here: its final layout and stamps must exist, and their content enters the
 # stamp. The stage writes the flow variant code_limit, whose 6_1_fill.odb the final report then reads.
-CODE_LIMIT_ECO_FILES := flow/eco_code_limit.mk flow/common/eco_function.tcl scripts/eco_cones.py scripts/sim_netlist.py
+CODE_LIMIT_ECO_FILES := flow/eco_code_limit.mk flow/common/eco_function.tcl flow/common/eco_lane_antenna.tcl \
+  scripts/eco_cones.py scripts/sim_netlist.py
 CODE_LIMIT_BASE_CHAINS = $(TOP)/orfs/reports/ihp-sg13g2/banjo_oac/base/scan_chains.txt
 eco-code-limit: $(CODE_LIMIT)/eco/variant
 
-# The repair after routing holds the sign-off's modes. The flow-only bounds of the lanes' budgets stay in
-# the summary: held start cells leave it no way to mend a bound on an unchanged path, and the budget check
-# across the levels judges the lanes' budgets on the result.
-CODE_LIMIT_MODES := $(wordlist 1,4,$(TOP_MODES))
+# The repair after routing holds the sign-off's modes and the flow-only bounds of the lanes' budgets. The
+# bounds' scan routes count from the top's reference register and are stricter than the budget check
+# across the levels (-0.634 ns against -0.039 ns at u_lane1/scan_in[2] in run eco-spares-2), so the repair
+# sizes the chain's inverters, which the functional step leaves free, with room to spare.
+CODE_LIMIT_MODES := $(TOP_MODES)
 
 # The functional step and the repair after routing are stages of their own, each saving its database.
 $(CODE_LIMIT)/eco.stamp: $(CODE_LIMIT)/synth.v FORCE
@@ -83,7 +88,8 @@ $(CODE_LIMIT)/eco/function.odb: $(CODE_LIMIT)/eco.stamp
 	grep '^eco_function:' $(CODE_LIMIT)/eco/function.log | grep -v 'new register'
 
 $(CODE_LIMIT)/repair.stamp: $(CODE_LIMIT)/eco/function.odb FORCE
-	@$(STAMP) $@ "$(CODE_LIMIT_THREADS) $(ECO_SETTINGS) $(TOP_MODES)" $(CODE_LIMIT)/eco.stamp $(CODE_LIMIT)/eco/function.odb $(ECO_FILES)
+	@$(STAMP) $@ "$(CODE_LIMIT_THREADS) $(ECO_SETTINGS) $(CODE_LIMIT_MODES)" $(CODE_LIMIT)/eco.stamp $(CODE_LIMIT)/eco/function.odb $(ECO_FILES) \
+	  flow/common/eco_lane_antenna.tcl
 
 $(CODE_LIMIT)/eco/variant: $(CODE_LIMIT)/repair.stamp
 	@started=$$(date +%s); \
