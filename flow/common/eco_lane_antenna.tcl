@@ -12,8 +12,8 @@
 # Some nets of the start layout already break the rule so counted (net5286 at u_lane3/rate_req_credit, a
 # ratio of 301 on Metal3), and sign-off passed them there, since it reads the lane's own wiring to the
 # gates. Those are listed when this file is sourced, and the check below counts a violation only on a net
-# whose wiring differs from the one listed; repair_antennas could not mend net5286 and left the step with
-# an error. The ECO's own nets and every net that it re-lays are checked in full.
+# whose wiring differs from the one listed, and the listed nets are held; repair_antennas could not mend
+# net5286 and left the step with an error. The ECO's own nets and every net that it re-lays are checked in full.
 #
 # Sourced in the functional ECO before its edits and routing, and as the repair's hook before global
 # routing, where it also sources the project's hook of that step (PROJECT_PRE_GLOBAL_ROUTE_TCL).
@@ -113,8 +113,12 @@ if { [info commands lane_antenna_check_all] eq "" } {
   set ::lane_antenna_start [dict create]
   set start_report $::env(ECO_DIR)/lane_antenna_start.rpt
   lane_antenna_check_all -report_file $start_report
+  # Those nets are held (dont_touch), so that the routers' antenna repairs leave their wiring as sign-off
+  # passed it: the first run re-laid net5286 with bridges and still left it over the ratio.
   foreach name [lane_antenna_nets $start_report] {
-    dict set ::lane_antenna_start $name [lane_antenna_wire [[ord::get_db_block] findNet $name]]
+    set net [[ord::get_db_block] findNet $name]
+    $net setDoNotTouch 1
+    dict set ::lane_antenna_start $name [lane_antenna_wire $net]
   }
   puts "lane_antenna: [dict size $::lane_antenna_start] nets break the rule so counted at the start: [dict keys $::lane_antenna_start]"
 }
