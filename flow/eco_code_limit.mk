@@ -11,6 +11,8 @@ CODE_LIMIT_VARIANT := code_limit
 CODE_LIMIT_SETUP_MARGIN := 0.3
 # Target density of the new cells' spreading, below the rows at the PHY register
 CODE_LIMIT_DENSITY := 0.45
+# Distance from a pin of the ECO's nets within which old wiring may give way to the new, um; the rest is held
+CODE_LIMIT_FREE := 5
 CODE_LIMIT_BASE = $(call eco_results,$(TOP),banjo_oac,$(TOP_FINAL_VARIANT))
 CODE_LIMIT_RESULTS = $(call eco_results,$(TOP),banjo_oac,$(CODE_LIMIT_VARIANT))
 # The ECO's routing steps see the lane pins' antenna areas on every layer (flow/common/eco_lane_antenna.tcl,
@@ -68,7 +70,7 @@ CODE_LIMIT_MODES := $(TOP_MODES)
 
 # The functional step and the repair after routing are stages of their own, each saving its database.
 $(CODE_LIMIT)/eco.stamp: $(CODE_LIMIT)/synth.v FORCE
-	@$(STAMP) $@ "$(CODE_LIMIT_THREADS) $(CODE_LIMIT_SETUP_MARGIN) $(CODE_LIMIT_DENSITY) $(ECO_SETTINGS) $(TOP_MODES)" $(CODE_LIMIT)/synth.v $(TOP)/synth.v \
+	@$(STAMP) $@ "$(CODE_LIMIT_THREADS) $(CODE_LIMIT_SETUP_MARGIN) $(CODE_LIMIT_DENSITY) $(CODE_LIMIT_FREE) $(ECO_SETTINGS) $(TOP_MODES)" $(CODE_LIMIT)/synth.v $(TOP)/synth.v \
 	  $(TOP)/eco.stamp $(TOP)/eco/variant $(TOP)/final.stamp $(TOP)/final.def $(CODE_LIMIT_BASE_CHAINS) \
 	  $(CODE_LIMIT_ECO_FILES) $(sort $(wildcard constraints/banjo_oac_*.sdc) $(filter %.sdc,$(TOP_MODES)))
 
@@ -83,7 +85,7 @@ $(CODE_LIMIT)/eco/function.odb: $(CODE_LIMIT)/eco.stamp
 	  ECO_SOURCE=$(CODE_LIMIT_BASE)/6_1_fill.odb ECO_DIR=$(abspath $(CODE_LIMIT))/eco ECO_PLAN=$(abspath $(CODE_LIMIT))/eco/plan.tcl \
 	  ECO_CHAIN_REPORT=$(abspath $(CODE_LIMIT_BASE_CHAINS)) ECO_REPAIR_SDC=$(abspath $(word 2,$(TOP_MODES))) \
 	  ECO_FUNCTION_SETUP_MARGIN=$(CODE_LIMIT_SETUP_MARGIN) \
-	  ECO_FUNCTION_DENSITY=$(CODE_LIMIT_DENSITY) $(ECO_SETTINGS) ECO_OUTPUT=$(abspath $(CODE_LIMIT))/eco/function.odb) \
+	  ECO_FUNCTION_DENSITY=$(CODE_LIMIT_DENSITY) ECO_FUNCTION_FREE=$(CODE_LIMIT_FREE) $(ECO_SETTINGS) ECO_OUTPUT=$(abspath $(CODE_LIMIT))/eco/function.odb) \
 	  > $(CODE_LIMIT)/eco/function.log 2>&1 || { tail -30 $(CODE_LIMIT)/eco/function.log; rm -f $@; exit 1; }; \
 	grep '^eco_function:' $(CODE_LIMIT)/eco/function.log | grep -v 'new register'
 

@@ -773,28 +773,140 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# Hold the old wiring as fixed metal while the ECO's nets are routed
+# The router otherwise moves unchanged wires to make way: 4,812 nets were rerouted in run eco-spares-2,
+# among them the 1.4 mm scan input route to u_lane1/scan_in[2], which went from Metal5 to 253 um of
+# Metal3 beside new wires and left the lane's scan input budget 0.039 ns short, and a lane input net that
+# came out with an antenna ratio of 594. Nets whose wiring comes within ECO_FUNCTION_FREE um of a pin of
+# the ECO's nets stay free to give way, but for the scan port chains; so do, on later calls, the nets of
+# violations and those round a pin that has no way in. The wires are ordinary again once routed.
+set free_distance [expr { round($::env(ECO_FUNCTION_FREE) * [$block getDbUnitsPerMicron]) }]
+set tile [expr { 20 * [$block getDbUnitsPerMicron] }]
+set pin_tiles [dict create]
+proc tile_add { tiles box tile } {
+  lassign $box x0 y0 x1 y1
+  for { set i [expr { $x0 / $tile }] } { $i <= $x1 / $tile } { incr i } {
+    for { set j [expr { $y0 / $tile }] } { $j <= $y1 / $tile } { incr j } {
+      dict lappend tiles $i,$j $box
+    }
+  }
+  return $tiles
+}
+foreach name [dict keys [dict get $edit nets]] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } { continue }
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } { continue }
+    set box [$iterm getBBox]
+    set pin_tiles [tile_add $pin_tiles [list [expr { [$box xMin] - $free_distance }] [expr { [$box yMin] - $free_distance }] \
+      [expr { [$box xMax] + $free_distance }] [expr { [$box yMax] + $free_distance }]] $tile]
+  }
+}
+proc net_boxes { net } {
+  set boxes {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while { [$shapes next $shape] } { lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+  return $boxes
+}
+proc near_tiles { boxes tiles tile } {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for { set i [expr { $x0 / $tile }] } { $i <= $x1 / $tile } { incr i } {
+      for { set j [expr { $y0 / $tile }] } { $j <= $y1 / $tile } { incr j } {
+        if { ![dict exists $tiles $i,$j] } { continue }
+        foreach area [dict get $tiles $i,$j] {
+          lassign $area a0 b0 a1 b1
+          if { $x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0 } { return 1 }
+        }
+      }
+    }
+  }
+  return 0
+}
+set fixed_nets [dict create]
+set free_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL" } { continue }
+  if { [dict exists [dict get $edit nets] [$net getName]] } { continue }
+  if { ![dict exists $chain_nets [$net getName]] && [near_tiles [net_boxes $net] $pin_tiles $tile] } {
+    incr free_nets
+    continue
+  }
+  $net setWireType FIXED
+  dict set fixed_nets [$net getName] 1
+}
+note "routing: [dict size $fixed_nets] unchanged nets held as fixed metal; $free_nets within $::env(ECO_FUNCTION_FREE) um of the ECO's pins free to give way"
+proc free_fixed { names } {
+  set freed 0
+  foreach name $names {
+    if { ![dict exists $::fixed_nets $name] } { continue }
+    [$::block findNet $name] setWireType ROUTED
+    dict unset ::fixed_nets $name
+    incr freed
+  }
+  return $freed
+}
+# Free the fixed nets of the violations in the router's report
+proc free_violations { report } {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  return [free_fixed [lmap source [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]] { string range $source 4 end }]]
+}
+# Route, freeing the fixed nets round pins that have no way in
+proc route_call { args } {
+  for { set try 1 } { 1 } { incr try } {
+    set output ""
+    if { ![catch { tee -variable output [list detailed_route -output_drc $::eco_dir/route_drc.rpt -verbose 1 {*}$args] } message] } {
+      return
+    }
+    set shut [regexp -all -inline {No access point for ([^ ]+)/([A-Za-z0-9_]+)} $output]
+    if { [llength $shut] == 0 || $try > 4 } { error $message }
+    set areas [dict create]
+    foreach {match inst_name pin_name} $shut {
+      set box [[[$::block findInst $inst_name] findITerm $pin_name] getBBox]
+      set reach [expr { $::free_distance * ($try + 1) }]
+      set areas [tile_add $areas [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+        [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]] $::tile]
+    }
+    set names {}
+    foreach name [dict keys $::fixed_nets] {
+      if { [near_tiles [net_boxes [$::block findNet $name]] $areas $::tile] } { lappend names $name }
+    }
+    set freed [free_fixed $names]
+    note "router: no way into [lmap {m i p} $shut { string cat $i/$p }], $freed fixed nets round them freed"
+    if { $freed == 0 } { error $message }
+  }
+}
+
 global_route -end_incremental
-detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 {*}$route_args
+route_call {*}$route_args
 set antenna_rounds 0
 while { [check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
   repair_antennas
-  detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 {*}$route_args
+  route_call {*}$route_args
   incr antenna_rounds
 }
 set route_faults [detailed_route_num_drvs]
 
 # Go on from the wires where a call stops short of a clean route
 set route_rounds 1
-while { $route_faults > 0 && $route_rounds < 3 } {
-  detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1 {*}$route_args
+while { $route_faults > 0 && $route_rounds < 4 } {
+  set freed [free_violations $eco_dir/route_drc.rpt]
+  route_call {*}$route_args
   set route_faults [detailed_route_num_drvs]
   incr route_rounds
-  note "router: round $route_rounds leaves $route_faults violations"
+  note "router: round $route_rounds, $freed fixed nets of the violations freed, leaves $route_faults violations"
 }
 set antennas [check_antennas]
 if { ![design_is_routed] } {
   error "eco_function: nets left unrouted"
 }
+note "routing: [dict size $fixed_nets] unchanged nets stayed fixed"
+foreach name [dict keys $fixed_nets] { [$block findNet $name] setWireType ROUTED }
 
 # Fill the rows and join the supplies
 filler_placement $::env(FILL_CELLS)
