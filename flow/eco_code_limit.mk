@@ -62,11 +62,13 @@ CODE_LIMIT_ECO_FILES := flow/eco_code_limit.mk flow/common/eco_function.tcl flow
 CODE_LIMIT_BASE_CHAINS = $(TOP)/orfs/reports/ihp-sg13g2/banjo_oac/base/scan_chains.txt
 eco-code-limit: $(CODE_LIMIT)/eco/variant
 
-# The repair after routing holds the sign-off's modes and the flow-only bounds of the lanes' budgets. The
-# bounds' scan routes count from the top's reference register and are stricter than the budget check
-# across the levels (-0.634 ns against -0.039 ns at u_lane1/scan_in[2] in run eco-spares-2), so the repair
-# sizes the chain's inverters, which the functional step leaves free, with room to spare.
-CODE_LIMIT_MODES := $(TOP_MODES)
+# The repair after routing holds the sign-off's modes. The flow-only bounds of the lanes' budgets stay in
+# the summary: their scan routes count from the top's reference register and are stricter than the budget
+# check across the levels, which judges the lanes' budgets on the result (-0.634 ns against -0.039 ns at
+# u_lane1/scan_in[2] in run eco-spares-2). Repaired as well, they had the repair resize the scan port
+# chains' inverters from inv_2 to inv_16 and move start cells and spares; the functional step's held
+# wiring keeps those chains' routes as they were instead.
+CODE_LIMIT_MODES := $(wordlist 1,4,$(TOP_MODES))
 
 # The functional step and the repair after routing are stages of their own, each saving its database.
 $(CODE_LIMIT)/eco.stamp: $(CODE_LIMIT)/synth.v FORCE

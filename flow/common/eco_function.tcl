@@ -704,21 +704,9 @@ while { [llength $queue] > 0 } {
     }
   }
 }
-# The inverters of the chains between the scan ports and the lanes stay free as well, so that the repair
-# after routing can size them: a router that re-lays such a chain's 1.4 mm net beside the ECO's wires
-# otherwise leaves the lane's scan input budget short with no cell that it may change (u_lane1/scan_in[2],
-# -0.039 ns in run eco-spares-2, where an inv_2 drove the re-laid net in 1.07 ns).
-set chain_drivers [dict create]
-foreach name [dict keys $chain_nets] {
-  set driver [[$block findNet $name] getFirstOutput]
-  if { $driver ne "NULL" && [buffer_output [$driver getInst]] ne "NULL" } {
-    dict set chain_drivers [[$driver getInst] getName] 1
-  }
-}
 set held_insts {}
 foreach inst [$block getInsts] {
   if { [$inst isDoNotTouch] || [dict exists $new_cell [$inst getName]] || [[$inst getMaster] isFiller] } { continue }
-  if { [dict exists $chain_drivers [$inst getName]] } { continue }
   lappend held_insts $inst
 }
 set held_nets {}
@@ -731,7 +719,7 @@ proc hold_start { value } {
   foreach inst $::held_insts { $inst setDoNotTouch $value }
   foreach net $::held_nets { $net setDoNotTouch $value }
 }
-note "held: [llength $held_insts] start cells and [llength $held_nets] nets; free: [dict size $touched] nets of the ECO, [dict size $scan_nets] scan nets, [dict size $chain_drivers] scan port chain cells"
+note "held: [llength $held_insts] start cells and [llength $held_nets] nets; free: [dict size $touched] nets of the ECO, [dict size $scan_nets] scan nets"
 
 # Repair the new logic with margin, legalized after each pass
 # The margin covers the wires that routing adds to the placement estimate.
@@ -854,7 +842,8 @@ proc free_violations { report } {
   set channel [open $report]
   set text [read $channel]
   close $channel
-  return [free_fixed [lmap source [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]] { string range $source 4 end }]]
+  # The report escapes the brackets of bus bits
+  return [free_fixed [lmap source [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]] { string map {\\ {}} [string range $source 4 end] }]]
 }
 # Route, freeing the fixed nets round pins that have no way in
 proc route_call { args } {
