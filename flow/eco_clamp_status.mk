@@ -90,13 +90,19 @@ CLAMP_STATUS_LAYERS ?= Metal2-Metal5
 CLAMP_STATUS_MASKS ?= Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 # Spare groups that the mapping passes over, such as groups in rows that routing cannot reach
 CLAMP_STATUS_PASS_OVER ?=
+# Routing of the changed nets: direct, in the layout itself, where the router may move other wires within
+# the layer range to make way; or held, in a scratch session with every other net held as special wiring
+# and the result spliced back (runs eco-clamp-1 and eco-clamp-2)
+CLAMP_STATUS_ROUTE ?= direct
+# Distance from a changed net's pin within which other nets may give way in direct routing, um
+CLAMP_STATUS_FREE ?= 2
 CLAMP_STATUS_ECO_FILES := flow/eco_clamp_status.mk flow/common/eco_function.tcl flow/common/spare_query.tcl \
-  flow/common/eco_metal.tcl scripts/eco_cones.py scripts/spare_map.py scripts/sim_netlist.py
+  flow/common/eco_metal.tcl flow/common/eco_lane_antenna.tcl scripts/eco_cones.py scripts/spare_map.py scripts/sim_netlist.py
 .PHONY: eco-clamp-status final-clamp-status scan-shift-clamp-status extract-clamp-status views-clamp-status
 eco-clamp-status: $(CLAMP_STATUS)/eco/variant
 
 $(CLAMP_STATUS)/eco.stamp: $(CLAMP_STATUS)/synth.v $(CLAMP_STATUS)/base/synth.v FORCE
-	@$(STAMP) $@ "$(CLAMP_STATUS_THREADS) $(CLAMP_STATUS_SOURCE_VARIANT) $(CLAMP_STATUS_LAYERS) $(CLAMP_STATUS_MASKS) $(CLAMP_STATUS_PASS_OVER)" \
+	@$(STAMP) $@ "$(CLAMP_STATUS_THREADS) $(CLAMP_STATUS_SOURCE_VARIANT) $(CLAMP_STATUS_LAYERS) $(CLAMP_STATUS_MASKS) $(CLAMP_STATUS_PASS_OVER) $(CLAMP_STATUS_ROUTE) $(CLAMP_STATUS_FREE)" \
 	  $(CLAMP_STATUS)/synth.v $(CLAMP_STATUS)/base/synth.v $(CLAMP_STATUS_SOURCE)/6_1_fill.odb \
 	  $(CLAMP_STATUS_SOURCE)/6_1_fill.sdc $(CLAMP_STATUS_BASE_CHAINS) $(CLAMP_STATUS_ECO_FILES)
 
@@ -120,6 +126,28 @@ $(CLAMP_STATUS)/eco/variant: $(CLAMP_STATUS)/eco.stamp
 	    --layout $(CLAMP_STATUS)/eco/layout.txt --chains $(CLAMP_STATUS_BASE_CHAINS) --edits $(CLAMP_STATUS)/eco/edits.tcl \
 	    --chain-report $(CLAMP_STATUS)/eco/scan_chains.txt --report $(CLAMP_STATUS)/eco/spares.rpt \
 	    --exclude $(CLAMP_STATUS)/eco/excluded.txt --diodes $(CLAMP_STATUS)/eco/diodes.txt || exit 1; \
+	  if [ $(CLAMP_STATUS_ROUTE) = direct ]; then \
+	    $(call CLAMP_STATUS_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_metal.tcl RUN_LOG_NAME_STEM=6_clamp_status_direct \
+	      ECO_METAL_STEP=apply ECO_METAL_DIRECT=1 ECO_SOURCE=$(CLAMP_STATUS_SOURCE)/6_1_fill.odb ECO_DIR=$(abspath $(CLAMP_STATUS))/eco \
+	      ECO_EDITS=$(abspath $(CLAMP_STATUS))/eco/edits.tcl ECO_CHAIN_REPORT=$(abspath $(CLAMP_STATUS))/eco/scan_chains.txt \
+	      ECO_METAL_LAYERS=$(CLAMP_STATUS_LAYERS) ECO_METAL_FREE=$(CLAMP_STATUS_FREE) 'ECO_METAL_MASKS=$(CLAMP_STATUS_MASKS)' ECO_LANE_ANTENNA=$(CURDIR)/flow/common/eco_lane_antenna.tcl \
+	      ECO_RESULT=$(CLAMP_STATUS_RESULTS)/6_1_fill.odb) > $(CLAMP_STATUS)/eco/direct.log 2>&1; status=$$?; \
+	    cp $(CLAMP_STATUS)/eco/direct.log $(CLAMP_STATUS)/eco/direct.$$attempt.log; \
+	    if [ -f $(CLAMP_STATUS)/eco/route_drc.rpt ]; then cp $(CLAMP_STATUS)/eco/route_drc.rpt $(CLAMP_STATUS)/eco/route_drc.$$attempt.rpt; fi; \
+	    grep '^eco_metal:' $(CLAMP_STATUS)/eco/direct.log | grep -v ': chain'; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if [ -s $(CLAMP_STATUS)/eco/antenna_pins.txt ]; then \
+	      echo "eco-clamp-status: attempt $$attempt, spare diodes go beside the gates that break the antenna rule"; \
+	      cat $(CLAMP_STATUS)/eco/antenna_pins.txt >> $(CLAMP_STATUS)/eco/diodes.txt; continue; fi; \
+	    if [ $$status -eq 5 ]; then \
+	      echo "eco-clamp-status: attempt $$attempt, nets moved onto the held masks stay fixed"; \
+	      cat $(CLAMP_STATUS)/eco/held_new.txt >> $(CLAMP_STATUS)/eco/held.txt; continue; fi; \
+	    if [ -s $(CLAMP_STATUS)/eco/hot.txt ]; then \
+	      echo "eco-clamp-status: attempt $$attempt, spares among the violations are passed over"; \
+	      cat $(CLAMP_STATUS)/eco/hot.txt >> $(CLAMP_STATUS)/eco/excluded.txt; continue; fi; \
+	    grep -h '^Error\|^\[ERROR' $(CLAMP_STATUS)/eco/direct.log | tail -3; \
+	    echo "eco-clamp-status: routing failed, see $(CLAMP_STATUS)/eco/direct.log"; exit 1; \
+	  fi; \
 	  $(call CLAMP_STATUS_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_metal.tcl RUN_LOG_NAME_STEM=6_clamp_status_apply \
 	    ECO_METAL_STEP=apply ECO_SOURCE=$(CLAMP_STATUS_SOURCE)/6_1_fill.odb ECO_DIR=$(abspath $(CLAMP_STATUS))/eco \
 	    ECO_EDITS=$(abspath $(CLAMP_STATUS))/eco/edits.tcl ECO_CHAIN_REPORT=$(abspath $(CLAMP_STATUS))/eco/scan_chains.txt) \

@@ -32,12 +32,54 @@ proc read_lines { path } {
 # Only the pins that the edits name may change: inputs and outputs of the spares taken, and the layout
 # pins moved onto the new logic. Every cell keeps its master, place and orientation.
 if { [env_var_equals ECO_METAL_STEP apply] } {
-  file delete $eco_dir/eco_metal.rpt
+  file delete $eco_dir/eco_metal.rpt $eco_dir/antenna_pins.txt $eco_dir/hot.txt $eco_dir/shut_in.txt $eco_dir/held_new.txt
   read_db $::env(ECO_SOURCE)
   set block [ord::get_db_block]
   if { ![design_is_routed] } { error "eco_metal: $::env(ECO_SOURCE) is not routed" }
   note "$design: metal-only ECO on $::env(ECO_SOURCE)"
   note "edits from $::env(ECO_EDITS)"
+
+  # Direct routing in the layout itself (ECO_METAL_DIRECT=1)
+  # The router then loads every other net's wiring as it stands and moves it only to make way, within
+  # the layer range, instead of holding it as special wiring in a scratch session, where spares were
+  # shut in and no mapping routed clean on the code ceiling ECO of the base with the spare row (run
+  # eco-clamp-1, series 3). The incremental global route opens before the edits, as for the code
+  # ceiling ECO, and the lane pins' antenna model is that ECO's.
+  set direct [env_var_equals ECO_METAL_DIRECT 1]
+  if { $direct } {
+    set set_wires [dict create]
+    set ::held_layers {TopVia1 TopMetal1 TopVia2 TopMetal2}
+    proc held_shapes { net } {
+      set found {}
+      set wire [$net getWire]
+      if { $wire eq "NULL" } { return {} }
+      set shape [odb::dbShape]
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin $wire
+      while { [$shapes next $shape] } {
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          set name [expr { $via eq "NULL" ? [[$shape getVia] getName] : [$via getName] }]
+          if { [regexp {^TopVia} $name] } { lappend found [list $name {*}[$shape getViaXY]] }
+        } elseif { [[$shape getTechLayer] getName] in $::held_layers } {
+          lappend found [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+      return [lsort $found]
+    }
+    set held_before [dict create]
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } { continue }
+      set wire [$net getWire]
+      if { $wire eq "NULL" } { continue }
+      set box [$wire getBBox]
+      dict set set_wires [$net getName] [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set shapes [held_shapes $net]
+      if { [llength $shapes] > 0 } { dict set held_before [$net getName] $shapes }
+    }
+    source $::env(ECO_LANE_ANTENNA)
+    global_route -start_incremental
+  }
 
   # Cells and pins before the edits
   set cells_before [dict create]
@@ -219,10 +261,13 @@ if { [env_var_equals ECO_METAL_STEP apply] } {
     note "chain $bit ($domain): $count flops, as mapped"
   }
 
-  write_db $eco_dir/patched.odb
-  write_def $eco_dir/patched.def
-  note "patched layout written in [expr { [clock seconds] - $started }] s"
-  exit 0
+  if { !$direct } {
+    write_db $eco_dir/patched.odb
+    write_def $eco_dir/patched.def
+    note "patched layout written in [expr { [clock seconds] - $started }] s"
+    exit 0
+  }
+
 }
 
 # Old wiring of a net as single pieces: segments, vias and patches, each encodable alone
@@ -545,6 +590,340 @@ proc piece_steps { piece } {
   }
   lassign [lrange $piece 2 end] x y x1 y1 x2 y2
   return [list [list path $layer ROUTED] [list point $x $y] [list rect $x1 $y1 $x2 $y2]]
+}
+
+# Trim a net's old wiring of the pieces that led to the pins that it lost, and of those left dangling on
+# the masks that may change; the pieces to keep
+proc trim_pieces { net pieces lost } {
+  set block [ord::get_db_block]
+  set lost_shapes {}
+  foreach pin $lost {
+    lassign $pin inst_name pin_name
+    set lost_shapes [concat $lost_shapes [pin_shapes [[$block findInst $inst_name] findITerm $pin_name]]]
+  }
+  set kept_shapes {}
+  foreach iterm [$net getITerms] { set kept_shapes [concat $kept_shapes [pin_shapes $iterm]] }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend kept_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set shapes {}
+  set keep {}
+  foreach piece $pieces {
+    set piece_box [piece_shapes $piece]
+    if { [touching $piece_box $lost_shapes] && [piece_mask $piece] in $::env(ECO_METAL_MASKS) } { continue }
+    lappend keep $piece
+    lappend shapes $piece_box
+  }
+  while { 1 } {
+    set removed 0
+    for { set index 0 } { $index < [llength $keep] } { incr index } {
+      set piece [lindex $keep $index]
+      if { [piece_mask $piece] ni $::env(ECO_METAL_MASKS) || [touching [lindex $shapes $index] $kept_shapes] } { continue }
+      set neighbours 0
+      for { set other 0 } { $other < [llength $keep] && $neighbours < 2 } { incr other } {
+        if { $other != $index && [touching [lindex $shapes $index] [lindex $shapes $other]] } { incr neighbours }
+      }
+      if { $neighbours >= 2 && [lindex $piece 0] eq "via" } {
+        foreach pad [lindex $shapes $index] {
+          if { [[[[ord::get_db] getTech] findLayer [lindex $pad 0]] getType] ne "ROUTING" } { continue }
+          set met 0
+          for { set other 0 } { $other < [llength $keep] && !$met } { incr other } {
+            if { $other != $index && [touching [list $pad] [lindex $shapes $other]] } { set met 1 }
+          }
+          if { !$met && ![touching [list $pad] $kept_shapes] } { set neighbours 0 }
+        }
+      }
+      if { $neighbours < 2 } {
+        set keep [lreplace $keep $index $index]
+        set shapes [lreplace $shapes $index $index]
+        set removed 1
+        break
+      }
+    }
+    if { !$removed } { break }
+  }
+  return $keep
+}
+
+# Give a net the wiring of the pieces listed
+proc encode_pieces { net pieces } {
+  set tech [[ord::get_db] getTech]
+  if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+  if { [llength $pieces] == 0 } { return }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach piece $pieces {
+    # Pieces on the masks held are fixed, so that the router extends the net without moving them
+    set type [expr { [piece_mask $piece] in $::env(ECO_METAL_MASKS) ? "ROUTED" : "FIXED" }]
+    foreach step [piece_steps $piece] {
+      set rest [lrange $step 1 end]
+      switch [lindex $step 0] {
+        path { new_path $encoder [lindex $rest 0] $type {*}[lrange $rest 2 end] }
+        point { $encoder addPoint {*}$rest }
+        via { $encoder addTechVia [must [$tech findVia [lindex $rest 0]] "via [lindex $rest 0]"] }
+        rect { $encoder addRect {*}$rest }
+      }
+    }
+  }
+  $encoder end
+}
+
+# Route the changed nets directly in the patched layout (ECO_METAL_DIRECT=1)
+if { [env_var_equals ECO_METAL_STEP apply] && $direct } {
+  # A changed net that lost a pin is routed anew, but where it has wiring on the masks held (the supply
+  # layers): such a net loses only the wiring that led to the lost pin, and the router extends what is
+  # kept to the pins that it gained, since a net routed anew from nothing lost a TopMetal1 segment.
+  set anew 0
+  set trimmed 0
+  set restore_wiring [dict create]
+  foreach net_name [dict keys $changed_nets] {
+    set net [$block findNet $net_name]
+    set wire [$net getWire]
+    if { $wire eq "NULL" } { incr anew; continue }
+    set pieces [wire_pieces $wire]
+    set frozen 0
+    foreach piece $pieces {
+      if { [piece_mask $piece] ni $::env(ECO_METAL_MASKS) } { set frozen 1 }
+    }
+    if { ![dict exists $lost_pins $net_name] } {
+      # The incremental global route takes the wires off a net whose pins changed: such a net gets its
+      # wiring back after it, and the router extends it
+      if { $frozen } {
+        dict set restore_wiring $net_name $pieces
+        note "direct routing: $net_name has wiring on the masks held, kept as fixed metal and extended"
+      }
+      continue
+    }
+    # Wiring wholly on the masks that may change goes, which also clears the spares' pins of the old tie
+    # wiring that runs over them
+    if { !$frozen } {
+      odb::dbWire_destroy $wire
+      incr anew
+      continue
+    }
+    set keep [trim_pieces $net $pieces [dict get $lost_pins $net_name]]
+    incr trimmed [expr { [llength $pieces] - [llength $keep] }]
+    encode_pieces $net $keep
+    dict set restore_wiring $net_name $keep
+  }
+  note "direct routing: $anew changed nets routed anew, $trimmed old wire pieces removed from the others"
+  # The changed nets keep to the layer range. The design's own range stays, since signal nets of the
+  # layout have wiring on TopMetal1, which a lower top layer would have the router lay anew.
+  set_net_routing -layers $::env(ECO_METAL_LAYERS) [concat {*}[lmap name [dict keys $changed_nets] { get_nets -quiet $name }]]
+  # Hold the other nets' wiring as fixed metal, but for nets near the changed nets' pins
+  # Loaded as it stands, the router moved 1,368 unchanged nets to make way, some on TopMetal1; with every
+  # other net fixed, a spare's output had no way in. Nets whose wiring comes within ECO_METAL_FREE um of
+  # a pin of a changed net stay free to give way, and so do, on later calls, the nets round a pin that
+  # has no way in and the nets of violations. A net with wiring on the supply layers stays fixed.
+  set free_distance [expr { round($::env(ECO_METAL_FREE) * [$block getDbUnitsPerMicron]) }]
+  set pin_boxes {}
+  foreach net_name [dict keys $changed_nets] {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } { continue }
+      set box [$iterm getBBox]
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  proc wire_boxes { net } {
+    set boxes {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while { [$shapes next $shape] } {
+      set layer [expr { [$shape isVia] ? "" : [[$shape getTechLayer] getName] }]
+      lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return $boxes
+  }
+  proc near { boxes areas distance } {
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      foreach area $areas {
+        lassign $area a0 b0 a1 b1
+        if { $x0 <= $a1 + $distance && $x1 >= $a0 - $distance && $y0 <= $b1 + $distance && $y1 >= $b0 - $distance } { return 1 }
+      }
+    }
+    return 0
+  }
+  set supply_held {}
+  set free_names {}
+  # Nets that earlier attempts moved onto the masks held stay fixed
+  set never_free [dict create]
+  if { [file exists $eco_dir/held.txt] } {
+    foreach name [read_lines $eco_dir/held.txt] { dict set never_free $name 1 }
+  }
+  set fixed_nets [dict create]
+  set free_count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $changed_nets [$net getName]] } { continue }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } { continue }
+    set boxes [wire_boxes $net]
+    set on_supply_layers 0
+    foreach box $boxes {
+      if { [lindex $box 0] in {TopMetal1 TopMetal2} } { set on_supply_layers 1 }
+    }
+    if { !$on_supply_layers && ![dict exists $never_free [$net getName]] && [near $boxes $pin_boxes $free_distance] } {
+      incr free_count
+      lappend free_names [$net getName]
+      continue
+    }
+    if { $on_supply_layers } { lappend supply_held [$net getName] }
+    $net setWireType FIXED
+    dict set fixed_nets [$net getName] 1
+  }
+  # Nets that may give way keep to the layer range too, so that the supply layers stay as they are
+  if { [llength $free_names] > 0 } {
+    set_net_routing -layers $::env(ECO_METAL_LAYERS) [concat {*}[lmap name $free_names { get_nets -quiet $name }]]
+  }
+  note "direct routing: [dict size $fixed_nets] other nets held as fixed metal, [llength $supply_held] of them with wiring on TopMetal1; $free_count nets within $::env(ECO_METAL_FREE) um of the changed nets' pins free to give way"
+  proc release { net_name why } {
+    set net [$::block findNet $net_name]
+    if { $net eq "NULL" || ![dict exists $::fixed_nets $net_name] || $net_name in $::supply_held } { return 0 }
+    $net setWireType ROUTED
+    set found [get_nets -quiet $net_name]
+    if { [llength $found] > 0 } { set_net_routing -layers $::env(ECO_METAL_LAYERS) $found }
+    dict unset ::fixed_nets $net_name
+    return 1
+  }
+  note "direct routing: [dict size $changed_nets] changed nets, $anew of them routed anew, on $::env(ECO_METAL_LAYERS)"
+  global_route -end_incremental -allow_congestion
+  # Its pieces on the masks held are fixed, the others ordinary wiring; a net held fixed as a whole got
+  # no wire to its gained pin
+  dict for {net_name pieces} $restore_wiring {
+    encode_pieces [$block findNet $net_name] $pieces
+  }
+  set route_args [list -no_timing -bridge_antennas -output_drc $eco_dir/route_drc.rpt -verbose 1]
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  set cells [llength [$block getInsts]]
+  set faults -1
+  for { set call 1 } { $call <= 8 } { incr call } {
+    set route_output ""
+    if { [catch { tee -variable route_output [list detailed_route {*}$route_args -or_seed $call] } message] } {
+      # A pin with no way in: free the fixed nets round it, wider at each call
+      set shut [regexp -all -inline {No access point for ([^ ]+)/([A-Za-z0-9_]+)} $route_output]
+      if { [llength $shut] == 0 } { error $message }
+      set areas {}
+      foreach {match inst_name pin_name} $shut {
+        set box [[[must [$block findInst $inst_name] "instance $inst_name"] findITerm $pin_name] getBBox]
+        lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      set freed 0
+      foreach net_name [dict keys $fixed_nets] {
+        if { [near [wire_boxes [$block findNet $net_name]] $areas [expr { $free_distance * ($call + 1) }]] } {
+          incr freed [release $net_name shut]
+        }
+      }
+      note "router call $call: no way into [lmap {m i p} $shut { string cat $i/$p }], $freed fixed nets round them freed"
+      if { $freed == 0 } { error $message }
+      continue
+    }
+    set faults [detailed_route_num_drvs]
+    if { $faults == 0 } { break }
+    # Violations: free the fixed nets that take part in them
+    set channel [open $eco_dir/route_drc.rpt]
+    set report [read $channel]
+    close $channel
+    set freed 0
+    foreach source [lsort -unique [regexp -all -inline {net:[^ \n]+} $report]] {
+      # The report escapes the brackets of bus bits
+      incr freed [release [string map {\\ {}} [string range $source 4 end]] violation]
+    }
+    note "router call $call leaves $faults violations; $freed fixed nets in them freed"
+  }
+  if { [llength [$block getInsts]] != $cells } { error "eco_metal: the router added cells" }
+  if { ![design_is_routed] } { error "eco_metal: nets left unrouted" }
+
+  # Nets whose wiring changed, and the layers of their wiring now
+  set rerouted {}
+  set moved {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } { continue }
+    set wire [$net getWire]
+    set now ""
+    if { $wire ne "NULL" } {
+      set box [$wire getBBox]
+      set now [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set was [expr { [dict exists $set_wires [$net getName]] ? [dict get $set_wires [$net getName]] : "" }]
+    if { $now eq $was } { continue }
+    lappend rerouted [$net getName]
+    if { ![dict exists $changed_nets [$net getName]] } { lappend moved [$net getName] }
+  }
+  note "nets rerouted: [llength $rerouted], of them [llength $moved] unchanged nets that the router moved"
+  # The supply layers' masks must stay as they were
+  set held_changed {}
+  foreach name $rerouted {
+    set was [expr { [dict exists $held_before $name] ? [dict get $held_before $name] : {} }]
+    if { [held_shapes [$block findNet $name]] ne $was } { lappend held_changed $name }
+  }
+  if { [llength $held_changed] > 0 } {
+    # Unchanged nets among them stay fixed at the next attempt
+    set channel [open $eco_dir/held_new.txt w]
+    foreach name $held_changed {
+      if { ![dict exists $changed_nets $name] } { puts $channel $name }
+    }
+    close $channel
+    note "wiring on $::held_layers changed on [llength $held_changed] nets: [lrange $held_changed 0 9]"
+    exit 5
+  }
+  note "no wiring changed on $::held_layers"
+
+  if { $faults > 0 } {
+    # Spares on the nets of the violations are passed over by the next mapping
+    set channel [open $eco_dir/route_drc.rpt]
+    set report [read $channel]
+    close $channel
+    set hot {}
+    foreach source [lsort -unique [regexp -all -inline {net:[^ \n]+} $report]] {
+      set net [$block findNet [string map {\\ {}} [string range $source 4 end]]]
+      if { $net eq "NULL" || [regexp {^spare_g[0-9]+_(lo|hi)} [$net getName]] } { continue }
+      foreach iterm [$net getITerms] {
+        if { [string match spare_* [[$iterm getInst] getName]] } { lappend hot [[$iterm getInst] getName] }
+      }
+    }
+    set hot [lsort -unique $hot]
+    if { [llength $hot] > 0 } {
+      set channel [open $eco_dir/hot.txt w]
+      puts $channel [join $hot "\n"]
+      close $channel
+      note "spares among the violations: $hot"
+    }
+    error "eco_metal: $faults routing violations left"
+  }
+
+  # Antenna rules without new cells: the gate pins of a violation go to antenna_pins.txt, for spare
+  # diodes beside them in the next mapping
+  set antennas [check_antennas -report_file $eco_dir/antenna.rpt]
+  if { $antennas > 0 } {
+    set channel [open $eco_dir/antenna.rpt]
+    set net_name ""
+    set pin_name ""
+    set pins [dict create]
+    while { [gets $channel line] >= 0 } {
+      if { [regexp {^Net:\s+(\S+)} $line -> net_name] } { continue }
+      if { [regexp {^\s+Pin:\s+(\S+)} $line -> pin_name] } { continue }
+      set standing [expr { [dict exists $::lane_antenna_start $net_name] && [dict get $::lane_antenna_start $net_name] eq \
+        [lane_antenna_wire [$block findNet $net_name]] }]
+      if { [string match *VIOLATED* $line] && !$standing } {
+        dict set pins [list $net_name $pin_name] 1
+      }
+    }
+    close $channel
+    set channel [open $eco_dir/antenna_pins.txt w]
+    foreach pin [dict keys $pins] { puts $channel $pin }
+    close $channel
+    note "$antennas antenna violations, at [dict size $pins] gate pins"
+    exit 4
+  }
+  write_db $::env(ECO_RESULT)
+  note "$design: metal-only ECO written to $::env(ECO_RESULT) in [expr { [clock seconds] - $started }] s"
+  exit 0
 }
 
 # Route the changed nets in a scratch session from the DEF
