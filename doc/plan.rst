@@ -1994,12 +1994,31 @@ Routing, repair and extraction
 ------------------------------
 
 Every start cell is held, and so is every net that the ECO left alone, except
-the scan nets: new chain members and clock loads change the shift paths'
-hold, and the scan port buffer chains to the lanes run through the rows of the
-new logic. The new logic is first repaired on placement parasitics at the slow
+the scan nets within the top's chains, where new chain members and clock
+loads change the shift paths' hold. The chains between the scan ports and the
+lanes stay held: freed, their routes to the lanes got a ``buf_1`` from the
+repair after routing, which left ``u_lane1/scan_in[2]`` 0.756 ns over its
+budget (partial run of this section's held wiring). The new logic is first repaired on placement parasitics at the slow
 corner with 0.3 ns of setup margin, for the wires that routing adds. The nets
 whose pins changed or moved are then routed incrementally (incremental global
-routing, their old wires removed, detailed routing). Repair after routing, on
+routing, their old wires removed, detailed routing). While they are routed,
+the wiring of every other net is held as fixed metal, except the nets that come
+within 5 um of a pin of a changed net, which may give way; the router frees a
+held net where it finds no way into a pin or a violation on it, and the wiring
+is ordinary again afterwards. Without that hold the router re-laid 4,812 nets
+in run eco-spares-2, among them the 1.4 mm route of the scan port chain to
+``u_lane1/scan_in[2]``, which went from Metal5 to 253 um of Metal3 beside the
+new wires and left that lane input's budget 0.039 ns short, and a lane input
+net that came out with an antenna ratio of 594 against 200.
+
+The router's antenna check reads the lane's abstract, which gives an input's
+gate area on one layer only (Metal4 for most), so it passed that net. The
+ECO's routing steps therefore give each lane input its gate area on every
+layer, and each lane output its diffusion area on every layer, in the
+session's copy of the lane master. The nets that break the rule so counted
+already at the start (``net5286`` at ``u_lane3/rate_req_credit``, ratio 301 on
+Metal3, which sign-off passed in the base) are held as they are and counted
+only if their wiring changes. Repair after routing, on
 extracted parasitics, holds both sign-off modes (``func`` and ``shift``) at the
 slow and fast corners for setup, hold, slew, capacitance and fanout, and each
 round is routed and extracted again. The stage writes the database, DEF,
@@ -2009,7 +2028,12 @@ The flow-only bounds that hold the lanes' budgets at the top (section How the
 top keeps the budgets) are timed and reported apart, as mode ``bounds``, and
 are not repaired: with the start cells held, a bound on an unchanged path has
 no remedy in the ECO. The budget check across the levels judges the lanes'
-budgets on the result.
+budgets on the result. The bounds' scan routes count from the top's reference
+register and read stricter than that check (-0.634 ns against -0.039 ns on the
+same pin in run eco-spares-2). Repaired with the chains' inverters freed, they
+had the repair widen those inverters up to ``inv_16`` and move three start
+cells, two of them spares, so they stay in the summary, and the held wiring
+keeps the chains' routes as the base had them.
 
 Timing of the ceiling path
 --------------------------
@@ -2103,15 +2127,31 @@ configuration's ``[frozen] layers`` lists them. The Metal5 straps over the
 rate-table memories are supply wiring and are held as it is, with every other
 net that the change leaves alone.
 
-In a scratch session from the DEF, every such net becomes a special net with
-its shapes as special wiring, the changed nets are routed on Metal2 to Metal5,
-and their wiring is spliced into the database. A changed net keeps its old
-wiring and is extended from one kept segment of 2 um or more, its anchor,
-unless it lost pins and lies wholly on the masks that may change. An anchor
-left in a violation moves to the next segment. Spares left among the
-violations, and spares whose pins the held wiring shuts in, are passed over
-and the mapping is made again, ten times at most. Antenna faults are met by the
-router's layer changes or by spare diodes beside the gates that break the rule.
+The change is routed in the patched layout itself (``CLAMP_STATUS_ROUTE =
+direct``). The wiring of every other net is held as fixed metal, except the
+nets that come within 2 um of a pin of a changed net and have no wiring on the
+held layers: those may give way, on Metal2 to Metal5. A changed net that lost
+a pin is routed anew on Metal2 to Metal5, which also clears the spares' pins of
+the tie wiring that ran over them, and one that only gained pins keeps its
+wiring and is extended. A changed net with wiring on the held layers keeps it:
+the pieces that led to a lost pin go, the rest is written back after the
+incremental global route (which takes the wires off every net whose pins
+changed) with its pieces on the held layers as fixed wire. The router frees a
+held net round a pin that it finds no way into, and on the nets of a
+violation. The stage then refuses the result if any net's wiring on TopVia1,
+TopMetal1, TopVia2 or TopMetal2 changed, and names the unchanged nets among
+them for the next attempt to hold; spares among violations left are passed
+over, and gates that break the antenna rule get spare diodes, at the next
+mapping.
+
+Runs eco-clamp-1 and eco-clamp-2 first held every other net as special wiring
+in a scratch session from the DEF, routed the changed nets there and spliced
+their wiring back (``CLAMP_STATUS_ROUTE = held``, still in the stage). On the
+base with the spare row no mapping routed clean that way in 32 attempts (3 to
+602 violations, or spares shut in by held wiring). Routed directly with every
+other net free, the change closed, but the router moved 1,368 unchanged nets,
+some onto TopMetal1, and with every other net fixed a spare's output had no way
+in; the 2 um margin closed on the first attempt.
 
 Goals
 -----
@@ -2122,4 +2162,13 @@ joins at most 4 nets and a spare flop 5 (data, scan data, scan enable, reset
 and output). The change needs 6 registers and, in the synthesis on the spare
 masters, fewer than 30 gates and buffers, so at most 6 x 5 + 30 x 4 = 150
 nets, and the nets of the moved layout pins and the chain splices come on top:
-``nets_rerouted`` is bounded at 200.
+at most 200 changed nets, with at most 6 x 5 + 30 x 4 + 10 = 160 changed pins.
+The router may also move the nets that come within 2 um of a changed pin.
+Such a square of 4.5 um a side around a pin of 0.5 um holds, on Metal2 to
+Metal5 at their pitches of 0.42 to 0.48 um, about 10 tracks a layer, or 40
+nets at most, and a pin on a crowded row of the PHY band shares many of them
+with its neighbours: 1,810 such nets were counted for 142 pins on the code
+ceiling ECO's top (12.7 a pin). At 13 a pin, the 160 pins give 2,080 nets that
+may move, so ``nets_rerouted`` is bounded at 200 + 2,080, rounded to 2,300.
+The bound was 200 while the scratch session held every other net (runs
+eco-clamp-1 and eco-clamp-2).

@@ -114,7 +114,7 @@ $(CLAMP_STATUS)/eco/variant: $(CLAMP_STATUS)/eco.stamp
 	$(call CLAMP_STATUS_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/spare_query.tcl RUN_LOG_NAME_STEM=6_clamp_status_spares \
 	  ECO_SOURCE=$(CLAMP_STATUS_SOURCE)/6_1_fill.odb ECO_SPARES=$(abspath $(CLAMP_STATUS))/eco/spares.txt) \
 	  | grep '^spare_cells:' && \
-	$(PYTHON) scripts/eco_cones.py --complements --rectify --base $(CLAMP_STATUS)/base/synth.v --patched $(CLAMP_STATUS)/synth.v \
+	$(PYTHON) scripts/eco_cones.py --complements --rectify --prefix clamp --base $(CLAMP_STATUS)/base/synth.v --patched $(CLAMP_STATUS)/synth.v \
 	  --layout $(CLAMP_STATUS)/eco/layout.txt --liberty $(STD_SLOW) --plan $(CLAMP_STATUS)/eco/plan.tcl \
 	  --report $(CLAMP_STATUS)/eco/cones.txt && \
 	touch $(CLAMP_STATUS)/eco/excluded.txt $(CLAMP_STATUS)/eco/diodes.txt $(CLAMP_STATUS)/eco/held.txt && \

@@ -530,6 +530,8 @@ def main():
     arguments.add_argument("--patched", required=True, help="synthesis of the patched RTL")
     arguments.add_argument("--layout", required=True, help="netlist of the routed layout, from eco_function.tcl")
     arguments.add_argument("--top", default="banjo_oac")
+    arguments.add_argument("--prefix", default="eco",
+                           help="prefix of new cell and net names, which must differ from the layout's own")
     arguments.add_argument("--liberty", required=True, help="cell functions")
     arguments.add_argument("--plan", required=True, help="edits for eco_function.tcl")
     arguments.add_argument("--report", required=True)
@@ -693,7 +695,14 @@ def main():
     def exact(net):
         return layout.exact_nets.get(net, net)
 
+    # A new name that the layout already holds would join the layout's net or cell of that name: the clamp
+    # status plan once named a new inverter's output eco_7_Y, a net of the code ceiling ECO's layout, and the
+    # mapping then fed a lowered-code flag from the register write select
+    layout_names = set(layout.drivers) | set(layout.loads) | set(layout.cells)
+
     def new_net(name):
+        if name in layout_names:
+            sys.exit(f"eco_cones: new net {name} has the name of a layout net or cell; give --prefix")
         new_nets.add(name)
         plan.append(("net", name))
         return name
@@ -704,7 +713,7 @@ def main():
         pins = layout.cells[cell][1]
         if pin in pins:
             return exact(pins[pin])
-        name = new_net(f"eco_net_{cell_key(cell)}_{pin}")
+        name = new_net(f"{options.prefix}_net_{cell_key(cell)}_{pin}")
         plan.append(("conn", layout.exact[cell], pin, name))
         return name
 
@@ -713,7 +722,7 @@ def main():
 
     def tie(value, cell, pin):
         counter["tie"] += 1
-        name = f"eco_tie_{counter['tie']}"
+        name = f"{options.prefix}_tie_{counter['tie']}"
         master = "sg13g2_tiehi" if value else "sg13g2_tielo"
         plan.append(("cell", name, master))
         net = new_net(f"{name}_net")
@@ -722,7 +731,7 @@ def main():
 
     def inverter(source):
         counter["cell"] += 1
-        name = f"eco_{counter['cell']}"
+        name = f"{options.prefix}_{counter['cell']}"
         plan.append(("cell", name, "sg13g2_inv_1"))
         result = new_net(f"{name}_Y")
         plan.append(("conn", name, "Y", result))
@@ -760,7 +769,7 @@ def main():
                 result = resolve(pins["A"], depth + 1)
             else:
                 counter["cell"] += 1
-                name = f"eco_{counter['cell']}"
+                name = f"{options.prefix}_{counter['cell']}"
                 inputs = {}
                 for input_pin, input_net in sorted(pins.items()):
                     if masters[master].directions.get(input_pin) != "OUTPUT":
@@ -786,7 +795,7 @@ def main():
         plan.append(("flop", exact_name, SCAN_TWIN[master]))
         for pin, net in pins.items():
             if masters[master].directions.get(pin) == "OUTPUT":
-                name = new_net(f"eco_net_{cell_key(cell)}_{pin}")
+                name = new_net(f"{options.prefix}_net_{cell_key(cell)}_{pin}")
                 new_register_nets[(cell, pin)] = name
                 plan.append(("conn", exact_name, pin, name))
 
@@ -891,7 +900,7 @@ def main():
                     wanted = inverter(wanted)
             counter["cell"] += 1
             counter["rectified"] += 1
-            name = f"eco_{counter['cell']}"
+            name = f"{options.prefix}_{counter['cell']}"
             plan.append(("cell", name, "sg13g2_mux2_1"))
             source = new_net(f"{name}_X")
             plan.append(("conn", name, "X", source))
@@ -913,7 +922,7 @@ def main():
         if cell == "<port>":
             if isinstance(source, tuple):
                 counter["tie"] += 1
-                name = f"eco_tie_{counter['tie']}"
+                name = f"{options.prefix}_tie_{counter['tie']}"
                 master = "sg13g2_tiehi" if source[1] else "sg13g2_tielo"
                 plan.append(("cell", name, master))
                 source = new_net(f"{name}_net")

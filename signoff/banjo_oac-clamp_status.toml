@@ -159,6 +159,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Nets rerouted: at most 200 changed nets (160 changed pins), and the router may move the nets within 2 um
+# of a changed pin, about 13 a pin on the code ceiling top: 200 + 160 x 13 = 2,280, rounded up
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 2300

@@ -712,7 +712,9 @@ foreach inst [$block getInsts] {
 set held_nets {}
 foreach net [$block getNets] {
   if { [$net isDoNotTouch] || [dict exists $touched [$net getName]] || [$net getSigType] ni {SIGNAL} } { continue }
-  if { [dict exists $scan_nets [$net getName]] } { continue }
+  # The chains between the scan ports and the lanes stay held: freed, they got a buf_1 from the repair after
+  # routing on the route to u_lane1/scan_in[2], which left that lane input's budget 0.756 ns short
+  if { [dict exists $scan_nets [$net getName]] && ![dict exists $chain_nets [$net getName]] } { continue }
   lappend held_nets $net
 }
 proc hold_start { value } {
