@@ -856,6 +856,28 @@ if { [env_var_equals ECO_METAL_STEP apply] && $direct } {
     if { ![dict exists $changed_nets [$net getName]] } { lappend moved [$net getName] }
   }
   note "nets rerouted: [llength $rerouted], of them [llength $moved] unchanged nets that the router moved"
+  # Detours: an unchanged net that the router moved and made longer by half and by 20 um stays fixed at the
+  # next attempt. One such net, a ceiling path's last stage, went to 113 fF and a 1.7 ns slew, and the
+  # path missed setup by 0.291 ns (partial sign-off of run eco-clamp-2's first attempt).
+  set unit [$block getDbUnitsPerMicron]
+  set detoured {}
+  foreach name $moved {
+    set wire [[$block findNet $name] getWire]
+    if { $wire eq "NULL" || ![dict exists $set_wires $name] } { continue }
+    set before [lindex [dict get $set_wires $name] 0]
+    set after [$wire getLength]
+    if { $after > 1.5 * $before && $after - $before > 20 * $unit } {
+      lappend detoured $name
+      note "detour: $name, [expr { $before / $unit }] um before, [expr { $after / $unit }] um routed"
+    }
+  }
+  if { [llength $detoured] > 0 } {
+    set channel [open $eco_dir/held_new.txt w]
+    puts $channel [join $detoured "\n"]
+    close $channel
+    note "[llength $detoured] moved nets detoured; they stay fixed at the next attempt"
+    exit 5
+  }
   # The supply layers' masks must stay as they were
   set held_changed {}
   foreach name $rerouted {
