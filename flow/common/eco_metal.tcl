@@ -930,9 +930,7 @@ if { [env_var_equals ECO_METAL_STEP apply] && $direct } {
     while { [gets $channel line] >= 0 } {
       if { [regexp {^Net:\s+(\S+)} $line -> net_name] } { continue }
       if { [regexp {^\s+Pin:\s+(\S+)} $line -> pin_name] } { continue }
-      set standing [expr { [dict exists $::lane_antenna_start $net_name] && [dict get $::lane_antenna_start $net_name] eq \
-        [lane_antenna_wire [$block findNet $net_name]] }]
-      if { [string match *VIOLATED* $line] && !$standing } {
+      if { [string match *VIOLATED* $line] && $net_name in $::lane_antenna_counted } {
         dict set pins [list $net_name $pin_name] 1
       }
     }
