@@ -13,6 +13,9 @@ CODE_LIMIT_SETUP_MARGIN := 0.3
 CODE_LIMIT_DENSITY := 0.45
 # Distance from a pin of the ECO's nets within which old wiring may give way to the new, um; the rest is held
 CODE_LIMIT_FREE := 5
+# Setup margin of the repair after routing (ns): room on the ceiling paths for the taps of a later metal-only
+# change, which adds load and wire there without a new cell (run eco-clamp-2 missed by 0.291 ns from +0.078)
+CODE_LIMIT_REPAIR_MARGIN := 0.15
 CODE_LIMIT_BASE = $(call eco_results,$(TOP),banjo_oac,$(TOP_FINAL_VARIANT))
 CODE_LIMIT_RESULTS = $(call eco_results,$(TOP),banjo_oac,$(CODE_LIMIT_VARIANT))
 # The ECO's routing steps see the lane pins' antenna areas on every layer (flow/common/eco_lane_antenna.tcl,
@@ -92,7 +95,7 @@ $(CODE_LIMIT)/eco/function.odb: $(CODE_LIMIT)/eco.stamp
 	grep '^eco_function:' $(CODE_LIMIT)/eco/function.log | grep -v 'new register'
 
 $(CODE_LIMIT)/repair.stamp: $(CODE_LIMIT)/eco/function.odb FORCE
-	@$(STAMP) $@ "$(CODE_LIMIT_THREADS) $(ECO_SETTINGS) $(CODE_LIMIT_MODES)" $(CODE_LIMIT)/eco.stamp $(CODE_LIMIT)/eco/function.odb $(ECO_FILES) \
+	@$(STAMP) $@ "$(CODE_LIMIT_THREADS) $(ECO_SETTINGS) $(CODE_LIMIT_REPAIR_MARGIN) $(CODE_LIMIT_MODES)" $(CODE_LIMIT)/eco.stamp $(CODE_LIMIT)/eco/function.odb $(ECO_FILES) \
 	  flow/common/eco_lane_antenna.tcl
 
 $(CODE_LIMIT)/eco/variant: $(CODE_LIMIT)/repair.stamp
@@ -101,7 +104,8 @@ $(CODE_LIMIT)/eco/variant: $(CODE_LIMIT)/repair.stamp
 	$(call CODE_LIMIT_ORFS,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_code_limit_repair \
 	  ECO_SOURCE=$(abspath $(CODE_LIMIT))/eco/function.odb ECO_DIR=$(abspath $(CODE_LIMIT))/repair \
 	  ECO_RESULT=$(CODE_LIMIT_RESULTS)/6_1_fill.odb ECO_SUMMARY=$(abspath $(CODE_LIMIT))/repair/timing.txt \
-	  'ECO_MODES=$(CODE_LIMIT_MODES)' 'ECO_CAP_SCALE=$(ECO_CAP_SCALE)' ECO_EXTRACTOR=$(ECO_EXTRACTOR) $(ECO_SETTINGS)) \
+	  'ECO_MODES=$(CODE_LIMIT_MODES)' 'ECO_CAP_SCALE=$(ECO_CAP_SCALE)' ECO_EXTRACTOR=$(ECO_EXTRACTOR) $(ECO_SETTINGS) \
+	  ECO_SETUP_MARGIN=$(CODE_LIMIT_REPAIR_MARGIN)) \
 	  > $(CODE_LIMIT)/repair/repair.log 2>&1; status=$$?; \
 	grep -h '^eco: ' $(CODE_LIMIT)/repair/repair.log | grep -v 'eco: *$$' | tail -25; \
 	if [ $$status -ne 0 ]; then \
