@@ -2018,7 +2018,10 @@ layer, and each lane output its diffusion area on every layer, in the
 session's copy of the lane master. The nets that break the rule so counted
 already at the start (``net5286`` at ``u_lane3/rate_req_credit``, ratio 301 on
 Metal3, which sign-off passed in the base) are held as they are and counted
-only if their wiring changes. Repair after routing, on
+only if their wiring changes and their highest cumulative ratio grows by more
+than 5%. Repair after routing aims at 0.15 ns of setup slack, so that a later
+metal-only change, which adds taps and wire on the ceiling paths without a new
+cell, finds room there. That repair, on
 extracted parasitics, holds both sign-off modes (``func`` and ``shift``) at the
 slow and fast corners for setup, hold, slew, capacitance and fanout, and each
 round is routed and extracted again. The stage writes the database, DEF,
