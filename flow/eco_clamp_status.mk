@@ -139,7 +139,7 @@ $(CLAMP_STATUS)/eco/variant: $(CLAMP_STATUS)/eco.stamp
 	    if [ -s $(CLAMP_STATUS)/eco/antenna_pins.txt ]; then \
 	      echo "eco-clamp-status: attempt $$attempt, spare diodes go beside the gates that break the antenna rule"; \
 	      cat $(CLAMP_STATUS)/eco/antenna_pins.txt >> $(CLAMP_STATUS)/eco/diodes.txt; continue; fi; \
-	    if [ $$status -eq 5 ]; then \
+	    if [ -s $(CLAMP_STATUS)/eco/held_new.txt ]; then \
 	      echo "eco-clamp-status: attempt $$attempt, nets moved onto the held masks or detoured stay fixed"; \
 	      cat $(CLAMP_STATUS)/eco/held_new.txt >> $(CLAMP_STATUS)/eco/held.txt; continue; fi; \
 	    if [ -s $(CLAMP_STATUS)/eco/hot.txt ]; then \
