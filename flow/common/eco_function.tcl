@@ -669,8 +669,11 @@ proc scan_pin { iterm } {
   set pin [[$iterm getMTerm] getName]
   return [expr { $pin eq "SCD" || ([[[$iterm getInst] getMaster] isBlock] && [string match scan_* $pin]) }]
 }
+# Antenna diodes on a net are no loads; with them counted, the chain nets that end on a lane's scan input,
+# each with its diode, were no chain nets and went unheld.
 proc scan_only { net } {
   foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" } { continue }
     if { [$iterm isInputSignal] && ![scan_pin $iterm] && [buffer_output [$iterm getInst]] eq "NULL" } { return 0 }
   }
   return 1
@@ -897,7 +900,15 @@ if { ![design_is_routed] } {
   error "eco_function: nets left unrouted"
 }
 note "routing: [dict size $fixed_nets] unchanged nets stayed fixed"
-foreach name [dict keys $fixed_nets] { [$block findNet $name] setWireType ROUTED }
+# The chains between the scan ports and the lanes stay fixed metal through the repair after routing as
+# well, whose router re-laid the 1.46 mm route to u_lane1/scan_in[2] with 446 um of Metal3 (0.018 ns over
+# that input's budget); the others are ordinary wiring again.
+set chains_fixed 0
+foreach name [dict keys $fixed_nets] {
+  if { [dict exists $chain_nets $name] } { incr chains_fixed; continue }
+  [$block findNet $name] setWireType ROUTED
+}
+note "routing: $chains_fixed nets of the scan port chains stay fixed"
 
 # Fill the rows and join the supplies
 filler_placement $::env(FILL_CELLS)
