@@ -1,6 +1,6 @@
 # Start cells that the ECO removed or moved, written by scripts/frozen_except.py from build/code_limit/start.def
 # and build/code_limit/final.def: 727 removed, 0 resized and moved, 0 moved;
-# 1593 cells were added.
+# 1578 cells were added.
 [frozen]
 reason = "removed (727): the old cones of the changed endpoints, swept once they drove nothing"
 except = [
