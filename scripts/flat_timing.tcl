@@ -194,6 +194,7 @@ with_output_to_variable annotation {report_parasitic_annotation -report_unannota
 set unannotated 0
 set constants 0
 set spares 0
+set unloaded 0
 set counted 0
 set listed 0
 set unparsed 0
@@ -231,6 +232,13 @@ foreach line [split $annotation "\n"] {
                 incr spares
                 continue
             }
+            # Count apart a cell output that drives no load: a metal-only change that takes its load away keeps
+            # the cell, whose net then has no wire to extract
+            if {[llength [get_fanout -from $pin -pin_levels 1]] <= 1} {
+                incr unloaded
+                note "cell output without a load: $name"
+                continue
+            }
         }
     }
     incr unannotated
@@ -241,6 +249,7 @@ if {$headings != 2 || $unparsed > 0 || $listed != $counted} {
 }
 note "$constants tie cells and unloaded ports have no parasitics, as expected"
 note "$spares outputs of free spare cells drive no net and have no parasitics, as expected"
+note "$unloaded cell outputs drive no load and have no parasitics, as expected"
 figure unannotated_drivers $unannotated
 if {$unannotated > 0} {
     miss unannotated_drivers $unannotated
