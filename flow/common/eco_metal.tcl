@@ -768,6 +768,8 @@ if { [env_var_equals ECO_METAL_STEP apply] && $direct } {
       if { [lindex $box 0] in {TopMetal1 TopMetal2} } { set on_supply_layers 1 }
     }
     if { !$on_supply_layers && ![dict exists $never_free [$net getName]] && [near $boxes $pin_boxes $free_distance] } {
+      # A net that the layout holds fixed already (the code ceiling ECO's scan port chains) may give way too
+      $net setWireType ROUTED
       incr free_count
       lappend free_names [$net getName]
       continue
