@@ -139,6 +139,9 @@ $(CLAMP_STATUS)/eco/variant: $(CLAMP_STATUS)/eco.stamp
 	    if [ -s $(CLAMP_STATUS)/eco/antenna_pins.txt ]; then \
 	      echo "eco-clamp-status: attempt $$attempt, spare diodes go beside the gates that break the antenna rule"; \
 	      cat $(CLAMP_STATUS)/eco/antenna_pins.txt >> $(CLAMP_STATUS)/eco/diodes.txt; continue; fi; \
+	    if [ -s $(CLAMP_STATUS)/eco/shut_in.txt ]; then \
+	      echo "eco-clamp-status: attempt $$attempt, spares shut in are passed over"; \
+	      cat $(CLAMP_STATUS)/eco/shut_in.txt >> $(CLAMP_STATUS)/eco/excluded.txt; continue; fi; \
 	    if [ -s $(CLAMP_STATUS)/eco/held_new.txt ]; then \
 	      echo "eco-clamp-status: attempt $$attempt, nets moved onto the held masks or detoured stay fixed"; \
 	      cat $(CLAMP_STATUS)/eco/held_new.txt >> $(CLAMP_STATUS)/eco/held.txt; continue; fi; \

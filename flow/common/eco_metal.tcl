@@ -822,7 +822,17 @@ if { [env_var_equals ECO_METAL_STEP apply] && $direct } {
         }
       }
       note "router call $call: no way into [lmap {m i p} $shut { string cat $i/$p }], $freed fixed nets round them freed"
-      if { $freed == 0 } { error $message }
+      if { $freed == 0 } {
+        # Spares that nothing freed lets in are passed over by the next mapping
+        set shut_spares [lsort -unique [lmap {m i p} $shut { expr { [string match spare_* $i] ? $i : [continue] } }]]
+        if { [llength $shut_spares] > 0 } {
+          set channel [open $eco_dir/shut_in.txt w]
+          puts $channel [join $shut_spares "\n"]
+          close $channel
+          note "spares shut in: $shut_spares"
+        }
+        error $message
+      }
       continue
     }
     set faults [detailed_route_num_drvs]
