@@ -776,10 +776,16 @@ Its flops are held in reset, take a leaf of ``clk`` and stay out of the scan
 chains. A metal-only change synthesizes the changed RTL restricted to the
 spare masters, takes for each new gate a free spare near its connections,
 moves the inputs from the tie net to the new nets, joins each new flop to a
-scan chain by metal, and reroutes only the changed nets on the metal and via
-layers that the change may use. ``STATUS.clamped`` of release 1.3 is to be
+scan chain by metal, and routes the changed nets on Metal2 to Metal5 and
+their vias, with the wiring of every other net held but where it lies within
+2 um of a changed pin. The supply layers (TopVia1 to TopMetal2) and the
+base layers stay as they are, and Metal1 changes only by the pads of new Via1
+cuts, so a change made this way needs new masks for Metal1 to Metal5 and Via1
+to Via4 at most. ``STATUS.clamped`` of release 1.3 is
 added in this way (Banjo-OAC specification, section Metal-only ECO of the
-clamp status), and that layout is not yet signed off.
+clamp status): 40 spares, 747 nets rerouted, no cell added, removed, moved or
+resized (run eco-clamp-2). Release 1.3 is not yet signed off from a clean
+checkout; the README says what stands.
 
 Pixel sources
 =============

@@ -367,3 +367,30 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0 violations after the ECO's routing
      - 0
      - top 416,858 um2 with spares; 1,548 cells added, 727 removed
+   * - `eco-spares-3 <eco-spares-3.rst>`_
+     - fcfba30 / 3875366, working build; signed off in the build of spares-2
+       at d358282
+     - the code ceiling ECO with held wiring, the lane antenna model and held
+       scan port chains: SIGNOFF PASS at banjo_oac-code_limit; own checks
+       passed but the budget check (scan output 0.023 ns over at
+       u_lane1/scan_out[3])
+     - +0.164 top
+     - 0
+     - +0.061 top
+     - 0 violations after the ECO's routing
+     - 0
+     - top 416,870 um2 with spares; 1,578 cells added, 727 removed, 0 moved
+   * - `eco-clamp-2 <eco-clamp-2.rst>`_
+     - 58dbbe2 (series 1), d358282 (series 2)
+     - the clamp status flag as a metal-only ECO routed directly in the
+       layout: series 1, on an earlier code ceiling layout, gave SIGNOFF PASS
+       with two own checks failed; series 2, on eco-spares-3's layout, routed
+       clean on the third attempt and failed sign-off on setup only (-0.015
+       ns, 2 ends); eqcheck EQUIVALENT on both
+     - -0.015 top
+     - -0.020
+     - +0.052 top
+     - 0 violations after the ECO's routing
+     - 0
+     - no cell added, removed, moved or resized; 40 spares used, 791 nets
+       rerouted
