@@ -2154,7 +2154,7 @@ base with the spare row no mapping routed clean that way in 32 attempts (3 to
 602 violations, or spares shut in by held wiring). Routed directly with every
 other net free, the change closed, but the router moved 1,368 unchanged nets,
 some onto TopMetal1, and with every other net fixed a spare's output had no way
-in; the 2 um margin closed on the first attempt.
+in; with the 2 um margin it closed within three attempts (run eco-clamp-2).
 
 Goals
 -----
