@@ -2147,7 +2147,7 @@ them for the next attempt to hold; spares among violations left are passed
 over, and gates that break the antenna rule get spare diodes, at the next
 mapping.
 
-Runs eco-clamp-1 and eco-clamp-2 first held every other net as special wiring
+Run eco-clamp-1 held every other net as special wiring
 in a scratch session from the DEF, routed the changed nets there and spliced
 their wiring back (``CLAMP_STATUS_ROUTE = held``, still in the stage). On the
 base with the spare row no mapping routed clean that way in 32 attempts (3 to
@@ -2173,5 +2173,5 @@ nets at most, and a pin on a crowded row of the PHY band shares many of them
 with its neighbours: 1,810 such nets were counted for 142 pins on the code
 ceiling ECO's top (12.7 a pin). At 13 a pin, the 160 pins give 2,080 nets that
 may move, so ``nets_rerouted`` is bounded at 200 + 2,080, rounded to 2,300.
-The bound was 200 while the scratch session held every other net (runs
-eco-clamp-1 and eco-clamp-2).
+The bound was 200 while the scratch session held every other net (run
+eco-clamp-1).
