@@ -92,7 +92,7 @@ CLAMP_STATUS_MASKS ?= Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 CLAMP_STATUS_PASS_OVER ?=
 # Routing of the changed nets: direct, in the layout itself, where the router may move other wires within
 # the layer range to make way; or held, in a scratch session with every other net held as special wiring
-# and the result spliced back (runs eco-clamp-1 and eco-clamp-2)
+# and the result spliced back (run eco-clamp-1)
 CLAMP_STATUS_ROUTE ?= direct
 # Distance from a changed net's pin within which other nets may give way in direct routing, um
 CLAMP_STATUS_FREE ?= 2
