@@ -35,9 +35,10 @@ re-laid it in both stages of the ECO, from Metal5 to 253 um (then 446 um) of
 Metal3 beside the new wires. Three changes hold it:
 
 - While the ECO's nets are routed, every other net is held as fixed metal
-  except those within 5 um of a pin of a changed net. The functional step's
-  rerouted count stays at the nets that changed (3,794), and 10,046 unchanged
-  nets keep their wires exactly.
+  except those within 5 um of a pin of a changed net: 10,046 unchanged nets
+  keep their wires exactly. Sign-off still counts 4,778 nets rerouted (3,794
+  changed nets, the rest moved near the new pins or by the repair), so the
+  count fell by 34 only.
 - The scan port chains were not recognised as such, because each net that
   ends at a lane carries the base's antenna diode, which the tracing counted
   as a load; so they were neither held in the repair nor kept. Diodes are now
@@ -100,12 +101,13 @@ for hold):
    * - Figure
      - eco-spares-2 (after its clock fix)
      - eco-spares-3
-   * - Cells added / start cells removed / moved
+   * - Cells added / start cells removed / moved, stage
      - 1,563 / 727 / 0
      - 1,578 / 727 / 0
-   * - Nets rerouted by the functional step
-     - 4,812 (sign-off)
-     - 3,794 (the changed nets; 10,046 others held)
+   * - Nets rerouted
+     - 4,812 (sign-off, before the clock fix)
+     - 4,778 (sign-off); 3,794 of them the changed nets of the functional
+       step, while 10,046 others were held
    * - Setup func slow / hold func fast (ns), stage
      - +0.009 / +0.072
      - +0.163 / +0.061
@@ -125,6 +127,9 @@ Sign-off and own checks, against eco-spares-2 after its clock fix:
    * - Verdict
      - FAIL (antenna)
      - PASS, 31 passed
+   * - Cells added (sign-off)
+     - 1,563 (stage)
+     - 1,544
    * - Setup func slow / hold func fast (ns), sign-off
      - +0.009 / +0.072
      - +0.164 / +0.061
