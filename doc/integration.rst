@@ -783,7 +783,7 @@ base layers stay as they are, and Metal1 changes only by the pads of new Via1
 cuts, so a change made this way needs new masks for Metal1 to Metal5 and Via1
 to Via4 at most. ``STATUS.clamped`` of release 1.3 is
 added in this way (Banjo-OAC specification, section Metal-only ECO of the
-clamp status): 40 spares, 747 nets rerouted, no cell added, removed, moved or
+clamp status): 40 spares, 791 nets rerouted, no cell added, removed, moved or
 resized (run eco-clamp-2). Release 1.3 is not yet signed off from a clean
 checkout; the README says what stands.
 

@@ -379,7 +379,8 @@ sign-off run of each level, written by ``signoff run --record``.
      - +0.061 top
      - 0 violations after the ECO's routing
      - 0
-     - top 416,870 um2 with spares; 1,578 cells added, 727 removed, 0 moved
+     - top 416,870 um2 with spares; 1,544 cells added, 727 removed, 0 moved;
+       4,778 nets rerouted (sign-off)
    * - `eco-clamp-2 <eco-clamp-2.rst>`_
      - 58dbbe2 (series 1), d358282 (series 2)
      - the clamp status flag as a metal-only ECO routed directly in the
