@@ -52,10 +52,10 @@ set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Hold the route to the lanes' reset pins 1.0 ns inside the period. Behind each pin the lane's input
-# buffer and its synchronizer's setup take 0.74 ns at the slow corner, which the lane's view does not
-# carry into the bound above, and flat timing missed it by 0.197 ns at the far lane.
-set_max_delay [expr {$core_period - 1.0}] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_lane*/rst_n}]
+# Hold the route to the lanes' reset pins to 5.0 ns, the top's share of the period. Each lane bounds
+# the rest, its input buffer and its synchronizer's setup, to the period less 5.0 ns, and the lane's
+# view does not carry that share into the bound above.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_lane*/rst_n}]
 
 # Scan ports
 # Chains 0 to 18 hold clk registers and chain 19 the hclk registers. Each port gets a quarter of its

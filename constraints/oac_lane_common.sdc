@@ -32,9 +32,9 @@ set core [at_mean_arrival clk]
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 
 # Bound rst_n and drop its hold check, because it is asynchronous. The lane's reset synchronizer samples
-# it, and in test mode it reaches the registers through the bypass. The bound is the period less 1.5 ns
-# for the top-level route from the west edge to the farthest lane.
-set_max_delay [expr {$core_period - 1.5}] -ignore_clock_latency -from [get_ports rst_n]
+# it, and in test mode it reaches the registers through the bypass. The top's route from the west edge
+# to the farthest lane takes 5.0 ns of the period, and the lane keeps the rest.
+set_max_delay [expr {$core_period - 5.0}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Port groups

@@ -365,8 +365,8 @@ with a load of 10 fF.
    * - ``rst_n``
      - ``clk``
      - No budget. Bounded inside the block by 7.299 ns from the pin, and by
-       6.299 ns to the lanes' reset pins
-     - 40 ns and 39 ns
+       5.0 ns to the lanes' reset pins
+     - 40 ns and 5.0 ns
    * - ``test_mode``, ``scan_en``
      -
      - Held at 0
@@ -419,7 +419,8 @@ registers.
    * - ``rst_n``
      - No budget
      - No budget
-     - Bounded by the period less the 1.5 ns route, 5.799 ns in ``func``
+     - Bounded by the period less the top's 5.0 ns route, 2.299 ns in
+       ``func`` and 35.0 ns in ``shift``
 
 Budget check across the levels
 ------------------------------

@@ -1776,8 +1776,13 @@ the clock 0.62 ns after its launching register in lane 0.
      - 30% (11.75 ns); minimum -0.25%
 
 ``rst_n`` gets no input budget, because each lane synchronizes it. Its path
-from the port is bounded by a maximum delay of the period less the 1.5 ns
-route (5.799 ns in ``func``, 38.5 ns in ``shift``), and its hold check is cut.
+from the top's port to a lane's first flop is shared out by maximum delays,
+with the hold check cut at both levels. The top's route to the lanes' pins gets
+5.0 ns in both modes, and the lane's path from its pin the period less 5.0 ns
+(2.299 ns in ``func``, 35.0 ns in ``shift``), so the two shares add up to the
+period. In run reset-crossings-1 the top's route to lane 3 took 1.49 ns at the
+slow corner, and the lane's input buffer and its synchronizer's setup take
+about 0.74 ns (run top-route-2).
 ``test_mode`` and ``scan_en`` are fixed by case analysis, 0 in ``func`` and 1 in
 ``shift``. The budget check across the levels (``make check-budgets``) compares
 the time that the routed top takes at each lane pin, in flat timing of both
