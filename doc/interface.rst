@@ -165,7 +165,10 @@ register drives ``valid`` and ``data``. ``valid`` is 1 in every cycle in which
 an aligned word of all four lanes is presented, and ``data`` then holds lane n's
 code word in bits 30n+29 to 30n, each code after its ceiling as given in `Code
 ceilings`_. ``data`` carries no meaning while ``valid`` is 0. The lanes'
-``out_sof`` and ``out_eol`` markers are not passed to the PHY.
+``out_sof`` and ``out_eol`` markers are not passed to the PHY. In simulation,
+the PHY's behavioral model sets ``sd_p[3n+c]`` to the XOR of the 10 bits of
+lane n's color-c code, and ``sd_n`` to its complement, at the ``clk`` edge that
+ends each cycle with ``valid`` = 1, and holds both until the next such edge.
 
 The PHY register loads the four FIFO heads in every cycle in which all four are
 present, and the path emits the word, with ``valid`` = 1 in the next cycle, only
@@ -307,7 +310,7 @@ you request a commit.
      - ``skew_err``
      - W1C
      - 0
-     - A FIFO head waited more than SKEW_LIMIT cycles
+     - A code waited more than SKEW_LIMIT cycles in its FIFO
    * - 2
      - ``clamped``
      - W1C
@@ -703,7 +706,8 @@ or disabled, while it loads rows 0 and 1 and waits for its neighbors' edge
 words, while it pads a short line, and after an early ``sof`` until the reload
 is done. Between frames it is 0 from the frame's last pixel until the lane has
 prepared the first segment of the next frame, about 15 cycles, which the
-minimum vertical blanking hides.
+minimum vertical blanking hides. The excess of a long last line is an exception
+(see `Frame errors`_).
 
 Because ``pix_ready`` comes from a register, it falls one cycle after the lane
 decides to stop taking pixels, and a pixel can still be transferred in that
@@ -737,8 +741,8 @@ fixed latency given in the Banjo-OAC specification, section Pipeline and
 latency, counted from the pixel's transfer, except where the pixel waits in the
 input queue. That happens to the held ``sof`` pixel of an early ``sof``, which
 waits for the reload, to a pixel transferred while the lane starts to pad a
-short line, and to a ``sof`` pixel sent with less than the minimum vertical
-blanking.
+short line, and to a ``sof`` pixel that ends a discard or is sent with less
+than the minimum vertical blanking.
 
 At the top, the codes of the four lanes pass through the alignment FIFOs to the
 PHY register as given in the Banjo-OAC specification, section Lane alignment,
@@ -795,7 +799,12 @@ which moves on by the frame's ``ZONE_ROWS`` at every frame start. Words of rows
 0 and 1 always belong to the next frame and go into its slots. Words of row 2 or
 above are kept only while a frame is in progress and are dropped otherwise. At
 ``sof`` the next frame's words become current and the old frame's are dropped.
-The lane looks a word up by its slot and row tag. A reset, the enable of the
+The lane looks a word up by its slot, its row tag and whether it belongs to the
+current or the next frame. A word of row 0 or 1 replaces the word in its slot
+even while the current frame still reads it. This happens when a neighbor
+reloads after an early ``sof`` or is enabled while this lane runs, or when this
+lane has fallen behind its neighbors after a line error. The lane then uses its
+own edge zone for that word and sets ``edge_miss``. A reset, the enable of the
 lane and its reload after an early ``sof`` empty the stores, as given in `Edge
 words across a restart`_.
 
@@ -915,9 +924,10 @@ second edge after the one at which the PHY register took the word. The pending
 bit clears when the pulse is sent. A commit write that reaches the register
 block in the cycle after the PHY register takes a sof word stays pending for
 the next sof word, even when a pending commit is sent at that moment. A commit
-requested while no frames run stays pending until a frame starts. Writing 0 to
-``commit`` has no effect, and so has writing 1 while it is pending, apart from
-that cycle.
+write stored at the edge at which the PHY register takes a sof word is sent
+with that word. A commit requested while no frames run stays pending until a
+frame starts. Writing 0 to ``commit`` has no effect, and so has writing 1 while
+it is pending, apart from that cycle.
 
 A frame keeps the ``ZONE_ROWS`` with which it started until it ends, so a commit
 that changes ``ZONE_ROWS`` takes effect from the next frame.
@@ -1201,7 +1211,10 @@ the codes of the pixels accepted before an error still come out.
        start of the next frame.
      - ``line_err``
      - The extra pixels are transferred and give no codes. The excess after
-       a frame's last line sets ``line_err`` only, not ``sof_err``.
+       a frame's last line sets ``line_err`` only, not ``sof_err``, and
+       ``pix_ready`` stays 1 through it. A ``sof`` pixel that ends this excess
+       waits in the input queue until the first segment of the next frame is
+       prepared, about 15 cycles after the frame's last pixel.
    * - Missing ``sof``, a pixel without ``sof`` when a frame is expected
      - Discards pixels until a ``sof`` pixel
      - ``sof_err``, only if a frame has started since the last enable or reset
@@ -1256,7 +1269,8 @@ At the top, the four code streams meet in the alignment FIFOs:
    * - One lane's pixels arrive s <= SKEW_LIMIT cycles after the others'
      - None
      - Every word leaves s cycles later
-   * - In aligned mode, a FIFO head has waited more than SKEW_LIMIT cycles
+   * - In aligned mode, a code at a FIFO head has waited more than
+       SKEW_LIMIT cycles in its FIFO
      - ``skew_err``
      - Drop mode until all four heads show ``sof``
    * - In aligned mode, present heads carry different ``sof`` or ``eol``

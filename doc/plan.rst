@@ -497,15 +497,16 @@ the east neighbor, both tagged with the zone row. Lanes 0 and 3 drive their
 outer edge ports as well, and the top leaves those open. Each lane stores the
 words of each neighbor in three slots by the rule of the row buffer. A word
 tagged row 0 or 1 always belongs to the next frame and goes into that frame's
-slot, so it never overwrites the last zone row that the current frame still
-reads. A word of row 2 or above goes into the current frame's slot and is kept
-only while a frame is in progress. At ``sof`` the words of the next frame
-become current and those of the old frame are dropped. The interpolator looks a
-word up by its slot and row tag. A reset empties the stores, and so do enabling
-the lane and the reload of rows 0 and 1 after an early ``sof`` (see `Frame
-errors`_). A word stored in the cycle of such a clear is kept, because it can be
-a neighbor's new word, which is not sent again. A word stored in the cycle
-before is dropped.
+slot, so while the lanes run in step it never overwrites the last zone row that
+the current frame still reads. A word of row 2 or above goes into the current
+frame's slot and is kept only while a frame is in progress. At ``sof`` the
+words of the next frame become current and those of the old frame are dropped.
+The interpolator looks a word up by its slot, its row tag and whether it
+belongs to the current or the next frame. A reset empties the
+stores, and so do enabling the lane and the reload of rows 0 and 1 after an
+early ``sof`` (see `Frame errors`_). A word stored in the cycle of such a clear
+is kept, because it can be a neighbor's new word, which is not sent again. A
+word stored in the cycle before is dropped.
 
 The engine has ample time. A half zone row lasts at least 32 x 960 = 30,720
 cycles. Computing a row takes 45 state reads and 15 row-buffer writes, and a
@@ -677,7 +678,8 @@ of the other lanes, every word leaves s cycles later, with a latency of 22 + s
 
 The path has an aligned mode and a drop mode. In aligned mode it emits a word
 whenever all four heads are present with equal markers and none has waited
-more than SKEW_LIMIT cycles. When a head has waited longer, it sets the sticky
+more than SKEW_LIMIT cycles. A code's wait counts from the cycle in which it
+enters its FIFO. When a head has waited longer, it sets the sticky
 ``skew_err``, and when present heads carry different markers, it sets the
 sticky ``align_err``. Either way it emits nothing and changes to drop mode. In
 drop mode:
@@ -1106,7 +1108,8 @@ is listed in the Banjo-OAC interface specification, section Frame errors.
 
 The interpolator looks up the neighbors' words when it prepares a 64-pixel
 segment, 30 to 60 cycles before the segment's first pixel. When a word is
-missing then, which happens only after an error, it uses the lane's own edge
+missing then, which happens only after an error or when a neighbor is enabled
+or reloads while this lane runs, it uses the lane's own edge
 zone in its place (zone 0 for column -1, zone 14 for column 15) and sets the
 sticky ``edge_miss``. Before a frame, the wait for the neighbors' words of rows
 0 and 1 is bounded. A count starts when the lane's own rows 0 and 1 are loaded
