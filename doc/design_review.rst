@@ -11,9 +11,10 @@ Banjo-OAC interface specification carry every fix.
 The last column names the testbench test, flow run or check that exercises
 each case. The top-level testbench has eight tests (workload, reset_core,
 reset_ahb, reset_sweep, malformed_lines, malformed_sof, skew and
-save_restore) and the lane's bench adds edge_ring (run bench-2). Each checks
-every PHY word against the reference model. The flow runs are listed in the
-run table. Both levels are routed and pass the sign-off (run release-1.1).
+save_restore), and on the patched top three more (code_limit, clamp_status
+and bus_reset_launch). The lane's bench adds edge_ring (run bench-2). Each
+checks every PHY word against the reference model. The flow runs are listed in
+the run table.
 
 .. list-table::
    :header-rows: 1
@@ -466,6 +467,53 @@ change. Run release-1.3 signs off the ECO's layout.
        acts.
      - The interface specification and the integration notes warn of it.
      - None, a change of the text
+   * - R34
+     - High
+     - ``hresetn`` falls 100 to 300 ps before the edge that launches a read
+       after a write. It clears the slave's state and launch registers at
+       once, inside the setup window of the bridge's request toggle and held
+       request, which only the core reset clears. The toggle flips while the
+       held write flag, address and data keep parts of the last write, and
+       the core half writes that data to an address that software never
+       named.
+     - The slave raises a request flop, which the bridge takes through a
+       synchronizer. Its address registers have no reset, the held request
+       follows them up to the edge after the request is first sampled, and
+       the toggle flips only if the request is still there at the next
+       sample.
+     - ``make check-reset-crossings`` and its refusal test; test
+       +test=bus_reset_launch, ``hresetn`` at every edge from the address
+       phase to T + 3
+   * - R35
+     - High
+     - ``rst_n`` falls 100 to 300 ps before an ``hclk`` edge while a read
+       waits for the core half. The ``hclk`` view of the core reset clears the
+       request toggle and the acknowledge synchronizer at once, and the
+       slave's state, ``hresp``, ``hreadyout`` and ``hrdata`` take the view
+       and the bridge's idle flag through separate logic, so a split capture
+       ends the read OKAY with the previous access's data.
+     - The ``hclk`` view of the core reset asserts on the second ``hclk``
+       edge, and the core half's reply registers have no reset.
+     - ``make check-reset-crossings``; tests reset_sweep and reset_core, with
+       the OKAY window of the interface specification
+   * - R36
+     - Medium
+     - The held request, cleared by the ``hclk`` view of the core reset as
+       ``rst_n`` falls, feeds the core half's request registers, which the
+       core reset clears two or three ``clk`` edges later. A request taken in
+       between carries a mix of old and cleared fields into a register or
+       memory write.
+     - The held request has no reset, so only a new launch changes it.
+     - ``make check-reset-crossings``
+   * - R37
+     - Medium
+     - The lane's constraints bound ``rst_n`` inside the lane by the period
+       less 1.5 ns and the top's bound its route to the lanes by the period
+       less 1.0 ns, 12.1 ns for a path that must fit one 7.299 ns period. A
+       lane hardened to its own bound passes its sign-off and fails only flat
+       timing.
+     - The top's route gets 5.0 ns and the lane the period less 5.0 ns.
+     - Both levels' sign-off and flat timing (run reset-crossings-1)
 
 Verification status
 ===================

@@ -204,11 +204,15 @@ and ``hresp`` = 0, and a write returns ``hrdata`` = 0. An ERROR response takes
 two cycles, first ``hreadyout`` = 0 with ``hresp`` = 1, then ``hreadyout`` = 1
 with ``hresp`` = 1.
 
-The slave launches an accepted access into the register bridge at its launch
-edge, the ``hclk`` edge that ends the first cycle of its data phase, where the
-bridge samples ``hwdata``. The bridge is free at that edge, except while its
-core half still finishes an access abandoned by ``hresetn``. The launch edge is
-then the end of the first data-phase cycle in which the bridge is free again.
+The slave requests the launch of an accepted access at the end of the first
+cycle of its data phase in which the register bridge is free. The bridge is
+free then, except while its core half still finishes an access abandoned by
+``hresetn``. The bridge samples the request through a synchronizer, because
+``hresetn`` can withdraw it at any moment, and its launch edge E is the third
+``hclk`` edge after the request is raised. The bridge takes ``hwdata`` and the
+address for the last time at the edge before E, and its request toggle changes
+at T, the second ``hclk`` edge after E. So without a wait for the bridge, E
+ends the fourth cycle of the data phase and T the sixth.
 
 While ``hresetn`` is low, the slave drives ``hreadyout`` = 1 and ``hresp`` = 0
 and takes no transfer. AHB-Lite releases ``hresetn`` on a rising ``hclk`` edge,
@@ -416,7 +420,8 @@ ERROR responses
    * - Any access while the ``hclk`` half of the bridge sees the core domain
        in reset
      - None
-   * - Access in flight when ``rst_n`` asserts
+   * - Access in flight when the ``hclk`` half starts to see the core in
+       reset
      - A write may or may not have taken effect
 
 Inside a lane window every lane address is mapped, and an address that the
@@ -981,20 +986,21 @@ from the store edge alone:
      - The path emits nothing in drop mode. The sof word that ends drop mode
        takes the value that ``CODE_LIMIT`` then holds.
 
-In RTL simulation the store edge follows from the ports. Let E be the write's
-launch edge (see `Transfers`_), normally the ``hclk`` edge that ends the first
-cycle of its data phase. The write takes two ``clk`` edges through the bridge's
-synchronizer, one edge into the core half's request register and one into the
-register block, and is stored at the next, the fifth ``clk`` edge after E. A
-``clk`` edge at the same instant as E does not count. Keep the edges of the two
-clocks apart, so that their order is not left to the simulator.
+In RTL simulation the store edge follows from the ports. Let T be the
+``hclk`` edge at which the bridge's request toggle changes for the write (see
+`Transfers`_), normally the edge that ends the sixth cycle of its data phase.
+The write takes two ``clk`` edges through the bridge's synchronizer, one edge
+into the core half's request register and one into the register block, and is
+stored at the next, the fifth ``clk`` edge after T. A ``clk`` edge at the same
+instant as T does not count. Keep the edges of the two clocks apart, so that
+their order is not left to the simulator.
 
 The sof edge of a frame is the ``clk`` edge that ends cycle c + 21, where c is
 the cycle in which the last of the four lanes takes its ``sof`` pixel
 (``pixN_valid`` and ``pixN_ready`` both 1). This holds while the lanes stay
 within SKEW_LIMIT cycles of each other and the ``sof`` pixel does not wait in
 the lane's input queue (Banjo-OAC specification, sections Pipeline and latency
-and Lane alignment). To store a write on the sof edge, place E after the fifth
+and Lane alignment). To store a write on the sof edge, place T after the fifth
 ``clk`` edge before the sof edge and before the fourth. One ``clk`` period
 earlier stores it before the sof edge, and one period later after it.
 
@@ -1023,7 +1029,8 @@ that ``CODE_LIMIT`` then holds.
        0.
    * - Access to ``CODE_LIMIT`` while the ``hclk`` half sees the core in reset
      - ERROR, not carried out
-   * - ``CODE_LIMIT`` write in flight when ``rst_n`` asserts
+   * - ``CODE_LIMIT`` write in flight when the ``hclk`` half starts to see
+       the core in reset
      - ERROR. Whether or not it was stored before the reset took effect,
        ``CODE_LIMIT`` holds its reset value after the reset.
    * - Access from the first ``hclk`` cycle after the ``hclk`` half sees the
@@ -1041,7 +1048,7 @@ that ``CODE_LIMIT`` then holds.
      - Not launched, no effect
    * - ``CODE_LIMIT`` write, ``hresetn`` falling after E
      - Carried out by the core half and stored at the fifth ``clk`` edge after
-       E, as without the reset. The response is lost.
+       T, as without the reset. The response is lost.
    * - Transfer in the first cycle after ``hresetn`` rises
      - Carried out normally, after any access that the core half still
        finishes. A read returns the value that ``CODE_LIMIT`` then holds,
@@ -1070,7 +1077,7 @@ which the PHY register loads the word, and takes nothing from the PHY path. The
 latency and the throughput given in the Banjo-OAC specification, section
 Pipeline and latency, are therefore unchanged. In RTL simulation a read of ``STATUS`` returns ``clamped`` = 1 when
 the edge at which a word sets the flag is the fourth ``clk`` edge after the
-read's launch edge E or an earlier one, with the edges counted as for a write
+read's toggle edge T or an earlier one, with the edges counted as for a write
 in `Code ceilings`_. That read is the first access that the register block
 carries out after the flag is set. The flag then stays set until you write 1
 to ``STATUS[2]``, which clears it at the write's store edge.
@@ -1149,11 +1156,15 @@ Register bridge and resets
 
    * - Case
      - Outcome
-   * - Access while the ``hclk`` half sees the core in reset (from the moment
-       ``rst_n`` falls until the second ``hclk`` edge after it rises)
+   * - Access while the ``hclk`` half sees the core in reset, which it does
+       after the second ``hclk`` edge after ``rst_n`` falls until the second
+       ``hclk`` edge after it rises (the third edge where ``rst_n`` changes
+       inside the sampling window of that synchronizer's first flop)
      - ERROR
-   * - Access in flight when ``rst_n`` asserts
-     - ERROR. A write may or may not have taken effect.
+   * - Access in flight when the ``hclk`` half starts to see the core in reset
+     - ERROR. A write may or may not have taken effect. An access whose reply
+       the slave takes at that second edge or earlier ends normally, at the
+       next edge.
    * - First access after the ``hclk`` half sees the core leave reset
      - Carried out normally
    * - Core reset seen on ``hclk`` in the same cycle as the reply to an
@@ -1161,10 +1172,11 @@ Register bridge and resets
      - ERROR, which takes precedence over the reply
    * - ``hresetn`` asserts during an access
      - The AHB side abandons it and drives ``hreadyout`` = 1 during the reset.
-       The request toggle and held request fields keep their values. If
-       ``hresetn`` falls after the access's launch edge, the core half carries
-       it out and discards the answer. If ``hresetn`` is low at the launch
-       edge, the access is never launched.
+       If ``hresetn`` falls after the access's launch edge E, the core half
+       carries it out, with the address and data taken before E, and discards
+       the answer. If ``hresetn`` is low at E, the access is never launched.
+       The reset never changes the request toggle, nor the held request of an
+       access past E.
    * - Address phase while ``hresetn`` is low
      - Not taken
    * - Transfer in the first cycle after ``hresetn`` rises

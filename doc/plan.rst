@@ -949,17 +949,39 @@ paths (recovery and removal). The top and each lane synchronize ``rst_n``
 themselves, so their release can differ by one ``clk`` cycle. Nothing depends
 on this, because no lane starts before software enables it. The ``hclk`` half
 of the bridge sees the core reset through another synchronizer, on ``hclk``,
-that asserts asynchronously and releases after two ``hclk`` edges. The core
-half never sees ``hresetn``.
+which also asserts and releases on the second edge. The core half never sees
+``hresetn``.
 
 ``hresetn`` has no synchronizer in the block. AHB-Lite releases it on a rising
-``hclk`` edge, so it goes straight to the asynchronous reset pins of the
-``hclk`` flops. It is timed as an AHB-Lite input, 4.5 ns after ``hclk`` (see
+``hclk`` edge, so it goes straight to the asynchronous reset pins of the AHB
+slave's flops and the ``irq`` register. It is timed as an AHB-Lite input, 4.5
+ns after ``hclk`` (see
 `Timing budgets`_), with recovery and removal checks at those pins, and is not
 an asynchronous crossing. A transfer in the first cycle after the release is
 served normally. A local synchronizer would hold the slave in reset for two
 more ``hclk`` cycles while ``hreadyout``, high in reset, lets the address phase
 of a transfer pass, so that transfer would end OKAY without being carried out.
+
+In functional mode only ``hresetn`` asserts asynchronously, and no flop of
+another reset takes it, or a flop that it clears, as data or enable, except
+through a synchronizer. Such a reset can fall inside the setup window of a flop
+that it does not clear, so that the bits of a word take their new values at
+different edges, and static timing sees no path, because it does not time the
+clear-to-output arcs. The slave therefore raises a request flop to launch an
+access, the bridge takes that flop through a synchronizer, and the slave's
+address registers have no reset. The bridge's held request follows them up to
+the edge after the request is first sampled, and the request toggle changes only
+if the request is still there at the next sample, so an access is launched whole
+or not at all (Banjo-OAC interface specification, section Register bridge and
+resets). The bus side takes the core reset as a synchronized signal, and the
+core half's reply registers have no reset, so the slave never sees a reply
+change while it decides. The reset-crossing check (``make
+check-reset-crossings``) lists every path from a reset that asserts
+asynchronously, and from the flops that it clears, to a flop of another reset,
+at the register-transfer level of the patched top in functional mode, and fails
+on any that does not end in a synchronizer's first flop. Its refusal test runs
+it on the top without this change and must see it fail at the launch, at the bus
+side's view of the core reset and at the held request.
 
 The synchronous assertion of the core reset is a design decision. With an
 asynchronous assertion, the registers that drive the SRAM pins could change in
@@ -994,21 +1016,22 @@ What ``rst_n`` alone does:
 * SRAM contents are kept. An update pass that was running stops between two
   word writes.
 * The AHB slave keeps running. It ends every access to the block with an ERROR
-  response while it sees the core in reset, including an access in flight when
-  ``rst_n`` asserts. The ERROR takes precedence over a reply in the same cycle.
+  response while it sees the core in reset, from the second ``hclk`` edge after
+  ``rst_n`` falls, including an access in flight at that edge. The ERROR takes
+  precedence over a reply in the same cycle.
   ``irq`` falls once the cleared flags have crossed to ``hclk``.
-* The core reset as seen on ``hclk`` clears the bridge's request toggle and the
-  request fields held beside it, so both halves of the bridge restart from the
-  same state.
+* The core reset as seen on ``hclk`` clears the bridge's request toggle and
+  its count of the launch request's samples, so both halves of the bridge
+  restart from the same state.
 
 What ``hresetn`` alone does:
 
 * The AHB slave and the ``irq`` register are reset, and an AHB transfer in
   progress is abandoned. The slave drives ``hreadyout`` = 1 while it is in
   reset.
-* The bridge's request toggle and held request fields keep their values,
-  because only the core reset clears them. A bus reset therefore never flips
-  the toggle or changes an address that the core half has yet to take.
+* The bridge's request toggle and its held request keep their values, because
+  ``hresetn`` clears neither. A bus reset therefore never flips the toggle or
+  changes an address that the core half has yet to take.
 * The core half completes any access that it has already been given, including
   a write to a lane, and discards the answer. Pixel processing, the update
   engine and the PHY path, the code ceilings included, go on undisturbed.
@@ -1033,13 +1056,16 @@ Minimum lengths, with both clocks running:
        cycles, allowing for the lanes' one-cycle skew, which covers the
        bridge's two-flop crossings in both directions with margin. The 4
        ``hclk`` cycles keep the ``hclk`` half's view of the core reset
-       asserted for at least 6 ``hclk`` cycles, enough to end an access in
-       flight with its two-cycle ERROR response and restart the handshake.
+       asserted for at least 3 ``hclk`` cycles, enough to clear the bridge's
+       ``hclk`` half and to end an access in flight with its two-cycle ERROR
+       response.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - The ``hclk`` flops clear at once and take the release at the next
-       ``hclk`` edge, so no synchronizer sets the length. 4 cycles is the
-       shortest reset that the testbench applies (run reset_sweep).
+     - The slave's flops clear at once and take the release at the next
+       ``hclk`` edge. In 4 cycles the bridge also launches or drops a request
+       that the reset met, which takes it at most three edges, before the
+       slave can raise the next. 4 cycles is the shortest reset that the
+       testbench applies (run reset_sweep).
 
 A reset shorter than its minimum leaves the block in an undefined state.
 
