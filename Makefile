@@ -37,9 +37,6 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 include flow/eco.mk
-include flow/eco_code_limit.mk
-include flow/eco_clamp_status.mk
-include flow/eco_figures.mk
 
 # The flow on one level
 # orfs LEVEL,WORK,SETTINGS,TARGETS
@@ -48,7 +45,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 orfs_results = $(abspath $(1))/orfs/results/ihp-sg13g2/$(2)/base
 
 .DEFAULT_GOAL := all
-.PHONY: all signoff function-both function-code-limit views-top extract-top extract-lane views-lane-flow-spef cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
+.PHONY: all signoff function-both views-top extract-top extract-lane views-lane-flow-spef cts-top route-top final-top cts-lane route-lane final-lane views-lane synth-lane place-lane synth-top place-top ci-flow equiv-lane check-floorplan check-floorplan-test check-reset-paths check-reset-paths-test function-top function-lane early-lane early-top ci ci-checks model-check model-check-test check-flow-top FORCE
 all: place-lane
 
 # Lane synthesis
@@ -174,14 +171,44 @@ views-lane-flow-spef: $(LANE)/views_flow_spef/oac_lane.lef
 $(LANE)/views_flow_spef/oac_lane.lef: $(LANE)/final.gds flow/common/write_views.tcl $(LANE_SDC)
 	$(call views_of,LANE_ORFS,oac_lane,$(LANE)/views_flow_spef,lane_flow_spef,$(LANE_SDC),$(LANE_FINAL_VARIANT))
 
-# Top synthesis, the lanes left as black boxes
+# Copies of the RTL and the testbench with the top's changes since release 1.1
+# The code ceilings, the clamp status flag and the reset-crossing mend are patches in eco/, applied in this
+# order. A missing patch, a reject or a fuzzy hunk stops the copy.
+PATCHED := $(BUILD)/patched
+PATCHES := eco/code_limit/rtl.patch eco/code_limit/model.patch eco/code_limit/bench.patch \
+  eco/clamp_status/rtl.patch eco/clamp_status/model.patch eco/clamp_status/bench.patch \
+  eco/reset_crossings/rtl.patch eco/reset_crossings/bench.patch
+TB := $(sort $(wildcard tb/*))
+.PHONY: patched-copy
+patched-copy: $(PATCHED)/rtl.f
+
+$(PATCHED)/copy.stamp: FORCE
+	@$(STAMP) $@ "$(PATCHES)" $(RTL) $(TB) $(wildcard $(PATCHES))
+
+$(PATCHED)/rtl.f: $(PATCHED)/copy.stamp
+	rm -rf $(PATCHED)/rtl $(PATCHED)/tb && mkdir -p $(PATCHED)/rtl $(PATCHED)/tb
+	cp $(RTL) $(PATCHED)/rtl/
+	cp $(TB) $(PATCHED)/tb/
+	@for patch in $(PATCHES); do \
+	  echo "patched-copy: applying $$patch"; \
+	  test -f $$patch || { echo "patched-copy: $$patch is missing"; exit 1; }; \
+	  file=$$(realpath $$patch) && (cd $(PATCHED) && patch -p1 --no-backup-if-mismatch --forward --fuzz=0 \
+	    --reject-file=- < $$file) || { echo "patched-copy: $$patch did not apply cleanly"; exit 1; }; \
+	done
+	@if find $(PATCHED)/rtl $(PATCHED)/tb -name '*.rej' -o -name '*.orig' | grep -q .; then \
+	  echo "patched-copy: a patch left rejects"; exit 1; fi
+	ls $(abspath $(PATCHED))/rtl/*.v > $@
+
+# Top synthesis of the patched RTL, the lanes left as black boxes
 synth-top: $(TOP)/synth.v
 
-$(TOP)/synth.stamp: FORCE
-	@$(STAMP) $@ "$(SYNTH_DONT_USE)" $(RTL) $(wildcard $(TOP_SDC)) $(PHY_VIEWS) tools/synth.tcl tools/flow.mk
+# Only the RTL and its patches enter the stamp, so that a change of the testbench lays out nothing again.
+$(TOP)/synth.stamp: $(PATCHED)/rtl.f FORCE
+	@$(STAMP) $@ "$(SYNTH_DONT_USE)" $(RTL) $(filter %/rtl.patch,$(PATCHES)) $(wildcard $(TOP_SDC)) $(PHY_VIEWS) \
+	  tools/synth.tcl tools/flow.mk
 
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	rm -rf $(TOP)/rtl && mkdir -p $(TOP)/rtl && cp $(RTL) $(TOP)/rtl/
+	rm -rf $(TOP)/rtl && mkdir -p $(TOP)/rtl && cp $(PATCHED)/rtl/*.v $(TOP)/rtl/
 	ls $(abspath $(TOP))/rtl/*.v > $(TOP)/rtl.f
 	$(call synthesize,banjo_oac,$(TOP),$(TOP)/rtl.f,$(wildcard $(TOP_SDC)),$(TOP_LIBS),$(TOP_LEFS),oac_lane sd_link_tx,,1)
 
@@ -308,6 +335,34 @@ check-reset-paths-test:
 	    { echo "check-reset-paths-test: FAIL, the check failed for another reason"; exit 1; }; \
 	  echo "check-reset-paths-test: pass, the asynchronous-only enable was refused"
 
+# Reset-domain crossings of the patched top's RTL, in functional mode
+CROSSING_SETTINGS = --top banjo_oac --lib $(STD_SLOW) $(call SRAM_SLOW,256x48) $(call SRAM_SLOW,256x64) $(call SRAM_SLOW,64x64) \
+  --blackbox oac_lane sd_link_tx --tie test_mode "1'b0" --tie scan_en "1'b0"
+CROSSING_OUT := $(BUILD)/checks/reset_crossings
+.PHONY: check-reset-crossings check-reset-crossings-test
+check-reset-crossings: $(PATCHED)/rtl.f
+	$(PYTHON) scripts/check_reset_crossings.py $(CROSSING_SETTINGS) --rtl $$(cat $(PATCHED)/rtl.f) \
+	  --work $(CROSSING_OUT) --report $(CROSSING_OUT)/report.txt
+
+# The check must refuse the top without the reset-crossing mend, at each of its three faults
+CROSSING_CASE := $(BUILD)/checks/reset_crossings_unmended
+check-reset-crossings-test:
+	rm -rf $(CROSSING_CASE) && mkdir -p $(CROSSING_CASE)/rtl && cp $(RTL) $(CROSSING_CASE)/rtl/
+	@for patch in $(filter-out eco/reset_crossings/%,$(filter %/rtl.patch,$(PATCHES))); do \
+	  file=$$(realpath $$patch) && (cd $(CROSSING_CASE) && patch -s -p1 --fuzz=0 < $$file) || exit 1; \
+	done
+	@$(PYTHON) scripts/check_reset_crossings.py $(CROSSING_SETTINGS) --rtl $(CROSSING_CASE)/rtl/*.v \
+	  --work $(CROSSING_CASE)/work --report $(CROSSING_CASE)/report.txt > $(CROSSING_CASE).log 2>&1; status=$$?; \
+	  tail -1 $(CROSSING_CASE).log; \
+	  if [ $$status -eq 0 ]; then echo "check-reset-crossings-test: FAIL, the unmended top passed"; exit 1; fi; \
+	  for path in 'u_ahb_slave.state (bus_reset_n) -> u_reg_bridge.request_toggle D' \
+	    'reset net core_reset_bus_n (core_reset_bus_n) -> u_ahb_slave.state D' \
+	    'u_reg_bridge.held_address (core_reset_bus_n) -> request_address D'; do \
+	    grep -qF "CROSSING $$path" $(CROSSING_CASE).log || \
+	      { echo "check-reset-crossings-test: FAIL, the path $$path was not found"; exit 1; }; \
+	  done; \
+	  echo "check-reset-crossings-test: pass, the unmended top was refused at the launch, the core reset view and the held request"
+
 # Sign-off's function checks, early constraint checks and the continuous-integration set
 SIGNOFF ?= signoff
 # Sign-off outputs that the own checks read, one folder a level
@@ -319,7 +374,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?= --record
 SIGNOFF_FLAGS ?=
 
-function-top:
+function-top: patched-copy
 	$(SIGNOFF) run signoff/banjo_oac.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/top_function
 
 function-lane:
@@ -337,27 +392,18 @@ ci:
 	$(MAKE) --no-print-directory ci-checks LANE_VIEW_DIR=$(LANE)/views_placed \
 	  SIM_LANE_NETLIST=$(LANE)/placed.v SIM_TOP_NETLIST=$(TOP)/placed.v
 
-# The ECO configuration's function checks on the patched copies of the RTL and the testbench
-function-code-limit: eco-copy
-	$(SIGNOFF) run signoff/banjo_oac-code_limit.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
-	  --out $(CI_OUT)/code_limit_function
-
-# Both levels' and the two ECO configurations' function checks side by side, each on a quarter of the cores
-FUNCTION_LOGS = $(CI_OUT)/function_top.log $(CI_OUT)/function_lane.log $(CI_OUT)/function_code_limit.log \
-  $(CI_OUT)/function_clamp_status.log
+# Both levels' function checks side by side
+FUNCTION_LOGS = $(CI_OUT)/function_top.log $(CI_OUT)/function_lane.log
 function-both:
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory function-top SIGNOFF_CORES=4 > $(CI_OUT)/function_top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory function-code-limit SIGNOFF_CORES=4 > $(CI_OUT)/function_code_limit.log 2>&1 & code_limit=$$!; \
-	$(MAKE) --no-print-directory function-clamp-status SIGNOFF_CORES=3 > $(CI_OUT)/function_clamp_status.log 2>&1 & clamp=$$!; \
-	$(MAKE) --no-print-directory function-lane SIGNOFF_CORES=4 > $(CI_OUT)/function_lane.log 2>&1; lane=$$?; \
-	wait $$top; top=$$?; wait $$code_limit; code_limit=$$?; wait $$clamp; clamp=$$?; \
+	@$(MAKE) --no-print-directory function-top SIGNOFF_CORES=7 > $(CI_OUT)/function_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory function-lane SIGNOFF_CORES=7 > $(CI_OUT)/function_lane.log 2>&1; lane=$$?; \
+	wait $$top; top=$$?; \
 	grep -H '^SIGNOFF\|^FAIL' $(FUNCTION_LOGS); \
-	[ $$top -eq 0 ] && [ $$lane -eq 0 ] && [ $$code_limit -eq 0 ] && [ $$clamp -eq 0 ] && \
-	  ! grep -q '^SIGNOFF FAIL\|^SIGNOFF ERROR' $(FUNCTION_LOGS)
+	[ $$top -eq 0 ] && [ $$lane -eq 0 ] && ! grep -q '^SIGNOFF FAIL\|^SIGNOFF ERROR' $(FUNCTION_LOGS)
 
 ci-checks: model-check model-check-test function-both ci-flow check-flow-top equiv-lane early-lane early-top check-floorplan check-floorplan-test \
-  check-reset-paths check-reset-paths-test scan-shift scan-shift-test reset-xcheck reset-xcheck-test check-outline check-outline-test check-supply-test
+  check-reset-paths check-reset-paths-test check-reset-crossings check-reset-crossings-test scan-shift scan-shift-test reset-xcheck reset-xcheck-test check-outline check-outline-test check-supply-test
 	@echo "ci: every check passed"
 	@echo "$(words $^) passed, 0 failed"
 
@@ -369,58 +415,26 @@ check-flow-top: $(TOP)/placed.def
 	  $(OPENROAD) -no_splash -exit scripts/check_flow.tcl &&) true
 
 # Every level from its RTL to GDS, the sign-off of each and the project's own checks
-# make signoff signs off the lane and the top after the code ceiling ECO (signoff/banjo_oac-code_limit.toml),
-# and runs every own check on that top. SIGNOFF_TOP=banjo_oac-clamp_status adds the top after the clamp
-# status ECO (signoff/banjo_oac-clamp_status.toml) with every own check on it too, and SIGNOFF_TOP=banjo_oac
-# signs off the base top alone with its own checks.
 # Each step runs even when an earlier one fails, and the target fails at the end if any did. Only
 # SIGNOFF PASS counts for a level; OPEN leaves it unsigned, though the command exits 0.
-SIGNOFF_TOP ?= banjo_oac-code_limit
-ifeq ($(SIGNOFF_TOP),banjo_oac)
-SIGNOFF_BUILD := final-lane views-lane final-top
-SIGNOFF_TOPS := banjo_oac
-else ifeq ($(SIGNOFF_TOP),banjo_oac-code_limit)
-SIGNOFF_BUILD := final-lane views-lane final-top final-code-limit
-SIGNOFF_TOPS := banjo_oac-code_limit
-else
-SIGNOFF_BUILD := final-lane views-lane final-top final-code-limit final-clamp-status
-SIGNOFF_TOPS := banjo_oac-code_limit banjo_oac-clamp_status
-endif
-TOP_EQUIV_banjo_oac := equiv-top-final
-TOP_EQUIV_banjo_oac-code_limit := equiv-code-limit
-TOP_EQUIV_banjo_oac-clamp_status := equiv-clamp-status
-# The own checks of an ECO top read the sign-off outputs of the lane and of that top under the level names,
-# its netlist, scan chains and DEF, and write to folders of their own.
-SIGNOFF_CHECK_OUT_banjo_oac-code_limit := $(BUILD)/signoff_code_limit
-SIGNOFF_CHECK_OUT_banjo_oac-clamp_status := $(BUILD)/signoff_clamp_status
-SIGNOFF_CHECK_SETTINGS_banjo_oac :=
-SIGNOFF_CHECK_SETTINGS_banjo_oac-code_limit := SIGNOFF_OUT=$(BUILD)/signoff_code_limit SIM_TOP_NETLIST=$(CODE_LIMIT)/final.v \
-  SIM_TOP_SCAN_REPORT=$(CODE_LIMIT)/eco/scan_chains.txt SIM_DIR=$(CODE_LIMIT)/sim TOP_CHECK_DIR=$(CODE_LIMIT)
-SIGNOFF_CHECK_SETTINGS_banjo_oac-clamp_status := SIGNOFF_OUT=$(BUILD)/signoff_clamp_status SIM_TOP_NETLIST=$(CLAMP_STATUS)/final.v \
-  SIM_TOP_SCAN_REPORT=$(CLAMP_STATUS)/eco/scan_chains.txt SIM_DIR=$(CLAMP_STATUS)/sim TOP_CHECK_DIR=$(CLAMP_STATUS) \
-  FLAT_OUT=$(CLAMP_STATUS)/flat LANE_VIEWS_OUT=$(CLAMP_STATUS)/lane_views BUDGET_OUT=$(CLAMP_STATUS)/budgets \
-  IR_SUM_OUT=$(CLAMP_STATUS)/ir_sum SPARES_OUT=$(CLAMP_STATUS)/spares
-signoff_links = $(if $(SIGNOFF_CHECK_OUT_$(1)),rm -rf $(SIGNOFF_CHECK_OUT_$(1)) && mkdir -p $(SIGNOFF_CHECK_OUT_$(1)) && \
-  ln -s ../signoff/oac_lane $(SIGNOFF_CHECK_OUT_$(1))/oac_lane && ln -s ../signoff/$(1) $(SIGNOFF_CHECK_OUT_$(1))/banjo_oac,true)
 # Folder of the top's final and checked DEF files
 TOP_CHECK_DIR ?= $(TOP)
-OWN_CHECKS = equiv-lane-final scan-shift reset-xcheck latency check-outline check-supply flat-timing flat-timing-test \
-  check-lane-views check-lane-views-test check-budgets check-budgets-test ir-sum ir-sum-test spare-report spare-report-test
+OWN_CHECKS = equiv-top-final equiv-lane-final check-reset-crossings check-reset-crossings-test scan-shift reset-xcheck \
+  latency check-outline check-supply flat-timing flat-timing-test check-lane-views check-lane-views-test check-budgets \
+  check-budgets-test ir-sum ir-sum-test spare-report spare-report-test
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || exit 1; \
-	for level in oac_lane $(SIGNOFF_TOPS); do \
+	$(MAKE) --no-print-directory final-lane views-lane final-top || exit 1; \
+	for level in oac_lane banjo_oac; do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$$level.log || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; \
-	$(foreach top,$(SIGNOFF_TOPS),$(call signoff_links,$(top)) || exit 1; \
-	for check in $(TOP_EQUIV_$(top)) $(OWN_CHECKS); do \
-	  echo "signoff: $$check on $(top)"; \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final $(SIGNOFF_CHECK_SETTINGS_$(top)) || \
-	    { echo "signoff: $$check failed on $(top)"; status=1; }; \
-	done; )\
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the failures above"; exit 1; fi; \
-	echo "signoff: every level and every check passed, tops $(SIGNOFF_TOPS)"
+	echo "signoff: every level and every check passed"
 
 # Flat timing of both levels, from their sign-off runs, at each mode and corner
 FLAT_OUT := $(BUILD)/flat

@@ -1,33 +1,34 @@
 {
   "top": "banjo_oac",
   "files": [
-    "rtl/oac_sram_256x64.v",
-    "rtl/oac_sram_64x64.v",
-    "rtl/oac_clock_gate.v",
-    "rtl/oac_reset_sync.v",
-    "rtl/lane_seed_table.v",
-    "rtl/lane_reciprocal.v",
-    "rtl/lane_newton.v",
-    "rtl/lane_input.v",
-    "rtl/lane_edge_buffer.v",
-    "rtl/lane_interp.v",
-    "rtl/lane_rowbuf_arbiter.v",
-    "rtl/lane_accum.v",
-    "rtl/lane_update.v",
-    "rtl/lane_cfg.v",
-    "rtl/oac_lane.v",
-    "rtl/oac_sync.v",
-    "rtl/oac_sram_256x48.v",
-    "rtl/oac_temp_grid.v",
-    "rtl/oac_rate_queue.v",
-    "rtl/oac_rate_server.v",
-    "rtl/oac_align_fifo.v",
-    "rtl/oac_phy_path.v",
-    "rtl/oac_cfg_master.v",
-    "rtl/oac_regs.v",
-    "rtl/oac_reg_bridge.v",
-    "rtl/oac_ahb_slave.v",
-    "rtl/banjo_oac.v"
+    "build/patched/rtl/oac_sram_256x64.v",
+    "build/patched/rtl/oac_sram_64x64.v",
+    "build/patched/rtl/oac_clock_gate.v",
+    "build/patched/rtl/oac_reset_sync.v",
+    "build/patched/rtl/lane_seed_table.v",
+    "build/patched/rtl/lane_reciprocal.v",
+    "build/patched/rtl/lane_newton.v",
+    "build/patched/rtl/lane_input.v",
+    "build/patched/rtl/lane_edge_buffer.v",
+    "build/patched/rtl/lane_interp.v",
+    "build/patched/rtl/lane_rowbuf_arbiter.v",
+    "build/patched/rtl/lane_accum.v",
+    "build/patched/rtl/lane_update.v",
+    "build/patched/rtl/lane_cfg.v",
+    "build/patched/rtl/oac_lane.v",
+    "build/patched/rtl/oac_sync.v",
+    "build/patched/rtl/oac_sram_256x48.v",
+    "build/patched/rtl/oac_temp_grid.v",
+    "build/patched/rtl/oac_rate_queue.v",
+    "build/patched/rtl/oac_rate_server.v",
+    "build/patched/rtl/oac_align_fifo.v",
+    "build/patched/rtl/oac_code_limit.v",
+    "build/patched/rtl/oac_phy_path.v",
+    "build/patched/rtl/oac_cfg_master.v",
+    "build/patched/rtl/oac_regs.v",
+    "build/patched/rtl/oac_reg_bridge.v",
+    "build/patched/rtl/oac_ahb_slave.v",
+    "build/patched/rtl/banjo_oac.v"
   ],
   "inc": [],
   "clocks": [
@@ -57,9 +58,9 @@
   "bench": {
     "top": "banjo_oac_tb",
     "files": [
-      "tb/oac_model_pkg.sv",
-      "tb/oac_bench_pkg.sv",
-      "tb/banjo_oac_tb.sv"
+      "build/patched/tb/oac_model_pkg.sv",
+      "build/patched/tb/oac_bench_pkg.sv",
+      "build/patched/tb/banjo_oac_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -73,11 +74,14 @@
       "+test=malformed_lines",
       "+test=malformed_sof",
       "+test=skew",
-      "+test=save_restore +seed=5"
+      "+test=save_restore +seed=5",
+      "+test=code_limit +seed=6",
+      "+test=clamp_status +seed=7",
+      "+test=bus_reset_launch +seed=8"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/oac_model_pkg.sv",
+  "model": "build/patched/tb/oac_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",

@@ -3,11 +3,9 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_WORK ?= $(HANDOFF)_work
-# The top handed off is the ECO's of the code ceiling; make handoff HANDOFF_TOP_SOURCE=$(CLAMP_STATUS) gives
-# the top after the clamp status's metal-only ECO on it, and HANDOFF_TOP_SOURCE=$(TOP) the base top.
 # Each source folder holds the level's final.gds, final.def, extracted/, views/ and eco/variant, the flow
 # variant whose database the netlist and constraints are written from.
-HANDOFF_TOP_SOURCE ?= $(CODE_LIMIT)
+HANDOFF_TOP_SOURCE ?= $(TOP)
 handoff_source_oac_lane = $(LANE)
 handoff_source_banjo_oac = $(HANDOFF_TOP_SOURCE)
 handoff_source = $(handoff_source_$(1))
@@ -46,20 +44,11 @@ handoff_run = { $(3) $(ROUTER) flow/handoff/$(1) > $(HANDOFF_WORK)/$(2) 2>&1 || 
 
 
 # Text of README.txt around its list of files
-define HANDOFF_TOP_ECO
-The top's database is the routed top after the functional ECO that adds the
-drive-code ceiling (register CODE_LIMIT).
+define HANDOFF_TOP_TEXT
+The top is built from the RTL of release 1.1 with three changes: the drive-code
+ceiling (register CODE_LIMIT), the clamp status (STATUS bit 2 and IRQ_EN bit 2)
+and the bus side's reset crossings.
 endef
-define HANDOFF_TOP_CLAMP
-The top's database is the routed top after the functional ECO that adds the
-drive-code ceiling (register CODE_LIMIT) and the metal-only ECO that adds the
-clamp status (STATUS bit 2 and IRQ_EN bit 2) from spare cells.
-endef
-define HANDOFF_TOP_BASE
-The top's database is the routed top without the ECO of the drive-code ceiling.
-endef
-HANDOFF_TOP_TEXT = $(if $(filter $(CLAMP_STATUS),$(HANDOFF_TOP_SOURCE)),$(HANDOFF_TOP_CLAMP),$(if \
-  $(filter $(CODE_LIMIT),$(HANDOFF_TOP_SOURCE)),$(HANDOFF_TOP_ECO),$(HANDOFF_TOP_BASE)))
 define HANDOFF_README_HEAD
 Banjo-OAC hand-off views
 
