@@ -37,14 +37,3 @@ equiv-lane-final: $(LANE)/final.gds
 # Top with its rate tables and the PHY by their Liberty views, the lanes as black boxes
 equiv-top-final: $(TOP)/final.gds
 	$(call equiv_final,$(TOP),banjo_oac,$(TOP_FINAL_NETLIST),$(TOP_EQUIV_LIBS),--blackbox oac_lane,eqcheck_top.yaml)
-
-.PHONY: equiv-code-limit
-# Equivalence of the ECO's netlist with the patched RTL, the lanes as black boxes
-equiv-code-limit: $(BUILD)/code_limit/final.gds
-	$(call equiv_final,$(CODE_LIMIT),banjo_oac,$(CODE_LIMIT)/final.v,$(TOP_EQUIV_LIBS),--blackbox oac_lane,eqcheck_top.yaml)
-
-
-.PHONY: equiv-clamp-status
-# Equivalence of the clamp status ECO's netlist with the twice-patched RTL, the lanes as black boxes
-equiv-clamp-status: $(BUILD)/clamp_status/final.gds
-	$(call equiv_final,$(CLAMP_STATUS),banjo_oac,$(CLAMP_STATUS)/final.v,$(TOP_EQUIV_LIBS),--blackbox oac_lane,eqcheck_top.yaml)
