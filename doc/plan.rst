@@ -1816,7 +1816,8 @@ about 0.74 ns (run top-route-2).
 ``shift``. The budget check across the levels (``make check-budgets``) compares
 the time that the routed top takes at each lane pin, in flat timing of both
 levels with extracted parasitics, with these budgets, by port group, mode and
-corner.
+corner, and the latest arrival at the lanes' ``rst_n`` pins with the top's
+5.0 ns share.
 
 How the top keeps the budgets
 -----------------------------

@@ -178,12 +178,21 @@ budget-tables:
 	  grep '^check_budgets: ' $(BUDGET_OUT)/$${mode}_$$corner.log | tail -2; \
 	done; done; exit $$status
 
+# The top's share of rst_n's path to a lane's first flop, as both levels' constraints give it (ns)
+RESET_SHARE_NS := 5.0
 check-budgets: budget-tables
-	$(PYTHON) scripts/check_budgets.py signoff/oac_lane.toml $(BUDGET_TABLES)
+	$(PYTHON) scripts/check_budgets.py signoff/oac_lane.toml --reset rst_n=$(RESET_SHARE_NS) $(BUDGET_TABLES)
 
-# The check must refuse a copy of the lane's budgets with the functional pixel input budget tightened
+# The check must refuse a copy of the lane's budgets with the functional pixel input budget tightened, and a
+# share of rst_n that the top's route does not fit
 check-budgets-test: budget-tables
 	PYTHON=$(PYTHON) TEST_OUT=$(BUDGET_OUT)/test sh tests/cases/budget_tight.sh signoff/oac_lane.toml $(BUDGET_TABLES)
+	@$(PYTHON) scripts/check_budgets.py signoff/oac_lane.toml --reset rst_n=0.5 $(BUDGET_TABLES) \
+	  > $(BUDGET_OUT)/test/reset_share.log 2>&1; status=$$?; grep ' rst_n ' $(BUDGET_OUT)/test/reset_share.log | head -2; \
+	  if [ $$status -eq 0 ]; then echo "check-budgets-test: FAIL, a share of 0.5 ns for rst_n passed"; exit 1; fi; \
+	  if [ $$(grep -c ' rst_n .*: FAIL$$' $(BUDGET_OUT)/test/reset_share.log) -ne 6 ]; then \
+	    echo "check-budgets-test: FAIL, rst_n did not fail in every mode and corner"; exit 1; fi; \
+	  echo "check-budgets-test: pass, a share of 0.5 ns for rst_n was refused in every mode and corner"
 
 # Core rails summed over both levels, and VDDA from its block pin to the PHY
 IR_SUM_SETTINGS = --lane-ir $(SIGNOFF_OUT)/oac_lane/ir --top-ir $(SIGNOFF_OUT)/banjo_oac/ir \

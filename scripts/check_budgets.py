@@ -105,14 +105,18 @@ def budget(ports, port, direction, mode, period):
     return None if group is None else (group, low, high)
 
 
-def check(table, ports, clocks):
+def check(table, ports, clocks, reset_shares):
     """One line per port group and direction; the number of groups over their budget."""
     mode, corner, period = table["mode"], table["corner"], table["period"]
     hold_uncertainty, setup_uncertainty = uncertainty(clocks, table["clock"], mode)
     groups = {}
     unbudgeted = set()
     for lane, port, direction, status, arrival_max, arrival_min, required_max, required_min in table["pins"]:
-        found = budget(ports, port, direction, mode, period)
+        # A reset input has a maximum delay at both levels and no hold check, so only its latest use counts
+        if port in reset_shares and direction == "input":
+            found = (port, float("-inf"), reset_shares[port])
+        else:
+            found = budget(ports, port, direction, mode, period)
         if found is None:
             unbudgeted.add(port)
             continue
@@ -125,7 +129,12 @@ def check(table, ports, clocks):
         early, late = table["reference"][lane]
 
         # External delays that the top takes at the lane pin, counted from the lane's clock as its own SDC counts them
-        if direction == "input":
+        if port in reset_shares and direction == "input":
+            if arrival_max is None:
+                fail(f"{table['path']}: no latest arrival at {lane}/{port}")
+            use_max = arrival_max - late
+            use_min = use_max
+        elif direction == "input":
             use_max, use_min = arrival_max - late, arrival_min - early
         else:
             use_max = period + early - setup_uncertainty - required_max
@@ -165,14 +174,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config", help="the lane's sign-off configuration, with its [[timing.port]] budgets")
     parser.add_argument("tables", nargs="+", help="tables of scripts/check_budgets.tcl, one a mode and corner")
+    parser.add_argument("--reset", action="append", default=[], metavar="PORT=NS",
+                        help="the top's share of a reset input's path, in every mode")
     arguments = parser.parse_args()
+    reset_shares = {}
+    for item in arguments.reset:
+        port, _, value = item.partition("=")
+        try:
+            reset_shares[port] = float(value)
+        except ValueError:
+            fail(f"cannot read --reset {item}")
 
     ports, clocks = read_config(arguments.config)
     if not any(key in entry for entry in ports for key in ("input_ns", "output_ns", "input_pct", "output_pct")):
         fail(f"{arguments.config} gives no port budget")
     print(f"check_budgets: budgets of {arguments.config}; use is the top's external delay at each lane pin, "
           f"from the lane's mean clock arrival")
-    over = sum(check(read_table(path), ports, clocks) for path in arguments.tables)
+    over = sum(check(read_table(path), ports, clocks, reset_shares) for path in arguments.tables)
     if over:
         fail(f"{over} port groups take more than their budget, or have pins that could not be timed")
     print(f"check_budgets: pass, every port group within its budget in {len(arguments.tables)} tables")
