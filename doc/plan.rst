@@ -1639,29 +1639,29 @@ Routed results
    :widths: 34 33 33
 
    * - Quantity, sign-off run
-     - Lane (run release-1.2)
-     - Top after the ECO (run release-1.2)
+     - Lane (run release-1.3)
+     - Top (run release-1.3)
    * - Setup slack, func, slow / fast
-     - +0.617 / +2.062 ns
-     - +0.418 / +3.155 ns
+     - +0.186 / +1.422 ns
+     - +0.089 / +3.128 ns
    * - Hold slack, func, slow / fast
-     - +0.188 / +0.050 ns
-     - +0.144 / +0.063 ns
+     - +0.183 / +0.064 ns
+     - +0.196 / +0.065 ns
    * - Setup and hold slack, shift, slow / fast
-     - +17.355 ns / +0.050 ns
-     - +26.260 ns / +0.063 ns
+     - +17.183 ns / +0.064 ns
+     - +1.645 ns (``rst_n``'s 5.0 ns route to lane 3) / +0.065 ns
    * - Clock latency, skew at the port registers
-     - 1.494 ns, 0.067 ns
-     - 2.488 ns, 0.023 ns
-   * - Placed cells, utilization
-     - 60,135, 55.3%
-     - 22,455, own area 34.6% (a figure)
+     - 1.491 ns, 0.090 ns
+     - 2.522 ns, 0.054 ns
+   * - Placed cells with spares, utilization
+     - 60,796, 54.3%
+     - 22,809, own area 34.2% (a figure)
    * - Global route overflow, router violations, DRC markers, LVS
-     - 0, 0, 0, clean
-     - 0 (base, run closure-5), 0, 0, clean
+     - 1 track, 0, 0, clean
+     - 236 tracks, 0, 0, clean
    * - Workload power, static IR drop
-     - 58.7 mW, 0.057%
-     - 281.4 mW, 0.565% (``VDDA``) †
+     - 60.4 mW, 0.056%
+     - 287.9 mW, 0.565% (``VDDA``) †
 
 The lane's figures are for one lane. Both levels were signed off with the PDK's
 main DRC rules. The extra rules, which a release also leaves out, had not
@@ -1929,10 +1929,12 @@ and eco-spares-2.
 Functional ECO of the code ceilings
 ===================================
 
-Release 1.2 adds the code ceilings (Banjo-OAC interface specification, section
+Release 1.2 added the code ceilings (Banjo-OAC interface specification, section
 Code ceilings) to the routed top as a functional ECO. The lanes, the SRAMs, the
-PHY, every port and pin and the outline stay as they are. The lane is not
-rebuilt and keeps its sign-off, and the top is not laid out again.
+PHY, every port and pin and the outline stayed as they were. From release 1.3
+the top is built from the patched RTL, and this stage is outside the build:
+its scripts stay in the tree and run at commit 4c1e951. This section describes
+the stage as it ran there.
 
 Start and change
 ----------------
@@ -2112,20 +2114,21 @@ which has 646 cells more than the base:
 The equivalence check proves the ECO's routed netlist equal to the patched RTL,
 with the lanes as black boxes, the macros compared at their pins and
 ``scan_out``, which only the layout's chains drive, left out (``make
-equiv-code-limit``). ``make signoff`` builds the base levels, applies the ECO,
-signs off the lane and the ECO's configuration, and runs every own check of the
-project on the ECO's top. The hand-off views of release 1.2 are written from the
-ECO's database.
+equiv-code-limit`` at commit 4c1e951). The hand-off views of release 1.2 were
+written from the ECO's database.
 
 
 Metal-only ECO of the clamp status
 ==================================
 
-Release 1.3 adds ``STATUS.clamped`` (Banjo-OAC interface specification,
+This stage adds ``STATUS.clamped`` (Banjo-OAC interface specification,
 section Clamp status) to the routed top of the code ceiling ECO without a new,
 removed, moved or resized cell, fill included. The logic is built from the
 spare cells of the base (section Spare cells and room for ECOs) by rewiring,
-and only metal and via masks change.
+and only metal and via masks change. Release 1.3's layout, built from the
+patched RTL, no longer needs the stage, whose scripts stay in the tree and run
+at commit 4c1e951 (run eco-clamp-2). The stage shows how a later metal-only
+change is made with the spares.
 
 Cells from the spares
 ---------------------

@@ -395,3 +395,17 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0
      - no cell added, removed, moved or resized; 40 spares used, 791 nets
        rerouted
+   * - `reset-crossings-1 <reset-crossings-1.rst>`_
+     - 4c1e951 with the changes of aeb7ab3 to 5ee387c, working build
+     - the top built anew from the thrice-patched RTL and the lane with its
+       new rst_n share; every layout check of both sign-offs passed and every
+       own check passed; the top's bench checks failed on the old testbench,
+       before its patch
+     - +0.186 lane, +0.089 top
+     - 0
+     - +0.064 lane, +0.065 top
+     - 1 track in the lane, 236 at the top's global routing; 0 after
+       detailed routing
+     - 0
+     - lane 919,669 um2, 60,796 cells with spares; top 423,105 um2, 22,809
+       cells with spares
