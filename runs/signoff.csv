@@ -1,19 +1,19 @@
 name,figure,value
 banjo_oac,bench_latency_cycles,22
 banjo_oac,bench_pixels_per_cycle,4
-banjo_oac,cell_area_um2,405598
+banjo_oac,cell_area_um2,423105
 banjo_oac,core_area_um2,1.13037e+07
 banjo_oac,die_area_um2,1.13895e+07
-banjo_oac,excepted_endpoints,3306
+banjo_oac,excepted_endpoints,2948
 banjo_oac,exceptions,11
-banjo_oac,hold_slack_ns,0.084815
-banjo_oac,max_delays_ns,102.598
+banjo_oac,hold_slack_ns,0.065244
+banjo_oac,max_delays_ns,62.299
 banjo_oac,period_ns,7.299
-banjo_oac,power_mw,286.1
-banjo_oac,setup_slack_ns,0.714791
-banjo_oac,synth_cells,16137
-banjo_oac,timed_endpoints,21336
-banjo_oac,wire_length_um,2.19485e+06
+banjo_oac,power_mw,287.912
+banjo_oac,setup_slack_ns,0.088715
+banjo_oac,synth_cells,16880
+banjo_oac,timed_endpoints,21576
+banjo_oac,wire_length_um,2.32747e+06
 banjo_oac-clamp_status,bench_latency_cycles,22
 banjo_oac-clamp_status,bench_pixels_per_cycle,4
 banjo_oac-clamp_status,cell_area_um2,416871
@@ -46,16 +46,16 @@ banjo_oac-code_limit,timed_endpoints,21696
 banjo_oac-code_limit,wire_length_um,2.43969e+06
 oac_lane,bench_latency_cycles,22
 oac_lane,bench_pixels_per_cycle,4
-oac_lane,cell_area_um2,934164
+oac_lane,cell_area_um2,919669
 oac_lane,core_area_um2,2.25848e+06
 oac_lane,die_area_um2,2.29486e+06
 oac_lane,excepted_endpoints,1692
 oac_lane,exceptions,6
-oac_lane,hold_slack_ns,0.028223
-oac_lane,max_delays_ns,44.299
+oac_lane,hold_slack_ns,0.064127
+oac_lane,max_delays_ns,37.299
 oac_lane,period_ns,7.299
-oac_lane,power_mw,60.1556
-oac_lane,setup_slack_ns,0.567614
+oac_lane,power_mw,60.4323
+oac_lane,setup_slack_ns,0.186076
 oac_lane,synth_cells,52599
 oac_lane,timed_endpoints,28997
-oac_lane,wire_length_um,2.6018e+06
+oac_lane,wire_length_um,2.59829e+06
