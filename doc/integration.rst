@@ -9,13 +9,15 @@ edge. These notes give what the chip around it must provide and how software
 starts and stops it. The ports and registers are specified in the Banjo-OAC
 interface specification.
 
-Every figure names the run that produced it. Release 1.2 keeps the RTL of
-the lanes of release 1.1, with corrections to their layout and timing views,
-and adds the code ceilings (see `Code ceilings`_) to its top by a functional
-ECO. Run release-1.2 built both levels from a clean checkout,
-signed off the lane and the ECO'd top with ``make signoff`` and collected the
-views with ``make handoff``. Its release sign-off used the same build, from a
-commit that differs only in the sign-off record. The figures come from the
+Every figure names the run that produced it. Release 1.3 keeps the RTL of
+the lanes of release 1.1, and the lane is hardened again with its new share of
+``rst_n`` (see `Lane ports`_). The top is built anew from the RTL of release
+1.1 with three patches: the code ceilings (see `Code ceilings`_), the clamp
+status flag and a mend of the bus side's reset-domain crossings. It carries no
+functional ECO. Run release-1.3 built both levels from a clean checkout and
+signed off the lane and the top with ``make signoff``. Its release sign-off
+used the same build, from a commit that differs only in the sign-off record,
+and ``make handoff`` then collected the views. The figures come from the
 first sign-off and from the hand-off. Figures marked † rest on the PHY's
 written view (see `PHY`_). Figures marked as estimates rest on the lanes'
 abstracts or timing views, or on the power that the PHY's view states.
@@ -49,19 +51,20 @@ die edge. The east edge carries only supply pins.
        ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
        ``hreadyout``, ``hrdata[31:0]``, ``hresp``, ``irq``
      - Metal3
-     - y = 306.18 to 382.62 um, except ``htrans[0]`` at 11.34 um, which the
+     - y = 302.82 to 390.18 um, except ``htrans[0]`` at 11.34 um, which the
        block does not read
    * - West
      - Core clock and reset
      - ``clk``, ``rst_n``
      - Metal3
-     - y = 295.26 um and 390.18 um
+     - y = 296.94 um and 380.10 um
    * - West
      - Test
      - ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - Metal3
      - y = 7.98 to 417.06 um. The lanes' chains (bits 15 to 0) lie at 391.02 to
-       417.06 um, the top's own at both ends of the range
+       417.06 um, the top's own (bits 19 to 16) at 7.98 to 10.50 um and
+       252.42 to 262.50 um
    * - South
      - Serial link
      - ``sd_p[11:0]``, ``sd_n[11:0]``
@@ -102,7 +105,7 @@ Supplies
      - 1.2 V
      - 29 straps on TopMetal2, 10 um wide, every 80 um from y = 107.56 to
        2,357.56 um, each a pin at the west and the east edge
-     - About 215 mA for the workload of `Power`_, an estimate †
+     - About 220 mA for the workload of `Power`_, an estimate †
    * - ``VSS``
      - 0 V
      - 30 straps on TopMetal2, 10 um wide, every 80 um from y = 67.56 to
@@ -142,10 +145,11 @@ The PHY stands at x = 2,161.44 um and y = 7.56 um, 400.32 x 260.82 um, with
 its data pins facing north. Its written view asks for a keep-out of 15 um on
 every side that holds no cells, no core grid and no signals but the PHY's own.
 Inside the block the keep-out spans x = 2,146.44 to 2,576.76 um up to
-y = 283.38 um, and it holds only the PHY's own supply straps and signal wires.
-On the south side the PHY is only 7.56 um from the die edge, so its keep-out
-reaches 7.44 um beyond the block. Keep the chip's cells, supply grid and other
-signals out of that band, from x = 2,146.44 to 2,576.76 um, as well †.
+y = 283.38 um, and it holds only the PHY's own supply straps and signal wires,
+except in the strip below the core (see `Open items`_). On the south side the
+PHY is only 7.56 um from the die edge, so its keep-out reaches 7.44 um beyond
+the block. Keep the chip's cells, supply grid and other signals out of that
+band, from x = 2,146.44 to 2,576.76 um, as well †.
 
 The 24 serial outputs ``sd_p`` and ``sd_n`` leave the PHY's south face on
 Metal2 and run 7.56 um straight down to the block pins. They belong to the
@@ -244,7 +248,7 @@ and capture the block's ports see the clock at that time. The block's
 constraints allow 0.2 ns of setup and 50 ps of hold uncertainty for jitter and
 for the skew that remains between the chip's tree and the block's.
 
-.. list-table:: Clock insertion inside the block, run release-1.2
+.. list-table:: Clock insertion inside the block, run release-1.3
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -253,39 +257,42 @@ for the skew that remains between the chip's tree and the block's.
      - Fast corner
      - Source
    * - ``clk`` pin to the top's registers, mean
-     - 2.489 ns
-     - 1.115 ns
-     - ECO timing
-   * - ``clk``, spread over the top's 3,904 registers
-     - 0.210 ns
-     - 0.101 ns
-     - ECO timing
+     - 2.524 ns
+     - 1.175 ns
+     - ECO stage
+   * - ``clk``, spread over the top's 3,948 registers, its 38 spare flops
+       included
+     - 0.176 ns
+     - 0.106 ns
+     - ECO stage
    * - ``clk`` pin to the lanes' port registers
-     - 2.230 to 2.462 ns
-     - 1.008 to 1.223 ns
+     - 2.249 to 2.467 ns
+     - 1.062 to 1.179 ns
      - Flat timing
    * - ``clk`` pin to the PHY's clock pin †
-     - 1.954 ns
-     - 0.896 ns
+     - 2.059 ns
+     - 0.977 ns
      - Flat timing
-   * - ``hclk`` pin to its 106 registers, mean
-     - 0.420 ns
+   * - ``hclk`` pin to its 112 registers, mean
+     - 0.425 ns
      - 0.176 ns
-     - ECO timing
+     - ECO stage
    * - ``hclk``, spread
+     - 0.015 ns
      - 0.006 ns
-     - 0.004 ns
-     - ECO timing
+     - ECO stage
    * - Largest offset of a top port register from the mean, both clocks
-     - 0.022 ns
-     - 0.023 ns
+     - 0.054 ns
+     - 0.045 ns
      - Sign-off
 
-The PHY's internal clock follows its pin by the 0.5 ns of its written view,
-which brings it level with the registers that feed it †. Inside a lane the
-clock reaches the registers 1.494 ns after the lane's clock pin at the slow
-corner, with a skew of 0.164 ns (run release-1.2). The timing views of the
-hand-off carry these insertions.
+The ECO stage is the last stage of each level's layout flow, which times the
+routed layout and repairs it where needed (Banjo-OAC specification, section
+ECO stage). The PHY's internal clock follows its pin by the 0.5 ns of its
+written view, which brings it level with the registers that feed it †. Inside
+a lane the clock reaches the registers 1.491 ns after the lane's clock pin at
+the slow corner, with a skew of 0.165 ns (run release-1.3). The timing views of
+the hand-off carry these insertions.
 
 Resets
 ======
@@ -319,8 +326,11 @@ Resets.
 
 Either reset may be applied alone. A core reset clears no memory, so the states
 survive it, but it clears the lane enables, ``update_en`` and the LFSRs, and
-software must start the block again as below. While the core is in reset, the
-AHB slave answers every access with an ERROR response.
+software must start the block again as below. The ``hclk`` side sees the core
+in reset from the second ``hclk`` edge after ``rst_n`` falls until the second
+after it rises, and in that time the AHB slave answers every access with an
+ERROR response (Banjo-OAC interface specification, section Register bridge and
+resets).
 
 Port budgets
 ============
@@ -427,13 +437,18 @@ Budget check across the levels
 
 ``make check-budgets`` times the routed top flat with the netlists and
 parasitics of both levels, at both modes and all three corners, and compares
-the delay that the top takes outside each lane pin with the lane's budget.
-The top's repair and ECO hold each link, scan route and ``pix_ready`` route
-to its budget (Banjo-OAC specification, section How the top keeps the
-budgets). On run release-1.2 every one of the 36 port groups is within its
-budget. The closest are these:
+the delay that the top takes outside each lane pin with the lane's budget. It
+also compares the latest arrival at the lanes' ``rst_n`` pins with the top's
+5.0 ns share. The top's repair and its ECO stage hold each link, scan route and
+``pix_ready`` route to its budget (Banjo-OAC specification, section How the top
+keeps the budgets). On run release-1.3 every one of the 42 port groups (six
+groups and ``rst_n`` in each of the six tables) is within its budget. The
+``rst_n`` route takes at most 1.508 ns of its 5.0 ns, at lane 3's pin at the
+slow corner. The table gives the least margin of the groups and sides that
+came closest in earlier releases. Every other group and side keeps at least
++0.199 ns.
 
-.. list-table:: Closest port groups, run release-1.2
+.. list-table:: Least margins of the port groups, run release-1.3
    :header-rows: 1
    :widths: 9 8 18 12 12 12 29
 
@@ -445,71 +460,71 @@ budget. The closest are these:
      - Margin (ns)
      - Pin
    * - ``func``
-     - fast
-     - Pixel inputs, earliest
-     - -0.100 to 3.600
-     - -0.030
-     - +0.070
-     - ``u_lane3/pix_b[11]``
-   * - ``func``
-     - slow
-     - Scan inputs, latest
-     - -0.100 to 3.600
-     - 3.529
-     - +0.071
-     - ``u_lane3/scan_in[3]``
-   * - ``func``
      - slow
      - Pixel inputs, latest
      - -0.100 to 3.600
-     - 3.522
-     - +0.078
-     - ``u_lane0/pix_r[6]``
+     - 3.505
+     - +0.095
+     - ``u_lane1/pix_r[9]``
+   * - ``func``
+     - fast
+     - Pixel inputs, earliest
+     - -0.100 to 3.600
+     - 0.028
+     - +0.128
+     - ``u_lane0/pix_b[11]``
    * - ``func``
      - fast
      - ``pix_ready``, earliest
      - -0.100 to 3.600
-     - -0.008
-     - +0.092
-     - ``u_lane0/pix_ready``
-   * - ``func``
-     - slow
-     - Links into the lanes, latest
-     - 0 to 4.400
-     - 4.277
-     - +0.123
-     - ``u_lane3/cfg_wdata[19]``
+     - 0.048
+     - +0.148
+     - ``u_lane1/pix_ready``
    * - ``func``
      - fast
      - Links out of the lanes, earliest
      - -0.100 to 4.400
-     - 0.035
-     - +0.135
-     - ``u_lane0/update_idle``
+     - 0.097
+     - +0.197
+     - ``u_lane3/out_sof``
    * - ``func``
      - slow
      - Scan outputs, latest
      - -0.100 to 3.600
-     - 3.424
-     - +0.176
-     - ``u_lane3/scan_out[2]``
+     - 3.339
+     - +0.261
+     - ``u_lane2/scan_out[0]``
+   * - ``func``
+     - slow
+     - Scan inputs, latest
+     - -0.100 to 3.600
+     - 3.071
+     - +0.529
+     - ``u_lane3/scan_in[1]``
+   * - ``func``
+     - slow
+     - Links into the lanes, latest
+     - 0 to 4.400
+     - 3.587
+     - +0.813
+     - ``u_lane3/cfg_wdata[16]``
 
-In this run the scan inputs (3.529 ns) and the pixel inputs' earliest arrival
-(-0.030 ns) would again have missed the budgets that run release-1.0 missed
-(3.35 ns, and a minimum of 0). The wider budgets keep the allowance for the
-skew between the top's reference register and a lane's registers, which
-reached 0.1 ns in run top-route-8.
+In this run the scan inputs (3.071 ns) and the pixel inputs' earliest arrival
+(0.028 ns) would also have met the budgets that run release-1.0 missed
+(3.35 ns, and a minimum of 0). The wider budgets stay, because they keep the
+allowance for the skew between the top's reference register and a lane's
+registers, which reached 0.1 ns in run top-route-8.
 
 Timing results
 ==============
 
 The flat timing (``make flat-timing``) reads the netlists and parasitics of
 both levels, each lane instance with its own SPEF, with the constraints of the
-top, at both modes and at the slow and fast corners. On run release-1.2 it
+top, at both modes and at the slow and fast corners. On run release-1.3 it
 passes at every mode and corner, with no failing endpoint and no
 unconstrained one but the serial pins and the unread ``htrans[0]``.
 
-.. list-table:: Flat timing, run release-1.2
+.. list-table:: Flat timing, run release-1.3
    :header-rows: 1
    :widths: 16 11 11 62
 
@@ -518,45 +533,44 @@ unconstrained one but the serial pins and the unread ``htrans[0]``.
      - Hold (ns)
      - Worst paths
    * - ``func``, slow
-     - +0.201
-     - +0.144
-     - Setup across the levels, from ``rst_n`` to lane 3's reset
-       synchronizer against its 7.299 ns bound. The worst clocked setup path,
-       +0.416 ns, runs inside the top from the PHY path's FIFO 0 through the
-       ceiling logic to ``phy_data[12]``. Hold from the rate server to the red
-       rate table's data pins. Across the levels, hold +0.509 ns from
-       ``pix3_r[10]`` into lane 3.
+     - +0.084
+     - +0.183
+     - Setup inside the top, from FIFO 3 of the PHY path
+       (``recent_writes[1]``) to FIFO 0's ``head_word[8]``. Hold inside each
+       lane, from its configuration block to its state SRAMs. Across the
+       levels, setup +1.692 ns from lane 3's ``cfg_rdata[25]`` to the top's
+       register block, and hold +0.566 ns from ``pix2_r[0]`` into lane 2.
    * - ``func``, fast
-     - +3.115
-     - +0.062
-     - Setup across the levels, from lane 3's ``pix_ready`` register to
-       ``pix3_ready``. Hold inside each lane, from its configuration block to
-       its red state SRAM. Across the levels, hold +0.065 ns from
-       ``pix3_valid`` into lane 3.
+     - +3.169
+     - +0.064
+     - Setup across the levels, from ``pix1_b[7]`` into lane 1. Hold inside
+       each lane, from its configuration block to its row buffer SRAM. Across
+       the levels, hold +0.152 ns from ``pix0_valid`` into lane 0.
    * - ``shift``, slow
-     - +25.981
-     - +0.144
-     - Setup from the last register of chain 15, in lane 3, to
-       ``scan_out[15]``, hold as in ``func``
+     - +26.270
+     - +0.183
+     - Setup from the last register of chain 11, in lane 2, to
+       ``scan_out[11]``, hold as in ``func``
    * - ``shift``, fast
-     - +28.150
-     - +0.062
-     - Setup from the last register of chain 15, in lane 3, to
-       ``scan_out[15]``, hold as in ``func``
+     - +28.178
+     - +0.064
+     - Setup from the last register of chain 11, in lane 2, to
+       ``scan_out[11]``, hold as in ``func``
    * - PHY data pins, ``func`` †
-     - +3.496 (slow), +5.046 (fast)
-     - +0.844 (slow), +0.138 (fast)
+     - +4.197 (slow), +5.260 (fast)
+     - +0.553 (slow), +0.065 (fast)
      - Against the written view's 1.2 ns setup and 0.25 ns hold
 
 The sign-off of the top alone times the lanes and the PHY by their timing
 views, so its figures are estimates. In ``func`` its worst setup slack is
-+0.418 ns at the slow corner, from the PHY path's FIFO 0 (``head_word[31]``)
-through the new ceiling logic to ``phy_data[12]``, and its worst hold slack
-+0.063 ns at the fast corner, from ``pix3_valid`` into lane 3 (run
-release-1.2). In ``shift`` they are +26.260 ns, from lane 3's scan output to
-``scan_out[15]``, and +0.063 ns. The lane's own sign-off has a setup slack of
-+0.617 ns and a hold slack of +0.050 ns in ``func``, and +17.355 ns and
-+0.050 ns in ``shift`` (run release-1.2).
++0.089 ns at the slow corner, from FIFO 3 of the PHY path
+(``recent_writes[1]``) to FIFO 0's ``head_word[8]``, and its worst hold slack
++0.065 ns at the fast corner, from the PHY register's ``phy_data[50]`` to the
+PHY's ``data[50]`` pin † (run release-1.3). In ``shift`` they are +1.645 ns,
+from ``rst_n`` to lane 3's reset pin against the top's 5.0 ns bound, and
++0.065 ns †. The lane's own sign-off has a setup slack of +0.186 ns and a hold
+slack of +0.064 ns in ``func``, and +17.183 ns and +0.064 ns in ``shift`` (run
+release-1.3).
 
 IR drop and current density
 ===========================
@@ -566,7 +580,7 @@ at the level's pins. ``make ir-sum`` adds the lane's worst drop to the top's
 drop at the lanes' pins for each core rail, and takes ``VDDA`` from its block
 pin to the PHY's pins.
 
-.. list-table:: Static IR drop, run release-1.2
+.. list-table:: Static IR drop, run release-1.3
    :header-rows: 1
    :widths: 12 20 26 24 18
 
@@ -576,14 +590,14 @@ pin to the PHY's pins.
      - Assembled
      - Limit
    * - ``VDD``
-     - 0.416 mV (0.035%)
-     - 1.64 mV (0.137%) at the PHY, 0.363 mV at lane 0's pins, estimate †
-     - 0.779 mV (0.065%), estimate †
+     - 0.457 mV (0.038%)
+     - 1.64 mV (0.137%) at the PHY, 0.374 mV at lane 0's pins, estimate †
+     - 0.831 mV (0.069%), estimate †
      - 36 mV (3%)
    * - ``VSS``
-     - 0.684 mV (0.057%)
-     - 1.09 mV (0.091%) at the PHY, 0.566 mV at lane 0's pins, estimate †
-     - 1.250 mV (0.104%), estimate †
+     - 0.669 mV (0.056%)
+     - 1.09 mV (0.091%) at the PHY, 0.583 mV at lane 0's pins, estimate †
+     - 1.252 mV (0.104%), estimate †
      - 36 mV (3%)
    * - ``VDDA``
      -
@@ -603,7 +617,7 @@ draws them from ``VDD`` and ``VSS`` as well as from ``VDDA``. The top's worst
 both levels, from the same IR runs, with the DC limits of the technology LEF.
 It passes. The worst of each rail:
 
-.. list-table:: Current density, run release-1.2
+.. list-table:: Current density, run release-1.3
    :header-rows: 1
    :widths: 16 16 68
 
@@ -611,18 +625,18 @@ It passes. The worst of each rail:
      - Share of limit
      - Worst wire
    * - Lane, ``VDD``
-     - 0.119
-     - 0.031 mA in a 0.26 um Metal1 rail, limit 0.260 mA
+     - 0.125
+     - 0.032 mA in a 0.26 um Metal1 rail, limit 0.260 mA
    * - Lane, ``VSS``
-     - 0.169
-     - 0.044 mA in a 0.26 um Metal1 rail, limit 0.260 mA
+     - 0.208
+     - 0.054 mA in a 0.26 um Metal1 rail, limit 0.260 mA
    * - Top, ``VDD``
-     - 0.156
-     - 0.040 mA in a 0.26 um Metal1 rail, limit 0.260 mA. The largest
+     - 0.196
+     - 0.051 mA in a 0.26 um Metal1 rail, limit 0.260 mA. The largest
        current, 5.03 mA in a 10 um TopMetal2 strap, is 0.031 of its limit.
    * - Top, ``VSS``
-     - 0.188
-     - 0.049 mA in a 0.26 um Metal1 rail, limit 0.260 mA
+     - 0.199
+     - 0.052 mA in a 0.26 um Metal1 rail, limit 0.260 mA
    * - Top, ``VDDA`` †
      - 0.125
      - 20.01 mA in the 10 um TopMetal2 strap at the block pin, limit 160 mA
@@ -642,21 +656,21 @@ out.
      - Power
      - Run
    * - Lane, one copy
-     - 58.71 mW: 42.32 mW internal, 16.38 mW switching, 0.01 mW leakage.
-       The clock network takes 13.10 mW. The four SRAMs take 0.04 mW, an
+     - 60.43 mW: 43.57 mW internal, 16.85 mW switching, 0.01 mW leakage.
+       The clock network takes 14.14 mW. The four SRAMs take 0.04 mW, an
        estimate, because the PDK's SRAM views give only a fixed energy for
        each pin's toggle.
-     - release-1.2
+     - release-1.3
    * - Whole block, estimate †
-     - 281.44 mW: 234.85 mW for the four lanes, 24.00 mW for the PHY and
-       22.59 mW for the top's own logic, of which 6.41 mW in its clock
+     - 287.91 mW: 241.73 mW for the four lanes, 24.00 mW for the PHY and
+       22.18 mW for the top's own logic, of which 6.53 mW in its clock
        network
-     - release-1.2
+     - release-1.3
    * - ``VDDA``
      - 24 mW (20 mA at 1.2 V) †
      - PHY's written view
 
-The block's figure counts each lane with the 58.71 mW of its own run and the
+The block's figure counts each lane with the 60.43 mW of its own run and the
 PHY with the 20 mA of ``VDDA`` that its written view states, so it is an
 estimate. The PHY's view gives no power on ``VDD`` †.
 
@@ -669,9 +683,9 @@ and then reads every Liberty, SPEF and SDC file and the PHY's model back, each
 in a session of its own. The GDS, DEF and LEF files are copies. The GDS and
 DEF files are not read back, and each LEF serves only as the list of pins that
 the Liberty files and the model are compared with. Each level has a folder of
-its own (``banjo_oac/``, ``oac_lane/``). The top's files come from the ECO's
-database in ``build/code_limit``, so they hold the code ceilings, and the
-lane's from ``build/oac_lane``.
+its own (``banjo_oac/``, ``oac_lane/``). The top's files come from
+``build/banjo_oac``, the top built from the patched RTL, and the lane's from
+``build/oac_lane``.
 
 .. list-table::
    :header-rows: 1
@@ -717,19 +731,19 @@ arrival of the level, chosen with all three corners loaded. A chip that times
 the block flat should read both netlists and each lane instance's SPEF with
 ``read_spef -path``, as the project's flat timing does.
 
-In run release-1.2, ``make handoff`` on the signed-off build wrote 31 files
-and read back 21 views, all of which passed. The Liberty files give 501 pins
-at the lane, 321 at the top and 146 at the PHY, as in their LEF files, with
-the same arcs at every corner. The serial pins ``sd_p`` and ``sd_n`` have no
-timing group, and the timer warns of this once for each Liberty file of the
-top and the PHY. The lane's netlist links 60,139 cells and the top's 22,463,
-among them the four lanes, the PHY and the three rate tables. Each SPEF
-annotates every net that has a load (60,619 nets in the lane and 23,244 at
-the top, where 141 drivers have no load). Each SDC reads with no warning and
-is written back unchanged. The top's SDC of each mode holds 2 clocks, 467
-input delays, 118 output delays, 4 maximum delays and 3 false paths, and the
-lane's 1 clock, 555 input delays, 440 output delays, 1 maximum delay and 1
-false path.
+In run release-1.3, ``make handoff`` on the signed-off build wrote 31 files and
+read back 21 views, all of which passed. The Liberty files give 501 pins at the
+lane, 321 at the top and 146 at the PHY, as in their LEF files, with the same
+arcs at every corner. The serial pins ``sd_p`` and ``sd_n`` have no timing
+group, and the timer warns of this once for each Liberty file of the top and the
+PHY. The lane's netlist links 60,800 cells and the top's 22,817, spares
+included, among them the four lanes, the PHY and the three rate tables. Each
+SPEF annotates every net that has a load (60,472 nets in the lane, where 765
+drivers have no load, and 23,334 at the top, where 426 have none). Each SDC
+reads with no warning and is written back unchanged. The top's SDC of each mode
+holds 2 clocks, 467 input delays, 118 output delays, 4 maximum delays and 3
+false paths, and the lane's 1 clock, 555 input delays, 440 output delays, 1
+maximum delay and 1 false path.
 
 Scan and test
 =============
@@ -782,11 +796,13 @@ their vias, with the wiring of every other net held but where it lies within
 2 um of a changed pin. The supply layers (TopVia1 to TopMetal2) and the
 base layers stay as they are, and Metal1 changes only by the pads of new Via1
 cuts, so a change made this way needs new masks for Metal1 to Metal5 and Via1
-to Via4 at most. ``STATUS.clamped`` of release 1.3 is
-added in this way (Banjo-OAC specification, section Metal-only ECO of the
-clamp status): 40 spares, 791 nets rerouted, no cell added, removed, moved or
-resized (run eco-clamp-2). Release 1.3 is not yet signed off from a clean
-checkout; the README says what stands.
+to Via4 at most. ``STATUS.clamped`` was added in this way to the routed top of
+the code ceiling ECO, with 40 spares, 791 nets rerouted and no cell added,
+removed, moved or resized (run eco-clamp-2, Banjo-OAC specification, section
+Metal-only ECO of the clamp status). The scripts of that change stay in the
+tree and run at commit 4c1e951. Release 1.3's top is built from the patched
+RTL instead, in which the clamp status flag is part of the top's logic, and
+all 399 of its spares are free (run release-1.3).
 
 Pixel sources
 =============
@@ -919,3 +935,12 @@ Open items
 * The PHY's views are written by this project. Every figure marked † must be
   checked again against the supplier's views.
 * The PDK's extra DRC rules were not run at either level.
+* The top's global routing ended with 236 tracks of overflow beside and above
+  the PHY's northeast corner, though detailed routing left no violation and
+  DRC is clean (run release-1.3).
+* Signal wires of 31 nets run in the 7.56 um strip between the die's south
+  edge and the core under the PHY, inside its 15 um keep-out, which the
+  layout's keep-out obstructions do not cover (run release-1.3).
+
+Neither the routing overflow nor the wires under the PHY is fixed in release
+1.3.

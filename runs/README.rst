@@ -409,3 +409,16 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0
      - lane 919,669 um2, 60,796 cells with spares; top 423,105 um2, 22,809
        cells with spares
+   * - `release-1.3 <release-1.3.rst>`_
+     - 5ee387c, clean checkout; release run at 1e53a11
+     - both levels from the RTL to GDS, the top from the thrice-patched RTL:
+       SIGNOFF PASS at oac_lane and banjo_oac in the record and the release
+       run, every own check passed, hand-off read back
+     - +0.186 lane, +0.089 top
+     - 0
+     - +0.064 lane, +0.065 top
+     - 1 track in the lane, 236 at the top's global routing; 0 after
+       detailed routing
+     - 0
+     - lane 919,669 um2, 60,796 cells with spares; top 423,105 um2, 22,809
+       cells with spares
