@@ -386,11 +386,12 @@ off the ECO's layout.
 Clamp status
 ============
 
-Release 1.3 adds the flag ``STATUS.clamped`` as a metal-only ECO on the routed
-top of the code ceiling ECO. Working cases through the requirements, both
+Release 1.3 adds the flag ``STATUS.clamped``, first as a metal-only ECO on the
+routed top of the code ceiling ECO (run eco-clamp-2) and in the release in the
+top built from the patched RTL. Working cases through the requirements, both
 specifications as first drafted and the change, before the RTL was written,
 found the faults below. Test +test=clamp_status is the testbench's test of the
-change. Run release-1.3 signs off the ECO's layout.
+change. Run release-1.3 signs off the top that holds it.
 
 .. list-table::
    :header-rows: 1

@@ -732,8 +732,8 @@ FIFO heads and the PHY register, in the cycle that the table above counts as
 the PHY register. It adds no cycle. The latency stays at 22 cycles, 32 at the
 skew limit, and the block still takes and emits four pixels per cycle.
 
-Release 1.3 adds the clamp flag ``STATUS.clamped`` on the same comparisons,
-as a metal-only ECO built from spare cells. For each lane, ``oac_code_limit``
+Release 1.3 adds the clamp flag ``STATUS.clamped`` on the same comparisons.
+For each lane, ``oac_code_limit``
 ORs the three code-above-ceiling results of the minimum and registers them on
 every ``clk`` edge in a 4-bit register, ``lowered_word``, with no enable. The
 PHY register loads at every edge at which the path emits, so in the cycle after
