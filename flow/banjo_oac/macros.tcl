@@ -37,26 +37,39 @@ foreach { wrapper key } { u_rate_r rate_r_x u_rate_g rate_g_x u_rate_b rate_b_x 
 }
 
 # PHY keep-out: no cells, and no routing but the PHY's own
-# The north band keeps Metal2 open, on which the PHY's data pins leave it; a wire there can only end
-# on a PHY pin, since every other layer of the band is closed.
+# The keep-out runs from the die's south edge, below the PHY, up to 15 um above it. Metal2 stays open
+# in the bands above and below the PHY, on which its data and serial pins leave it; a wire there can
+# only end on a PHY pin, since every other layer of the keep-out is closed.
 set block [ord::get_db_block]
 proc um_to_dbu { value } {
   return [expr { round($value * $::plan_dbu) }]
 }
-set outer [list [um_to_dbu $plan(keepout_lx)] [um_to_dbu $plan(phy_y)] [um_to_dbu $plan(keepout_ux)] [um_to_dbu $plan(keepout_uy)]]
+set phy_lx [um_to_dbu $plan(phy_x)]
+set phy_ux [um_to_dbu [expr { $plan(phy_x) + $plan(phy_width) }]]
+set phy_ly [um_to_dbu $plan(phy_y)]
+set phy_uy [um_to_dbu [expr { $plan(phy_y) + $plan(phy_height) }]]
+set keepout_lx [um_to_dbu $plan(keepout_lx)]
+set keepout_ux [um_to_dbu $plan(keepout_ux)]
+set keepout_ly [um_to_dbu $plan(die_ly)]
+set keepout_uy [um_to_dbu $plan(keepout_uy)]
+set outer [list $keepout_lx $keepout_ly $keepout_ux $keepout_uy]
 odb::dbBlockage_create $block {*}$outer
-set phy_top [um_to_dbu [expr { $plan(phy_y) + $plan(phy_height) }]]
-set bands [list \
-  [list [um_to_dbu $plan(keepout_lx)] [um_to_dbu $plan(phy_y)] [um_to_dbu $plan(phy_x)] [um_to_dbu $plan(keepout_uy)]] \
-  [list [um_to_dbu [expr { $plan(phy_x) + $plan(phy_width) }]] [um_to_dbu $plan(phy_y)] [um_to_dbu $plan(keepout_ux)] [um_to_dbu $plan(keepout_uy)]]]
-set north [list [um_to_dbu $plan(phy_x)] $phy_top [um_to_dbu [expr { $plan(phy_x) + $plan(phy_width) }]] [um_to_dbu $plan(keepout_uy)]]
+set sides [list \
+  [list $keepout_lx $keepout_ly $phy_lx $keepout_uy] \
+  [list $phy_ux $keepout_ly $keepout_ux $keepout_uy]]
+set ends [list [list $phy_lx $phy_uy $phy_ux $keepout_uy]]
+if { $phy_ly > $keepout_ly } {
+  lappend ends [list $phy_lx $keepout_ly $phy_ux $phy_ly]
+}
 foreach layer { Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 } {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
-  foreach band $bands {
+  foreach band $sides {
     odb::dbObstruction_create $block $tech_layer {*}$band
   }
   if { $layer ne "Metal2" } {
-    odb::dbObstruction_create $block $tech_layer {*}$north
+    foreach band $ends {
+      odb::dbObstruction_create $block $tech_layer {*}$band
+    }
   }
 }
 

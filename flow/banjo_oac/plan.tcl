@@ -16,6 +16,7 @@ set plan(core_ly) [plan_um [$plan_core yMin]]
 set plan(core_ux) [plan_um [$plan_core xMax]]
 set plan(core_uy) [plan_um [$plan_core yMax]]
 set plan(die_ux) [plan_um [$plan_die xMax]]
+set plan(die_ly) [plan_um [$plan_die yMin]]
 set plan(die_uy) [plan_um [$plan_die yMax]]
 
 # Instances by master

@@ -10,7 +10,7 @@ cut_rows -halo_width_x 15 -halo_width_y 15
 # the row's edge, would lie partly inside. Such a row keeps only its pieces west and east of the keep-out.
 set rail_half [expr { round(0.22 * $plan_dbu) }]
 set lx [expr { round($plan(keepout_lx) * $plan_dbu) }]
-set ly [expr { round($plan(phy_y) * $plan_dbu) }]
+set ly [expr { round($plan(die_ly) * $plan_dbu) }]
 set ux [expr { round($plan(keepout_ux) * $plan_dbu) }]
 set uy [expr { round($plan(keepout_uy) * $plan_dbu) }]
 set cut 0
