@@ -27,6 +27,8 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 LANE_VIEW_DIR ?= $(LANE)/views
 LANE_VIEWS = $(LANE_VIEW_DIR)/oac_lane.lef $(LANE_VIEW_DIR)/oac_lane_slow.lib $(LANE_VIEW_DIR)/oac_lane_typ.lib $(LANE_VIEW_DIR)/oac_lane_fast.lib
 TOP_CHECK_LEFS = $(KIT_LEFS) $(call SRAM_LEF,256x48) views/sd_link_tx.lef $(LANE_VIEW_DIR)/oac_lane.lef
+# Folder of the top's final and checked DEF files
+TOP_CHECK_DIR ?= $(TOP)
 BACKEND_FILES = $(wildcard flow/*/backend.mk flow/*/cts_*.tcl flow/*/eco_*.sdc flow/*/route_*.tcl flow/common/final_*.tcl flow/common/eco*.tcl \
   flow/common/extract_*.tcl)
 PHY_VIEWS := views/sd_link_tx.lef views/sd_link_tx_slow.lib views/sd_link_tx_fast.lib
@@ -316,6 +318,24 @@ check-floorplan-test: $(LANE)/placed.def
 	    { echo "check-floorplan-test: FAIL, the check failed for another reason"; exit 1; }; \
 	  echo "check-floorplan-test: pass, the unrotated SRAM was refused"
 
+# Floorplan targets and the PHY keep-out on the routed top, as delivered
+.PHONY: check-floorplan-final check-floorplan-final-test
+check-floorplan-final: $(TOP_CHECK_DIR)/final.def
+	CHECK_ROUTED=1 CHECK_LEVEL=banjo_oac CHECK_CONFIG=flow/banjo_oac/config.mk CHECK_DEF=$(TOP_CHECK_DIR)/final.def \
+	  CHECK_PENDING=signoff/pending CHECK_LEFS="$(TOP_CHECK_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must refuse the routed top with one signal wire in the strip under the PHY
+check-floorplan-final-test: $(TOP_CHECK_DIR)/final.def
+	CASE_LEFS="$(TOP_CHECK_LEFS)" CASE_DEF=$(TOP_CHECK_DIR)/final.def CASE_OUT=$(TOP)/case_keepout_wire.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/top_keepout_wire.tcl
+	CHECK_ROUTED=1 CHECK_LEVEL=banjo_oac CHECK_CONFIG=flow/banjo_oac/config.mk CHECK_DEF=$(TOP)/case_keepout_wire.def \
+	  CHECK_LEFS="$(TOP_CHECK_LEFS)" $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(TOP)/case_keepout_wire.log 2>&1; status=$$?; grep check_floorplan $(TOP)/case_keepout_wire.log; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-final-test: FAIL, the wire under the PHY passed"; exit 1; fi; \
+	  grep -q 'FAIL 1 signal nets are routed in the PHY keep-out' $(TOP)/case_keepout_wire.log || \
+	    { echo "check-floorplan-final-test: FAIL, the check failed for another reason"; exit 1; }; \
+	  echo "check-floorplan-final-test: pass, the wire under the PHY was refused"
+
 # Reset reaches every SRAM enable by a timed path
 STA ?= sta
 check-reset-paths: $(LANE)/placed.def $(TOP)/placed.def
@@ -417,9 +437,7 @@ check-flow-top: $(TOP)/placed.def
 # Every level from its RTL to GDS, the sign-off of each and the project's own checks
 # Each step runs even when an earlier one fails, and the target fails at the end if any did. Only
 # SIGNOFF PASS counts for a level; OPEN leaves it unsigned, though the command exits 0.
-# Folder of the top's final and checked DEF files
-TOP_CHECK_DIR ?= $(TOP)
-OWN_CHECKS = equiv-top-final equiv-lane-final check-reset-crossings check-reset-crossings-test scan-shift reset-xcheck \
+OWN_CHECKS = check-floorplan-final check-floorplan-final-test equiv-top-final equiv-lane-final check-reset-crossings check-reset-crossings-test scan-shift reset-xcheck \
   latency check-outline check-supply flat-timing flat-timing-test check-lane-views check-lane-views-test check-budgets \
   check-budgets-test ir-sum ir-sum-test spare-report spare-report-test
 signoff:

@@ -29,6 +29,11 @@ proc fail_or_open { key text } {
 
 # Targets of the level in CHECK_LEVEL (oac_lane or banjo_oac)
 set level $::env(CHECK_LEVEL)
+
+# A routed layout in CHECK_ROUTED is checked for what it delivers
+# Its chains pass through hold buffers, and its database no longer holds the routing obstructions, so
+# chains and obstructions are checked on the placed design only.
+set routed [expr { [info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1" }]
 set utilization_band { 50.0 62.0 }
 set keepout 15.0
 array set top_layer { oac_lane Metal5 banjo_oac TopMetal1 }
@@ -87,16 +92,38 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Routed shapes of a net as { layer xMin yMin xMax yMax }, a via's layer given as "via"
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc wire_shapes { net } {
+  set shapes {}
+  if { [$net getWire] eq "NULL" } { return $shapes }
+  $::path_iterator begin [$net getWire]
+  while { [$::path_iterator getNextPath $::wire_path] } {
+    while { [$::path_iterator getNextShape $::path_shape] } {
+      set shape [$::path_shape cget -shape]
+      set layer [expr { [$shape isVia] ? "via" : [[$shape getTechLayer] getName] }]
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+set routed_nets 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } { continue }
-  foreach shape [[$net getWire] getShapes] {
-    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $highest } {
-      fail "net [$net getName] has wire on [[$shape getTechLayer] getName]"
+  incr routed_nets
+  foreach shape [wire_shapes $net] {
+    set layer [lindex $shape 0]
+    if { $layer ne "via" && [[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $highest } {
+      fail "net [$net getName] has wire on $layer"
       incr wrong_layer
       break
     }
   }
 }
+puts "check_floorplan: $routed_nets routed signal nets"
+if { $routed && $routed_nets == 0 } { fail "no signal net is routed in $::env(CHECK_DEF)" }
 if { $wrong_layer == 0 } { pass "ports and wires stay on their layers" }
 
 # Utilization: cells and macros over the core less the partitions
@@ -281,15 +308,24 @@ if { $level eq "banjo_oac" } {
         incr intruders
       }
     }
+    set routed_intruders 0
     foreach net [$block getNets] {
       if { [$net getSigType] ne "SIGNAL" || [$net getName] in $phy_nets || [$net getWire] eq "NULL" } { continue }
-      foreach shape [[$net getWire] getShapes] {
-        if { [in_ring $shape] } {
-          fail "net [$net getName] is routed in the PHY keep-out"
-          incr intruders
+      foreach shape [wire_shapes $net] {
+        lassign $shape layer xl yl xh yh
+        if { $xl < $ring_ux && $xh > $ring_lx && $yl < $ring_uy && $yh > $ring_ly } {
+          if { $routed_intruders < 20 } {
+            fail [format "net [$net getName] is routed in the PHY keep-out, $layer at (%.2f %.2f) (%.2f %.2f)" \
+              [um $xl] [um $yl] [um $xh] [um $yh]]
+          }
+          incr routed_intruders
           break
         }
       }
+    }
+    if { $routed_intruders > 0 } {
+      fail "$routed_intruders signal nets are routed in the PHY keep-out"
+      incr intruders $routed_intruders
     }
     # Only the PHY's own TopMetal2 straps may cross the keep-out.
     foreach net [$block getNets] {
@@ -305,21 +341,44 @@ if { $level eq "banjo_oac" } {
         }
       }
     }
-    set blocked 0
-    foreach blockage [$block getBlockages] {
-      set b [$blockage getBBox]
-      if { [$b xMin] <= $ring_lx && [$b xMax] >= $ring_ux && [$b yMax] >= $ring_uy } { set blocked 1 }
+    # Placement blockage and routing obstructions, as the placed top holds them
+    # Every routing layer is closed in the keep-out from the die edge up, but Metal2 above and below the PHY,
+    # where its data and serial pins leave it.
+    if { !$routed } {
+      set blocked 0
+      foreach blockage [$block getBlockages] {
+        set b [$blockage getBBox]
+        if { [$b xMin] <= $ring_lx && [$b xMax] >= $ring_ux && [$b yMin] <= $ring_ly && [$b yMax] >= $ring_uy } { set blocked 1 }
+      }
+      if { !$blocked } { fail "no placement blockage covers the PHY keep-out" ; incr intruders }
+      set pieces [list \
+        west [list $ring_lx $ring_ly [$box xMin] $ring_uy] \
+        east [list [$box xMax] $ring_ly $ring_ux $ring_uy] \
+        north [list [$box xMin] [$box yMax] [$box xMax] $ring_uy]]
+      if { [$box yMin] > $ring_ly } {
+        lappend pieces south [list [$box xMin] $ring_ly [$box xMax] [$box yMin]]
+      }
+      foreach layer { Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 } {
+        foreach { side piece } $pieces {
+          if { $layer eq "Metal2" && $side in { north south } } { continue }
+          lassign $piece lx ly ux uy
+          set covered 0
+          foreach obstruction [$block getObstructions] {
+            set b [$obstruction getBBox]
+            if { [[$b getTechLayer] getName] eq $layer && [$b xMin] <= $lx && [$b yMin] <= $ly && [$b xMax] >= $ux && [$b yMax] >= $uy } {
+              set covered 1
+            }
+          }
+          if { !$covered } {
+            fail [format "$layer is open in the $side part of the PHY keep-out, (%.2f %.2f) (%.2f %.2f)" [um $lx] [um $ly] [um $ux] [um $uy]]
+            incr intruders
+          }
+        }
+      }
     }
-    if { !$blocked } { fail "no placement blockage covers the PHY keep-out" ; incr intruders }
-    set closed {}
-    foreach obstruction [$block getObstructions] {
-      set b [$obstruction getBBox]
-      if { [$b xMax] <= [$box xMin] && [$b xMin] <= $ring_lx } { lappend closed [[$b getTechLayer] getName] }
+    if { $intruders == 0 } {
+      pass [format "PHY keep-out from the die edge up to %.2f um holds nothing but the PHY's own nets and straps" [um $ring_uy]]
     }
-    foreach layer { Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 } {
-      if { $layer ni $closed } { fail "$layer is open in the west band of the PHY keep-out" ; incr intruders }
-    }
-    if { $intruders == 0 } { pass "PHY keep-out holds nothing but the PHY's own nets and straps" }
   }
 }
 
@@ -376,6 +435,10 @@ proc clock_root { iterm } {
     set net [$through getNet]
   }
   return ""
+}
+if { $routed } {
+  puts "check_floorplan: chains not traced on the routed layout"
+  set own_chains($level) {}
 }
 foreach bit $own_chains($level) {
   set start [$block findBTerm "scan_in\[$bit\]"]

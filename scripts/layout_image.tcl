@@ -7,10 +7,14 @@ foreach lef $::env(IMAGE_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # Show cells, macros and the upper grid
-# The lower metals would hide the cells, so they stay off.
+# The lower metals would hide the cells, so they stay off, except in a close-up of IMAGE_AREA (um).
 set options {}
-foreach layer { Metal1 Metal2 Metal3 Metal4 } {
-  lappend options -display_option [list Layers/$layer false]
+if { [info exists ::env(IMAGE_AREA)] } {
+  lappend options -area $::env(IMAGE_AREA)
+} else {
+  foreach layer { Metal1 Metal2 Metal3 Metal4 } {
+    lappend options -display_option [list Layers/$layer false]
+  }
 }
 lappend options -display_option {Misc/Instances/Pins false}
 
