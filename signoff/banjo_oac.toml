@@ -81,7 +81,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_bus_sync*"]
 modes = ["func"]
-reason = "the bus domain's view of the core reset clears at once and is released through two flops on hclk"
+reason = "the core reset is sampled by two flops on hclk, so the bus domain's view of it asserts and releases on the second hclk edge"
 
 [[crossing]]
 scheme = "other"
