@@ -1,19 +1,19 @@
 name,figure,value
 banjo_oac,bench_latency_cycles,22
 banjo_oac,bench_pixels_per_cycle,4
-banjo_oac,cell_area_um2,423105
+banjo_oac,cell_area_um2,429037
 banjo_oac,core_area_um2,1.13037e+07
 banjo_oac,die_area_um2,1.13895e+07
 banjo_oac,excepted_endpoints,2948
 banjo_oac,exceptions,11
-banjo_oac,hold_slack_ns,0.065244
+banjo_oac,hold_slack_ns,0.092724
 banjo_oac,max_delays_ns,62.299
 banjo_oac,period_ns,7.299
-banjo_oac,power_mw,287.912
-banjo_oac,setup_slack_ns,0.088715
+banjo_oac,power_mw,288.278
+banjo_oac,setup_slack_ns,0.012142
 banjo_oac,synth_cells,16880
 banjo_oac,timed_endpoints,21576
-banjo_oac,wire_length_um,2.32747e+06
+banjo_oac,wire_length_um,2.34163e+06
 banjo_oac-clamp_status,bench_latency_cycles,22
 banjo_oac-clamp_status,bench_pixels_per_cycle,4
 banjo_oac-clamp_status,cell_area_um2,416871
