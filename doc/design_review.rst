@@ -166,8 +166,10 @@ the run table.
        flow check (``make check-flow-top``) finds ``VDD``, ``VDDA`` and
        ``VSS`` each a connected grid on the placed top, and the floorplan
        check (``make check-floorplan``) finds nothing in the keep-out but the
-       PHY's own nets and TopMetal2 straps. On the routed top of run
-       release-1.1 the sign-off's grid, IR and LVS checks pass, and the
+       PHY's own nets and TopMetal2 straps. The same check on the routed top
+       of run release-1.3.1 (``make check-floorplan-final``) finds no wire of
+       another net in the keep-out, from the die edge up. On the routed top of
+       run release-1.1 the sign-off's grid, IR and LVS checks pass, and the
        project's supply check finds the ``VDDA`` drop at the PHY pins
        6.78 mV (0.565%) and every wire and via of ``VDDA``, ``VDD`` and
        ``VSS`` within DCCURRENTDENSITY, at worst 0.165 of it (``VSS``) †.
@@ -391,7 +393,7 @@ routed top of the code ceiling ECO (run eco-clamp-2) and in the release in the
 top built from the patched RTL. Working cases through the requirements, both
 specifications as first drafted and the change, before the RTL was written,
 found the faults below. Test +test=clamp_status is the testbench's test of the
-change. Run release-1.3 signs off the top that holds it.
+change. Run release-1.3.1 signs off the top that holds it.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +428,8 @@ change. Run release-1.3 signs off the top that holds it.
        the next cycle from registers. The path after the comparison is as deep
        as the ceiling path's selection and hold multiplexer. The flag sets one
        edge later, as the alignment and skew flags do after their events.
-     - Sign-off slack of the ECO's top (run release-1.3)
+     - Sign-off slack of the top built from the patched RTL (run
+       release-1.3.1)
    * - R29
      - Medium
      - With ``CODE_LIMIT`` red = 800 and a lane's red code of 900, the PHY's

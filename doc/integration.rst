@@ -9,18 +9,20 @@ edge. These notes give what the chip around it must provide and how software
 starts and stops it. The ports and registers are specified in the Banjo-OAC
 interface specification.
 
-Every figure names the run that produced it. Release 1.3 keeps the RTL of
-the lanes of release 1.1, and the lane is hardened again with its new share of
-``rst_n`` (see `Lane ports`_). The top is built anew from the RTL of release
-1.1 with three patches: the code ceilings (see `Code ceilings`_), the clamp
-status flag and a mend of the bus side's reset-domain crossings. It carries no
-functional ECO. Run release-1.3 built both levels from a clean checkout and
-signed off the lane and the top with ``make signoff``. Its release sign-off
-used the same build, from a commit that differs only in the sign-off record,
-and ``make handoff`` then collected the views. The figures come from the
-first sign-off and from the hand-off. Figures marked † rest on the PHY's
-written view (see `PHY`_). Figures marked as estimates rest on the lanes'
-abstracts or timing views, or on the power that the PHY's view states.
+Every figure names the run that produced it. Release 1.3.1 has the RTL, the
+constraints and the lane of release 1.3, with the top laid out anew. The RTL of
+the lanes is that of release 1.1, and the lane was hardened again for release
+1.3 with its new share of ``rst_n`` (see `Lane ports`_). The top is built from
+the RTL of release 1.1 with three patches: the code ceilings (see `Code
+ceilings`_), the clamp status flag and a mend of the bus side's reset-domain
+crossings. It carries no functional ECO. Run release-1.3.1 built both levels
+from a clean checkout of commit 11aa52c and signed off the lane and the top
+with ``make signoff``. Its release sign-off used the same build, from a commit
+that differs only in the sign-off record, and ``make handoff`` then collected
+the views. The figures come from the first sign-off and from the hand-off.
+Figures marked † rest on the PHY's written view (see `PHY`_). Figures marked as
+estimates rest on the lanes' abstracts or timing views, or on the power that
+the PHY's view states.
 
 Pins
 ====
@@ -144,12 +146,12 @@ Keep-out and serial pins
 The PHY stands at x = 2,161.44 um and y = 7.56 um, 400.32 x 260.82 um, with
 its data pins facing north. Its written view asks for a keep-out of 15 um on
 every side that holds no cells, no core grid and no signals but the PHY's own.
-Inside the block the keep-out spans x = 2,146.44 to 2,576.76 um up to
-y = 283.38 um, and it holds only the PHY's own supply straps and signal wires,
-except in the strip below the core (see `Open items`_). On the south side the
-PHY is only 7.56 um from the die edge, so its keep-out reaches 7.44 um beyond
-the block. Keep the chip's cells, supply grid and other signals out of that
-band, from x = 2,146.44 to 2,576.76 um, as well †.
+Inside the block the keep-out spans x = 2,146.44 to 2,576.76 um from the die's
+south edge up to y = 283.38 um, and it holds only the PHY's own supply straps
+and signal wires. On the south side the PHY is only 7.56 um from the die edge,
+so its keep-out reaches 7.44 um beyond the block. Keep the chip's cells, supply
+grid and other signals out of that band, from x = 2,146.44 to 2,576.76 um, as
+well †.
 
 The 24 serial outputs ``sd_p`` and ``sd_n`` leave the PHY's south face on
 Metal2 and run 7.56 um straight down to the block pins. They belong to the
@@ -248,7 +250,7 @@ and capture the block's ports see the clock at that time. The block's
 constraints allow 0.2 ns of setup and 50 ps of hold uncertainty for jitter and
 for the skew that remains between the chip's tree and the block's.
 
-.. list-table:: Clock insertion inside the block, run release-1.3
+.. list-table:: Clock insertion inside the block, run release-1.3.1
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -257,33 +259,33 @@ for the skew that remains between the chip's tree and the block's.
      - Fast corner
      - Source
    * - ``clk`` pin to the top's registers, mean
-     - 2.524 ns
-     - 1.175 ns
+     - 2.683 ns
+     - 1.243 ns
      - ECO stage
    * - ``clk``, spread over the top's 3,948 registers, its 38 spare flops
        included
-     - 0.176 ns
-     - 0.106 ns
+     - 0.163 ns
+     - 0.114 ns
      - ECO stage
    * - ``clk`` pin to the lanes' port registers
-     - 2.249 to 2.467 ns
-     - 1.062 to 1.179 ns
+     - 2.341 to 2.558 ns
+     - 1.082 to 1.196 ns
      - Flat timing
    * - ``clk`` pin to the PHY's clock pin †
-     - 2.059 ns
-     - 0.977 ns
+     - 2.211 ns
+     - 1.031 ns
      - Flat timing
    * - ``hclk`` pin to its 112 registers, mean
-     - 0.425 ns
-     - 0.176 ns
+     - 0.415 ns
+     - 0.173 ns
      - ECO stage
    * - ``hclk``, spread
-     - 0.015 ns
-     - 0.006 ns
+     - 0.009 ns
+     - 0.007 ns
      - ECO stage
    * - Largest offset of a top port register from the mean, both clocks
-     - 0.054 ns
-     - 0.045 ns
+     - 0.057 ns
+     - 0.052 ns
      - Sign-off
 
 The ECO stage is the last stage of each level's layout flow, which times the
@@ -291,8 +293,8 @@ routed layout and repairs it where needed (Banjo-OAC specification, section
 ECO stage). The PHY's internal clock follows its pin by the 0.5 ns of its
 written view, which brings it level with the registers that feed it †. Inside
 a lane the clock reaches the registers 1.491 ns after the lane's clock pin at
-the slow corner, with a skew of 0.165 ns (run release-1.3). The timing views of
-the hand-off carry these insertions.
+the slow corner, with a skew of 0.165 ns (run release-1.3.1). The timing views
+of the hand-off carry these insertions.
 
 Resets
 ======
@@ -441,14 +443,14 @@ the delay that the top takes outside each lane pin with the lane's budget. It
 also compares the latest arrival at the lanes' ``rst_n`` pins with the top's
 5.0 ns share. The top's repair and its ECO stage hold each link, scan route and
 ``pix_ready`` route to its budget (Banjo-OAC specification, section How the top
-keeps the budgets). On run release-1.3 every one of the 42 port groups (six
+keeps the budgets). On run release-1.3.1 every one of the 42 port groups (six
 groups and ``rst_n`` in each of the six tables) is within its budget. The
-``rst_n`` route takes at most 1.508 ns of its 5.0 ns, at lane 3's pin at the
+``rst_n`` route takes at most 2.732 ns of its 5.0 ns, at lane 3's pin at the
 slow corner. The table gives the least margin of the groups and sides that
 came closest in earlier releases. Every other group and side keeps at least
-+0.199 ns.
++0.194 ns in ``func`` at the slow and fast corners.
 
-.. list-table:: Least margins of the port groups, run release-1.3
+.. list-table:: Least margins of the port groups, run release-1.3.1
    :header-rows: 1
    :widths: 9 8 18 12 12 12 29
 
@@ -463,54 +465,54 @@ came closest in earlier releases. Every other group and side keeps at least
      - slow
      - Pixel inputs, latest
      - -0.100 to 3.600
-     - 3.505
-     - +0.095
-     - ``u_lane1/pix_r[9]``
+     - 3.497
+     - +0.103
+     - ``u_lane1/pix_r[10]``
    * - ``func``
      - fast
      - Pixel inputs, earliest
      - -0.100 to 3.600
-     - 0.028
-     - +0.128
+     - 0.034
+     - +0.134
      - ``u_lane0/pix_b[11]``
-   * - ``func``
-     - fast
-     - ``pix_ready``, earliest
-     - -0.100 to 3.600
-     - 0.048
-     - +0.148
-     - ``u_lane1/pix_ready``
    * - ``func``
      - fast
      - Links out of the lanes, earliest
      - -0.100 to 4.400
-     - 0.097
-     - +0.197
-     - ``u_lane3/out_sof``
+     - 0.038
+     - +0.138
+     - ``u_lane2/out_valid``
+   * - ``func``
+     - fast
+     - ``pix_ready``, earliest
+     - -0.100 to 3.600
+     - 0.057
+     - +0.157
+     - ``u_lane1/pix_ready``
    * - ``func``
      - slow
      - Scan outputs, latest
      - -0.100 to 3.600
-     - 3.339
-     - +0.261
-     - ``u_lane2/scan_out[0]``
-   * - ``func``
-     - slow
-     - Scan inputs, latest
-     - -0.100 to 3.600
-     - 3.071
-     - +0.529
-     - ``u_lane3/scan_in[1]``
+     - 3.240
+     - +0.360
+     - ``u_lane3/scan_out[0]``
    * - ``func``
      - slow
      - Links into the lanes, latest
      - 0 to 4.400
-     - 3.587
-     - +0.813
-     - ``u_lane3/cfg_wdata[16]``
+     - 3.953
+     - +0.447
+     - ``u_lane3/cfg_addr[1]``
+   * - ``func``
+     - slow
+     - Scan inputs, latest
+     - -0.100 to 3.600
+     - 3.030
+     - +0.570
+     - ``u_lane3/scan_in[2]``
 
-In this run the scan inputs (3.071 ns) and the pixel inputs' earliest arrival
-(0.028 ns) would also have met the budgets that run release-1.0 missed
+In this run the scan inputs (3.030 ns) and the pixel inputs' earliest arrival
+(0.034 ns) would also have met the budgets that run release-1.0 missed
 (3.35 ns, and a minimum of 0). The wider budgets stay, because they keep the
 allowance for the skew between the top's reference register and a lane's
 registers, which reached 0.1 ns in run top-route-8.
@@ -520,11 +522,11 @@ Timing results
 
 The flat timing (``make flat-timing``) reads the netlists and parasitics of
 both levels, each lane instance with its own SPEF, with the constraints of the
-top, at both modes and at the slow and fast corners. On run release-1.3 it
+top, at both modes and at the slow and fast corners. On run release-1.3.1 it
 passes at every mode and corner, with no failing endpoint and no
 unconstrained one but the serial pins and the unread ``htrans[0]``.
 
-.. list-table:: Flat timing, run release-1.3
+.. list-table:: Flat timing, run release-1.3.1
    :header-rows: 1
    :widths: 16 11 11 62
 
@@ -533,44 +535,44 @@ unconstrained one but the serial pins and the unread ``htrans[0]``.
      - Hold (ns)
      - Worst paths
    * - ``func``, slow
-     - +0.084
+     - +0.013
      - +0.183
-     - Setup inside the top, from FIFO 3 of the PHY path
-       (``recent_writes[1]``) to FIFO 0's ``head_word[8]``. Hold inside each
-       lane, from its configuration block to its state SRAMs. Across the
-       levels, setup +1.692 ns from lane 3's ``cfg_rdata[25]`` to the top's
-       register block, and hold +0.566 ns from ``pix2_r[0]`` into lane 2.
+     - Setup inside the top, within FIFO 0 of the PHY path, from its
+       ``head_word[30]`` to its ``head_word[4]``. Hold inside each lane, from
+       its configuration block to its state SRAMs. Across the levels, setup
+       +1.495 ns from ``rst_n`` to lane 3's reset synchronizer, and hold
+       +0.550 ns from ``pix0_r[9]`` into lane 0.
    * - ``func``, fast
-     - +3.169
+     - +3.163
      - +0.064
      - Setup across the levels, from ``pix1_b[7]`` into lane 1. Hold inside
        each lane, from its configuration block to its row buffer SRAM. Across
-       the levels, hold +0.152 ns from ``pix0_valid`` into lane 0.
+       the levels, hold +0.157 ns from ``pix0_valid`` into lane 0.
    * - ``shift``, slow
-     - +26.270
+     - +26.281
      - +0.183
      - Setup from the last register of chain 11, in lane 2, to
        ``scan_out[11]``, hold as in ``func``
    * - ``shift``, fast
-     - +28.178
+     - +28.391
      - +0.064
-     - Setup from the last register of chain 11, in lane 2, to
-       ``scan_out[11]``, hold as in ``func``
+     - Setup from the last register of chain 14, in lane 3, to
+       ``scan_out[14]``, hold as in ``func``
    * - PHY data pins, ``func`` †
-     - +4.197 (slow), +5.260 (fast)
-     - +0.553 (slow), +0.065 (fast)
+     - +4.149 (slow), +5.247 (fast)
+     - +0.731 (slow), +0.113 (fast)
      - Against the written view's 1.2 ns setup and 0.25 ns hold
 
 The sign-off of the top alone times the lanes and the PHY by their timing
 views, so its figures are estimates. In ``func`` its worst setup slack is
-+0.089 ns at the slow corner, from FIFO 3 of the PHY path
-(``recent_writes[1]``) to FIFO 0's ``head_word[8]``, and its worst hold slack
-+0.065 ns at the fast corner, from the PHY register's ``phy_data[50]`` to the
-PHY's ``data[50]`` pin † (run release-1.3). In ``shift`` they are +1.645 ns,
-from ``rst_n`` to lane 3's reset pin against the top's 5.0 ns bound, and
-+0.065 ns †. The lane's own sign-off has a setup slack of +0.186 ns and a hold
-slack of +0.064 ns in ``func``, and +17.183 ns and +0.064 ns in ``shift`` (run
-release-1.3).
++0.012 ns at the slow corner, within FIFO 0 of the PHY path, from its
+``head_word[30]`` to its ``head_word[4]``, and its worst hold slack +0.093 ns
+at the fast corner, from the rate server's ``memory_read[1]`` to the read
+enable of the rate table ``u_rate_g`` (run release-1.3.1). In ``shift`` they
+are +0.342 ns, from ``rst_n`` to lane 3's reset pin against the top's 5.0 ns
+bound, and +0.093 ns. The lane's own sign-off has a setup slack of +0.186 ns
+and a hold slack of +0.064 ns in ``func``, and +17.183 ns and +0.064 ns in
+``shift`` (run release-1.3.1).
 
 IR drop and current density
 ===========================
@@ -580,7 +582,7 @@ at the level's pins. ``make ir-sum`` adds the lane's worst drop to the top's
 drop at the lanes' pins for each core rail, and takes ``VDDA`` from its block
 pin to the PHY's pins.
 
-.. list-table:: Static IR drop, run release-1.3
+.. list-table:: Static IR drop, run release-1.3.1
    :header-rows: 1
    :widths: 12 20 26 24 18
 
@@ -617,7 +619,7 @@ draws them from ``VDD`` and ``VSS`` as well as from ``VDDA``. The top's worst
 both levels, from the same IR runs, with the DC limits of the technology LEF.
 It passes. The worst of each rail:
 
-.. list-table:: Current density, run release-1.3
+.. list-table:: Current density, run release-1.3.1
    :header-rows: 1
    :widths: 16 16 68
 
@@ -631,12 +633,12 @@ It passes. The worst of each rail:
      - 0.208
      - 0.054 mA in a 0.26 um Metal1 rail, limit 0.260 mA
    * - Top, ``VDD``
-     - 0.196
-     - 0.051 mA in a 0.26 um Metal1 rail, limit 0.260 mA. The largest
+     - 0.111
+     - 0.029 mA in a 0.26 um Metal1 rail, limit 0.260 mA. The largest
        current, 5.03 mA in a 10 um TopMetal2 strap, is 0.031 of its limit.
    * - Top, ``VSS``
-     - 0.199
-     - 0.052 mA in a 0.26 um Metal1 rail, limit 0.260 mA
+     - 0.160
+     - 0.070 mA in a 0.44 um Metal1 rail, limit 0.440 mA
    * - Top, ``VDDA`` †
      - 0.125
      - 20.01 mA in the 10 um TopMetal2 strap at the block pin, limit 160 mA
@@ -660,12 +662,12 @@ out.
        The clock network takes 14.14 mW. The four SRAMs take 0.04 mW, an
        estimate, because the PDK's SRAM views give only a fixed energy for
        each pin's toggle.
-     - release-1.3
+     - release-1.3.1
    * - Whole block, estimate †
-     - 287.91 mW: 241.73 mW for the four lanes, 24.00 mW for the PHY and
-       22.18 mW for the top's own logic, of which 6.53 mW in its clock
+     - 288.28 mW: 241.73 mW for the four lanes, 24.00 mW for the PHY and
+       22.55 mW for the top's own logic, of which 6.85 mW in its clock
        network
-     - release-1.3
+     - release-1.3.1
    * - ``VDDA``
      - 24 mW (20 mA at 1.2 V) †
      - PHY's written view
@@ -731,19 +733,20 @@ arrival of the level, chosen with all three corners loaded. A chip that times
 the block flat should read both netlists and each lane instance's SPEF with
 ``read_spef -path``, as the project's flat timing does.
 
-In run release-1.3, ``make handoff`` on the signed-off build wrote 31 files and
-read back 21 views, all of which passed. The Liberty files give 501 pins at the
-lane, 321 at the top and 146 at the PHY, as in their LEF files, with the same
-arcs at every corner. The serial pins ``sd_p`` and ``sd_n`` have no timing
-group, and the timer warns of this once for each Liberty file of the top and the
-PHY. The lane's netlist links 60,800 cells and the top's 22,817, spares
-included, among them the four lanes, the PHY and the three rate tables. Each
-SPEF annotates every net that has a load (60,472 nets in the lane, where 765
-drivers have no load, and 23,334 at the top, where 426 have none). Each SDC
-reads with no warning and is written back unchanged. The top's SDC of each mode
-holds 2 clocks, 467 input delays, 118 output delays, 4 maximum delays and 3
-false paths, and the lane's 1 clock, 555 input delays, 440 output delays, 1
-maximum delay and 1 false path.
+In run release-1.3.1, ``make handoff`` on the signed-off build wrote 31 files and
+read back 21 views, all of which passed. The Liberty files give 501
+pins at the lane, 321 at the top and 146 at the PHY, as in their LEF files,
+with the same arcs at every corner. The serial pins ``sd_p`` and
+``sd_n`` have no timing group, and the timer warns of this once for each
+Liberty file of the top and the PHY. The lane's netlist links 60,800
+cells and the top's 23,351, spares included, among them the four lanes, the
+PHY and the three rate tables. Each SPEF annotates every net that has
+a load (60,472 nets in the lane, where 765 drivers have no load, and 23,838 at
+the top, where 426 have none). Each SDC reads with no warning and is
+written back unchanged. The top's SDC of each mode holds 2 clocks,
+467 input delays, 118 output delays, 4 maximum delays and 3 false paths, and
+the lane's 1 clock, 555 input delays, 440 output delays, 1 maximum delay and 1
+false path.
 
 Scan and test
 =============
@@ -800,9 +803,10 @@ to Via4 at most. ``STATUS.clamped`` was added in this way to the routed top of
 the code ceiling ECO, with 40 spares, 791 nets rerouted and no cell added,
 removed, moved or resized (run eco-clamp-2, Banjo-OAC specification, section
 Metal-only ECO of the clamp status). The scripts of that change stay in the
-tree and run at commit 4c1e951. Release 1.3's top is built from the patched
-RTL instead, in which the clamp status flag is part of the top's logic, and
-all 399 of its spares are free (run release-1.3).
+tree and run at commit 4c1e951. From release 1.3 the top is built from the
+patched RTL instead, in which the clamp status flag is part of the top's
+logic. In release 1.3.1 all 399 of the top's spares are free (run
+release-1.3.1).
 
 Pixel sources
 =============
@@ -831,8 +835,9 @@ Identifying the block
 ---------------------
 
 Read ``ID`` at 0x0000 first. Release 1.3 reads 0x0AC0_0103, release 1.2
-0x0AC0_0102, and releases 1.0 and 1.1 0x0AC0_0100. From release 1.2, bits 7:0
-give the release's minor number, so test the value rather than match it: 0x0AC0_0102
+0x0AC0_0102, and releases 1.0 and 1.1 0x0AC0_0100. Release 1.3.1 has the RTL
+of release 1.3 and also reads 0x0AC0_0103. From release 1.2, bits 7:0 give the
+release's minor number, so test the value rather than match it: 0x0AC0_0102
 or more has ``CODE_LIMIT`` at 0x0010, and 0x0AC0_0103 or more has
 ``STATUS.clamped`` and ``IRQ_EN[2]``. On releases 1.0 and 1.1 an access to
 ``CODE_LIMIT`` ends with an ERROR response, and on release 1.2 bit 2 of
@@ -935,12 +940,9 @@ Open items
 * The PHY's views are written by this project. Every figure marked † must be
   checked again against the supplier's views.
 * The PDK's extra DRC rules were not run at either level.
-* The top's global routing ended with 236 tracks of overflow beside and above
-  the PHY's northeast corner, though detailed routing left no violation and
-  DRC is clean (run release-1.3).
-* Signal wires of 31 nets run in the 7.56 um strip between the die's south
-  edge and the core under the PHY, inside its 15 um keep-out, which the
-  layout's keep-out obstructions do not cover (run release-1.3).
-
-Neither the routing overflow nor the wires under the PHY is fixed in release
-1.3.
+* The top's global routing ended with 543 tracks of overflow in its last
+  iteration, and with 668 tracks after the router gave up the non-default
+  rules of some clock nets. The tightest area
+  is at (2,520, 418) um, over the PHY's north edge below lane 2's south pins,
+  at 157% of what detailed routing can fill. Detailed routing left no
+  violation and DRC is clean (run release-1.3.1). The overflow is not fixed.

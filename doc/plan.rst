@@ -1429,10 +1429,14 @@ straps beside the pins and a pair of 5 um TopMetal2 straps over the band.
 
 The south strip, 419.58 um tall, holds the PHY, centered on the south edge
 and against it, with its data pins facing north and a 15 um keep-out that holds
-no cells, no core grid and no signals but the PHY's own. The PHY register is
-held to a band 45.36 um deep right above the PHY's pins, so that each bit drops
-onto its pin through the keep-out's Metal2; left free, it spread over 1 mm east
-of the PHY and its bits ran back through the passage above it (run top-route-5).
+no cells, no core grid and no signals but the PHY's own. Inside the block the
+keep-out runs from the die's south edge, so it takes in the 7.56 um strip below
+the PHY. Its placement blockage and its routing obstructions start at the die
+edge, and every routing layer is closed in it except Metal2 above and below the
+PHY, where the data and serial pins leave it. The PHY register is held to a
+band 45.36 um deep right above the PHY's pins, so that each bit drops onto its
+pin through the keep-out's Metal2; left free, it spread over 1 mm east of the
+PHY and its bits ran back through the passage above it (run top-route-5).
 The cells of ``oac_code_limit`` stand beside that band (see `Timing
 budgets`_). The rate tables stand along the south edge,
 ``u_rate_r`` and ``u_rate_g`` west of the PHY and ``u_rate_b`` east of it,
@@ -1639,29 +1643,29 @@ Routed results
    :widths: 34 33 33
 
    * - Quantity, sign-off run
-     - Lane (run release-1.3)
-     - Top (run release-1.3)
+     - Lane (run release-1.3.1)
+     - Top (run release-1.3.1)
    * - Setup slack, func, slow / fast
      - +0.186 / +1.422 ns
-     - +0.089 / +3.128 ns
+     - +0.012 / +3.043 ns
    * - Hold slack, func, slow / fast
      - +0.183 / +0.064 ns
-     - +0.196 / +0.065 ns
+     - +0.358 / +0.093 ns
    * - Setup and hold slack, shift, slow / fast
      - +17.183 ns / +0.064 ns
-     - +1.645 ns (``rst_n``'s 5.0 ns route to lane 3) / +0.065 ns
+     - +0.342 ns (``rst_n``'s 5.0 ns route to lane 3) / +0.093 ns
    * - Clock latency, skew at the port registers
      - 1.491 ns, 0.090 ns
-     - 2.522 ns, 0.054 ns
+     - 2.682 ns, 0.057 ns
    * - Placed cells with spares, utilization
      - 60,796, 54.3%
-     - 22,809, own area 34.2% (a figure)
+     - 23,343, own area 34.2% (a figure)
    * - Global route overflow, router violations, DRC markers, LVS
      - 1 track, 0, 0, clean
-     - 236 tracks, 0, 0, clean
+     - 543 tracks, 0, 0, clean
    * - Workload power, static IR drop
      - 60.4 mW, 0.056%
-     - 287.9 mW, 0.565% (``VDDA``) †
+     - 288.3 mW, 0.565% (``VDDA``) †
 
 The lane's figures are for one lane. Both levels were signed off with the PDK's
 main DRC rules. The extra rules, which a release also leaves out, had not
@@ -2125,10 +2129,10 @@ This stage adds ``STATUS.clamped`` (Banjo-OAC interface specification,
 section Clamp status) to the routed top of the code ceiling ECO without a new,
 removed, moved or resized cell, fill included. The logic is built from the
 spare cells of the base (section Spare cells and room for ECOs) by rewiring,
-and only metal and via masks change. Release 1.3's layout, built from the
-patched RTL, no longer needs the stage, whose scripts stay in the tree and run
-at commit 4c1e951 (run eco-clamp-2). The stage shows how a later metal-only
-change is made with the spares.
+and only metal and via masks change. From release 1.3 the layout is built
+from the patched RTL and no longer needs the stage, whose scripts stay in the
+tree and run at commit 4c1e951 (run eco-clamp-2). The stage shows how a later
+metal-only change is made with the spares.
 
 Cells from the spares
 ---------------------
