@@ -422,3 +422,29 @@ sign-off run of each level, written by ``signoff run --record``.
      - 0
      - lane 919,669 um2, 60,796 cells with spares; top 423,105 um2, 22,809
        cells with spares
+   * - `keepout-1 <keepout-1.rst>`_
+     - 5dc2a12 with the changes of 8fa87f3 and ac5395c, working build
+     - the top laid out anew with the PHY keep-out closed from the die edge:
+       no signal wire of another net in the keep-out (31 before); the top's
+       sign-off passed every check but levels, which read a stale lane report
+     - +0.012 top
+     - 0
+     - +0.093 top
+     - 543 tracks at the top's global routing (236 before); 0 after
+       detailed routing
+     - 0
+     - top 429,037 um2, 23,343 cells with spares
+   * - `release-1.3.1 <release-1.3.1.rst>`_
+     - 11aa52c, clean checkout; release run at f7f9786
+     - both levels from the RTL to GDS, the top with the closed keep-out:
+       SIGNOFF PASS at oac_lane and banjo_oac in the record and the release
+       run, every own check passed, the routed floorplan check among them,
+       hand-off read back
+     - +0.186 lane, +0.012 top
+     - 0
+     - +0.064 lane, +0.093 top
+     - 1 track in the lane, 543 at the top's global routing; 0 after
+       detailed routing
+     - 0
+     - lane 919,669 um2, 60,796 cells with spares; top 429,037 um2, 23,343
+       cells with spares
